@@ -1,0 +1,163 @@
+// ============================================================================
+// mdr_pkg.sv
+// Shared types, formats and sizes
+// ============================================================================
+
+package mdr_pkg;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+  localparam int FEEDS          = 2;
+  localparam int PORTS          = 32;
+  localparam int SLOT_BITS      = 24;
+  localparam int RING_ADDR_BITS = 13;
+  localparam int RING_WORDS     = 1 << RING_ADDR_BITS;
+  localparam int BANKS_PER_FEED = 8;
+  localparam int BANK_WORDS     = 1024;
+  localparam int WORD_BITS      = 64;
+  localparam int CODE_BITS      = 72;
+  localparam int MIN_FRAME      = 64;
+  localparam int MAX_FRAME      = 1522;
+  localparam int MAX_WORDS      = (MAX_FRAME + 7) / 8;
+  localparam int RING_ADMIT     = RING_WORDS - MAX_WORDS;
+  localparam int DESC_DEPTH     = 1024;
+  localparam int LEN_BITS       = 11;
+  localparam int COMP_BITS      = 8;
+  localparam int HOLD_BITS      = 16;
+  localparam int HOLD_MIN       = 500;
+  localparam int HOLD_MAX       = 50000;
+  localparam int PREAMBLE_SLOTS = 8;
+  localparam int GAP_SLOTS      = 12;
+  localparam int FRAME_OVERHEAD = PREAMBLE_SLOTS + GAP_SLOTS;
+  localparam int TAP_SPAN       = 255;
+
+  // --------------------------------------------------------------------------
+  // Fixed latencies
+  // --------------------------------------------------------------------------
+  // STAMP_LAG          rx_clk edges from the last byte's pin edge to the stamp sample
+  // FIFO_WRITE_LAG     rx_clk edges from a byte's pin edge to its FIFO write
+  // FIFO_READ_LAG      slots from the FIFO write edge to the symbol's presentation
+  // RING_READ_LATENCY  cycles from ring read enable to read data
+  // FANOUT_STAGES      register stages from playout output to a port input
+  // PORT_LATENCY       slots from port input to TXD pins at compensation 255
+  // POR_RELEASE_EDGES  tx_clk edges after PLL lock to slot 0
+  // WRITE_COMMIT_LAG   slots from the last SCK edge of a write to its effect
+  // CONFIG_SEEN_LAG    slots from a port setting's effect to the port's rules
+  localparam int STAMP_LAG         = 4;
+  localparam int FIFO_WRITE_LAG    = 3;
+  localparam int FIFO_READ_LAG     = 4;
+  localparam int RING_READ_LATENCY = 2;
+  localparam int FANOUT_STAGES     = 3;
+  localparam int PORT_LATENCY      = 4;
+  localparam int PIPE_K            = FANOUT_STAGES + PORT_LATENCY;
+  localparam int POR_RELEASE_EDGES = 6;
+  localparam int WRITE_COMMIT_LAG  = 12;
+  localparam int CONFIG_SEEN_LAG   = 1;
+
+  // --------------------------------------------------------------------------
+  // Ingress symbol
+  // --------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    SYM_NONE = 2'b00,
+    SYM_DATA = 2'b01,
+    SYM_END  = 2'b10
+  } sym_kind_e;
+
+  typedef enum logic [2:0] {
+    RX_GOOD     = 3'd0,
+    RX_FCS_BAD  = 3'd1,
+    RX_RUNT     = 3'd2,
+    RX_OVERSIZE = 3'd3,
+    RX_ERROR    = 3'd4
+  } rx_status_e;
+
+  typedef struct packed {
+    sym_kind_e   kind;
+    logic [6:0]  zero;
+    rx_status_e  status;
+    logic [23:0] value;
+  } ingress_sym_t;
+
+  // --------------------------------------------------------------------------
+  // Descriptor
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [RING_ADDR_BITS-1:0] start;
+    logic [LEN_BITS-1:0]       length;
+    logic [23:0]               stamp;
+  } descriptor_t;
+
+  // --------------------------------------------------------------------------
+  // Stream symbol
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic       sof;
+    logic       en;
+    logic [7:0] data;
+  } stream_sym_t;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_STATUS       = 16'h0001;
+  localparam logic [15:0] REG_SLOT         = 16'h0002;
+  localparam logic [15:0] REG_SCRATCH      = 16'h0003;
+  localparam logic [15:0] REG_ECC_INJECT   = 16'h0004;
+  localparam logic [15:0] REG_PHY_RESET    = 16'h0005;
+  localparam logic [15:0] REG_LINK_STATUS0 = 16'h0006;
+  localparam logic [15:0] REG_LINK_STATUS1 = 16'h0007;
+  localparam logic [15:0] REG_MDIO_CMD0    = 16'h0008;
+  localparam logic [15:0] REG_MDIO_DATA0   = 16'h0009;
+  localparam logic [15:0] REG_MDIO_CMD1    = 16'h000A;
+  localparam logic [15:0] REG_MDIO_DATA1   = 16'h000B;
+
+  localparam logic [15:0] FEED_BASE        = 16'h0100;
+  localparam int          FEED_STRIDE      = 32;
+  localparam logic [4:0]  FEED_HOLD        = 5'h00;
+  localparam logic [4:0]  FEED_GOOD        = 5'h01;
+  localparam logic [4:0]  FEED_FCS_BAD     = 5'h02;
+  localparam logic [4:0]  FEED_RUNT        = 5'h03;
+  localparam logic [4:0]  FEED_OVERSIZE    = 5'h04;
+  localparam logic [4:0]  FEED_RX_ERROR    = 5'h05;
+  localparam logic [4:0]  FEED_CUT         = 5'h06;
+  localparam logic [4:0]  FEED_OVERFLOW    = 5'h07;
+  localparam logic [4:0]  FEED_RELEASED    = 5'h08;
+  localparam logic [4:0]  FEED_LATE        = 5'h09;
+  localparam logic [4:0]  FEED_LATE_SUM_LO = 5'h0A;
+  localparam logic [4:0]  FEED_LATE_SUM_HI = 5'h0B;
+  localparam logic [4:0]  FEED_LATE_MAX    = 5'h0C;
+  localparam logic [4:0]  FEED_ECC_FIXED   = 5'h0D;
+  localparam logic [4:0]  FEED_ECC_FATAL   = 5'h0E;
+  localparam logic [4:0]  FEED_RING_USED   = 5'h0F;
+  localparam logic [4:0]  FEED_QUEUE       = 5'h10;
+
+  localparam logic [15:0] PORT_BASE        = 16'h0200;
+  localparam int          PORT_STRIDE      = 8;
+  localparam logic [2:0]  PORT_CONFIG      = 3'h0;
+  localparam logic [2:0]  PORT_STATE       = 3'h1;
+  localparam logic [2:0]  PORT_SENT        = 3'h2;
+  localparam logic [2:0]  PORT_PASSED      = 3'h3;
+  localparam logic [2:0]  PORT_LINK_FORCE  = 3'h4;
+
+  localparam logic [31:0] DEVICE_ID        = 32'h4D44_5201;
+
+  // --------------------------------------------------------------------------
+  // CRC-32 (IEEE 802.3, reflected, polynomial 0xEDB88320)
+  // --------------------------------------------------------------------------
+  // Start from 32'hFFFF_FFFF. The FCS is the complement of the final value,
+  // sent low byte first. Running the check over a frame including its FCS
+  // leaves CRC_RESIDUE.
+  localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+    return c;
+  endfunction
+
+endpackage
