@@ -5,6 +5,9 @@
 
 package mdr_pkg;
 
+  // Every importer uses only part of the package
+  /* verilator lint_off UNUSEDPARAM */
+
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
@@ -44,16 +47,27 @@ package mdr_pkg;
   // POR_RELEASE_EDGES  tx_clk edges after PLL lock to slot 0
   // WRITE_COMMIT_LAG   slots from the last SCK edge of a write to its effect
   // CONFIG_SEEN_LAG    slots from a port setting's effect to the port's rules
-  localparam int STAMP_LAG         = 4;
-  localparam int FIFO_WRITE_LAG    = 3;
+  localparam int STAMP_LAG         = 0;
+  localparam int FIFO_WRITE_LAG    = 4;
   localparam int FIFO_READ_LAG     = 4;
-  localparam int RING_READ_LATENCY = 2;
+  localparam int RING_READ_LATENCY = 3;
   localparam int FANOUT_STAGES     = 3;
-  localparam int PORT_LATENCY      = 4;
+  localparam int PORT_LATENCY      = 8;
   localparam int PIPE_K            = FANOUT_STAGES + PORT_LATENCY;
   localparam int POR_RELEASE_EDGES = 6;
   localparam int WRITE_COMMIT_LAG  = 12;
-  localparam int CONFIG_SEEN_LAG   = 1;
+  localparam int CONFIG_SEEN_LAG   = 7;
+
+  // CLOCK_LOSS_CYCLES     quiet tx_clk cycles that declare a receive clock lost
+  // CLOCK_RELEASE_CYCLES  active tx_clk cycles before the ingress reset ends
+  // ACTIVITY_LAG          slots from an rx edge to its activity count
+  // HOLD_DECISION_LEAD    slots from the hold sample to the playout start
+  // PLAYOUT_READ_LEAD     frame bytes between a word's read and its first byte
+  localparam int CLOCK_LOSS_CYCLES    = 16;
+  localparam int CLOCK_RELEASE_CYCLES = 260;
+  localparam int ACTIVITY_LAG         = 2;
+  localparam int HOLD_DECISION_LEAD   = 3;
+  localparam int PLAYOUT_READ_LEAD    = 8;
 
   // --------------------------------------------------------------------------
   // Ingress symbol
@@ -159,5 +173,7 @@ package mdr_pkg;
       c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
     return c;
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
