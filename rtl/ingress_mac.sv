@@ -1,0 +1,160 @@
+// ============================================================================
+// ingress_mac.sv
+// RGMII receive MAC with FCS and length checks
+// ============================================================================
+
+module ingress_mac #(
+  parameter int SLOT_BITS = mdr_pkg::SLOT_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [3:0]            rxd_q0,
+  input  logic [3:0]            rxd_q1,
+  input  logic                  ctl_q0,
+  input  logic                  ctl_q1,
+  input  logic [SLOT_BITS-1:0]  stamp,
+  input  logic                  room,
+  output logic                  sym_write,
+  output mdr_pkg::ingress_sym_t sym
+);
+
+  import mdr_pkg::*;
+
+  localparam logic [7:0] PREAMBLE = 8'h55;
+  localparam logic [7:0] SFD      = 8'hD5;
+
+  typedef enum logic [2:0] {
+    WAIT_IDLE,
+    IDLE,
+    PREAMBLE_SEEN,
+    FRAME,
+    DISCARD
+  } state_e;
+
+  // --------------------------------------------------------------------------
+  // Byte capture
+  // --------------------------------------------------------------------------
+  // Left out of the reset so that the MAC sees the true RX_DV in its first
+  // cycle after a reset and does not take a burst already in progress.
+  logic [7:0] rx_byte;
+  logic       rx_dv;
+  logic       rx_er;
+
+  always_ff @(posedge clk) begin
+    rx_byte <= {rxd_q1, rxd_q0};
+    rx_dv   <= ctl_q0;
+    rx_er   <= ctl_q0 ^ ctl_q1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Burst state
+  // --------------------------------------------------------------------------
+  state_e      state, state_next;
+  logic [10:0] length;
+  logic [31:0] crc;
+  logic        error_seen;
+
+  logic        write_next;
+  sym_kind_e   kind_next;
+  rx_status_e  status_next;
+  rx_status_e  end_status;
+
+  always_comb begin
+    if (error_seen)
+      end_status = RX_ERROR;
+    else if (length < 11'(MIN_FRAME))
+      end_status = RX_RUNT;
+    else if (crc != CRC_RESIDUE)
+      end_status = RX_FCS_BAD;
+    else
+      end_status = RX_GOOD;
+  end
+
+  always_comb begin
+    state_next  = state;
+    write_next  = 1'b0;
+    kind_next   = SYM_DATA;
+    status_next = RX_GOOD;
+
+    case (state)
+      WAIT_IDLE:
+        if (!rx_dv)
+          state_next = IDLE;
+
+      IDLE, PREAMBLE_SEEN:
+        if (!rx_dv)
+          state_next = IDLE;
+        else if (rx_byte == PREAMBLE)
+          state_next = PREAMBLE_SEEN;
+        else if (rx_byte == SFD)
+          state_next = FRAME;
+        else
+          state_next = DISCARD;
+
+      FRAME:
+        if (!rx_dv) begin
+          // An empty frame needs room like the first byte of any other
+          write_next  = length != '0 || room;
+          kind_next   = SYM_END;
+          status_next = end_status;
+          state_next  = IDLE;
+        end else if (length == 11'(MAX_FRAME)) begin
+          write_next  = 1'b1;
+          kind_next   = SYM_END;
+          status_next = RX_OVERSIZE;
+          if (error_seen || rx_er)
+            status_next = RX_ERROR;
+          state_next  = DISCARD;
+        end else if (!room) begin
+          // FIFO overrun can only follow a clock far outside its tolerance.
+          // The frame is cut with RX_ERROR, or dropped unseen at its start.
+          write_next  = length != '0;
+          kind_next   = SYM_END;
+          status_next = RX_ERROR;
+          state_next  = DISCARD;
+        end else begin
+          write_next  = 1'b1;
+        end
+
+      default:
+        if (!rx_dv)
+          state_next = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      state <= WAIT_IDLE;
+    else
+      state <= state_next;
+
+  // Frame accumulators
+  always_ff @(posedge clk) begin
+    if (state != FRAME) begin
+      length     <= '0;
+      crc        <= CRC_INIT;
+      error_seen <= 1'b0;
+    end else if (rx_dv) begin
+      length     <= length + 11'd1;
+      crc        <= crc32_byte(crc, rx_byte);
+      error_seen <= error_seen | rx_er;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol register
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sym_write <= 1'b0;
+    else
+      sym_write <= write_next;
+
+  always_ff @(posedge clk) begin
+    sym.kind   <= kind_next;
+    sym.zero   <= '0;
+    sym.status <= status_next;
+    sym.value  <= kind_next == SYM_END ? 24'(stamp) : {16'd0, rx_byte};
+  end
+
+endmodule
