@@ -1,0 +1,36 @@
+# Buffer Unit Tests
+
+## 1 Running
+
+The three testbenches run under Verilator from the repository root in about 30 seconds on two cores:
+
+    tests/unit/buffer/run.sh
+
+Outputs go to build/buffer/unit/. One testbench can be named on the command line (secded, ring_buffer or buffer_writer), and the script exits non-zero if any testbench fails to build, fails a check or does not report PASSED.
+
+## 2 Testbenches
+
+Each testbench is self-checking. Table 1 lists what each one covers.
+
+| Testbench | Checks |
+|---|---|
+| tb_secded | check matrix properties (odd, distinct columns, unit check columns), encoder against the matrix, and for 12 data words (zero, all ones, 0x55 pattern, a counting pattern and 8 random words) the clean word, all 72 single flips and all 2,556 double flips |
+| tb_ring_buffer | every word written once, 40,000 cycles of random traffic on both ports, bank boundaries, and read data exactly RING_READ_LATENCY cycles after re |
+| tb_buffer_writer | a cycle model of the writer that predicts every ring write, descriptor, event pulse and ring_used value, plus directed tests and a random run with a playout stand-in |
+
+The writer testbench checks the following on every slot: write address and codeword, descriptor value, event pulses, inject_done and ring_used. It also checks that no write lands inside a frame whose descriptor was pushed and not yet freed, and that no write leaves the room admitted for its frame. Its directed tests are these:
+- packing and descriptors for 64, 65 and 1,522-byte frames;
+- rewind after FCS_BAD, RUNT, OVERSIZE and RX_ERROR ends and after ingress_reset, and an END with no DATA;
+- admission at exactly 8,001 words used (accepted) and 8,002 (dropped), a free in the slot of the first byte (not yet seen) and one slot earlier (seen), an exactly full ring (8,192 words), and the descriptor FIFO full at the first byte only;
+- a 9,000-byte symbol stream into a room of exactly 191 words (190 words written, all inside the room, counted oversize) and a dropped jumbo that writes nothing;
+- ECC injection into a data lane, a check bit, the partial last word, a word past the frame, an arm raised mid-frame, and frames that are dropped or rewound.
+
+The random run sends 600 frames with random sizes, errors, cuts, stalls and descriptor FIFO full, and reads every good frame back through the ring and the SECDED decoder before freeing it.
+
+## 3 Planted Faults
+
+Each check has been seen to fail on a planted fault. The script below copies the RTL into build/buffer/mutants/, plants one fault per copy, runs the matching testbench and requires it to fail with the named check. It takes about six minutes on two cores and is not part of the quick run:
+
+    tests/unit/buffer/mutants.py -j 2
+
+A fault whose original text is no longer found counts as missed, so the table must follow edits to the RTL.
