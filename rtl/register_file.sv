@@ -1,0 +1,514 @@
+// ============================================================================
+// register_file.sv
+// Host register map and event counter store
+// ============================================================================
+
+module register_file #(
+  parameter int SLOT_BITS = mdr_pkg::SLOT_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  reg_wr,
+  input  logic                  reg_rd,
+  input  logic [15:0]           reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic [31:0]           reg_rdata,
+  input  logic                  pll_lock,
+  input  logic [1:0]            rx_active,
+  input  logic [SLOT_BITS-1:0]  slot,
+  input  logic [1:0]            ev_good,
+  input  logic [1:0]            ev_fcs_bad,
+  input  logic [1:0]            ev_runt,
+  input  logic [1:0]            ev_oversize,
+  input  logic [1:0]            ev_rx_error,
+  input  logic [1:0]            ev_cut,
+  input  logic [1:0]            ev_overflow,
+  input  logic [1:0]            ev_released,
+  input  logic [1:0]            ev_late,
+  input  logic [1:0]            ev_ecc_corrected,
+  input  logic [1:0]            ev_ecc_uncorrectable,
+  input  logic [1:0][23:0]      lateness,
+  input  logic [1:0][13:0]      ring_used,
+  input  logic [1:0][10:0]      queue_depth,
+  output logic [1:0][15:0]      hold,
+  output logic [1:0]            inject_arm,
+  output logic [7:0]            inject_word,
+  output logic [6:0]            inject_bit_a,
+  output logic [6:0]            inject_bit_b,
+  output logic                  inject_bit_b_en,
+  input  logic [1:0]            inject_done,
+  output logic [31:0]           port_enable,
+  output logic [31:0]           port_feed,
+  output logic [31:0][7:0]      port_comp,
+  output logic [31:0]           port_link_up,
+  input  logic [31:0]           st_sending,
+  input  logic [31:0]           st_pending,
+  input  logic [31:0]           st_feed,
+  input  logic [31:0][7:0]      st_comp,
+  input  logic [31:0]           ev_sent,
+  input  logic [31:0]           ev_passed,
+  input  logic [1:0][16:0]      mdio_link,
+  output logic [15:0]           phy_reset,
+  output logic [1:0]            mdio_cmd_start,
+  output logic [1:0]            mdio_cmd_read,
+  output logic [1:0][4:0]       mdio_cmd_phy,
+  output logic [1:0][4:0]       mdio_cmd_reg,
+  output logic [1:0][15:0]      mdio_cmd_wdata,
+  input  logic [1:0]            mdio_cmd_busy,
+  input  logic [1:0]            mdio_cmd_done,
+  input  logic [1:0][15:0]      mdio_cmd_rdata
+);
+
+  import mdr_pkg::*;
+
+  localparam int COUNTERS     = 96;
+  localparam int GROUPS       = COUNTERS / 8;
+  localparam int PENDING_BITS = 7;
+
+  // Counter index: port p at 2p (sent) and 2p+1 (passed), feed f at
+  // 64 + 16f + the low four bits of the register offset
+  localparam logic [15:0]         FEED_COUNTER_OFFSETS = 16'h63FE;
+  localparam logic [COUNTERS-1:0] COUNTER_USED =
+    {FEED_COUNTER_OFFSETS, FEED_COUNTER_OFFSETS, {64{1'b1}}};
+
+  // ==========================================================================
+  // Bus input registers
+  // ==========================================================================
+  // Counter addresses are decoded ahead of the register, so that stage 0 of
+  // the counter store starts from flops.
+  logic        read_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
+  logic        counter_read;
+  logic [6:0]  counter_index;
+  logic        host_counter;
+  logic [6:0]  host_index;
+
+  always_comb begin
+    counter_read  = 1'b0;
+    counter_index = '0;
+    if (reg_addr[15:8] == 8'h02 && reg_addr[2:1] == 2'b01) begin
+      counter_read  = reg_rd;
+      counter_index = {1'b0, reg_addr[7:3], reg_addr[0]};
+    end else if (reg_addr[15:8] == 8'h01 && reg_addr[7:6] == 2'b00 && !reg_addr[4] &&
+                 FEED_COUNTER_OFFSETS[reg_addr[3:0]]) begin
+      counter_read  = reg_rd;
+      counter_index = {2'b10, reg_addr[5], reg_addr[3:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_q       <= reg_rd && !rst;
+    host_counter <= counter_read && !rst;
+    host_index   <= counter_index;
+    addr_q       <= reg_addr;
+    wdata_q      <= reg_wdata;
+  end
+
+  // ==========================================================================
+  // Writable registers
+  // ==========================================================================
+  // Write enables are decoded from the bus ahead of its register, so that
+  // the wide enable fan-out starts from flops.
+  logic [31:0]       scratch;
+  logic [24:0]       ecc_inject;
+  logic [1:0][31:0]  mdio_cmd;
+  logic [1:0]        mdio_done;
+  logic [1:0][15:0]  hold_reg;
+  logic [31:0][1:0]  link_force;
+  logic              scratch_write;
+  logic              ecc_write;
+  logic              phy_write;
+  logic [1:0]        cmd_write;
+  logic [1:0]        hold_write;
+  logic [1:0]        max_clear;
+  logic [31:0]       config_write;
+  logic [31:0]       force_write;
+
+  always_ff @(posedge clk) begin
+    scratch_write <= reg_wr && reg_addr == REG_SCRATCH;
+    ecc_write     <= reg_wr && reg_addr == REG_ECC_INJECT;
+    phy_write     <= reg_wr && reg_addr == REG_PHY_RESET;
+    cmd_write[0]  <= reg_wr && reg_addr == REG_MDIO_CMD0;
+    cmd_write[1]  <= reg_wr && reg_addr == REG_MDIO_CMD1;
+    for (int f = 0; f < 2; f++) begin
+      hold_write[f] <= reg_wr && reg_addr == FEED_BASE + 16'(FEED_STRIDE * f) + 16'(FEED_HOLD);
+      max_clear[f]  <= reg_wr && reg_addr == FEED_BASE + 16'(FEED_STRIDE * f) + 16'(FEED_LATE_MAX);
+    end
+    for (int p = 0; p < 32; p++) begin
+      config_write[p] <= reg_wr && reg_addr == PORT_BASE + 16'(PORT_STRIDE * p) + 16'(PORT_CONFIG);
+      force_write[p]  <= reg_wr && reg_addr == PORT_BASE + 16'(PORT_STRIDE * p) + 16'(PORT_LINK_FORCE);
+    end
+  end
+
+  function automatic logic [15:0] clamp_hold(input logic [31:0] value);
+    if (value < 32'(HOLD_MIN))      return 16'(HOLD_MIN);
+    else if (value > 32'(HOLD_MAX)) return 16'(HOLD_MAX);
+    else                            return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    mdio_cmd_start <= '0;
+
+    if (rst) begin
+      scratch     <= '0;
+      ecc_inject  <= '0;
+      phy_reset   <= '0;
+      mdio_cmd    <= '0;
+      mdio_done   <= '0;
+      hold_reg    <= {16'(HOLD_MIN), 16'(HOLD_MIN)};
+      port_enable <= '0;
+      port_feed   <= '0;
+      port_comp   <= '0;
+      link_force  <= '0;
+    end else begin
+      // ECC injection arm, cleared by the writer when used
+      if (inject_done[ecc_inject[1]])
+        ecc_inject[0] <= 1'b0;
+
+      // Global
+      if (scratch_write) scratch    <= wdata_q;
+      if (ecc_write)     ecc_inject <= wdata_q[24:0];
+      if (phy_write)     phy_reset  <= wdata_q[15:0];
+
+      // MDIO commands
+      for (int b = 0; b < 2; b++) begin
+        if (mdio_cmd_done[b])
+          mdio_done[b] <= 1'b1;
+        if (cmd_write[b]) begin
+          mdio_cmd[b]       <= wdata_q & 32'h9F1F_FFFF;
+          mdio_done[b]      <= 1'b0;
+          mdio_cmd_start[b] <= 1'b1;
+        end
+      end
+
+      // Per feed
+      for (int f = 0; f < 2; f++)
+        if (hold_write[f])
+          hold_reg[f] <= clamp_hold(wdata_q);
+
+      // Per port
+      for (int p = 0; p < 32; p++) begin
+        if (config_write[p]) begin
+          port_enable[p] <= wdata_q[0];
+          port_feed[p]   <= wdata_q[1];
+          port_comp[p]   <= wdata_q[15:8];
+        end
+        if (force_write[p])
+          link_force[p] <= wdata_q[1:0];
+      end
+    end
+  end
+
+  // Outputs
+  assign hold            = hold_reg;
+  assign inject_arm[0]   = ecc_inject[0] && !ecc_inject[1];
+  assign inject_arm[1]   = ecc_inject[0] &&  ecc_inject[1];
+  assign inject_word     = ecc_inject[9:2];
+  assign inject_bit_a    = ecc_inject[16:10];
+  assign inject_bit_b    = ecc_inject[23:17];
+  assign inject_bit_b_en = ecc_inject[24];
+
+  for (genvar b = 0; b < 2; b++) begin : g_mdio_cmd
+    assign mdio_cmd_read[b]  = mdio_cmd[b][31];
+    assign mdio_cmd_phy[b]   = mdio_cmd[b][28:24];
+    assign mdio_cmd_reg[b]   = mdio_cmd[b][20:16];
+    assign mdio_cmd_wdata[b] = mdio_cmd[b][15:0];
+  end
+
+  // Port link: force down, force up, or the polled PHY state
+  for (genvar p = 0; p < 32; p++) begin : g_link
+    assign port_link_up[p] = link_force[p] == 2'd2 ||
+                             (link_force[p] != 2'd1 && mdio_link[p / 16][p % 16]);
+  end
+
+  // ==========================================================================
+  // Lateness sum and maximum
+  // ==========================================================================
+  logic [1:0][47:0] lateness_sum;
+  logic [1:0][23:0] lateness_max;
+  logic [1:0][15:0] lateness_high;
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < 2; f++)
+      if (rst) begin
+        lateness_sum[f] <= '0;
+        lateness_max[f] <= '0;
+      end else begin
+        if (ev_late[f])
+          lateness_sum[f] <= lateness_sum[f] + 48'(lateness[f]);
+        if (max_clear[f])
+          lateness_max[f] <= '0;
+        else if (ev_late[f] && lateness[f] > lateness_max[f])
+          lateness_max[f] <= lateness[f];
+      end
+
+  // ==========================================================================
+  // Counter store
+  // ==========================================================================
+  // Each event adds into a 7-bit pending count. A sweep visits one index
+  // per cycle, adds the pending count to the 32-bit value in RAM and clears
+  // it. A host read takes the sweep's slot and returns the RAM value plus
+  // the pending count without writing anything back. An index is therefore
+  // drained every 96 cycles plus one per host read in between, which stays
+  // below 127 only while reads are at least 16 cycles apart. The SPI slave
+  // issues one read per 64 SCK periods.
+  // Unused indices have no pending count and leave their event and select
+  // bits unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COUNTERS-1:0]         events;
+  logic [COUNTERS-1:0]         select_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
+
+  always_comb begin
+    events = '0;
+    for (int p = 0; p < 32; p++) begin
+      events[2*p]     = ev_sent[p];
+      events[2*p + 1] = ev_passed[p];
+    end
+    for (int f = 0; f < 2; f++) begin
+      events[64 + 16*f + int'(FEED_GOOD[3:0])]      = ev_good[f];
+      events[64 + 16*f + int'(FEED_FCS_BAD[3:0])]   = ev_fcs_bad[f];
+      events[64 + 16*f + int'(FEED_RUNT[3:0])]      = ev_runt[f];
+      events[64 + 16*f + int'(FEED_OVERSIZE[3:0])]  = ev_oversize[f];
+      events[64 + 16*f + int'(FEED_RX_ERROR[3:0])]  = ev_rx_error[f];
+      events[64 + 16*f + int'(FEED_CUT[3:0])]       = ev_cut[f];
+      events[64 + 16*f + int'(FEED_OVERFLOW[3:0])]  = ev_overflow[f];
+      events[64 + 16*f + int'(FEED_RELEASED[3:0])]  = ev_released[f];
+      events[64 + 16*f + int'(FEED_LATE[3:0])]      = ev_late[f];
+      events[64 + 16*f + int'(FEED_ECC_FIXED[3:0])] = ev_ecc_corrected[f];
+      events[64 + 16*f + int'(FEED_ECC_FATAL[3:0])] = ev_ecc_uncorrectable[f];
+    end
+  end
+
+  // Pipeline
+  // Stage 1 takes the pending snapshot, stage 2 addresses the RAM, stage 3
+  // registers its output, stage 4 adds and stage 5 writes back. A host read
+  // forwards from the three sweep entries ahead of it, whose write-back its
+  // RAM read can miss.
+  logic [6:0]                    sweep;
+  logic                          first_pass;
+  logic [6:0]                    index_0;
+  logic                          zero_0;
+  logic [6:1][6:0]               index;
+  logic [6:1]                    valid;
+  logic [6:1]                    host;
+  logic [4:1]                    zero;
+  logic [3:1]                    forward;
+  logic [GROUPS-1:0][PENDING_BITS-1:0] snap_group;
+  logic [PENDING_BITS-1:0]       snap;
+  logic [PENDING_BITS-1:0]       snap_4;
+  logic [31:0]                   ram_q;
+  logic [31:0]                   ram_hold;
+  logic [31:0]                   base_4;
+  logic [7:5][31:0]              sum;
+  // Distributed RAM, because a block RAM without its output register takes
+  // 4.3 ns of the 6 ns cycle from clock to data at speed grade 8
+  (* no_rw_check, ram_style = "distributed" *)
+  logic [31:0]                   counter_ram [COUNTERS];
+
+  // First pass after reset writes the pending count over whatever the RAM held
+  assign index_0 = host_counter ? host_index : sweep;
+  assign zero_0  = first_pass && index_0 >= sweep;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep      <= '0;
+      first_pass <= 1'b1;
+      valid      <= '0;
+      select_1   <= '0;
+    end else begin
+      if (!host_counter) begin
+        if (sweep == 7'(COUNTERS - 1)) begin
+          sweep      <= '0;
+          first_pass <= 1'b0;
+        end else begin
+          sweep <= sweep + 7'd1;
+        end
+      end
+      for (int i = 0; i < COUNTERS; i++)
+        select_1[i] <= index_0 == 7'(i);
+      valid <= {valid[5:1], 1'b1};
+    end
+
+    index <= {index[5:1], index_0};
+    host  <= {host[5:1], host_counter};
+    zero  <= {zero[3:1], zero_0};
+
+    for (int j = 1; j <= 3; j++)
+      forward[j] <= host[3] && valid[3 + j] && !host[3 + j] && index[3 + j] == index[3];
+
+    ram_hold <= ram_q;
+    snap_4   <= snap;
+    sum      <= {sum[6:5], base_4 + 32'(snap_4)};
+  end
+
+  // Pending counts
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
+    if (COUNTER_USED[i]) begin : g_used
+      logic [PENDING_BITS-1:0] count;
+
+      always_ff @(posedge clk)
+        if (rst)
+          count <= '0;
+        else if (select_1[i] && !host[1])
+          count <= PENDING_BITS'(events[i]);
+        else
+          count <= count + PENDING_BITS'(events[i]);
+
+      assign pending[i] = count;
+    end else begin : g_unused
+      assign pending[i] = '0;
+    end
+  end
+
+  // Snapshot of the selected pending count
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++)
+      snap_group[g] <= pending[{4'(g), index[1][2:0]}];
+    snap <= snap_group[index[2][6:3]];
+  end
+
+  always_comb
+    if (forward[1])      base_4 = sum[5];
+    else if (forward[2]) base_4 = sum[6];
+    else if (forward[3]) base_4 = sum[7];
+    else if (zero[4])    base_4 = '0;
+    else                 base_4 = ram_hold;
+
+  // Counter RAM
+  always_ff @(posedge clk) begin
+    if (valid[5] && !host[5])
+      counter_ram[index[5]] <= sum[5];
+    ram_q <= counter_ram[index[2]];
+  end
+
+  // ==========================================================================
+  // Read path
+  // ==========================================================================
+  // Every value is taken in stage b, two cycles after reg_rd, which is also
+  // the cycle of the counter snapshot. reg_rdata follows in cycle 7.
+  logic             read_a, read_b, read_c, read_d, read_e;
+  logic             counter_a, counter_b, counter_c, counter_d, counter_e;
+  logic [15:0]      addr_a;
+  logic [3:0]       global_index_a;
+  logic             global_b, feed_b, port_b, port_c;
+  logic [1:0]       port_group_b;
+  logic [2:0]       port_offset_b, port_offset_c;
+  logic [31:0]      global_word_b;
+  logic [31:0]      feed_word_b;
+  logic [31:0]      other_c;
+  logic [31:0][23:0] port_fields;
+  logic [3:0][23:0] port_fields_b;
+  logic [23:0]      port_fields_c;
+  logic [31:0]      port_word_c;
+  logic [31:0]      fabric_d, fabric_e;
+
+  logic [31:0]      sum_low;
+
+  assign sum_low = 32'(lateness_sum[addr_a[5]]);
+
+  // Port fields are selected by port first and by offset afterwards
+  always_comb
+    for (int p = 0; p < 32; p++)
+      port_fields[p] = {link_force[p], st_comp[p], st_feed[p], st_pending[p], st_sending[p],
+                        port_link_up[p], port_comp[p], port_feed[p], port_enable[p]};
+
+  always_comb
+    case (port_offset_c)
+      PORT_CONFIG:     port_word_c = {16'd0, port_fields_c[9:2], 6'd0, port_fields_c[1:0]};
+      PORT_STATE:      port_word_c = {16'd0, port_fields_c[21:14], 4'd0, port_fields_c[13:10]};
+      PORT_LINK_FORCE: port_word_c = {30'd0, port_fields_c[23:22]};
+      default:         port_word_c = '0;
+    endcase
+
+  always_ff @(posedge clk) begin
+    // Stage a
+    read_a    <= read_q;
+    counter_a <= host_counter;
+    addr_a    <= addr_q;
+
+    // Global registers 0x0C to 0x0F and every address above 0x0F read as 0xF
+    global_index_a <= addr_q[15:4] == 12'h000 ? addr_q[3:0] : 4'hF;
+
+    // Stage b
+    read_b       <= read_a;
+    counter_b    <= counter_a;
+    global_b     <= addr_a[15:8] == 8'h00;
+    feed_b       <= addr_a[15:8] == 8'h01 && addr_a[7:6] == 2'b00;
+    port_b       <= addr_a[15:8] == 8'h02;
+    port_group_b <= addr_a[7:6];
+
+    case (global_index_a)
+      REG_ID[3:0]:           global_word_b <= DEVICE_ID;
+      REG_STATUS[3:0]:       global_word_b <= {29'd0, rx_active, pll_lock};
+      REG_SLOT[3:0]:         global_word_b <= 32'(slot);
+      REG_SCRATCH[3:0]:      global_word_b <= scratch;
+      REG_ECC_INJECT[3:0]:   global_word_b <= {7'd0, ecc_inject};
+      REG_PHY_RESET[3:0]:    global_word_b <= {16'd0, phy_reset};
+      REG_LINK_STATUS0[3:0]: global_word_b <= {15'd0, mdio_link[0]};
+      REG_LINK_STATUS1[3:0]: global_word_b <= {15'd0, mdio_link[1]};
+      REG_MDIO_CMD0[3:0]:    global_word_b <= mdio_cmd[0];
+      REG_MDIO_DATA0[3:0]:   global_word_b <= {mdio_cmd_busy[0], 14'd0, mdio_done[0], mdio_cmd_rdata[0]};
+      REG_MDIO_CMD1[3:0]:    global_word_b <= mdio_cmd[1];
+      REG_MDIO_DATA1[3:0]:   global_word_b <= {mdio_cmd_busy[1], 14'd0, mdio_done[1], mdio_cmd_rdata[1]};
+      default:               global_word_b <= '0;
+    endcase
+
+    case (addr_a[4:0])
+      FEED_HOLD:        feed_word_b <= {16'd0, hold_reg[addr_a[5]]};
+      FEED_LATE_SUM_LO: feed_word_b <= sum_low;
+      FEED_LATE_SUM_HI: feed_word_b <= {16'd0, lateness_high[addr_a[5]]};
+      FEED_LATE_MAX:    feed_word_b <= {8'd0, lateness_max[addr_a[5]]};
+      FEED_RING_USED:   feed_word_b <= {18'd0, ring_used[addr_a[5]]};
+      FEED_QUEUE:       feed_word_b <= {21'd0, queue_depth[addr_a[5]]};
+      default:          feed_word_b <= '0;
+    endcase
+
+    port_offset_b <= addr_a[2:0];
+    for (int g = 0; g < 4; g++)
+      port_fields_b[g] <= port_fields[{2'(g), addr_a[5:3]}];
+
+    // Stage c
+    read_c        <= read_b;
+    counter_c     <= counter_b;
+    port_c        <= port_b;
+    port_offset_c <= port_offset_b;
+    port_fields_c <= port_fields_b[port_group_b];
+    if (global_b)    other_c <= global_word_b;
+    else if (feed_b) other_c <= feed_word_b;
+    else             other_c <= '0;
+
+    // Stage d
+    read_d    <= read_c;
+    counter_d <= counter_c;
+    fabric_d  <= port_c ? port_word_c : other_c;
+
+    // Stage e
+    read_e    <= read_d;
+    counter_e <= counter_d;
+    fabric_e  <= fabric_d;
+
+    // Stage f
+    if (rst)
+      reg_rdata <= '0;
+    else if (read_e)
+      reg_rdata <= counter_e ? sum[5] : fabric_e;
+  end
+
+  // LATENESS_SUM_HI latch, loaded by a read of LATENESS_SUM_LO
+  for (genvar f = 0; f < 2; f++) begin : g_high
+    logic [15:0] sum_high;
+
+    assign sum_high = 16'(lateness_sum[f] >> 32);
+
+    always_ff @(posedge clk)
+      if (rst)
+        lateness_high[f] <= '0;
+      else if (read_a && addr_a[15:8] == 8'h01 && addr_a[7:6] == 2'b00 &&
+               addr_a[5] == 1'(f) && addr_a[4:0] == FEED_LATE_SUM_LO)
+        lateness_high[f] <= sum_high;
+  end
+
+endmodule

@@ -1,0 +1,206 @@
+// ============================================================================
+// spi_slave.sv
+// Host SPI slave and register bus crossing
+// ============================================================================
+
+module spi_slave (
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        spi_miso_oe,
+  input  logic        reset_n,
+  input  logic        clk,
+  input  logic        rst,
+  output logic        reg_wr,
+  output logic        reg_rd,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam logic [7:0] CMD_WRITE    = 8'h02;
+  localparam logic [7:0] CMD_READ     = 8'h03;
+  localparam int         COMMIT_WAIT  = 8;
+  localparam int         READ_DELAY   = 2;
+  localparam int         READ_LATENCY = 16;
+
+  // ==========================================================================
+  // Release from reset
+  // ==========================================================================
+  // The release flop is clocked by CS_N, so a frame is taken only when its
+  // CS_N fell with both resets already released. A reset that ends inside a
+  // frame keeps the slave idle until CS_N falls again.
+  logic slave_reset;
+  logic frame_enable;
+  logic frame_clear;
+
+  assign slave_reset = !reset_n || rst;
+
+  always_ff @(negedge spi_cs_n or posedge slave_reset)
+    if (slave_reset) frame_enable <= 1'b0;
+    else             frame_enable <= 1'b1;
+
+  assign frame_clear = spi_cs_n || !frame_enable;
+
+  // ==========================================================================
+  // SCK domain
+  // ==========================================================================
+  logic [6:0]  bit_count;
+  logic [30:0] shift;
+  logic [7:0]  command;
+  logic [15:0] address;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+  // Power-up values stand in for a reset, which these flops must not have
+  /* verilator lint_off PROCASSINIT */
+  logic        write_toggle = 1'b0;
+  logic        read_toggle  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [31:0] miso_shift;
+  logic [31:0] read_data;
+
+  // Bit counter and shift register
+  always_ff @(posedge spi_sck or posedge frame_clear)
+    if (frame_clear) begin
+      bit_count <= '0;
+      shift     <= '0;
+    end else begin
+      if (bit_count != 7'd64)
+        bit_count <= bit_count + 7'd1;
+      shift <= {shift[29:0], spi_mosi};
+    end
+
+  // Holding registers and request toggles
+  // None of these is reset, because clearing them while the tx_clk side
+  // samples them would tear a table entry.
+  always_ff @(posedge spi_sck) begin
+    if (bit_count == 7'd7)
+      command <= {shift[6:0], spi_mosi};
+
+    if (bit_count == 7'd23) begin
+      address <= {shift[14:0], spi_mosi};
+      if (command == CMD_READ)
+        read_toggle <= !read_toggle;
+    end
+
+    if (bit_count == 7'd55 && command == CMD_WRITE) begin
+      write_address <= address;
+      write_data    <= {shift[30:0], spi_mosi};
+      write_toggle  <= !write_toggle;
+    end
+  end
+
+  // Read data out on falling edges
+  always_ff @(negedge spi_sck or posedge frame_clear)
+    if (frame_clear)
+      miso_shift <= '0;
+    else if (bit_count == 7'd32 && command == CMD_READ)
+      miso_shift <= read_data;
+    else
+      miso_shift <= {miso_shift[30:0], 1'b0};
+
+  assign spi_miso    = miso_shift[31];
+  assign spi_miso_oe = !spi_cs_n;
+
+  // ==========================================================================
+  // tx_clk domain
+  // ==========================================================================
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] write_sync = '0;
+  logic [1:0] read_sync  = '0;
+  logic [1:0] reset_sync = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       write_seen;
+  logic       write_busy;
+  logic       write_clean;
+  logic [2:0] write_wait;
+  logic       write_issue;
+  logic       read_seen;
+  logic       read_pending;
+  logic [1:0] read_delay;
+  logic       read_busy;
+  logic [4:0] read_wait;
+
+  // Synchronizers
+  always_ff @(posedge clk) begin
+    write_sync <= {write_sync[0], write_toggle};
+    read_sync  <= {read_sync[0],  read_toggle};
+    reset_sync <= {reset_sync[0], reset_n};
+  end
+
+  // Last cycle of the reset check window
+  assign write_issue = write_busy && write_wait == 3'(COMMIT_WAIT - 2);
+
+  // Request handling
+  // The seen flags follow the synchronized toggles during power-on reset,
+  // so toggles left over from before the reset never raise a request.
+  always_ff @(posedge clk) begin
+    reg_wr <= 1'b0;
+    reg_rd <= 1'b0;
+
+    if (rst) begin
+      write_seen   <= write_sync[1];
+      write_busy   <= 1'b0;
+      write_clean  <= 1'b0;
+      write_wait   <= '0;
+      read_seen    <= read_sync[1];
+      read_pending <= 1'b0;
+      read_delay   <= '0;
+      read_busy    <= 1'b0;
+      read_wait    <= '0;
+      reg_addr     <= '0;
+      reg_wdata    <= '0;
+    end else begin
+      // Write: eight cycles with RESET_N high, then commit
+      if (!write_busy) begin
+        if (write_sync[1] != write_seen) begin
+          write_seen  <= write_sync[1];
+          write_busy  <= 1'b1;
+          write_wait  <= '0;
+          write_clean <= reset_sync[1];
+        end
+      end else begin
+        write_wait  <= write_wait + 3'd1;
+        write_clean <= write_clean && reset_sync[1];
+        if (write_issue) begin
+          write_busy <= 1'b0;
+          if (write_clean && reset_sync[1]) begin
+            reg_wr    <= 1'b1;
+            reg_addr  <= write_address;
+            reg_wdata <= write_data;
+          end
+        end
+      end
+
+      // Read data capture
+      if (read_busy) begin
+        read_wait <= read_wait + 5'd1;
+        if (read_wait == 5'(READ_LATENCY)) begin
+          read_busy <= 1'b0;
+          read_data <= reg_rdata;
+        end
+      end
+
+      // Read request
+      // The address is sampled a few cycles after the toggle to give its
+      // unconstrained path the same margin as the write path.
+      if (read_sync[1] != read_seen) begin
+        read_seen    <= read_sync[1];
+        read_pending <= 1'b1;
+        read_delay   <= 2'(READ_DELAY);
+      end else if (read_pending) begin
+        if (read_delay != '0) begin
+          read_delay <= read_delay - 2'd1;
+        end else if (!write_issue) begin
+          read_pending <= 1'b0;
+          read_busy    <= 1'b1;
+          read_wait    <= '0;
+          reg_rd       <= 1'b1;
+          reg_addr     <= address;
+        end
+      end
+    end
+  end
+
+endmodule

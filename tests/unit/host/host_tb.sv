@@ -1,0 +1,1218 @@
+// ============================================================================
+// host_tb.sv
+// Host interface unit testbench
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module host_tb;
+
+  import mdr_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  // tx_clk edges fall on even picoseconds and every SCK and RESET_N edge on
+  // an odd one, so S(t) is never ambiguous. Every other frame runs SCK at
+  // exactly 25 MHz, the others a little slower, so that the SCK phase also
+  // drifts against tx_clk within a frame.
+  localparam time TX_HALF     = 4000;
+  localparam time SCK_HALF    = 20000;
+  localparam time CS_SETUP    = 20000;
+  localparam time CS_HOLD     = 20000;
+  localparam time CS_IDLE     = 60000;
+  localparam time RESET_PULSE = 100000;
+  localparam time RESET_GAP   = 100000;
+  localparam time PHY_DELAY   = 280000;
+  localparam int  EVENTS      = 86;
+  localparam int  LAG         = WRITE_COMMIT_LAG;
+  localparam int  POLL_CYCLES = 17 * 65 * 50;
+
+  string fault = "";
+  int    errors = 0;
+  int    check_count [string];
+  int    error_count [string];
+
+  function automatic void check(input string group, input bit ok, input string what);
+    if (!check_count.exists(group)) begin
+      check_count[group] = 0;
+      error_count[group] = 0;
+    end
+    check_count[group]++;
+    if (!ok) begin
+      error_count[group]++;
+      errors++;
+      if (errors <= 30)
+        $display("%0t ERROR [%s] %s", $time, group, what);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clock, resets and slot
+  // ==========================================================================
+  logic                 clk        = 1'b0;
+  logic                 rst        = 1'b1;
+  logic                 rst_direct = 1'b1;
+  logic [SLOT_BITS-1:0] slot       = '0;
+  longint               cycle      = 0;
+
+  always #(TX_HALF) clk = !clk;
+
+  always @(posedge clk) begin
+    slot  <= rst ? '0 : slot + 1'b1;
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Stimulus signals
+  // ==========================================================================
+  logic             spi_sck  = 1'b0;
+  logic             spi_cs_n = 1'b1;
+  logic             spi_mosi = 1'b0;
+  logic             reset_n  = 1'b0;
+  logic             spi_miso;
+  logic             spi_miso_oe;
+  logic             pll_lock  = 1'b1;
+  logic [1:0]       rx_active = 2'b00;
+  logic [1:0][23:0] lateness;
+  logic [1:0][13:0] ring_used   = '0;
+  logic [1:0][10:0] queue_depth = '0;
+  logic [31:0]      st_sending  = '0;
+  logic [31:0]      st_pending  = '0;
+  logic [31:0]      st_feed     = '0;
+  logic [31:0][7:0] st_comp     = '0;
+  logic [1:0]       inject_done = '0;
+
+  logic [1:0]       ev_good, ev_fcs_bad, ev_runt, ev_oversize, ev_rx_error, ev_cut;
+  logic [1:0]       ev_overflow, ev_released, ev_late, ev_ecc_corrected, ev_ecc_uncorrectable;
+  logic [31:0]      ev_sent, ev_passed;
+
+  logic [1:0][15:0] hold;
+  logic [1:0]       inject_arm;
+  logic [7:0]       inject_word;
+  logic [6:0]       inject_bit_a, inject_bit_b;
+  logic             inject_bit_b_en;
+  logic [31:0]      port_enable, port_feed, port_link_up;
+  logic [31:0][7:0] port_comp;
+  logic [1:0]       mdc, mdio_out, mdio_oe, mdio_in;
+  logic [15:0]      phy_rst_n;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  // Event e is port e/2 (sent, passed) below 64, then eleven per feed in
+  // register order. Each has its own rate in 1/256 per cycle.
+  logic [EVENTS-1:0] ev_intended = '0;
+  logic [EVENTS-1:0] ev_extra    = '0;
+  logic [EVENTS-1:0] ev_applied;
+  logic [1:0][23:0]  late_intended = '0;
+  logic [1:0][23:0]  late_extra    = '0;
+  logic [15:0]       ev_addr [EVENTS];
+  int                ev_rate [EVENTS];
+  int                ev_of_addr [int];
+  bit                events_on    = 1'b0;
+  bit                levels_on    = 1'b0;
+  int                late_max_bits = 24;
+
+  localparam logic [4:0] FEED_EVENT_OFFSET [11] = '{
+    5'h01, 5'h02, 5'h03, 5'h04, 5'h05, 5'h06, 5'h07, 5'h08, 5'h09, 5'h0D, 5'h0E};
+
+  initial begin
+    for (int p = 0; p < 32; p++) begin
+      ev_addr[2*p]     = 16'h0200 + 16'(8*p) + 16'h2;
+      ev_addr[2*p + 1] = 16'h0200 + 16'(8*p) + 16'h3;
+    end
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < 11; k++)
+        ev_addr[64 + 11*f + k] = 16'h0100 + 16'(32*f) + 16'(FEED_EVENT_OFFSET[k]);
+    for (int e = 0; e < EVENTS; e++) begin
+      ev_of_addr[int'(ev_addr[e])] = e;
+      case (e % 5)
+        0:       ev_rate[e] = 256;
+        1:       ev_rate[e] = 128;
+        2:       ev_rate[e] = 16;
+        3:       ev_rate[e] = 1;
+        default: ev_rate[e] = 0;
+      endcase
+    end
+  end
+
+  assign ev_applied = ev_intended | ev_extra;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      ev_sent[p]   = ev_applied[2*p];
+      ev_passed[p] = ev_applied[2*p + 1];
+    end
+    for (int f = 0; f < 2; f++) begin
+      ev_good[f]              = ev_applied[64 + 11*f + 0];
+      ev_fcs_bad[f]           = ev_applied[64 + 11*f + 1];
+      ev_runt[f]              = ev_applied[64 + 11*f + 2];
+      ev_oversize[f]          = ev_applied[64 + 11*f + 3];
+      ev_rx_error[f]          = ev_applied[64 + 11*f + 4];
+      ev_cut[f]               = ev_applied[64 + 11*f + 5];
+      ev_overflow[f]          = ev_applied[64 + 11*f + 6];
+      ev_released[f]          = ev_applied[64 + 11*f + 7];
+      ev_late[f]              = ev_applied[64 + 11*f + 8];
+      ev_ecc_corrected[f]     = ev_applied[64 + 11*f + 9];
+      ev_ecc_uncorrectable[f] = ev_applied[64 + 11*f + 10];
+      lateness[f]             = late_intended[f] + late_extra[f];
+    end
+  end
+
+  // Event and level drivers
+  always @(negedge clk) begin
+    for (int e = 0; e < EVENTS; e++)
+      ev_intended[e] = events_on && !rst && ($urandom_range(255) < ev_rate[e]);
+    for (int f = 0; f < 2; f++)
+      late_intended[f] = 24'($urandom) & 24'((1 << late_max_bits) - 1);
+    if (levels_on && $urandom_range(7) == 0) begin
+      rx_active   = 2'($urandom);
+      pll_lock    = $urandom_range(7) != 0;
+      ring_used   = {14'($urandom), 14'($urandom)};
+      queue_depth = {11'($urandom), 11'($urandom)};
+      st_sending  = $urandom;
+      st_pending  = $urandom;
+      st_feed     = $urandom;
+      for (int p = 0; p < 32; p++)
+        st_comp[p] = 8'($urandom);
+    end
+  end
+
+  // ==========================================================================
+  // Units under test
+  // ==========================================================================
+  host_unit dut (
+    .clk, .rst,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .reset_n,
+    .pll_lock, .rx_active, .slot,
+    .ev_good, .ev_fcs_bad, .ev_runt, .ev_oversize, .ev_rx_error, .ev_cut,
+    .ev_overflow, .ev_released, .ev_late, .ev_ecc_corrected, .ev_ecc_uncorrectable,
+    .lateness, .ring_used, .queue_depth,
+    .hold,
+    .inject_arm, .inject_word, .inject_bit_a, .inject_bit_b, .inject_bit_b_en,
+    .inject_done,
+    .port_enable, .port_feed, .port_comp, .port_link_up,
+    .st_sending, .st_pending, .st_feed, .st_comp,
+    .ev_sent, .ev_passed,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in,
+    .phy_rst_n
+  );
+
+  // Second register file on a directly driven bus, for counter reads at
+  // every alignment with the sweep
+  logic        direct_rd   = 1'b0;
+  logic [15:0] direct_addr = '0;
+  logic [31:0] direct_rdata;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  register_file direct (
+    .clk, .rst(rst_direct),
+    .reg_wr(1'b0), .reg_rd(direct_rd), .reg_addr(direct_addr), .reg_wdata(32'd0),
+    .reg_rdata(direct_rdata),
+    .pll_lock, .rx_active, .slot,
+    .ev_good, .ev_fcs_bad, .ev_runt, .ev_oversize, .ev_rx_error, .ev_cut,
+    .ev_overflow, .ev_released, .ev_late, .ev_ecc_corrected, .ev_ecc_uncorrectable,
+    .lateness, .ring_used, .queue_depth,
+    .hold(),
+    .inject_arm(), .inject_word(), .inject_bit_a(), .inject_bit_b(), .inject_bit_b_en(),
+    .inject_done(2'b00),
+    .port_enable(), .port_feed(), .port_comp(), .port_link_up(),
+    .st_sending, .st_pending, .st_feed, .st_comp,
+    .ev_sent, .ev_passed,
+    .mdio_link('0), .phy_reset(),
+    .mdio_cmd_start(), .mdio_cmd_read(), .mdio_cmd_phy(), .mdio_cmd_reg(), .mdio_cmd_wdata(),
+    .mdio_cmd_busy(2'b00), .mdio_cmd_done(2'b00), .mdio_cmd_rdata('0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ==========================================================================
+  // Reference register model
+  // ==========================================================================
+  typedef struct {
+    longint      slot;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } commit_t;
+
+  commit_t          commits [$];
+  logic [31:0]      sh_scratch;
+  logic [24:0]      sh_ecc;
+  logic [15:0]      sh_phy_reset;
+  logic [31:0]      sh_mdio_cmd [2];
+  logic             sh_mdio_done [2];
+  logic [15:0]      sh_hold [2];
+  logic [31:0]      sh_enable, sh_feed;
+  logic [7:0]       sh_comp [32];
+  logic [1:0]       sh_force [32];
+  int unsigned      count_main [EVENTS];
+  int unsigned      count_direct [EVENTS];
+  logic [47:0]      sum_ref [2];
+  logic [23:0]      max_ref [2];
+  logic [15:0]      high_ref [2];
+
+  function automatic logic [15:0] clamp(input logic [31:0] value);
+    if (value < 500)   return 16'd500;
+    if (value > 50000) return 16'd50000;
+    return value[15:0];
+  endfunction
+
+  function automatic void reset_model();
+    sh_scratch   = '0;
+    sh_ecc       = '0;
+    sh_phy_reset = '0;
+    sh_enable    = '0;
+    sh_feed      = '0;
+    for (int b = 0; b < 2; b++) begin
+      sh_mdio_cmd[b]  = '0;
+      sh_mdio_done[b] = 1'b0;
+      sh_hold[b]      = 16'd500;
+      sum_ref[b]      = '0;
+      max_ref[b]      = '0;
+      high_ref[b]     = '0;
+    end
+    for (int p = 0; p < 32; p++) begin
+      sh_comp[p]  = '0;
+      sh_force[p] = '0;
+    end
+    for (int e = 0; e < EVENTS; e++)
+      count_main[e] = 0;
+    commits.delete();
+  endfunction
+
+  function automatic logic expected_link(input int p);
+    case (sh_force[p])
+      2'd1:    return 1'b0;
+      2'd2:    return 1'b1;
+      default: return dut.mdio_link[p / 16][p % 16];
+    endcase
+  endfunction
+
+  // Value a read returns, taken at the end of the second cycle after reg_rd
+  function automatic logic [31:0] ref_value(input logic [15:0] a, input bit main);
+    int f;
+    int p;
+    if (ev_of_addr.exists(int'(a)))
+      return main ? count_main[ev_of_addr[int'(a)]] : count_direct[ev_of_addr[int'(a)]];
+    if (a[15:8] == 8'h00)
+      case (a[7:0])
+        8'h00:   return 32'h4D44_5201;
+        8'h01:   return {29'd0, rx_active, pll_lock};
+        8'h02:   return 32'(slot);
+        8'h03:   return sh_scratch;
+        8'h04:   return {7'd0, sh_ecc};
+        8'h05:   return {16'd0, sh_phy_reset};
+        8'h06:   return {15'd0, dut.mdio_link[0]};
+        8'h07:   return {15'd0, dut.mdio_link[1]};
+        8'h08:   return sh_mdio_cmd[0];
+        8'h09:   return {dut.cmd_busy[0], 14'd0, sh_mdio_done[0], dut.cmd_rdata[0]};
+        8'h0A:   return sh_mdio_cmd[1];
+        8'h0B:   return {dut.cmd_busy[1], 14'd0, sh_mdio_done[1], dut.cmd_rdata[1]};
+        default: return '0;
+      endcase
+    if (a[15:8] == 8'h01 && a[7:6] == 2'b00) begin
+      f = int'(a[5]);
+      case (a[4:0])
+        5'h00:   return {16'd0, sh_hold[f]};
+        5'h0A:   return sum_ref[f][31:0];
+        5'h0B:   return {16'd0, high_ref[f]};
+        5'h0C:   return {8'd0, max_ref[f]};
+        5'h0F:   return {18'd0, ring_used[f]};
+        5'h10:   return {21'd0, queue_depth[f]};
+        default: return '0;
+      endcase
+    end
+    if (a[15:8] == 8'h02) begin
+      p = int'(a[7:3]);
+      case (a[2:0])
+        3'h0:    return {16'd0, sh_comp[p], 6'd0, sh_feed[p], sh_enable[p]};
+        3'h1:    return {16'd0, st_comp[p], 4'd0, st_feed[p], st_pending[p], st_sending[p],
+                         expected_link(p)};
+        3'h4:    return {30'd0, sh_force[p]};
+        default: return '0;
+      endcase
+    end
+    return '0;
+  endfunction
+
+  // Reference update at every tx_clk edge
+  int          read_due    = 0;
+  logic [15:0] read_addr   = '0;
+  logic [31:0] read_expect = '0;
+  int          read_serial = 0;
+  logic        clear_max [2];
+
+  typedef struct {
+    longint      snap_cycle;
+    longint      check_cycle;
+    logic [15:0] addr;
+    logic [31:0] expected;
+  } direct_read_t;
+
+  direct_read_t direct_reads [$];
+
+  always @(posedge clk) begin
+    // Read snapshots, before this cycle's events and commits
+    if (read_due > 0) begin
+      read_due--;
+      if (read_due == 0) begin
+        read_expect = ref_value(read_addr, 1'b1);
+        if (read_addr == 16'h010A || read_addr == 16'h012A)
+          high_ref[read_addr[5]] = sum_ref[read_addr[5]][47:32];
+        read_serial++;
+      end
+    end
+    if (dut.reg_rd) begin
+      read_due  = 2;
+      read_addr = dut.reg_addr;
+    end
+
+    foreach (direct_reads[i]) begin
+      if (direct_reads[i].snap_cycle == cycle)
+        direct_reads[i].expected = ref_value(direct_reads[i].addr, 1'b0);
+      if (direct_reads[i].check_cycle == cycle)
+        check("direct", direct_rdata == direct_reads[i].expected,
+              $sformatf("direct read %h: got %h expected %h", direct_reads[i].addr,
+                        direct_rdata, direct_reads[i].expected));
+    end
+    while (direct_reads.size() > 0 && direct_reads[0].check_cycle <= cycle)
+      void'(direct_reads.pop_front());
+
+    if (rst) begin
+      reset_model();
+    end else begin
+      // Arm and done flags
+      if (inject_done[sh_ecc[1]])
+        sh_ecc[0] = 1'b0;
+      for (int b = 0; b < 2; b++)
+        if (dut.cmd_done[b])
+          sh_mdio_done[b] = 1'b1;
+
+      // Writes whose effect starts in the next slot
+      clear_max[0] = 1'b0;
+      clear_max[1] = 1'b0;
+      while (commits.size() > 0 && SLOT_BITS'(commits[0].slot) == SLOT_BITS'(slot + 1'b1)) begin
+        apply_write(commits[0].addr, commits[0].data);
+        void'(commits.pop_front());
+      end
+
+      // Events of this cycle
+      for (int e = 0; e < EVENTS; e++)
+        if (ev_intended[e])
+          count_main[e]++;
+      for (int f = 0; f < 2; f++) begin
+        if (ev_intended[64 + 11*f + 8])
+          sum_ref[f] = sum_ref[f] + 48'(late_intended[f]);
+        if (clear_max[f])
+          max_ref[f] = '0;
+        else if (ev_intended[64 + 11*f + 8] && late_intended[f] > max_ref[f])
+          max_ref[f] = late_intended[f];
+      end
+    end
+
+    if (rst_direct) begin
+      for (int e = 0; e < EVENTS; e++)
+        count_direct[e] = 0;
+    end else begin
+      for (int e = 0; e < EVENTS; e++)
+        if (ev_intended[e])
+          count_direct[e]++;
+    end
+  end
+
+  function automatic void apply_write(input logic [15:0] a, input logic [31:0] d);
+    int p;
+    if (a == 16'h0003) sh_scratch   = d;
+    if (a == 16'h0004) sh_ecc       = d[24:0];
+    if (a == 16'h0005) sh_phy_reset = d[15:0];
+    if (a == 16'h0008 || a == 16'h000A) begin
+      sh_mdio_cmd[a[1]]  = d & 32'h9F1F_FFFF;
+      sh_mdio_done[a[1]] = 1'b0;
+    end
+    if (a == 16'h0100 || a == 16'h0120)
+      sh_hold[a[5]] = clamp(d);
+    if (a == 16'h010C || a == 16'h012C)
+      clear_max[a[5]] = 1'b1;
+    if (a[15:8] == 8'h02) begin
+      p = int'(a[7:3]);
+      if (a[2:0] == 3'h0) begin
+        sh_enable[p] = d[0];
+        sh_feed[p]   = d[1];
+        sh_comp[p]   = d[15:8];
+      end
+      if (a[2:0] == 3'h4)
+        sh_force[p] = d[1:0];
+    end
+  endfunction
+
+  // Paths that the tests must reach
+  int reached [string];
+
+  always @(posedge clk) begin
+    if (direct.host[4] && direct.forward[1])                      reached["forward from 1 ahead"]++;
+    if (direct.host[4] && direct.forward[2])                      reached["forward from 2 ahead"]++;
+    if (direct.host[4] && direct.forward[3])                      reached["forward from 3 ahead"]++;
+    if (direct.host[4] && direct.zero[4])                         reached["host read ahead of first pass"]++;
+    if (direct.host[4] && !direct.zero[4] && direct.first_pass)   reached["host read behind first pass"]++;
+    if (dut.spi.write_issue && !(dut.spi.write_clean && dut.spi.reset_sync[1]))
+      reached["write discarded in window"]++;
+    if (dut.reg_wr)                                               reached["write committed"]++;
+  end
+
+  // Outputs against the model, every cycle
+  bit     outputs_on = 1'b0;
+  longint last_change_slot = -1;
+  logic [511:0] outputs_now, outputs_before = '0;
+
+  always @(negedge clk) begin
+    outputs_now = {hold, inject_arm, inject_word, inject_bit_a, inject_bit_b, inject_bit_b_en,
+                   port_enable, port_feed, port_comp, port_link_up, phy_rst_n};
+    if (outputs_now != outputs_before)
+      last_change_slot = longint'(slot);
+    outputs_before = outputs_now;
+
+    if (outputs_on && !rst) begin
+      logic [31:0] comp_ok;
+      logic [31:0] link_ok;
+      for (int p = 0; p < 32; p++) begin
+        comp_ok[p] = port_comp[p] == sh_comp[p];
+        link_ok[p] = port_link_up[p] == expected_link(p);
+      end
+      check("output", hold[0] == sh_hold[0] && hold[1] == sh_hold[1], "hold output");
+      check("output", port_enable == sh_enable && port_feed == sh_feed && &comp_ok,
+            "port configuration output");
+      check("output", &link_ok, "port_link_up output");
+      check("output", phy_rst_n == ~sh_phy_reset, "PHY reset lines");
+      check("output", inject_arm == {sh_ecc[0] && sh_ecc[1], sh_ecc[0] && !sh_ecc[1]} &&
+                      inject_word == sh_ecc[9:2] && inject_bit_a == sh_ecc[16:10] &&
+                      inject_bit_b == sh_ecc[23:17] && inject_bit_b_en == sh_ecc[24],
+            "ECC injection outputs");
+      for (int b = 0; b < 2; b++)
+        check("output", dut.cmd_read[b] == sh_mdio_cmd[b][31] &&
+                        dut.cmd_phy[b] == sh_mdio_cmd[b][28:24] &&
+                        dut.cmd_reg[b] == sh_mdio_cmd[b][20:16] &&
+                        dut.cmd_wdata[b] == sh_mdio_cmd[b][15:0],
+              "MDIO command outputs");
+    end
+    if (rst)
+      check("por", phy_rst_n == '0, "PHY reset lines asserted in power-on reset");
+  end
+
+  // ==========================================================================
+  // SPI host
+  // ==========================================================================
+  int frames = 0;
+
+  // One frame of count bits. With pulse set, RESET_N falls at the last
+  // rising SCK edge plus offset (ps) and stays low for width. With in_reset
+  // set, RESET_N rises after CS_N has fallen, just ahead of the first SCK
+  // cycle. A pushed write goes to the model unless RESET_N is low at one of
+  // the eight tx_clk rising edges after its last SCK edge.
+  task automatic spi_frame(input logic [63:0] bits, input int count, input bit pulse,
+                           input int offset, input bit in_reset,
+                           output logic [31:0] rdata, output longint last_slot,
+                           input bit push = 1'b0, input logic [31:0] model_data = '0,
+                           input time width = RESET_PULSE);
+    time first_edge;
+    bit  hit;
+    time half;
+    frames++;
+    half = frames % 2 == 0 ? SCK_HALF : SCK_HALF + time'(2 * $urandom_range(999));
+    if ($time % 2 == 0) #1;
+    check("miso", spi_miso_oe == 1'b0, "MISO driven with CS_N high");
+    spi_cs_n = 1'b0;
+    if (in_reset) begin
+      #(CS_SETUP / 2);
+      reset_n = 1'b1;
+      #(CS_SETUP / 2);
+    end else begin
+      #(CS_SETUP);
+    end
+    rdata     = '0;
+    last_slot = 0;
+    for (int i = 0; i < count; i++) begin
+      spi_mosi = bits[63 - i];
+      if (pulse && i == count - 1)
+        fork
+          begin
+            if (offset < 0) #(half - time'(-offset));
+            else            #(half + time'(offset));
+            reset_n = 1'b0;
+            #(width);
+            reset_n = 1'b1;
+          end
+        join_none
+      #(half);
+      spi_sck = 1'b1;
+      if (i >= 24 && i < 32)
+        check("miso", spi_miso == 1'b0, "MISO not zero in the turnaround");
+      if (i >= 32)
+        rdata = {rdata[30:0], spi_miso};
+      if (i == 23)
+        address_slot = longint'(slot);
+      check("miso", spi_miso_oe == 1'b1, "MISO released with CS_N low");
+      last_slot = longint'(slot);
+      if (push && i == count - 1) begin
+        hit        = 1'b0;
+        first_edge = $time + 2 * TX_HALF - ($time - TX_HALF) % (2 * TX_HALF);
+        for (int e = 0; e < 8; e++)
+          if (pulse && first_edge + time'(e) * 2 * TX_HALF >= $time + time'(offset) &&
+              first_edge + time'(e) * 2 * TX_HALF < $time + time'(offset) + width)
+            hit = 1'b1;
+        if (!hit)
+          commits.push_back('{last_slot + LAG, bits[55:40], model_data});
+      end
+      #(half);
+      spi_sck = 1'b0;
+    end
+    #(CS_HOLD);
+    spi_cs_n = 1'b1;
+    #(CS_IDLE);
+  endtask
+
+  // Write, with the commit slot handed to the reference model
+  longint last_write_slot;
+  longint address_slot;
+
+  task automatic spi_write(input logic [15:0] addr, input logic [31:0] data,
+                           input bit expect_commit = 1'b1, input logic [31:0] corrupt = '0);
+    logic [31:0] unused;
+    spi_frame({8'h02, addr, data ^ corrupt, 8'h00}, 56, 1'b0, 0, 1'b0, unused,
+              last_write_slot, expect_commit, data);
+  endtask
+
+  // Read, checked against the reference value at its snapshot
+  task automatic spi_read(input logic [15:0] addr, output logic [31:0] data,
+                          input string group = "read");
+    int     serial;
+    longint unused;
+    serial = read_serial;
+    spi_frame({8'h03, addr, 40'd0}, 64, 1'b0, 0, 1'b0, data, unused);
+    check(group, read_serial == serial + 1, $sformatf("read %h: no single bus read", addr));
+    check(group, data == read_expect,
+          $sformatf("read %h: got %h expected %h", addr, data, read_expect));
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Stimulus changes just after a rising edge, as a flop output would
+  task automatic after_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
+  // ==========================================================================
+  // PHY models
+  // ==========================================================================
+  // Each bus answers at PHY addresses 1..17 where present is set. BMSR bit 2
+  // reads the link bit, other registers read what was last written.
+  logic [16:0] phy_present [2];
+  logic [16:0] phy_link [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_phy
+    logic        drive = 1'b0;
+    logic        value = 1'b1;
+    logic        line;
+    int          ones  = 0;
+    int          pos   = -1;
+    logic [12:0] header;
+    logic [15:0] data_out;
+    logic [15:0] shift_in;
+    logic [15:0] regs [32][32];
+    bit          answer;
+    bit          writing;
+    int          frames_bad = 0;
+    time         last_rise  = 0;
+    time         mdc_period = 0;
+
+    assign line       = mdio_oe[b] ? mdio_out[b] : (drive ? value : 1'b1);
+    assign mdio_in[b] = line;
+
+    initial
+      for (int a = 0; a < 32; a++)
+        for (int r = 0; r < 32; r++)
+          regs[a][r] = 16'(a * 256 + r + 16'h1000 * b);
+
+    always @(posedge mdc[b]) begin
+      mdc_period = $time - last_rise;
+      last_rise  = $time;
+      if (pos < 0) begin
+        if (line) begin
+          ones++;
+        end else begin
+          if (ones >= 32) begin
+            pos    = 32;
+            header = '0;
+          end
+          ones = 0;
+        end
+      end else begin
+        pos++;
+        if (pos <= 45)
+          header = {header[11:0], line};
+        if (pos == 45) begin
+          logic [4:0] phy;
+          logic [4:0] register;
+          phy      = header[9:5];
+          register = header[4:0];
+          answer   = 1'b0;
+          writing  = 1'b0;
+          if (!header[12] || header[11:10] == 2'b00 || header[11:10] == 2'b11) begin
+            frames_bad++;
+            pos = -1;
+          end else if (header[11:10] == 2'b10) begin
+            if (phy >= 1 && phy <= 17 && phy_present[b][phy - 1]) begin
+              answer   = 1'b1;
+              data_out = register == 5'd1 ? 16'h7849 | (16'(phy_link[b][phy - 1]) << 2)
+                                          : regs[phy][register];
+              if (fault == "mdio_link" && b == 0 && phy == 5'd5 && register == 5'd1)
+                data_out[2] = !data_out[2];
+              if (fault == "mdio_read" && register != 5'd1)
+                data_out[0] = !data_out[0];
+            end
+          end else begin
+            writing = phy >= 1 && phy <= 17 && phy_present[b][phy - 1];
+          end
+        end
+        if (pos >= 46 && pos <= 63 && answer) begin
+          if (pos == 46)      begin drive <= #(PHY_DELAY) 1'b1; value <= #(PHY_DELAY) 1'b0; end
+          else if (pos < 63)  value <= #(PHY_DELAY) data_out[15 - (pos - 47)];
+          else                drive <= #(PHY_DELAY) 1'b0;
+        end
+        if (pos == 46 && writing && line != 1'b1) frames_bad++;
+        if (pos == 47 && writing && line != 1'b0) frames_bad++;
+        if (pos >= 48 && pos <= 63)
+          shift_in = {shift_in[14:0], line};
+        if (pos == 63) begin
+          if (writing)
+            regs[header[9:5]][header[4:0]] = fault == "mdio_write" ? shift_in ^ 16'h1 : shift_in;
+          pos    = -1;
+          answer = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  longint      change_before;
+  logic        toggle_before;
+
+  task automatic power_on_reset(input int cycles);
+    after_edge();
+    rst        = 1'b1;
+    rst_direct = 1'b1;
+    wait_cycles(cycles - 1);
+    after_edge();
+    rst        = 1'b0;
+    rst_direct = 1'b0;
+    @(posedge clk);
+  endtask
+
+  // Every writable register, and a sample of read-only and unlisted ones
+  task automatic test_registers();
+    logic [15:0] rw_addr [$];
+    logic [31:0] rw_mask [$];
+    logic [31:0] data;
+    logic [31:0] got;
+    logic [15:0] fixed [$];
+    $display("%0t test: register write and read", $time);
+    rw_addr = '{16'h0003, 16'h0004, 16'h0005, 16'h0008, 16'h000A};
+    rw_mask = '{32'hFFFF_FFFF, 32'h01FF_FFFF, 32'h0000_FFFF, 32'h9F1F_FFFF, 32'h9F1F_FFFF};
+    for (int p = 0; p < 32; p++) begin
+      rw_addr.push_back(16'h0200 + 16'(8*p));
+      rw_mask.push_back(32'h0000_FF03);
+      rw_addr.push_back(16'h0200 + 16'(8*p) + 16'h4);
+      rw_mask.push_back(32'h0000_0003);
+    end
+    foreach (rw_addr[i]) begin
+      data = $urandom;
+      if (rw_addr[i] == 16'h0004) data[0] = 1'b1;
+      spi_write(rw_addr[i], data, 1'b1, (fault == "rw" && i == 7) ? 32'h100 : 32'h0);
+      spi_read(rw_addr[i], got, "rw");
+      check("rw", got == (data & rw_mask[i]),
+            $sformatf("register %h: wrote %h read %h", rw_addr[i], data, got));
+    end
+
+    // LATENESS_MAX is cleared by any write
+    for (int f = 0; f < 2; f++) begin
+      spi_write(16'h010C + 16'(32*f), $urandom);
+      spi_read(16'h010C + 16'(32*f), got, "rw");
+      check("rw", got == 0, "LATENESS_MAX not cleared by a write");
+    end
+
+    // Read-only and unlisted addresses ignore writes
+    fixed = '{16'h0000, 16'h0001, 16'h0006, 16'h0009, 16'h000C, 16'h00FF, 16'h0101,
+              16'h010F, 16'h0111, 16'h011F, 16'h0201, 16'h0202, 16'h0205, 16'h0207,
+              16'h0300, 16'h8000, 16'hFFFF};
+    foreach (fixed[i]) begin
+      spi_write(fixed[i], $urandom);
+      spi_read(fixed[i], got, "rw");
+    end
+    spi_read(16'h0000, got, "rw");
+    check("rw", got == 32'h4D44_5201, "ID");
+
+    // ECC arm cleared by the matching feed only
+    spi_write(16'h0004, 32'h0000_0003);
+    wait_cycles(20);
+    @(negedge clk) inject_done = 2'b01;
+    @(negedge clk) inject_done = 2'b00;
+    wait_cycles(2);
+    check("rw", inject_arm == 2'b10, "ECC arm cleared by the other feed");
+    @(negedge clk) inject_done = 2'b10;
+    @(negedge clk) inject_done = 2'b00;
+    wait_cycles(2);
+    check("rw", inject_arm == 2'b00, "ECC arm not cleared by its feed");
+    spi_read(16'h0004, got, "rw");
+    check("rw", got == 32'h0000_0002, "ECC_INJECT after use");
+  endtask
+
+  // HOLD writes clamp to 500..50,000
+  task automatic test_clamp();
+    logic [31:0] tries [$];
+    logic [31:0] got;
+    $display("%0t test: HOLD clamp", $time);
+    tries = '{32'd0, 32'd1, 32'd499, 32'd500, 32'd501, 32'd25000, 32'd49999, 32'd50000,
+              32'd50001, 32'd65535, 32'h0001_0000, 32'h0001_01F4, 32'hFFFF_FFFF};
+    foreach (tries[i])
+      for (int f = 0; f < 2; f++) begin
+        spi_write(16'h0100 + 16'(32*f), tries[i], 1'b1,
+                  (fault == "clamp" && i == 2 && f == 0) ? tries[i] ^ (tries[i] + 2) : 32'h0);
+        spi_read(16'h0100 + 16'(32*f), got, "clamp");
+        check("clamp", got == {16'd0, clamp(tries[i])},
+              $sformatf("HOLD %0d: read %0d", tries[i], got));
+        check("clamp", hold[f] == clamp(tries[i]), "hold output");
+      end
+  endtask
+
+  // Counters under random events, read over SPI
+  task automatic test_counters();
+    logic [31:0] got;
+    $display("%0t test: counters", $time);
+    events_on = 1'b1;
+    levels_on = 1'b1;
+    wait_cycles(500);
+    if (fault == "counter") begin
+      @(negedge clk) ev_extra[4] = 1'b1;
+      @(negedge clk) ev_extra[4] = 1'b0;
+    end
+    for (int e = 0; e < EVENTS; e++)
+      spi_read(ev_addr[e], got, "counter");
+    for (int i = 0; i < 60; i++) begin
+      logic [15:0] a;
+      case ($urandom_range(3))
+        0:       a = ev_addr[$urandom_range(EVENTS - 1)];
+        1:       a = 16'h0200 + 16'(8 * $urandom_range(31)) + 16'h1;
+        2:       a = 16'h0100 + 16'(32 * $urandom_range(1)) + 16'($urandom_range(5'h10));
+        default: a = 16'($urandom_range(11));
+      endcase
+      spi_read(a, got, "counter");
+    end
+
+    // An event input that never stops keeps counting exactly
+    spi_read(ev_addr[0], got, "counter");
+    check("counter", got > 0, "rate-1 counter did not move");
+
+    // Inputs sampled by the read. SLOT reads S(t) + 8 for the 24th SCK edge
+    // at t, because reg_rd follows in slot S(t) + 6.
+    for (int i = 0; i < 8; i++) begin
+      #(time'($urandom_range(7999)));
+      spi_read(16'h0002, got, "counter");
+      check("counter", got == 32'(SLOT_BITS'(address_slot + 8)),
+            $sformatf("SLOT read %0d, 24th SCK edge in slot %0d", got, address_slot));
+    end
+    spi_read(16'h0001, got, "counter");
+  endtask
+
+  // Counter reads at every alignment with the counter sweep. The bus
+  // carries at most one read in 16 cycles, as the SPI slave guarantees.
+  // Index i of the store is port i/2 below 64 and feed (i-64)/16 above.
+  function automatic logic [15:0] counter_addr(input int index);
+    logic [15:0] a;
+    if (index < 64)
+      a = 16'h0200 + 16'(8 * (index / 2)) + 16'(2 + index % 2);
+    else
+      a = 16'h0100 + 16'(32 * ((index - 64) / 16)) + 16'((index - 64) % 16);
+    return ev_of_addr.exists(int'(a)) ? a : 16'h0000;
+  endfunction
+
+  task automatic test_direct();
+    logic [15:0] a;
+    $display("%0t test: counter store alignment", $time);
+    events_on = 1'b1;
+
+    // First pass after reset, reads ahead of and behind the sweep
+    for (int round = 0; round < 40; round++) begin
+      after_edge();
+      rst_direct = 1'b1;
+      wait_cycles(3);
+      after_edge();
+      rst_direct = 1'b0;
+      wait_cycles($urandom_range(15));
+      for (int i = 0; i < 6; i++) begin
+        direct_read(ev_addr[$urandom_range(EVENTS - 1)]);
+        wait_cycles(14 + $urandom_range(4));
+      end
+      wait_cycles(8);
+    end
+
+    // Steady state, half the reads just ahead of or behind the sweep
+    for (int i = 0; i < 3000; i++) begin
+      a = 16'h0000;
+      if (i % 2 == 0)
+        a = counter_addr((int'(direct.sweep) + 96 + $urandom_range(8) - 4) % 96);
+      if (a == 16'h0000)
+        a = ev_addr[$urandom_range(EVENTS - 1)];
+      direct_read(a);
+      wait_cycles(14 + $urandom_range(40));
+    end
+    wait_cycles(20);
+  endtask
+
+  // The snapshot is taken at the end of the second cycle after reg_rd and
+  // reg_rdata holds the result in the seventh
+  task automatic direct_read(input logic [15:0] addr);
+    after_edge();
+    direct_rd   = 1'b1;
+    direct_addr = addr;
+    direct_reads.push_back('{cycle + 2, cycle + 7, addr, 32'd0});
+    after_edge();
+    direct_rd = 1'b0;
+  endtask
+
+  // LATENESS_SUM_LO latches the high half for LATENESS_SUM_HI
+  task automatic test_latch();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] again;
+    logic [31:0] got;
+    $display("%0t test: lateness sum latch", $time);
+    events_on     = 1'b1;
+    late_max_bits = 24;
+    ev_rate[64 + 8]      = 200;
+    ev_rate[64 + 11 + 8] = 200;
+    for (int f = 0; f < 2; f++) begin
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(2000 + $urandom_range(2000));
+        if (fault == "latch" && f == 1 && i == 2) begin
+          @(negedge clk) late_extra[1] = 24'd1;
+          repeat (32) @(negedge clk);
+          late_extra[1] = 24'd0;
+        end
+        spi_read(16'h010A + 16'(32*f), low, "latch");
+        wait_cycles(2000);
+        spi_read(16'h010B + 16'(32*f), high, "latch");
+        spi_read(16'h010B + 16'(32*f), again, "latch");
+        check("latch", high == again, "LATENESS_SUM_HI changed without a LO read");
+        check("latch", sum_ref[f][47:32] != high[15:0] || i == 0,
+              "sum high half did not move past the latch");
+        spi_read(16'h010C + 16'(32*f), got, "latch");
+      end
+      check("latch", high != 0, "lateness sum never passed 2^32");
+      spi_write(16'h010C + 16'(32*f), 32'd0);
+      spi_read(16'h010C + 16'(32*f), got, "latch");
+    end
+  endtask
+
+  // A write lands exactly WRITE_COMMIT_LAG slots after its last SCK edge
+  task automatic test_lag();
+    $display("%0t test: write commit lag", $time);
+    events_on = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      logic [15:0] a;
+      logic [31:0] d;
+      #(time'($urandom_range(7999)));
+      case (i % 6)
+        0:       begin a = 16'h0200 + 16'(8 * (i % 32)); d = {16'd0, sh_comp[i % 32] + 8'd1, 8'd1}; end
+        1:       begin a = 16'h0100 + 16'(32 * (i % 2)); d = 32'd600 + 32'(i); end
+        2:       begin a = 16'h0005;                     d = 32'(i + 1); end
+        3:       begin a = 16'h0204 + 16'(8 * (i % 32)); d = port_link_up[i % 32] ? 32'd1 : 32'd2; end
+        4:       begin a = 16'h0004;                     d = 32'(i << 2); end
+        default: begin a = 16'h0200 + 16'(8 * (i % 32)); d = {16'd0, sh_comp[i % 32], 8'(~sh_enable[i % 32])}; end
+      endcase
+      change_before = last_change_slot;
+      spi_write(a, d);
+      wait_cycles(LAG + 8);
+      check("lag", last_change_slot != change_before, $sformatf("write %h: no output change", a));
+      check("lag", last_change_slot == last_write_slot + LAG,
+            $sformatf("write %h: output changed in slot %0d, last SCK edge in slot %0d",
+                      a, last_change_slot, last_write_slot));
+    end
+    spi_write(16'h0005, 32'd0);
+    wait_cycles(20);
+  endtask
+
+  // RESET_N near the start of a frame and around the last SCK edge
+  task automatic test_host_reset();
+    logic [31:0] got;
+    logic [31:0] unused;
+    longint      last;
+    $display("%0t test: host reset", $time);
+    events_on = 1'b0;
+
+    // CS_N falls in reset, the write starts in the first SCK cycle after release
+    for (int i = 0; i < 8; i++) begin
+      reset_n = 1'b0;
+      #(RESET_PULSE + time'(2 * $urandom_range(4999)));
+      if (fault == "reset_early") begin
+        reset_n = 1'b1;
+        spi_frame({8'h02, 16'h0003, 32'hDEAD_0000 + 32'(i), 8'h00}, 56, 1'b0, 0, 1'b0,
+                  unused, last);
+      end else begin
+        spi_frame({8'h02, 16'h0003, 32'hDEAD_0000 + 32'(i), 8'h00}, 56, 1'b0, 0, 1'b1,
+                  unused, last);
+      end
+      wait_cycles(LAG + 8);
+      spi_read(16'h0003, got, "reset_early");
+      check("reset_early", got == sh_scratch && got != 32'hDEAD_0000 + 32'(i),
+            "write whose CS_N fell in reset was taken");
+      #(RESET_GAP);
+
+      // Released with CS_N high, CS_N falls 100 ns later: taken
+      reset_n = 1'b0;
+      #(RESET_PULSE);
+      reset_n = 1'b1;
+      #(RESET_GAP);
+      spi_write(16'h0003, 32'hBEEF_0000 + 32'(i));
+      wait_cycles(LAG + 8);
+      spi_read(16'h0003, got, "reset_early");
+      check("reset_early", got == 32'hBEEF_0000 + 32'(i), "write after a reset release was lost");
+    end
+
+    // RESET_N falls later, inside the check window or just past it. Every
+    // other pulse is shorter than the interface minimum, so that each cycle
+    // of the window is seen to count on its own.
+    for (int i = 0; i < 60; i++) begin
+      int          offset;
+      logic [31:0] d;
+      time         width;
+      offset = 1 + 2 * $urandom_range(50000);
+      d      = $urandom;
+      width  = i % 2 == 0 ? RESET_PULSE : time'(20000 + 2 * $urandom_range(5000));
+      #(time'($urandom_range(7999)));
+      toggle_before = dut.spi.write_toggle;
+      spi_frame({8'h02, 16'h0003, d, 8'h00}, 56, 1'b1, offset, 1'b0, unused, last, 1'b1, d,
+                width);
+      #(RESET_PULSE + RESET_GAP);
+      wait_cycles(LAG + 8);
+      if (sh_scratch == d) reached["write after RESET_N window"]++;
+      else                 reached["write with RESET_N in window"]++;
+      spi_read(16'h0003, got, "reset_window");
+      check("reset_window", dut.spi.write_toggle != toggle_before, "write toggle did not flip");
+    end
+
+    // RESET_N falls 1 ns before, at, and 1 ns after the last SCK edge
+    for (int i = 0; i < 24; i++) begin
+      int          offset;
+      logic [15:0] a;
+      logic [31:0] d;
+      offset = 1000 * (i % 3) - 1000;
+      #(time'($urandom_range(7999)));
+      case ((i / 3) % 4)
+        0:       begin a = 16'h0003;                     d = $urandom; end
+        1:       begin a = 16'h0200 + 16'(8 * (i % 32)); d = {16'd0, 8'($urandom), 8'h03}; end
+        2:       begin a = 16'h0100 + 16'(32 * (i % 2)); d = 32'd700 + 32'(i); end
+        default: begin a = 16'h0204 + 16'(8 * (i % 32)); d = 32'd2 - 32'(sh_force[i % 32] == 2); end
+      endcase
+      change_before = last_change_slot;
+      toggle_before = dut.spi.write_toggle;
+      if (fault == "reset_edge" && i == 4)
+        spi_frame({8'h02, a, d, 8'h00}, 56, 1'b0, 0, 1'b0, unused, last);
+      else
+        spi_frame({8'h02, a, d, 8'h00}, 56, 1'b1, offset, 1'b0, unused, last);
+      if (dut.spi.write_toggle == toggle_before)
+        reached["write cut before its last edge"]++;
+      else
+        reached["write toggle flipped under reset"]++;
+      #(RESET_PULSE + RESET_GAP);
+      wait_cycles(LAG + 8);
+      check("reset_edge", last_change_slot == change_before,
+            $sformatf("write %h with RESET_N at %0d ps changed an output", a, offset));
+      spi_read(a, got, "reset_edge");
+      check("reset_edge", got == ref_value(a, 1'b1),
+            $sformatf("write %h with RESET_N at %0d ps changed the register", a, offset));
+
+      // The next write goes through
+      spi_write(16'h0003, 32'(i));
+      wait_cycles(LAG + 8);
+      spi_read(16'h0003, got, "reset_edge");
+      check("reset_edge", got == 32'(i), "write after a reset pulse was lost");
+    end
+  endtask
+
+  // Link polling, forced links and host MDIO commands
+  function automatic logic [15:0] phy_register(input int b, input int phy, input int register);
+    return b == 0 ? g_phy[0].regs[phy][register] : g_phy[1].regs[phy][register];
+  endfunction
+
+  task automatic test_mdio();
+    logic [31:0] got;
+    $display("%0t test: MDIO", $time);
+    events_on = 1'b0;
+    levels_on = 1'b0;
+    phy_present[0] = 17'h1FFFF & ~17'h00100;
+    phy_present[1] = 17'h1FFFF;
+    phy_link[0]    = 17'h15A5B;
+    phy_link[1]    = 17'h0C3F0;
+    for (int p = 0; p < 32; p++)
+      spi_write(16'h0204 + 16'(8*p), 32'd0);
+    wait_cycles(2 * POLL_CYCLES + 200);
+
+    check("mdio_clock", g_phy[0].mdc_period == 400000 && g_phy[1].mdc_period == 400000,
+          $sformatf("MDC period %0d ps", g_phy[0].mdc_period));
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 2; b++) begin
+        spi_read(16'h0006 + 16'(b), got, "mdio_link");
+        check("mdio_link", got == {15'd0, phy_link[b] & phy_present[b]},
+              $sformatf("LINK_STATUS%0d %h, PHYs %h", b, got, phy_link[b] & phy_present[b]));
+      end
+      for (int p = 0; p < 32; p++)
+        check("mdio_link", port_link_up[p] == (phy_link[p / 16][p % 16] && phy_present[p / 16][p % 16]),
+              $sformatf("port %0d link_up", p));
+      for (int p = 0; p < 32; p++) begin
+        spi_read(16'h0201 + 16'(8*p), got, "mdio_link");
+        check("mdio_link", got[0] == (phy_link[p / 16][p % 16] && phy_present[p / 16][p % 16]),
+              $sformatf("port %0d STATE link", p));
+      end
+      phy_link[0] = ~phy_link[0];
+      phy_link[1] = 17'h1_2481;
+      wait_cycles(POLL_CYCLES + 4000);
+    end
+
+    // Forced links
+    for (int p = 0; p < 32; p++)
+      spi_write(16'h0204 + 16'(8*p), 32'(p % 4));
+    wait_cycles(20);
+    for (int p = 0; p < 32; p++) begin
+      logic up;
+      up = p % 4 == 2 || (p % 4 != 1 && phy_link[p / 16][p % 16] && phy_present[p / 16][p % 16]);
+      check("mdio_link", port_link_up[p] == up, $sformatf("port %0d forced link", p));
+    end
+
+    // Host reads and writes on both buses
+    for (int b = 0; b < 2; b++) begin
+      mdio_command(b, {1'b1, 2'b00, 5'd3, 3'b000, 5'd2, 16'd0}, got);
+      check("mdio_command", got[15:0] == phy_register(b, 3, 2) && got[16],
+            $sformatf("bus %0d read: %h expected %h", b, got, phy_register(b, 3, 2)));
+      mdio_command(b, {1'b0, 2'b00, 5'd7, 3'b000, 5'd4, 16'hBEE0 + 16'(b)}, got);
+      check("mdio_command", phy_register(b, 7, 4) == 16'hBEE0 + 16'(b) && got[16],
+            $sformatf("bus %0d write: PHY holds %h", b, phy_register(b, 7, 4)));
+      mdio_command(b, {1'b1, 2'b00, 5'd17, 3'b000, 5'd1, 16'd0}, got);
+      check("mdio_command", got[15:0] == (16'h7849 | (16'(phy_link[b][16]) << 2)),
+            $sformatf("bus %0d BMSR read of PHY 17: %h", b, got));
+      mdio_command(b, {1'b1, 2'b00, 5'd7, 3'b000, 5'd4, 16'd0}, got);
+      check("mdio_command", got[15:0] == 16'hBEE0 + 16'(b),
+            $sformatf("bus %0d read back: %h", b, got));
+    end
+    check("mdio_command", g_phy[0].frames_bad == 0 && g_phy[1].frames_bad == 0,
+          "malformed MDIO frames seen by the PHY models");
+  endtask
+
+  task automatic mdio_command(input int b, input logic [31:0] command, output logic [31:0] data);
+    spi_write(16'h0008 + 16'(2*b), command);
+    wait_cycles(20);
+    spi_read(16'h0009 + 16'(2*b), data, "mdio_command");
+    check("mdio_command", data[31], "busy not set by MDIO_CMD");
+    for (int i = 0; i < 200; i++) begin
+      wait_cycles(500);
+      spi_read(16'h0009 + 16'(2*b), data, "mdio_command");
+      if (!data[31]) break;
+    end
+    check("mdio_command", !data[31], "MDIO command never finished");
+  endtask
+
+  // Power-on reset in mid-traffic, then an access right after it ends
+  task automatic test_power_on_reset();
+    logic [31:0] got;
+    logic [31:0] unused;
+    longint      last;
+    $display("%0t test: power-on reset", $time);
+    events_on = 1'b1;
+    spi_write(16'h0003, 32'h1234_5678);
+    spi_write(16'h0100, 32'd9000);
+    spi_write(16'h0200, 32'h0000_2A03);
+    wait_cycles(20);
+
+    // CS_N falls inside the reset: ignored
+    fork
+      begin
+        #(SCK_HALF * 8);
+        power_on_reset(8);
+      end
+    join_none
+    spi_frame({8'h02, 16'h0003, 32'hBAD0_0001, 8'h00}, 56, 1'b0, 0, 1'b0, unused, last);
+    wait_cycles(LAG + 8);
+    spi_read(16'h0003, got, "por");
+    check("por", got == 0, "register not cleared, or frame cut by reset was taken");
+    spi_read(16'h0100, got, "por");
+    check("por", got == 500, "HOLD reset value");
+    spi_read(16'h0200, got, "por");
+    check("por", got == 0, "CONFIG reset value");
+
+    // CS_N falls in the first cycle after the reset ends
+    power_on_reset(6);
+    spi_write(16'h0003, 32'h0000_00A5);
+    wait_cycles(LAG + 8);
+    spi_read(16'h0003, got, "por");
+    check("por", got == 32'h0000_00A5, "write in the first cycle after reset was lost");
+    for (int e = 0; e < EVENTS; e += 7)
+      spi_read(ev_addr[e], got, "por");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    if (fault != "")
+      $display("bad input: %s", fault);
+    phy_present[0] = '0;
+    phy_present[1] = '0;
+    phy_link[0]    = '0;
+    phy_link[1]    = '0;
+    reset_model();
+
+    reset_n = 1'b0;
+    power_on_reset(10);
+    #(RESET_GAP);
+    reset_n = 1'b1;
+    #(RESET_GAP);
+    outputs_on = 1'b1;
+
+    test_registers();
+    test_clamp();
+    test_lag();
+    test_host_reset();
+    test_counters();
+    test_direct();
+    test_latch();
+    test_mdio();
+    test_power_on_reset();
+
+    check("cover", reached["forward from 1 ahead"] > 0 && reached["forward from 2 ahead"] > 0 &&
+                   reached["forward from 3 ahead"] > 0 &&
+                   reached["host read ahead of first pass"] > 0 &&
+                   reached["host read behind first pass"] > 0,
+          "counter store paths not reached");
+    check("cover", reached["write discarded in window"] > 0, "reset window never discarded a write");
+    check("cover", reached["write after RESET_N window"] > 0 &&
+                   reached["write with RESET_N in window"] > 0,
+          "RESET_N never met both sides of the window edge");
+
+    $display("path                              count");
+    foreach (reached[path])
+      $display("%-30s %8d", path, reached[path]);
+    $display("check group    checks  errors");
+    foreach (check_count[group])
+      $display("%-12s %8d %7d", group, check_count[group], error_count[group]);
+    if (errors == 0 && check_count.size() > 0)
+      $display("PASS host_tb");
+    else
+      $display("FAIL host_tb: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

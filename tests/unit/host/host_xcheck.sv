@@ -1,0 +1,73 @@
+// ============================================================================
+// host_xcheck.sv
+// Four-state check of host outputs after reset
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module host_xcheck;
+
+  logic       clk = 1'b0;
+  logic       rst = 1'b1;
+  logic [1:0] mdio_level = 2'b11;
+  int         unknown = 0;
+
+  always #4000 clk = !clk;
+
+  logic             spi_miso, spi_miso_oe;
+  logic [1:0][15:0] hold;
+  logic [1:0]       inject_arm;
+  logic [7:0]       inject_word;
+  logic [6:0]       inject_bit_a, inject_bit_b;
+  logic             inject_bit_b_en;
+  logic [31:0]      port_enable, port_feed, port_link_up;
+  logic [31:0][7:0] port_comp;
+  logic [1:0]       mdc, mdio_out, mdio_oe;
+  logic [15:0]      phy_rst_n;
+
+  // Inputs idle, MDIO pulled up, no host activity
+  host_unit dut (
+    .clk, .rst,
+    .spi_sck(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso, .spi_miso_oe,
+    .reset_n(1'b1),
+    .pll_lock(1'b1), .rx_active(2'b00), .slot(24'd0),
+    .ev_good(2'b00), .ev_fcs_bad(2'b00), .ev_runt(2'b00), .ev_oversize(2'b00),
+    .ev_rx_error(2'b00), .ev_cut(2'b00), .ev_overflow(2'b00), .ev_released(2'b00),
+    .ev_late(2'b00), .ev_ecc_corrected(2'b00), .ev_ecc_uncorrectable(2'b00),
+    .lateness('0), .ring_used('0), .queue_depth('0),
+    .hold,
+    .inject_arm, .inject_word, .inject_bit_a, .inject_bit_b, .inject_bit_b_en,
+    .inject_done(2'b00),
+    .port_enable, .port_feed, .port_comp, .port_link_up,
+    .st_sending('0), .st_pending('0), .st_feed('0), .st_comp('0),
+    .ev_sent('0), .ev_passed('0),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_level),
+    .phy_rst_n
+  );
+
+  // Every control output after reset
+  always @(negedge clk)
+    if (!rst && ($isunknown({spi_miso, spi_miso_oe, hold, inject_arm, inject_word, inject_bit_a,
+                             inject_bit_b, inject_bit_b_en, port_enable, port_feed, port_comp,
+                             port_link_up, mdc, mdio_out, mdio_oe, phy_rst_n,
+                             dut.reg_wr, dut.reg_rd, dut.cmd_busy, dut.cmd_done}))) begin
+      unknown++;
+      if (unknown <= 5)
+        $display("%0t unknown control output", $time);
+    end
+
+  // A floating MDIO line is the bad input that must show up here
+  initial begin
+    if ($test$plusargs("bad_mdio"))
+      mdio_level = 2'bxx;
+    repeat (8) @(posedge clk);
+    #1 rst = 1'b0;
+    repeat (20000) @(posedge clk);
+    if (unknown == 0)
+      $display("PASS host_xcheck");
+    else
+      $display("FAIL host_xcheck: %0d cycles with unknown outputs", unknown);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,7 @@
+# ============================================================================
+# ooc_clocks.py
+# Clock constraints for the host unit timing run
+# ============================================================================
+ctx.addClock("clk", 125)
+ctx.addClock("spi_sck", 25)
+ctx.addClock("spi_cs_n", 25)

@@ -1,0 +1,99 @@
+#!/bin/sh
+# ============================================================================
+# run.sh
+# Host interface testbench build and run
+# ============================================================================
+# tests/unit/host/run.sh            build and run, prints PASS host_tb and
+#                                   PASS host_xcheck
+# tests/unit/host/run.sh faults     every bad input must make the run fail
+# tests/unit/host/run.sh mutants    every planted design fault must fail
+
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/host/sim
+mode=${1:-run}
+
+build() {
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ps/1ps --top-module host_tb --Mdir "$2" -o host_tb \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+    "$root/rtl/mdr_pkg.sv" "$1/spi_slave.sv" "$1/register_file.sv" "$1/mdio_master.sv" \
+    "$root/tests/unit/host/host_unit.sv" "$root/tests/unit/host/host_tb.sv" > "$2.log" 2>&1
+}
+
+mkdir -p "$out"
+
+# Clean design
+build "$root/rtl" "$out/obj"
+"$out/obj/host_tb" > "$out/run.log"
+tail -n 40 "$out/run.log"
+grep -q "^PASS host_tb" "$out/run.log"
+
+# Four-state outputs after reset
+iverilog -g2012 -o "$out/xcheck.vvp" "$root/rtl/mdr_pkg.sv" "$root/rtl/spi_slave.sv" \
+  "$root/rtl/register_file.sv" "$root/rtl/mdio_master.sv" \
+  "$root/tests/unit/host/host_unit.sv" "$root/tests/unit/host/host_xcheck.sv" 2> "$out/xcheck_build.log"
+vvp -n "$out/xcheck.vvp" > "$out/xcheck.log"
+grep "host_xcheck" "$out/xcheck.log"
+grep -q "^PASS host_xcheck" "$out/xcheck.log"
+
+# Bad inputs
+if [ "$mode" = faults ]; then
+  status=0
+  for fault in rw counter latch clamp reset_early reset_edge mdio_link mdio_read mdio_write; do
+    "$out/obj/host_tb" +fault=$fault > "$out/fault_$fault.log"
+    if grep -q "^PASS host_tb" "$out/fault_$fault.log"; then
+      echo "bad input $fault: not detected"
+      status=1
+    else
+      echo "bad input $fault: $(grep -m1 ERROR "$out/fault_$fault.log")"
+    fi
+  done
+  vvp -n "$out/xcheck.vvp" +bad_mdio > "$out/fault_xcheck.log"
+  if grep -q "^PASS host_xcheck" "$out/fault_xcheck.log"; then
+    echo "bad input floating MDIO: not detected"
+    status=1
+  else
+    echo "bad input floating MDIO: $(grep -m1 host_xcheck "$out/fault_xcheck.log")"
+  fi
+  exit $status
+fi
+
+# Planted design faults, each in a copy of the sources
+if [ "$mode" = mutants ]; then
+  status=0
+  while IFS='%' read -r name file before after; do
+    dir=$out/mutant_$name
+    rm -rf "$dir"
+    mkdir -p "$dir/rtl"
+    cp "$root/rtl/spi_slave.sv" "$root/rtl/register_file.sv" "$root/rtl/mdio_master.sv" "$dir/rtl/"
+    python3 -c 'import sys
+path, before, after = sys.argv[1:]
+text = open(path).read()
+assert text.count(before) == 1, "mutation site not found"
+open(path, "w").write(text.replace(before, after))' "$dir/rtl/$file" "$before" "$after"
+    if ! build "$dir/rtl" "$dir/obj"; then
+      echo "mutant $name: does not build"
+      status=1
+      continue
+    fi
+    "$dir/obj/host_tb" > "$dir/run.log" || true
+    if grep -q "^PASS host_tb" "$dir/run.log"; then
+      echo "mutant $name: not detected"
+      status=1
+    else
+      echo "mutant $name: $(grep -m1 ERROR "$dir/run.log")"
+    fi
+  done <<'EOF'
+lag%spi_slave.sv%COMMIT_WAIT  = 8;%COMMIT_WAIT  = 9;
+release%spi_slave.sv%assign frame_clear = spi_cs_n || !frame_enable;%assign frame_clear = spi_cs_n || slave_reset;
+window%spi_slave.sv%write_clean <= write_clean && reset_sync[1];%write_clean <= write_clean;
+forward%register_file.sv%else if (forward[3]) base_4 = sum[7];%else if (1'b0) base_4 = sum[7];
+first_pass%register_file.sv%assign zero_0  = first_pass && index_0 >= sweep;%assign zero_0  = first_pass && !host_counter;
+latch%register_file.sv%addr_a[5] == 1'(f) && addr_a[4:0] == FEED_LATE_SUM_LO)%addr_a[5] == 1'(f) && addr_a[4:0] == FEED_LATE_SUM_HI)
+clamp%register_file.sv%if (value < 32'(HOLD_MIN))%if (value[15:0] < 16'(HOLD_MIN))
+turnaround%mdio_master.sv%link[i] <= turnaround_ok && data_in[LINK_BIT];%link[i] <= data_in[LINK_BIT];
+EOF
+  exit $status
+fi
