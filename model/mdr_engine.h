@@ -1,0 +1,85 @@
+// ============================================================================
+// mdr_engine.h
+// Model engine shared by the feed and port code
+// ============================================================================
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <utility>
+#include <vector>
+
+#include "mdr_internal.h"
+
+namespace mdr {
+
+void end_with_bad_fcs(std::vector<uint8_t>& wire, int length, int bad_word);
+
+struct RegisterWrite {
+  int64_t slot;
+  uint16_t addr;
+  uint32_t value;
+};
+
+struct Engine {
+  explicit Engine(const Config& settings);
+
+  Config config;
+  int64_t half = 0;
+  bool origin_set = false;
+  int64_t t0 = 0;
+  int64_t period = 8'000'000;
+  int64_t last_time = NEVER;
+  int64_t processed = -1;
+
+  std::array<Ingress, 2> ingress;
+  std::array<Feed, 2> feeds;
+  std::array<Port, 32> port_list;
+  std::vector<std::pair<int64_t, uint32_t>> inject_writes;
+  std::deque<RegisterWrite> register_writes;
+  std::vector<uint32_t> registers;
+  std::vector<Launch> launches;
+
+  // Time axis
+  int64_t slot_of(int64_t t) const;
+  void check_time(int64_t t, const char* call);
+
+  // Ingress
+  void count_activity(Ingress& receiver, int64_t cycle, bool active);
+  void count_quiet(Ingress& receiver, int64_t cycle, int64_t cycles);
+  void close_cycles(Ingress& receiver, int64_t through);
+  void apply_rx_events(Ingress& receiver, int64_t slot);
+  void fifo_write(Ingress& receiver, int64_t slot, uint8_t kind, uint8_t value, int64_t stamp);
+  void rx_edge(int f, int64_t t, uint8_t byte, bool dv, bool er);
+
+  // Writer, calendar, playout
+  void apply_frees(Feed& feed, int64_t slot);
+  bool inject_armed(Feed& feed, int f, int64_t slot);
+  void count_status(Feed& feed, uint8_t status);
+  void writer_symbol(int f, const Symbol& symbol);
+  void writer_reset(int f, const ResetEvent& event);
+  void advance_feed(int f, int64_t slot);
+  int64_t hold_at(const Feed& feed, int64_t slot) const;
+  int64_t compute_start(Feed& feed, const Descriptor& descriptor, int64_t earliest);
+  void advance_calendar(int f, int64_t slot);
+  void start_frame(int f, int64_t start);
+
+  // Egress ports
+  enum TapKind { TAP_IDLE, TAP_SOF, TAP_BODY };
+  TapKind lookup(int f, int64_t x, const StreamFrame** frame) const;
+  void port_input(int port, int64_t slot, InputKind kind, uint32_t value);
+  void notify_ports(int f, const StreamFrame& frame);
+  void port_step(Port& port, int64_t slot);
+  int64_t port_next_event(const Port& port) const;
+  void advance_ports(int64_t slot);
+
+  // Host
+  void host_write(int64_t t, uint16_t addr, uint32_t data);
+  void run_until(int64_t slot);
+  std::vector<Launch> take_launches();
+  uint32_t read_register(uint16_t addr);
+};
+
+}  // namespace mdr

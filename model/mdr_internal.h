@@ -1,0 +1,272 @@
+// ============================================================================
+// mdr_internal.h
+// Model state, constants and CRC
+// ============================================================================
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <memory>
+#include <utility>
+#include <vector>
+
+#include "mdr_model.h"
+#include "mdr_params.h"
+
+namespace mdr {
+
+namespace p = params;
+
+// ----------------------------------------------------------------------------
+// Latencies of the clock-loss detector and the playout read-ahead
+// ----------------------------------------------------------------------------
+// The package does not carry these yet. A constant of the same name added to
+// rtl/mdr_pkg.sv replaces the value below at the next build.
+#ifdef MDR_PARAM_HAS_CLOCK_LOSS_CYCLES
+inline constexpr int64_t CLOCK_LOSS_CYCLES = p::CLOCK_LOSS_CYCLES;
+#else
+inline constexpr int64_t CLOCK_LOSS_CYCLES = 16;
+#endif
+#ifdef MDR_PARAM_HAS_CLOCK_RELEASE_CYCLES
+inline constexpr int64_t CLOCK_RELEASE_CYCLES = p::CLOCK_RELEASE_CYCLES;
+#else
+inline constexpr int64_t CLOCK_RELEASE_CYCLES = 256;
+#endif
+#ifdef MDR_PARAM_HAS_ACTIVITY_LAG
+inline constexpr int64_t ACTIVITY_LAG = p::ACTIVITY_LAG;
+#else
+inline constexpr int64_t ACTIVITY_LAG = 3;
+#endif
+#ifdef MDR_PARAM_HAS_RX_RELEASE_CYCLES
+inline constexpr int64_t RX_RELEASE_CYCLES = p::RX_RELEASE_CYCLES;
+#else
+inline constexpr int64_t RX_RELEASE_CYCLES = 256;
+#endif
+#ifdef MDR_PARAM_HAS_HOLD_DECISION_LEAD
+inline constexpr int64_t HOLD_DECISION_LEAD = p::HOLD_DECISION_LEAD;
+#else
+inline constexpr int64_t HOLD_DECISION_LEAD = 0;
+#endif
+#ifdef MDR_PARAM_HAS_PLAYOUT_READ_LEAD
+inline constexpr int64_t PLAYOUT_READ_LEAD = p::PLAYOUT_READ_LEAD;
+#else
+inline constexpr int64_t PLAYOUT_READ_LEAD = 8;
+#endif
+
+// ----------------------------------------------------------------------------
+// Consistency of the package values
+// ----------------------------------------------------------------------------
+static_assert(p::PIPE_K == p::FANOUT_STAGES + p::PORT_LATENCY);
+static_assert(p::FANOUT_STAGES <= p::PIPE_K);
+static_assert(p::STAMP_LAG >= 0 && p::STAMP_LAG <= p::FIFO_WRITE_LAG + 1,
+              "the stamp must be sampled no later than the END write");
+static_assert(p::FIFO_WRITE_LAG >= 0 && p::FIFO_WRITE_LAG + 1 < 16);
+static_assert(p::FIFO_READ_LAG >= 1);
+static_assert(ACTIVITY_LAG >= 1,
+              "the rx side release must be known when its first edge arrives");
+static_assert(RX_RELEASE_CYCLES <= CLOCK_RELEASE_CYCLES);
+static_assert(HOLD_DECISION_LEAD >= 0);
+static_assert(p::MAX_WORDS == (p::MAX_FRAME + 7) / 8);
+static_assert(p::RING_ADMIT == p::RING_WORDS - p::MAX_WORDS);
+static_assert(p::PREAMBLE_SLOTS == 8 && p::FRAME_OVERHEAD == p::PREAMBLE_SLOTS + p::GAP_SLOTS);
+static_assert(p::CRC_INIT == 0xFFFFFFFFll && p::CRC_RESIDUE == 0xDEBB20E3ll);
+static_assert(p::FEEDS == 2 && p::PORTS == 32);
+
+inline constexpr int64_t NEVER = INT64_MIN / 4;
+inline constexpr int64_t FOREVER = INT64_MAX / 4;
+
+// ----------------------------------------------------------------------------
+// CRC-32 (IEEE 802.3, reflected 0xEDB88320)
+// ----------------------------------------------------------------------------
+struct CrcTable {
+  std::array<uint32_t, 256> entry{};
+  constexpr CrcTable() {
+    for (uint32_t i = 0; i < 256; ++i) {
+      uint32_t c = i;
+      for (int bit = 0; bit < 8; ++bit) c = (c & 1) ? (c >> 1) ^ 0xEDB88320u : c >> 1;
+      entry[i] = c;
+    }
+  }
+};
+inline constexpr CrcTable CRC_TABLE{};
+
+inline uint32_t crc32_byte(uint32_t crc, uint8_t data) {
+  return (crc >> 8) ^ CRC_TABLE.entry[(crc ^ data) & 0xFF];
+}
+
+// ----------------------------------------------------------------------------
+// Ingress
+// ----------------------------------------------------------------------------
+enum Status : uint8_t { ST_GOOD = 0, ST_FCS_BAD = 1, ST_RUNT = 2, ST_OVERSIZE = 3, ST_RX_ERROR = 4 };
+enum SymbolKind : uint8_t { SYM_DATA = 1, SYM_END = 2 };
+
+struct Symbol {
+  int64_t slot;    // presentation slot on the tx side
+  int64_t stamp;   // END: E, unwrapped
+  uint32_t epoch;  // ingress resets applied by the rx side when written
+  uint8_t kind;
+  uint8_t value;   // DATA: byte, END: status
+};
+
+struct ResetEvent {
+  int64_t slot;
+  bool asserted;
+};
+
+struct EdgeRecord {
+  int64_t slot;
+  uint8_t byte;
+  bool data;       // this edge carried a frame byte to forward
+};
+
+struct PendingEnd {
+  int64_t edge;    // rx edge that writes the END
+  int64_t last;    // rx edge of the last frame byte
+  uint8_t status;
+};
+
+struct Ingress {
+  // Activity detector
+  int64_t open_cycle = NEVER;
+  int parity = 0;
+  int64_t closed = -ACTIVITY_LAG - 1;
+  int64_t quiet = CLOCK_LOSS_CYCLES;
+  int64_t run = 0;
+  bool resetting = true;
+  bool holding = true;
+  std::vector<ResetEvent> events{{0, true}};
+  std::vector<ResetEvent> rx_events{{0, true}};
+
+  // Rx side
+  enum RxState { RX_RESET, RX_LIVE } rx = RX_RESET;
+  size_t rx_event = 1;
+  bool last_dv = false;
+  uint32_t epoch = 1;
+  int64_t last_time = NEVER;
+
+  // MAC
+  enum MacState { WAIT_LOW, IDLE, PREAMBLE, FRAME } mac = WAIT_LOW;
+  int64_t edge = -1;
+  int length = 0;
+  uint32_t crc = 0;
+  bool error = false;
+  std::array<EdgeRecord, 16> history{};
+  std::deque<PendingEnd> ends;
+
+  // FIFO
+  int64_t last_present = NEVER;
+  std::deque<Symbol> fifo;
+};
+
+// ----------------------------------------------------------------------------
+// Writer, calendar and playout
+// ----------------------------------------------------------------------------
+struct Injection {
+  int word = -1;
+  int flips = 0;        // distinct codeword bits flipped, 0 to 2
+  uint64_t data_mask = 0;
+};
+
+struct Descriptor {
+  int64_t stamp;
+  int length;
+  int64_t push_slot;
+  std::shared_ptr<std::vector<uint8_t>> wire;  // preamble, SFD and frame
+  Injection injection;
+};
+
+struct StreamFrame {
+  int64_t x;      // playout slot of the first preamble symbol
+  int64_t gap;    // idle stream symbols just before it
+  int32_t symbols;
+  std::shared_ptr<const std::vector<uint8_t>> wire;
+};
+
+struct CounterEvent {
+  int64_t slot;
+  bool fatal;
+};
+
+struct Feed {
+  // Writer
+  enum WriterState { W_IDLE, W_WRITING, W_DROPPING } writer = W_IDLE;
+  std::shared_ptr<std::vector<uint8_t>> frame;
+  Injection injection;
+  size_t reset_event = 1;
+  uint32_t epoch = 1;
+  int64_t release_slot = 0;
+  int64_t write_words = 0;
+  int64_t freed_words = 0;
+  std::deque<std::pair<int64_t, int64_t>> frees;  // visible slot, words
+  uint64_t pushed = 0;
+  uint64_t started = 0;
+
+  // Injection register, as far as this feed is concerned
+  size_t inject_write = 0;     // writes applied, by index + 1
+  size_t consumed_write = 0;   // write whose arm this feed used, by index + 1
+
+  // Calendar
+  std::deque<Descriptor> queue;
+  std::vector<std::pair<int64_t, uint32_t>> holds{{NEVER, 500}};
+  size_t hold_index = 0;
+  int64_t playout_free = NEVER;
+  int64_t stream_end = NEVER;
+  int64_t cached_start = NEVER;
+  std::deque<int64_t> max_clears;
+  std::deque<CounterEvent> ecc_events;
+
+  // Counters
+  uint32_t good = 0, fcs_bad = 0, runt = 0, oversize = 0, rx_error = 0, cut = 0, overflow = 0;
+  uint32_t released = 0, late = 0, lateness_max = 0, ecc_fixed = 0, ecc_fatal = 0;
+  uint64_t lateness_sum = 0;
+  uint32_t sum_high_latch = 0;
+
+  std::vector<int64_t> releases;
+  std::deque<StreamFrame> stream;
+};
+
+// ----------------------------------------------------------------------------
+// Egress port
+// ----------------------------------------------------------------------------
+enum InputKind : uint8_t { IN_CONFIG, IN_FORCE, IN_POLLED };
+
+struct PortInput {
+  int64_t slot;   // first slot in which the port's rules see it
+  InputKind kind;
+  uint32_t value;
+};
+
+struct Port {
+  int index = 0;
+  std::deque<PortInput> inputs;
+
+  // Seen inputs
+  bool enable = false;
+  int feed = 0;
+  int comp = 0;
+  int force = 0;
+  bool polled = false;
+  bool link = false;
+
+  // Active state
+  int active_feed = 0;
+  int active_comp = 0;
+  int64_t busy_start = NEVER;
+  int64_t busy_end = NEVER;      // first idle output slot after the last frame
+  int64_t window_end = NEVER;    // tap sofs before this slot are ignored
+  bool scheduled = false;
+  int64_t jump_slot = 0;
+  bool rules_due = false;
+
+  uint32_t sent = 0;
+  uint32_t passed = 0;
+
+  int64_t next = 0;
+  int64_t next_event = 0;
+
+  bool pending() const { return enable && link && feed == active_feed && comp > active_comp; }
+};
+
+}  // namespace mdr

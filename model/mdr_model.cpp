@@ -1,0 +1,727 @@
+// ============================================================================
+// mdr_model.cpp
+// Ingress, writer, calendar, playout and host registers
+// ============================================================================
+
+#include "mdr_model.h"
+
+#include <algorithm>
+#include <string>
+
+#include "mdr_engine.h"
+
+namespace mdr {
+
+namespace {
+
+int64_t floor_div(int64_t a, int64_t b) {
+  int64_t q = a / b;
+  if ((a % b != 0) && ((a < 0) != (b < 0))) --q;
+  return q;
+}
+
+Injection decode_injection(uint32_t value) {
+  Injection injection;
+  injection.word = static_cast<int>((value >> 2) & 0xFF);
+  const int bit_a = static_cast<int>((value >> 10) & 0x7F);
+  const int bit_b = static_cast<int>((value >> 17) & 0x7F);
+  const bool bit_b_enable = (value >> 24) & 1;
+
+  // Flip set of the 72-bit codeword. An index past bit 71 selects nothing,
+  // and bit_b equal to bit_a flips that bit back.
+  std::vector<int> bits;
+  auto toggle = [&bits](int bit) {
+    if (bit >= p::CODE_BITS) return;
+    auto found = std::find(bits.begin(), bits.end(), bit);
+    if (found == bits.end()) bits.push_back(bit); else bits.erase(found);
+  };
+  toggle(bit_a);
+  if (bit_b_enable) toggle(bit_b);
+
+  injection.flips = static_cast<int>(bits.size());
+  for (int bit : bits)
+    if (bit < p::WORD_BITS) injection.data_mask |= uint64_t{1} << bit;
+  return injection;
+}
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Bad-FCS ending
+// ----------------------------------------------------------------------------
+// Word w of a frame is taken to be read before frame byte 8w - PLAYOUT_READ_LEAD
+// leaves the playout, so every FCS byte from that index on is still to be
+// emitted and is replaced by the matching byte of the complement of the
+// correct FCS of bytes 0..L-5 as emitted. The complement of the FCS is the
+// CRC register itself.
+void end_with_bad_fcs(std::vector<uint8_t>& wire, int length, int bad_word) {
+  const int offset = p::PREAMBLE_SLOTS;
+  const int first_fcs = length - 4;
+  const int first = std::max<int>(first_fcs, static_cast<int>(8 * bad_word - PLAYOUT_READ_LEAD));
+  uint32_t crc = static_cast<uint32_t>(p::CRC_INIT);
+  for (int i = 0; i < first_fcs; ++i) crc = crc32_byte(crc, wire[offset + i]);
+  for (int i = first; i < length; ++i)
+    wire[offset + i] = static_cast<uint8_t>(crc >> (8 * (i - first_fcs)));
+}
+
+// ----------------------------------------------------------------------------
+// Construction and time axis
+// ----------------------------------------------------------------------------
+Engine::Engine(const Config& settings) : config(settings) {
+  if (settings.slot_bits < 8 || settings.slot_bits > 24)
+    throw ModelError("slot_bits must lie in 8..24");
+  half = int64_t{1} << (settings.slot_bits - 1);
+  registers.assign(1 << 16, 0);
+  for (int i = 0; i < p::PORTS; ++i) port_list[i].index = i;
+}
+
+int64_t Engine::slot_of(int64_t t) const {
+  if (!origin_set) throw ModelError("tx_origin() must come first");
+  return floor_div(t - t0 - 1, period);
+}
+
+void Engine::check_time(int64_t t, const char* call) {
+  if (!origin_set) throw ModelError(std::string(call) + ": tx_origin() must come first");
+  if (t < last_time)
+    throw ModelError(std::string(call) + ": time went backwards");
+  if ((t - t0) % period == 0)
+    throw ModelError(std::string(call) + ": event coincides with a tx_clk edge");
+  if (slot_of(t) <= processed)
+    throw ModelError(std::string(call) + ": event falls in a slot already run");
+  last_time = t;
+}
+
+// ----------------------------------------------------------------------------
+// Clock-loss detector
+// ----------------------------------------------------------------------------
+// Tx cycle n is the interval between the tx_clk edges that begin slots n and
+// n + 1. The activity toggle flips at every rx edge, so cycle n shows activity
+// when an odd number of rx edges fall in it, and the reset logic counts cycle
+// n in slot n + ACTIVITY_LAG. In every counted slot s the quiet count is 0
+// after activity and otherwise grows to CLOCK_LOSS_CYCLES, where the clock is
+// lost. The run count is 0 while lost and otherwise grows to
+// CLOCK_RELEASE_CYCLES. The rx side is held from slot s + 1 while the run is
+// below RX_RELEASE_CYCLES, and ingress_reset is high from slot s + 1 while it
+// is below CLOCK_RELEASE_CYCLES. Power-on reset leaves quiet full and the run
+// at 0 in slot 0, and the synchronizer already shows cycles before slot 0.
+void Engine::count_activity(Ingress& receiver, int64_t cycle, bool active) {
+  const int64_t counted = cycle + ACTIVITY_LAG;
+  if (counted < 0) return;
+  receiver.quiet = active ? 0 : std::min<int64_t>(receiver.quiet + 1, CLOCK_LOSS_CYCLES);
+  const bool lost = receiver.quiet >= CLOCK_LOSS_CYCLES;
+  receiver.run = lost ? 0 : std::min<int64_t>(receiver.run + 1, CLOCK_RELEASE_CYCLES);
+  const bool holding = receiver.run < RX_RELEASE_CYCLES;
+  const bool resetting = receiver.run < CLOCK_RELEASE_CYCLES;
+  if (holding != receiver.holding) {
+    receiver.rx_events.push_back({counted + 1, holding});
+    receiver.holding = holding;
+  }
+  if (resetting != receiver.resetting) {
+    receiver.events.push_back({counted + 1, resetting});
+    receiver.resetting = resetting;
+  }
+}
+
+// A quiet stretch settles after CLOCK_LOSS_CYCLES counted slots, so only
+// its first cycles need stepping.
+void Engine::count_quiet(Ingress& receiver, int64_t cycle, int64_t cycles) {
+  const int64_t stepped = std::min<int64_t>(cycles, CLOCK_LOSS_CYCLES + 1);
+  for (int64_t i = 0; i < stepped; ++i) count_activity(receiver, cycle + i, false);
+}
+
+void Engine::close_cycles(Ingress& receiver, int64_t through) {
+  while (receiver.closed < through) {
+    const int64_t cycle = receiver.closed + 1;
+    if (cycle == receiver.open_cycle) {
+      count_activity(receiver, cycle, receiver.parity & 1);
+      receiver.closed = cycle;
+      continue;
+    }
+    const bool open_ahead = receiver.open_cycle > cycle && receiver.open_cycle <= through;
+    const int64_t last = open_ahead ? receiver.open_cycle - 1 : through;
+    count_quiet(receiver, cycle, last - cycle + 1);
+    receiver.closed = last;
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Rx side reset
+// ----------------------------------------------------------------------------
+// An assert resets the rx side from the first rx edge in its slot. A release
+// from the tx_clk edge that begins slot b lets the MAC see the byte of the
+// last rx edge before that tx edge, so a burst is accepted when that byte, or
+// a later one, has DV low before it starts.
+void Engine::apply_rx_events(Ingress& receiver, int64_t slot) {
+  while (receiver.rx_event < receiver.rx_events.size()) {
+    const ResetEvent& event = receiver.rx_events[receiver.rx_event];
+    if (event.slot > slot) break;
+    if (event.asserted) {
+      receiver.rx = Ingress::RX_RESET;
+      ++receiver.epoch;
+      for (EdgeRecord& record : receiver.history) record.data = false;
+      receiver.ends.clear();
+      receiver.last_present = NEVER;
+      receiver.mac = Ingress::WAIT_LOW;
+    } else {
+      receiver.rx = Ingress::RX_LIVE;
+      receiver.mac = receiver.last_dv ? Ingress::WAIT_LOW : Ingress::IDLE;
+    }
+    ++receiver.rx_event;
+  }
+}
+
+// ----------------------------------------------------------------------------
+// MAC and FIFO write side
+// ----------------------------------------------------------------------------
+void Engine::fifo_write(Ingress& receiver, int64_t slot, uint8_t kind, uint8_t value, int64_t stamp) {
+  const int64_t present = std::max(slot + p::FIFO_READ_LAG, receiver.last_present + 1);
+  receiver.last_present = present;
+  receiver.fifo.push_back({present, stamp, receiver.epoch, kind, value});
+}
+
+void Engine::rx_edge(int f, int64_t t, uint8_t byte, bool dv, bool er) {
+  if (f < 0 || f >= p::FEEDS) throw ModelError("rx_edge: feed out of range");
+  check_time(t, "rx_edge");
+  Ingress& receiver = ingress[f];
+  const int64_t slot = slot_of(t);
+
+  // Activity
+  if (slot >= -ACTIVITY_LAG) {
+    if (slot == receiver.open_cycle) {
+      receiver.parity ^= 1;
+    } else {
+      close_cycles(receiver, slot - 1);
+      receiver.open_cycle = slot;
+      receiver.parity = 1;
+    }
+  }
+
+  apply_rx_events(receiver, slot);
+  receiver.last_dv = dv;
+  if (receiver.rx != Ingress::RX_LIVE) return;
+
+  ++receiver.edge;
+  EdgeRecord& record = receiver.history[receiver.edge & 15];
+  record = {slot, byte, false};
+
+  // Receive state machine
+  switch (receiver.mac) {
+    case Ingress::WAIT_LOW:
+      if (!dv) receiver.mac = Ingress::IDLE;
+      break;
+    case Ingress::IDLE:
+    case Ingress::PREAMBLE:
+      if (!dv) {
+        receiver.mac = Ingress::IDLE;
+      } else if (byte == 0x55) {
+        receiver.mac = Ingress::PREAMBLE;
+      } else if (byte == 0xD5) {
+        receiver.mac = Ingress::FRAME;
+        receiver.length = 0;
+        receiver.crc = static_cast<uint32_t>(p::CRC_INIT);
+        receiver.error = false;
+      } else {
+        receiver.mac = Ingress::WAIT_LOW;
+      }
+      break;
+    case Ingress::FRAME:
+      if (!dv) {
+        // An SFD followed by DV low is a frame of length 0, ended at the SFD.
+        uint8_t status = ST_GOOD;
+        if (receiver.error) status = ST_RX_ERROR;
+        else if (receiver.length < p::MIN_FRAME) status = ST_RUNT;
+        else if (receiver.crc != static_cast<uint32_t>(p::CRC_RESIDUE)) status = ST_FCS_BAD;
+        receiver.ends.push_back({receiver.edge + p::FIFO_WRITE_LAG, receiver.edge - 1, status});
+        receiver.mac = Ingress::IDLE;
+        break;
+      }
+      ++receiver.length;
+      if (er) receiver.error = true;
+      if (receiver.length <= p::MAX_FRAME) {
+        record.data = true;
+        receiver.crc = crc32_byte(receiver.crc, byte);
+      } else {
+        // RX_ER on the edge of byte 1,523 still counts, since the MAC
+        // decides there.
+        receiver.ends.push_back(
+            {receiver.edge + p::FIFO_WRITE_LAG, receiver.edge, receiver.error ? ST_RX_ERROR : ST_OVERSIZE});
+        receiver.mac = Ingress::WAIT_LOW;
+      }
+      break;
+  }
+
+  // FIFO writes due at this edge
+  const int64_t data_edge = receiver.edge - p::FIFO_WRITE_LAG;
+  if (data_edge >= 0) {
+    const EdgeRecord& source = receiver.history[data_edge & 15];
+    if (source.data) fifo_write(receiver, slot, SYM_DATA, source.byte, 0);
+  }
+  // A short burst can end before the END of the previous one is written,
+  // so ENDs wait in order.
+  if (!receiver.ends.empty() && receiver.ends.front().edge == receiver.edge) {
+    const PendingEnd& end = receiver.ends.front();
+    int64_t stamp = 0;
+    if (end.status == ST_GOOD) stamp = receiver.history[(end.last + p::STAMP_LAG) & 15].slot - p::STAMP_LAG;
+    fifo_write(receiver, slot, SYM_END, end.status, stamp);
+    receiver.ends.pop_front();
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Buffer writer
+// ----------------------------------------------------------------------------
+void Engine::apply_frees(Feed& feed, int64_t slot) {
+  while (!feed.frees.empty() && feed.frees.front().first <= slot) {
+    feed.freed_words += feed.frees.front().second;
+    feed.frees.pop_front();
+  }
+}
+
+bool Engine::inject_armed(Feed& feed, int f, int64_t slot) {
+  while (feed.inject_write < inject_writes.size() && inject_writes[feed.inject_write].first <= slot)
+    ++feed.inject_write;
+  if (feed.inject_write == 0 || feed.consumed_write == feed.inject_write) return false;
+  const uint32_t value = inject_writes[feed.inject_write - 1].second;
+  return (value & 1) && static_cast<int>((value >> 1) & 1) == f;
+}
+
+void Engine::count_status(Feed& feed, uint8_t status) {
+  switch (status) {
+    case ST_FCS_BAD: ++feed.fcs_bad; break;
+    case ST_RUNT: ++feed.runt; break;
+    case ST_OVERSIZE: ++feed.oversize; break;
+    case ST_RX_ERROR: ++feed.rx_error; break;
+    default: ++feed.good; break;
+  }
+}
+
+void Engine::writer_symbol(int f, const Symbol& symbol) {
+  Feed& feed = feeds[f];
+  if (symbol.slot < feed.release_slot)
+    throw ModelError("ingress symbol presented while ingress_reset is high");
+
+  if (symbol.kind == SYM_DATA) {
+    // Admission, with frees and queue depth as of the previous slot
+    if (feed.writer == Feed::W_IDLE) {
+      advance_calendar(f, symbol.slot - 1);
+      apply_frees(feed, symbol.slot);
+      const bool armed = inject_armed(feed, f, symbol.slot);
+      if (armed) feed.consumed_write = feed.inject_write;
+      const int64_t used = feed.write_words - feed.freed_words;
+      const uint64_t depth = feed.pushed - feed.started;
+      if (used <= p::RING_ADMIT && depth < static_cast<uint64_t>(p::DESC_DEPTH)) {
+        feed.writer = Feed::W_WRITING;
+        feed.frame = std::make_shared<std::vector<uint8_t>>();
+        feed.frame->reserve(p::PREAMBLE_SLOTS + p::MAX_FRAME);
+        feed.frame->assign(p::PREAMBLE_SLOTS - 1, 0x55);
+        feed.frame->push_back(0xD5);
+        feed.injection = armed ? decode_injection(inject_writes[feed.inject_write - 1].second) : Injection{};
+      } else {
+        feed.writer = Feed::W_DROPPING;
+        ++feed.overflow;
+      }
+    }
+    if (feed.writer == Feed::W_WRITING &&
+        feed.frame->size() < static_cast<size_t>(p::PREAMBLE_SLOTS + 8 * p::MAX_WORDS))
+      feed.frame->push_back(symbol.value);
+    return;
+  }
+
+  // END: a frame dropped for overflow is counted once, so its END is consumed
+  // silently. An END with no DATA before it (SFD, then DV low) is counted.
+  if (feed.writer == Feed::W_WRITING && symbol.value == ST_GOOD) {
+    const int length = static_cast<int>(feed.frame->size()) - p::PREAMBLE_SLOTS;
+    feed.write_words += (length + 7) / 8;
+    const int64_t target = symbol.stamp + hold_at(feed, symbol.slot + 1) - p::TAP_SPAN - p::PIPE_K;
+    if (target - (symbol.slot + 1) >= half)
+      throw ModelError("hold too long for slot_bits: the target compares as past");
+    if (feed.queue.empty()) feed.cached_start = NEVER;
+    feed.queue.push_back({symbol.stamp, length, symbol.slot, std::move(feed.frame), feed.injection});
+    ++feed.pushed;
+    ++feed.good;
+  } else if (feed.writer != Feed::W_DROPPING) {
+    count_status(feed, symbol.value);
+  }
+  feed.writer = Feed::W_IDLE;
+  feed.frame.reset();
+}
+
+void Engine::writer_reset(int f, const ResetEvent& event) {
+  Feed& feed = feeds[f];
+  if (!event.asserted) {
+    feed.release_slot = event.slot;
+    return;
+  }
+  if (feed.writer == Feed::W_WRITING) ++feed.cut;
+  feed.writer = Feed::W_IDLE;
+  feed.frame.reset();
+  ++feed.epoch;
+  feed.release_slot = FOREVER;
+}
+
+void Engine::advance_feed(int f, int64_t slot) {
+  Ingress& receiver = ingress[f];
+  Feed& feed = feeds[f];
+  for (;;) {
+    const int64_t reset_slot = feed.reset_event < receiver.events.size() ? receiver.events[feed.reset_event].slot : FOREVER;
+    const int64_t symbol_slot = receiver.fifo.empty() ? FOREVER : receiver.fifo.front().slot;
+    if (std::min(reset_slot, symbol_slot) > slot) break;
+    if (reset_slot <= symbol_slot) {
+      writer_reset(f, receiver.events[feed.reset_event]);
+      ++feed.reset_event;
+      continue;
+    }
+    const Symbol symbol = receiver.fifo.front();
+    receiver.fifo.pop_front();
+    if (symbol.epoch > feed.epoch) throw ModelError("ingress symbol from a later reset epoch");
+    if (symbol.epoch == feed.epoch) writer_symbol(f, symbol);
+  }
+  advance_calendar(f, slot);
+}
+
+// ----------------------------------------------------------------------------
+// Release calendar
+// ----------------------------------------------------------------------------
+// Frame n starts in the first slot s, no earlier than the slot in which the
+// playout becomes free and the slot after its descriptor was pushed, with
+// E + H - 255 - PIPE_K <= s. H is the hold in effect in slot
+// s - HOLD_DECISION_LEAD, the slot in which the calendar decides, so a hold
+// write applies to every decision from its commit slot on.
+int64_t Engine::hold_at(const Feed& feed, int64_t slot) const {
+  auto after = std::upper_bound(feed.holds.begin(), feed.holds.end(), slot,
+                                [](int64_t s, const std::pair<int64_t, uint32_t>& h) { return s < h.first; });
+  return (after - 1)->second;
+}
+
+int64_t Engine::compute_start(Feed& feed, const Descriptor& descriptor, int64_t earliest) {
+  while (feed.hold_index + 1 < feed.holds.size() &&
+         feed.holds[feed.hold_index + 1].first + HOLD_DECISION_LEAD <= earliest)
+    ++feed.hold_index;
+  size_t index = feed.hold_index;
+  int64_t from = earliest;
+  for (;;) {
+    const int64_t target = descriptor.stamp + feed.holds[index].second - p::TAP_SPAN - p::PIPE_K;
+    const int64_t next_change =
+        index + 1 < feed.holds.size() ? feed.holds[index + 1].first + HOLD_DECISION_LEAD : FOREVER;
+    if (target - from >= half)
+      throw ModelError("hold too long for slot_bits: the target compares as past");
+    const int64_t start = std::max(from, target);
+    if (start < next_change) {
+      if (start - target >= half)
+        throw ModelError("lateness reached 2^(slot_bits-1): the target compares as future");
+      return start;
+    }
+    from = next_change;
+    ++index;
+  }
+}
+
+void Engine::advance_calendar(int f, int64_t slot) {
+  Feed& feed = feeds[f];
+  while (!feed.queue.empty()) {
+    if (feed.cached_start != NEVER && feed.cached_start > slot) return;
+    const Descriptor& head = feed.queue.front();
+    const int64_t earliest = std::max(feed.playout_free, head.push_slot + 1);
+    const int64_t start = compute_start(feed, head, earliest);
+    if (start > slot) {
+      feed.cached_start = start;
+      return;
+    }
+    start_frame(f, start);
+    feed.cached_start = NEVER;
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Playout
+// ----------------------------------------------------------------------------
+void Engine::start_frame(int f, int64_t start) {
+  Feed& feed = feeds[f];
+  Descriptor descriptor = std::move(feed.queue.front());
+  feed.queue.pop_front();
+  ++feed.started;
+
+  // Lateness
+  const int64_t target = descriptor.stamp + hold_at(feed, start - HOLD_DECISION_LEAD) - p::TAP_SPAN - p::PIPE_K;
+  const int64_t lateness = start - target;
+  bool cleared_now = false;
+  while (!feed.max_clears.empty() && feed.max_clears.front() <= start) {
+    cleared_now = feed.max_clears.front() == start;
+    feed.lateness_max = 0;
+    feed.max_clears.pop_front();
+  }
+  ++feed.released;
+  if (lateness > 0) {
+    ++feed.late;
+    feed.lateness_sum = (feed.lateness_sum + static_cast<uint64_t>(lateness)) & ((uint64_t{1} << 48) - 1);
+    // A LATENESS_MAX write committing in the same slot wins over the update.
+    if (!cleared_now && static_cast<uint64_t>(lateness) > feed.lateness_max)
+      feed.lateness_max = static_cast<uint32_t>(lateness);
+  }
+
+  // ECC of the injected word, counted in the slot its first byte is emitted
+  std::vector<uint8_t>& wire = *descriptor.wire;
+  const int length = descriptor.length;
+  const int words = (length + 7) / 8;
+  const Injection& injection = descriptor.injection;
+  if (injection.flips > 0 && injection.word < words) {
+    const bool fatal = injection.flips == 2;
+    feed.ecc_events.push_back({start + p::PREAMBLE_SLOTS + 8 * injection.word, fatal});
+    if (fatal) {
+      for (int i = 0; i < 8; ++i) {
+        const int index = 8 * injection.word + i;
+        if (index < length)
+          wire[p::PREAMBLE_SLOTS + index] ^= static_cast<uint8_t>(injection.data_mask >> (8 * i));
+      }
+      end_with_bad_fcs(wire, length, injection.word);
+    }
+  }
+
+  // Stream
+  const int symbols = p::PREAMBLE_SLOTS + length;
+  StreamFrame frame{start, start - feed.stream_end, symbols, descriptor.wire};
+  feed.stream_end = start + symbols;
+  feed.playout_free = start + length + p::FRAME_OVERHEAD;
+  feed.frees.push_back({start + symbols, words});
+  feed.releases.push_back(start + p::TAP_SPAN + p::PIPE_K);
+  feed.stream.push_back(frame);
+  notify_ports(f, feed.stream.back());
+}
+
+// ----------------------------------------------------------------------------
+// Host writes
+// ----------------------------------------------------------------------------
+void Engine::host_write(int64_t t, uint16_t addr, uint32_t data) {
+  check_time(t, "host_write");
+  const int64_t commit = slot_of(t) + p::WRITE_COMMIT_LAG;
+  auto store = [&](uint32_t value) { register_writes.push_back({commit, addr, value}); };
+
+  if (addr < p::FEED_BASE) {
+    switch (addr) {
+      case p::REG_SCRATCH: store(data); break;
+      case p::REG_PHY_RESET: store(data & 0xFFFF); break;
+      case p::REG_ECC_INJECT: inject_writes.push_back({commit, data & 0x01FFFFFF}); break;
+      default: break;
+    }
+    return;
+  }
+
+  if (addr < p::FEED_BASE + p::FEEDS * p::FEED_STRIDE) {
+    const int f = (addr - p::FEED_BASE) / p::FEED_STRIDE;
+    const int offset = (addr - p::FEED_BASE) % p::FEED_STRIDE;
+    Feed& feed = feeds[f];
+    if (offset == p::FEED_HOLD) {
+      const uint32_t hold = std::clamp<uint32_t>(data & 0xFFFF, p::HOLD_MIN, p::HOLD_MAX);
+      feed.holds.push_back({commit, hold});
+      feed.cached_start = NEVER;
+    } else if (offset == p::FEED_LATE_MAX) {
+      feed.max_clears.push_back(commit);
+    }
+    return;
+  }
+
+  if (addr >= p::PORT_BASE && addr < p::PORT_BASE + p::PORTS * p::PORT_STRIDE) {
+    const int port = (addr - p::PORT_BASE) / p::PORT_STRIDE;
+    const int offset = (addr - p::PORT_BASE) % p::PORT_STRIDE;
+    if (offset == p::PORT_CONFIG) {
+      store(data & 0xFF03);
+      port_input(port, commit + p::CONFIG_SEEN_LAG, IN_CONFIG, data & 0xFF03);
+    } else if (offset == p::PORT_LINK_FORCE) {
+      store(data & 3);
+      port_input(port, commit + p::CONFIG_SEEN_LAG, IN_FORCE, data & 3);
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Run and collect
+// ----------------------------------------------------------------------------
+void Engine::run_until(int64_t slot) {
+  if (!origin_set) throw ModelError("run_until: tx_origin() must come first");
+  if (slot <= processed) return;
+  for (int f = 0; f < p::FEEDS; ++f) close_cycles(ingress[f], slot);
+  for (int f = 0; f < p::FEEDS; ++f) advance_feed(f, slot);
+  advance_ports(slot);
+
+  // Stream frames no tap can reach again
+  const int64_t oldest = slot + 1 - p::PIPE_K - p::TAP_SPAN;
+  for (Feed& feed : feeds)
+    while (!feed.stream.empty() && feed.stream.front().x + feed.stream.front().symbols <= oldest)
+      feed.stream.pop_front();
+  processed = slot;
+}
+
+std::vector<Launch> Engine::take_launches() {
+  std::vector<Launch> done;
+  std::vector<Launch> open;
+  for (Launch& launch : launches) {
+    if (launch.slot + static_cast<int64_t>(launch.bytes.size()) - 1 <= processed)
+      done.push_back(std::move(launch));
+    else
+      open.push_back(std::move(launch));
+  }
+  launches = std::move(open);
+  std::sort(done.begin(), done.end(), [](const Launch& a, const Launch& b) {
+    return a.slot != b.slot ? a.slot < b.slot : a.port < b.port;
+  });
+  return done;
+}
+
+// ----------------------------------------------------------------------------
+// Registers
+// ----------------------------------------------------------------------------
+bool Model::predictable(uint16_t addr) {
+  switch (addr) {
+    case p::REG_STATUS:
+    case p::REG_SLOT:
+    case p::REG_LINK_STATUS0:
+    case p::REG_LINK_STATUS1:
+    case p::REG_MDIO_CMD0:
+    case p::REG_MDIO_DATA0:
+    case p::REG_MDIO_CMD1:
+    case p::REG_MDIO_DATA1:
+      return false;
+    default:
+      return true;
+  }
+}
+
+uint32_t Engine::read_register(uint16_t addr) {
+  if (!Model::predictable(addr)) return REGISTER_UNKNOWN;
+  while (!register_writes.empty() && register_writes.front().slot <= processed) {
+    registers[register_writes.front().addr] = register_writes.front().value;
+    register_writes.pop_front();
+  }
+
+  if (addr < p::FEED_BASE) {
+    switch (addr) {
+      case p::REG_ID: return static_cast<uint32_t>(p::DEVICE_ID);
+      case p::REG_SCRATCH:
+      case p::REG_PHY_RESET:
+        return registers[addr];
+      case p::REG_ECC_INJECT: {
+        size_t index = 0;
+        while (index < inject_writes.size() && inject_writes[index].first <= processed) ++index;
+        if (index == 0) return 0;
+        uint32_t value = inject_writes[index - 1].second;
+        const int named = (value >> 1) & 1;
+        if (feeds[named].consumed_write == index) value &= ~1u;
+        return value;
+      }
+      default: return 0;
+    }
+  }
+
+  if (addr < p::FEED_BASE + p::FEEDS * p::FEED_STRIDE) {
+    Feed& feed = feeds[(addr - p::FEED_BASE) / p::FEED_STRIDE];
+    const int offset = (addr - p::FEED_BASE) % p::FEED_STRIDE;
+    while (!feed.max_clears.empty() && feed.max_clears.front() <= processed) {
+      feed.lateness_max = 0;
+      feed.max_clears.pop_front();
+    }
+    while (!feed.ecc_events.empty() && feed.ecc_events.front().slot <= processed) {
+      if (feed.ecc_events.front().fatal) ++feed.ecc_fatal; else ++feed.ecc_fixed;
+      feed.ecc_events.pop_front();
+    }
+    apply_frees(feed, processed);
+    switch (offset) {
+      case p::FEED_HOLD: return static_cast<uint32_t>(hold_at(feed, processed));
+      case p::FEED_GOOD: return feed.good;
+      case p::FEED_FCS_BAD: return feed.fcs_bad;
+      case p::FEED_RUNT: return feed.runt;
+      case p::FEED_OVERSIZE: return feed.oversize;
+      case p::FEED_RX_ERROR: return feed.rx_error;
+      case p::FEED_CUT: return feed.cut;
+      case p::FEED_OVERFLOW: return feed.overflow;
+      case p::FEED_RELEASED: return feed.released;
+      case p::FEED_LATE: return feed.late;
+      case p::FEED_LATE_SUM_LO:
+        feed.sum_high_latch = static_cast<uint32_t>(feed.lateness_sum >> 32) & 0xFFFF;
+        return static_cast<uint32_t>(feed.lateness_sum);
+      case p::FEED_LATE_SUM_HI: return feed.sum_high_latch;
+      case p::FEED_LATE_MAX: return feed.lateness_max;
+      case p::FEED_ECC_FIXED: return feed.ecc_fixed;
+      case p::FEED_ECC_FATAL: return feed.ecc_fatal;
+      case p::FEED_RING_USED: {
+        int64_t used = feed.write_words - feed.freed_words;
+        if (feed.writer == Feed::W_WRITING)
+          used += (static_cast<int64_t>(feed.frame->size()) - p::PREAMBLE_SLOTS) / 8;
+        return static_cast<uint32_t>(used) & 0x3FFF;
+      }
+      case p::FEED_QUEUE: return static_cast<uint32_t>(feed.pushed - feed.started) & 0x7FF;
+      default: return 0;
+    }
+  }
+
+  if (addr >= p::PORT_BASE && addr < p::PORT_BASE + p::PORTS * p::PORT_STRIDE) {
+    const int index = (addr - p::PORT_BASE) / p::PORT_STRIDE;
+    const int offset = (addr - p::PORT_BASE) % p::PORT_STRIDE;
+    const Port& port = port_list[index];
+    switch (offset) {
+      case p::PORT_CONFIG:
+      case p::PORT_LINK_FORCE:
+        return registers[addr];
+      case p::PORT_STATE: {
+        const bool sending = port.busy_start <= processed && processed < port.busy_end;
+        return (port.link ? 1u : 0u) | (sending ? 2u : 0u) | (port.pending() ? 4u : 0u) |
+               (static_cast<uint32_t>(port.active_feed) << 3) |
+               (static_cast<uint32_t>(port.active_comp) << 8);
+      }
+      case p::PORT_SENT: return port.sent;
+      case p::PORT_PASSED: return port.passed;
+      default: return 0;
+    }
+  }
+  return 0;
+}
+
+// ----------------------------------------------------------------------------
+// Interface
+// ----------------------------------------------------------------------------
+struct Model::Impl : Engine {
+  using Engine::Engine;
+};
+
+Model::Model(const Config& config) : impl_(std::make_unique<Impl>(config)) {}
+Model::~Model() = default;
+
+void Model::tx_origin(int64_t t_edge0, int64_t period_fs) {
+  if (impl_->origin_set) throw ModelError("tx_origin() called twice");
+  if (period_fs <= 0) throw ModelError("tx_origin: period must be positive");
+  impl_->t0 = t_edge0;
+  impl_->period = period_fs;
+  impl_->origin_set = true;
+}
+
+void Model::rx_edge(int feed, int64_t t_rise, uint8_t byte, bool dv, bool er) {
+  impl_->rx_edge(feed, t_rise, byte, dv, er);
+}
+
+void Model::host_write(int64_t t_last_sck_rise, uint16_t addr, uint32_t data) {
+  impl_->host_write(t_last_sck_rise, addr, data);
+}
+
+void Model::link(int64_t slot, int port, bool up) {
+  if (port < 0 || port >= p::PORTS) throw ModelError("link: port out of range");
+  if (slot <= impl_->processed) throw ModelError("link: slot already run");
+  impl_->port_input(port, slot + p::CONFIG_SEEN_LAG, IN_POLLED, up ? 1 : 0);
+}
+
+void Model::run_until(int64_t slot) { impl_->run_until(slot); }
+std::vector<Launch> Model::take_launches() { return impl_->take_launches(); }
+uint32_t Model::read_register(uint16_t addr) { return impl_->read_register(addr); }
+int64_t Model::slot_of(int64_t t) const { return impl_->slot_of(t); }
+int64_t Model::processed_slot() const { return impl_->processed; }
+
+std::vector<std::pair<int64_t, int64_t>> Model::ingress_reset_intervals(int feed) const {
+  std::vector<std::pair<int64_t, int64_t>> intervals;
+  for (const ResetEvent& event : impl_->ingress[feed].events) {
+    if (event.asserted) intervals.push_back({event.slot, INT64_MAX});
+    else if (!intervals.empty()) intervals.back().second = event.slot;
+  }
+  return intervals;
+}
+
+const std::vector<int64_t>& Model::release_slots(int feed) const { return impl_->feeds[feed].releases; }
+
+}  // namespace mdr

@@ -1,0 +1,84 @@
+// ============================================================================
+// mdr_model.h
+// Bit-exact reference model of the replicator
+// ============================================================================
+
+#pragma once
+
+#include <cstdint>
+#include <memory>
+#include <stdexcept>
+#include <string>
+#include <utility>
+#include <vector>
+
+namespace mdr {
+
+// ----------------------------------------------------------------------------
+// Types
+// ----------------------------------------------------------------------------
+struct Config {
+  int slot_bits = 24;
+  // Steps every port in every slot instead of only at its events. Much
+  // slower, and kept to cross-check the event-driven port engine.
+  bool per_slot_ports = false;
+};
+
+struct Launch {
+  int port;
+  int64_t slot;                // pin slot of the first preamble byte
+  std::vector<uint8_t> bytes;  // preamble, SFD, frame and FCS as on TXD
+};
+
+// Value returned for a register the model cannot predict (STATUS, SLOT,
+// LINK_STATUS, LINK_STATUS1 and the four MDIO registers). No such register
+// can hold this value, but a counter can, so test predictable() instead.
+inline constexpr uint32_t REGISTER_UNKNOWN = 0xFFFFFFFFu;
+
+// Thrown on a call out of time order, an rx edge on a tx_clk edge, a slot
+// already run, or a hold and slot width for which the calendar would compare
+// values 2^(slot_bits-1) or more apart.
+struct ModelError : std::runtime_error {
+  using std::runtime_error::runtime_error;
+};
+
+// ----------------------------------------------------------------------------
+// Model
+// ----------------------------------------------------------------------------
+// Times are int64 femtoseconds. Slots are unwrapped, slot 0 being the first
+// cycle after power-on reset. Calls are made in nondecreasing time order.
+// After run_until(s), every later rx_edge() and host_write() must fall after
+// the tx_clk edge that begins slot s + 1, and every later link() must name a
+// slot above s. read_register() and take_launches() report the state at the
+// end of the last slot run.
+class Model {
+ public:
+  explicit Model(const Config& config);
+  ~Model();
+  Model(const Model&) = delete;
+  Model& operator=(const Model&) = delete;
+
+  void tx_origin(int64_t t_edge0, int64_t period_fs = 8'000'000);
+  void rx_edge(int feed, int64_t t_rise, uint8_t byte, bool dv, bool er);
+  void host_write(int64_t t_last_sck_rise, uint16_t addr, uint32_t data);
+  void link(int64_t slot, int port, bool up);
+  void run_until(int64_t slot);
+  std::vector<Launch> take_launches();
+  uint32_t read_register(uint16_t addr);
+  int64_t slot_of(int64_t t) const;
+
+  // Diagnostics
+  static bool predictable(uint16_t addr);
+  int64_t processed_slot() const;
+  // Slots [assert, release) in which ingress_reset of the feed is high. An
+  // interval still open has release = INT64_MAX.
+  std::vector<std::pair<int64_t, int64_t>> ingress_reset_intervals(int feed) const;
+  // Release slot R(n) of every frame started by the feed, in order.
+  const std::vector<int64_t>& release_slots(int feed) const;
+
+ private:
+  struct Impl;
+  std::unique_ptr<Impl> impl_;
+};
+
+}  // namespace mdr

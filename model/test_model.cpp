@@ -1,0 +1,1248 @@
+// ============================================================================
+// test_model.cpp
+// Hand-computed checks of the reference model
+// ============================================================================
+
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <cstring>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "mdr_internal.h"
+#include "test_support.h"
+
+using namespace mdrtest;
+using mdr::Launch;
+using mdr::Model;
+
+namespace {
+
+// ----------------------------------------------------------------------------
+// Check bookkeeping
+// ----------------------------------------------------------------------------
+std::string breaking;       // case whose input is broken on purpose
+std::string current_case;
+bool per_slot_engine = false;
+int checks = 0;
+int failures = 0;
+
+bool broken() { return breaking == current_case; }
+
+bool check(bool ok, const std::string& what) {
+  ++checks;
+  if (!ok) {
+    ++failures;
+    std::printf("FAIL %s: %s\n", current_case.c_str(), what.c_str());
+  }
+  return ok;
+}
+
+template <typename T>
+bool check_equal(const T& got, const T& want, const std::string& what) {
+  if (got == want) return check(true, what);
+  return check(false, what + ": got " + std::to_string(got) + ", want " + std::to_string(want));
+}
+
+constexpr int64_t A = p::STAMP_LAG;
+constexpr int64_t Y = p::FIFO_WRITE_LAG;
+constexpr int64_t X = p::FIFO_READ_LAG;
+constexpr int64_t K = p::PIPE_K;
+constexpr int64_t HOLD = 500;
+constexpr int64_t PHASE = 1 * NS;   // rx edge k then falls in slot k
+
+uint32_t reg(Model& model, uint16_t addr) { return model.read_register(addr); }
+
+// Launch slots and bytes of one port against a list
+void check_launches(const Harness& harness, int port, const std::vector<int64_t>& slots,
+                    const std::vector<std::vector<uint8_t>>& wires, const std::string& what) {
+  const std::vector<Launch> got = harness.port_launches(port);
+  if (!check_equal(got.size(), slots.size(), what + " launch count on port " + std::to_string(port))) return;
+  int reported = 0;
+  for (size_t i = 0; i < slots.size() && reported < 3; ++i) {
+    const std::string tag = what + " launch " + std::to_string(i) + " on port " + std::to_string(port);
+    if (!check_equal(got[i].slot, slots[i], tag + " slot")) ++reported;
+    if (!check(got[i].bytes == wires[i], tag + " bytes")) ++reported;
+  }
+}
+
+// Line-rate run of frames, the preamble of frame i starting at edge
+// first + 84 i unless `gaps` stretches a gap before it
+struct Burst {
+  std::vector<int64_t> last;   // edge of the last FCS byte
+  std::vector<std::vector<uint8_t>> wire;
+};
+
+Burst line_rate(Line& line, int frames, const std::map<int, int>& gaps = {}, int length = 64, int64_t first = 400) {
+  Burst burst;
+  line.idle_until(first);
+  for (int i = 0; i < frames; ++i) {
+    if (i > 0) {
+      auto gap = gaps.find(i);
+      line.idle(gap == gaps.end() ? 12 : gap->second);
+    }
+    const std::vector<uint8_t> frame = make_frame(length, 1000 + i);
+    burst.last.push_back(line.frame(frame));
+    burst.wire.push_back(wire_of(frame));
+  }
+  line.idle(800);
+  return burst;
+}
+
+// ----------------------------------------------------------------------------
+// CRC-32
+// ----------------------------------------------------------------------------
+void case_crc() {
+  const char* text = broken() ? "123456780" : "123456789";
+  uint32_t crc = 0xFFFFFFFFu;
+  for (const char* c = text; *c; ++c) crc = mdr::crc32_byte(crc, static_cast<uint8_t>(*c));
+  check_equal(~crc, 0xCBF43926u, "CRC-32 check value of '123456789'");
+
+  const std::vector<uint8_t> frame = make_frame(64, 7);
+  crc = 0xFFFFFFFFu;
+  for (uint8_t b : frame) crc = mdr::crc32_byte(crc, b);
+  check_equal(crc, static_cast<uint32_t>(p::CRC_RESIDUE), "residue over frame and FCS");
+}
+
+// ----------------------------------------------------------------------------
+// End stamp E and release slot R
+// ----------------------------------------------------------------------------
+// Rx edge k at 1 ns + 8 ns k falls in slot k. SFD at edge 407, bytes at 408
+// to 471, so j = 471 and E = S(t_{471+A}) - A = 471 for any A. With H = 500,
+// R = 971, and port 1 at c = 37 launches in slot 934.
+void case_stamp() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(broken() ? 401 : 400);
+  const std::vector<uint8_t> frame = make_frame(64, 1);
+  const int64_t last = line.frame(frame);
+  line.idle(600);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  harness.enable_port(30, 1, 0, 37);
+  harness.run(2000);
+
+  check_equal(stamp_of(line, last), int64_t{471}, "E");
+  check_launches(harness, 0, {971}, {wire_of(frame)}, "c = 0");
+  check_launches(harness, 1, {934}, {wire_of(frame)}, "c = 37");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_GOOD)), 1u, "FRAMES_GOOD");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_LATE)), 0u, "FRAMES_LATE");
+  check_equal(reg(harness.model, port_reg(1, p::PORT_SENT)), 1u, "FRAMES_SENT");
+}
+
+// Rx period 8.0008 ns, phase 3,500,037 fs (no edge meets a tx edge). The
+// frame starts at edge 10,000, so j = 10,071 and
+// t_j = 3,500,037 + 10,071 x 8,000,800 = 80,579,556,837 fs.
+// S(t_j) = floor((t_j - 1) / 8,000,000) = 10,072: the rx clock has fallen a
+// slot behind, E = 10,072 and R = 10,572.
+void case_stamp_drift() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, 3'500'037, broken() ? TX_PERIOD : 8'000'800);
+  line.idle_until(10000);
+  const std::vector<uint8_t> frame = make_frame(64, 2);
+  const int64_t last = line.frame(frame);
+  line.idle(600);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  harness.run(11500);
+
+  check_equal(last, int64_t{10071}, "last edge");
+  check_equal(line.time[last], int64_t{80'579'556'837}, "t_j");
+  check_equal(slot_at(line.time[last]), int64_t{10072}, "S(t_j)");
+  check_equal(harness.model.slot_of(line.time[last]), int64_t{10072}, "model S(t_j)");
+  check_equal(stamp_of(line, last), int64_t{10072}, "E");
+  check_launches(harness, 0, {10572}, {wire_of(frame)}, "drift");
+}
+
+// ----------------------------------------------------------------------------
+// Calendar
+// ----------------------------------------------------------------------------
+// Three 64-byte frames 84 edges apart: j = 471, 555, 639, T = 971, 1,055,
+// 1,139. P(2) = max(T(2) - 262, P(1) + 84) = max(793, 793), so every frame
+// is on time and port 0 at c = 10 launches in 961, 1,045 and 1,129.
+void case_back_to_back() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 3, broken() ? std::map<int, int>{{1, 11}} : std::map<int, int>{});
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 10);
+  harness.run(2000);
+
+  check_equal(burst.last[0], int64_t{471}, "j(1)");
+  check_equal(burst.last[1], int64_t{555}, "j(2)");
+  check_equal(burst.last[2], int64_t{639}, "j(3)");
+  check_launches(harness, 0, {961, 1045, 1129}, burst.wire, "back to back");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_RELEASED)), 3u, "FRAMES_RELEASED");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_LATE)), 0u, "FRAMES_LATE");
+}
+
+// 1,522 bytes then two of 64 at line rate: j = 1,929, 2,013, 2,097.
+// R(1) = 2,429. R(2) = max(2,513, 2,429 + 1,542) = 3,971, late by 1,458.
+// R(3) = max(2,597, 3,971 + 84) = 4,055, late by 1,458.
+void case_mixed_sizes() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(400);
+  const std::vector<uint8_t> first = make_frame(1522, 11);
+  const std::vector<uint8_t> second = make_frame(broken() ? 65 : 64, 12);
+  const std::vector<uint8_t> third = make_frame(64, 13);
+  const int64_t j1 = line.frame(first);
+  line.idle(12);
+  const int64_t j2 = line.frame(second);
+  line.idle(12);
+  const int64_t j3 = line.frame(third);
+  line.idle(600);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  uint32_t max_before = 0, max_after = 0;
+  harness.probe(4199, [&](Model& model) { max_before = model.read_register(feed_reg(0, p::FEED_LATE_MAX)); });
+  harness.write_at(4200, feed_reg(0, p::FEED_LATE_MAX), 0x1234);
+  harness.probe(4200, [&](Model& model) { max_after = model.read_register(feed_reg(0, p::FEED_LATE_MAX)); });
+  harness.run(5000);
+
+  check_equal(max_before, 1458u, "LATENESS_MAX before the write");
+  check_equal(max_after, 0u, "LATENESS_MAX cleared by the write");
+  check_equal(j1, int64_t{1929}, "j(1)");
+  check_equal(j2, int64_t{2013}, "j(2)");
+  check_equal(j3, int64_t{2097}, "j(3)");
+  check_launches(harness, 0, {2429, 3971, 4055}, {wire_of(first), wire_of(second), wire_of(third)}, "mixed");
+  Model& model = harness.model;
+  check_equal(reg(model, feed_reg(0, p::FEED_LATE)), 2u, "FRAMES_LATE");
+  check_equal(reg(model, feed_reg(0, p::FEED_LATE_SUM_LO)), 2916u, "LATENESS_SUM_LO");
+  check_equal(reg(model, feed_reg(0, p::FEED_LATE_SUM_HI)), 0u, "LATENESS_SUM_HI");
+}
+
+// slot_bits = 16. Frame A (E = 471), then the feed idles past five wraps and
+// 40,000 slots more (upper half of the counter), then B with j = 368,071,
+// then 3 x 65,536 + 10,000 idle slots more and C with j = 574,879. Each is
+// released at E + 500 with no lateness: R = 971, 368,571 and 575,379.
+void case_idle_wrap() {
+  Harness harness(16, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(400);
+  const std::vector<uint8_t> a = make_frame(64, 21), b = make_frame(64, 22), c = make_frame(64, 23);
+  const int64_t ja = line.frame(a);
+  line.idle_until(368000 + (broken() ? 1 : 0));
+  const int64_t jb = line.frame(b);
+  line.idle_until(574808);
+  const int64_t jc = line.frame(c);
+  line.idle(600);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 3);
+  harness.run(576000);
+
+  check_equal(ja, int64_t{471}, "j(A)");
+  check_equal(jb, int64_t{368071}, "j(B)");
+  check_equal(jc, int64_t{574879}, "j(C)");
+  check_launches(harness, 0, {968, 368568, 575376}, {wire_of(a), wire_of(b), wire_of(c)}, "idle wrap");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_LATE)), 0u, "FRAMES_LATE");
+  const std::vector<int64_t>& releases = harness.model.release_slots(0);
+  check(releases == std::vector<int64_t>{971, 368571, 575379}, "release slots");
+}
+
+// slot_bits = 16 with H = 40,000: the target lies more than 2^15 slots ahead
+// of the slot the descriptor is pushed, which the contract forbids. The model
+// must refuse rather than predict.
+void case_live_values() {
+  Harness harness(16, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(400);
+  line.frame(make_frame(64, 31));
+  line.idle(600);
+  harness.lines = {&line};
+  harness.write_at(100, feed_reg(0, p::FEED_HOLD), broken() ? 30000 : 40000);
+  bool refused = false;
+  try {
+    harness.run(2000);
+  } catch (const mdr::ModelError&) {
+    refused = true;
+  }
+  check(refused, "hold of 40,000 slots at slot_bits 16 refused");
+}
+
+// ----------------------------------------------------------------------------
+// Overflow admission
+// ----------------------------------------------------------------------------
+// Frames of 65 bytes (9 words) are sent with a one-edge gap and no preamble,
+// so the SFD of frame i is at edge s(i) = 400 + 67 i, while the playout needs
+// 85 slots a frame. With H = 50,000 every frame after the first is late and
+// P(i) = P(0) + 85 i, P(0) = 465 + H - 255 - K. Frame i is freed in slot
+// P(i) + 72, visible from P(i) + 73. Frame m - 1 has Ls bytes and frame m is
+// admitted in slot a(m) = s(m) + 1 + Y + X with s(m) = s(m-1) + Ls + 2.
+// At a(m) the ring holds frames f..m-1 with f = #{i : P(i) + 73 <= a(m)}, so
+// used = 9 (m - 1 - f) + W(Ls). m is the first frame with m - f = 889, so
+// used = 8,001 with Ls = 72 (9 words) and 8,002 with Ls = 73 (10 words).
+// Every frame before m sees at most 889 frames of 9 words and is admitted.
+struct Admission {
+  int64_t m = 0;
+  int special = 0;
+  int64_t hold = 50000;
+  int64_t p0() const { return ADMIT_FIRST + 65 + hold - p::TAP_SPAN - K; }
+  int64_t admit_slot() const { return ADMIT_FIRST + 67 * (m - 1) + special + 2 + 1 + Y + X; }
+  static constexpr int64_t ADMIT_FIRST = 400;
+};
+
+// Frames among 0..m-2 whose free is visible in `slot`
+int64_t freed_by(const Admission& point, int64_t slot) {
+  const int64_t last = floor_div(slot - point.p0() - 73, 85);
+  return std::clamp<int64_t>(last + 1, 0, point.m - 1);
+}
+
+// First m, with frame m - 1 of a length from `lengths` and a hold from
+// `holds`, that meets `wanted`. Every frame before m must see at most 889
+// frames of 9 words, so that it is admitted.
+template <typename Wanted>
+Admission find_admission(std::initializer_list<int> lengths, int64_t lowest_hold, Wanted wanted) {
+  for (int64_t hold = 50000; hold >= lowest_hold; --hold) {
+    for (int64_t m = 2; m < 5000; ++m) {
+      Admission plain{m, 65, hold};
+      if (m - freed_by(plain, plain.admit_slot()) > 889) break;
+      for (int special : lengths) {
+        const Admission point{m, special, hold};
+        if (wanted(point)) return point;
+      }
+    }
+  }
+  return {};
+}
+
+void run_admission(const Admission& point, bool expect_admit, uint32_t used_expected) {
+  if (!check(point.m > 0, "admission point found")) return;
+  const int64_t m = point.m;
+
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(Admission::ADMIT_FIRST);
+  for (int64_t i = 0; i <= m; ++i) {
+    const int length = (i == m - 1) ? point.special : 65;
+    line.frame(make_frame(length, 5000 + static_cast<uint32_t>(i)), 0);
+    line.edge(0, false);
+  }
+  line.idle(600);
+  harness.lines = {&line};
+  harness.write_at(100, feed_reg(0, p::FEED_HOLD), static_cast<uint32_t>(point.hold));
+
+  const int64_t admit = point.admit_slot();
+  uint32_t used_at_admission = 0, queue_at_admission = 0;
+  harness.probe(admit, [&](Model& model) {
+    used_at_admission = model.read_register(feed_reg(0, p::FEED_RING_USED));
+    queue_at_admission = model.read_register(feed_reg(0, p::FEED_QUEUE));
+  });
+  harness.run(admit + 2000);
+
+  // Frames 0..m-1 are queued and frame i leaves the queue in slot P(i)
+  int64_t started = 0;
+  for (int64_t i = 0; i < m; ++i)
+    if (point.p0() + 85 * i <= admit) ++started;
+  check_equal(queue_at_admission, static_cast<uint32_t>(m - started), "QUEUE_DEPTH at the admission slot");
+  check_equal(used_at_admission, used_expected, "RING_USED at the admission slot of frame " + std::to_string(m));
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_OVERFLOW)), expect_admit ? 0u : 1u, "FRAMES_OVERFLOW");
+  check_equal(reg(harness.model, feed_reg(0, p::FEED_GOOD)), static_cast<uint32_t>(expect_admit ? m + 1 : m),
+              "FRAMES_GOOD");
+}
+
+// Ls = 72 and 73 at the same m, with no free between the two admission slots
+Admission threshold_point() {
+  return find_admission({72}, 50000, [](const Admission& point) {
+    const int64_t f = freed_by(point, point.admit_slot());
+    return point.m - f == 889 && f == freed_by(point, point.admit_slot() + 1);
+  });
+}
+
+void case_admit_8001() {
+  Admission point = threshold_point();
+  point.special = broken() ? 73 : 72;
+  run_admission(point, true, broken() ? 8002 : 8001);
+}
+
+void case_admit_8002() {
+  Admission point = threshold_point();
+  point.special = broken() ? 72 : 73;
+  run_admission(point, false, broken() ? 8001 : 8002);
+}
+
+// A free counts for admission from the slot after the one it is presented
+// in. First, frame i is freed in the admission slot a(m) itself, so the ring
+// still holds 889 frames and 8,002 words (Ls of 73 to 80 bytes): dropped.
+// Second, frame i is freed in a(m) - 1, so it no longer counts and the ring
+// holds 889 frames of 9 words (Ls of 65 to 72 bytes): 8,001, admitted.
+void case_admit_free_boundary() {
+  auto freed_at = [](const Admission& point, int64_t lag) {
+    const int64_t offset = point.admit_slot() - lag - point.p0() - 72;
+    return offset >= 0 && offset % 85 == 0 && offset / 85 <= point.m - 2;
+  };
+  const Admission late = find_admission({73, 74, 75, 76, 77, 78, 79, 80}, 49000, [&](const Admission& point) {
+    return freed_at(point, 0) && point.m - freed_by(point, point.admit_slot()) == 889;
+  });
+  const Admission early = find_admission({65, 66, 67, 68, 69, 70, 71, 72}, 49000, [&](const Admission& point) {
+    return freed_at(point, 1) && point.m - freed_by(point, point.admit_slot()) == 889;
+  });
+  std::printf("admit-free-boundary: m %lld Ls %d H %lld, m %lld Ls %d H %lld\n", static_cast<long long>(late.m),
+              late.special, static_cast<long long>(late.hold), static_cast<long long>(early.m), early.special,
+              static_cast<long long>(early.hold));
+  Admission shifted_late = late;
+  if (broken()) ++shifted_late.special;
+  run_admission(shifted_late, false, 8002);
+  run_admission(early, true, 8001);
+}
+
+// ----------------------------------------------------------------------------
+// Receive clock loss
+// ----------------------------------------------------------------------------
+// Feed 0, edge k in slot k. Frame A is cut after 30 bytes (last edge 437) and
+// the clock stops for 100 slots, so edge 438 falls in slot 538. Sixteen quiet
+// cycles end with cycle 453, counted in slot 453 + LAG: ingress_reset rises in
+// slot 454 + LAG. Cycles 538 to 793 are active, counted by slot 793 + LAG: it
+// falls in slot 794 + LAG. A is CUT. Frame G is stopped before the DATA
+// symbol of its first byte is written, so it is not counted. B and H are good.
+//
+// Feed 1, edge k at 5 ns + 8 ns k, also in slot k. Frame C stops just before
+// its END is written (edge j + Y + 1): CUT. Frame D stops just after it: GOOD.
+// The clock then comes back inside a burst of 500 preamble bytes, an SFD and
+// a good frame, which spans the release, so the MAC waits for DV low and
+// ignores it. Frame F after it is good.
+void case_clock_loss() {
+  using mdr::ACTIVITY_LAG;
+  using mdr::CLOCK_LOSS_CYCLES;
+  using mdr::CLOCK_RELEASE_CYCLES;
+  Harness harness(24, per_slot_engine);
+  const int64_t stop = broken() ? CLOCK_LOSS_CYCLES - 1 : 100;
+
+  Line zero(0, PHASE, TX_PERIOD);
+  zero.idle_until(400);
+  const std::vector<uint8_t> a = make_frame(64, 41);
+  for (int i = 0; i < 7; ++i) zero.edge(0x55, true);
+  zero.edge(0xD5, true);
+  int64_t cut_edge = 0;
+  for (int i = 0; i < 30; ++i) cut_edge = zero.edge(a[i], true);
+  zero.pause(stop * TX_PERIOD);
+  zero.idle(600);
+  const std::vector<uint8_t> b = make_frame(64, 42);
+  const int64_t jb = zero.frame(b);
+  zero.idle(400);
+  for (int i = 0; i < 7; ++i) zero.edge(0x55, true);
+  zero.edge(0xD5, true);
+  for (int i = 0; i < Y; ++i) zero.edge(0x10 + i, true);
+  zero.pause(100 * TX_PERIOD);
+  zero.idle(600);
+  const std::vector<uint8_t> h = make_frame(64, 43);
+  const int64_t jh = zero.frame(h);
+  zero.idle(600);
+
+  Line one(1, 5 * NS, TX_PERIOD);
+  one.idle_until(400);
+  const std::vector<uint8_t> c = make_frame(64, 44);
+  const int64_t jc = one.frame(c);
+  one.idle(Y);
+  one.pause(100 * TX_PERIOD);
+  one.idle(600);
+  const std::vector<uint8_t> d = make_frame(64, 45);
+  const int64_t jd = one.frame(d);
+  one.idle(Y + 1);
+  one.pause(100 * TX_PERIOD);
+  one.frame(make_frame(64, 46), 500);
+  one.idle(12);
+  const std::vector<uint8_t> f = make_frame(64, 47);
+  const int64_t jf = one.frame(f);
+  one.idle(600);
+
+  harness.lines = {&zero, &one};
+  harness.enable_port(20, 0, 0, 0);
+  harness.enable_port(22, 1, 1, 0);
+  harness.run(6000);
+
+  check_equal(slot_at(zero.time[cut_edge]), int64_t{437}, "last edge of A in slot 437");
+  check_equal(slot_at(zero.time[cut_edge + 1]), int64_t{538}, "clock back in slot 538");
+  const auto intervals = harness.model.ingress_reset_intervals(0);
+  if (check(intervals.size() >= 3, "three ingress_reset intervals on feed 0")) {
+    check_equal(intervals[0].second, CLOCK_RELEASE_CYCLES + ACTIVITY_LAG, "power-on release");
+    check_equal(intervals[1].first, 437 + CLOCK_LOSS_CYCLES + ACTIVITY_LAG + 1, "assert after clock loss");
+    check_equal(intervals[1].second, 538 + CLOCK_RELEASE_CYCLES + ACTIVITY_LAG, "release after clock return");
+  }
+  Model& model = harness.model;
+  check_equal(reg(model, feed_reg(0, p::FEED_CUT)), 1u, "feed 0 FRAMES_CUT");
+  check_equal(reg(model, feed_reg(0, p::FEED_GOOD)), 2u, "feed 0 FRAMES_GOOD");
+  check_equal(reg(model, feed_reg(0, p::FEED_RUNT)), 0u, "feed 0 FRAMES_RUNT");
+  check_launches(harness, 0, {stamp_of(zero, jb) + HOLD, stamp_of(zero, jh) + HOLD}, {wire_of(b), wire_of(h)},
+                 "feed 0");
+  check_equal(reg(model, feed_reg(1, p::FEED_CUT)), 1u, "feed 1 FRAMES_CUT");
+  check_equal(reg(model, feed_reg(1, p::FEED_GOOD)), 2u, "feed 1 FRAMES_GOOD");
+  check_launches(harness, 1, {stamp_of(one, jd) + HOLD, stamp_of(one, jf) + HOLD}, {wire_of(d), wire_of(f)},
+                 "feed 1");
+  check_equal(slot_at(one.time[jc]), jc, "feed 1 edge k in slot k");
+}
+
+// ----------------------------------------------------------------------------
+// MAC status
+// ----------------------------------------------------------------------------
+void case_mac_status() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line.idle_until(400);
+  std::vector<int64_t> good_last;
+  std::vector<std::vector<uint8_t>> good_wire;
+  auto gap = [&] { line.idle(12); };
+
+  // Good, then two bursts one edge apart (SFD alone, SFD and one byte) that
+  // end before the END of the frame before them is written
+  std::vector<uint8_t> frame = make_frame(64, 51);
+  good_last.push_back(line.frame(frame));
+  good_wire.push_back(wire_of(frame));
+  line.edge(0, false);
+  line.edge(0xD5, true);
+  line.edge(0, false);
+  line.edge(0xD5, true);
+  line.edge(0x11, true);
+  gap();
+
+  // Runt, bad FCS, RX_ER
+  line.frame(make_frame(broken() ? 64 : 63, 52));
+  gap();
+  frame = make_frame(64, 53);
+  frame[20] ^= 0x01;
+  line.frame(frame);
+  gap();
+  line.frame(make_frame(64, 54), 7, 10);
+  gap();
+
+  // Oversize, oversize with RX_ER on byte 1,523, runt with RX_ER
+  line.frame(make_frame(1530, 55));
+  gap();
+  line.frame(make_frame(1530, 56), 7, 1522);
+  gap();
+  line.frame(make_frame(40, 57), 7, 5);
+  gap();
+
+  // Bad preamble byte, RX_ER with DV low, SFD alone
+  line.edge(0x55, true);
+  line.edge(0x5D, true);
+  for (uint8_t b : make_frame(64, 58)) line.edge(b, true);
+  gap();
+  line.edge(0x0E, false, true);
+  line.edge(0x0E, false, true);
+  gap();
+  line.edge(0x55, true);
+  line.edge(0xD5, true);
+  gap();
+
+  // Longest good frame, then a frame without preamble
+  frame = make_frame(1522, 59);
+  good_last.push_back(line.frame(frame));
+  good_wire.push_back(wire_of(frame));
+  line.idle(2000);
+  frame = make_frame(64, 60);
+  good_last.push_back(line.frame(frame, 0));
+  good_wire.push_back(wire_of(frame));
+  line.idle(800);
+
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  harness.run(line.size() + 2000);
+
+  Model& model = harness.model;
+  check_equal(reg(model, feed_reg(0, p::FEED_GOOD)), 3u, "FRAMES_GOOD");
+  check_equal(reg(model, feed_reg(0, p::FEED_RUNT)), 4u, "FRAMES_RUNT");
+  check_equal(reg(model, feed_reg(0, p::FEED_FCS_BAD)), 1u, "FRAMES_FCS_BAD");
+  check_equal(reg(model, feed_reg(0, p::FEED_RX_ERROR)), 3u, "FRAMES_RX_ERROR");
+  check_equal(reg(model, feed_reg(0, p::FEED_OVERSIZE)), 1u, "FRAMES_OVERSIZE");
+  check_equal(reg(model, feed_reg(0, p::FEED_RING_USED)), 0u, "RING_USED after all frames left");
+  std::vector<int64_t> slots;
+  for (int64_t last : good_last) slots.push_back(stamp_of(line, last) + HOLD);
+  check_launches(harness, 0, slots, good_wire, "good frames");
+}
+
+// ----------------------------------------------------------------------------
+// ECC injection
+// ----------------------------------------------------------------------------
+uint32_t inject_value(int feed, int word, int bit_a, int bit_b, bool bit_b_enable) {
+  return 1u | (static_cast<uint32_t>(feed) << 1) | (static_cast<uint32_t>(word) << 2) |
+         (static_cast<uint32_t>(bit_a) << 10) | (static_cast<uint32_t>(bit_b) << 17) |
+         (bit_b_enable ? 1u << 24 : 0u);
+}
+
+// Word 2, bit 5 of a 64-byte frame: corrected, bytes unchanged, one count,
+// and the arm bit reads back clear.
+void case_ecc_single() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 2);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  const uint32_t arm = inject_value(0, broken() ? 8 : 2, 5, 0, false);
+  harness.write_at(300, p::REG_ECC_INJECT, arm);
+  uint32_t armed_read = 0;
+  harness.probe(350, [&](Model& model) { armed_read = model.read_register(p::REG_ECC_INJECT); });
+  harness.run(3000);
+
+  Model& model = harness.model;
+  check_equal(armed_read, arm, "ECC_INJECT while armed");
+  check_equal(reg(model, p::REG_ECC_INJECT), arm & ~1u, "ECC_INJECT after use");
+  check_equal(reg(model, feed_reg(0, p::FEED_ECC_FIXED)), 1u, "ECC_CORRECTED");
+  check_equal(reg(model, feed_reg(0, p::FEED_ECC_FATAL)), 0u, "ECC_UNCORRECTABLE");
+  check_launches(harness, 0, {971, 1055}, burst.wire, "corrected word");
+}
+
+// Word 1 with bits 3 and 70 of a 64-byte frame: uncorrectable. Frame byte 8
+// goes out with bit 3 flipped and the four FCS bytes are the CRC register of
+// the emitted bytes 0..59, the complement of their correct FCS. A second arm
+// with bit_a = bit_b flips nothing.
+void case_ecc_double() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 3, {{2, 400}});
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  harness.enable_port(22, 1, 0, 200);
+  harness.write_at(300, p::REG_ECC_INJECT, inject_value(0, 1, 3, 70, !broken()));
+  harness.write_at(700, p::REG_ECC_INJECT, inject_value(0, 1, 9, 9, true));
+  harness.run(4000);
+
+  std::vector<uint8_t> expected = burst.wire[0];
+  expected[8 + 8] ^= 0x08;
+  const uint32_t crc = crc_register(expected.data() + 8, 60);
+  for (int k = 0; k < 4; ++k) expected[8 + 60 + k] = static_cast<uint8_t>(crc >> (8 * k));
+  const uint32_t correct = ~crc_register(expected.data() + 8, 60);
+  check_equal(static_cast<uint32_t>(expected[68] | expected[69] << 8 | expected[70] << 16 | expected[71] << 24),
+              ~correct, "FCS sent is the complement of the correct one");
+
+  Model& model = harness.model;
+  check_equal(reg(model, feed_reg(0, p::FEED_ECC_FATAL)), 1u, "ECC_UNCORRECTABLE");
+  check_equal(reg(model, feed_reg(0, p::FEED_ECC_FIXED)), 0u, "ECC_CORRECTED");
+  const int64_t r2 = stamp_of(line, burst.last[1]) + HOLD;
+  const int64_t r3 = stamp_of(line, burst.last[2]) + HOLD;
+  check_launches(harness, 0, {971, r2, r3}, {expected, burst.wire[1], burst.wire[2]}, "port 0");
+  check_launches(harness, 1, {771, r2 - 200, r3 - 200}, {expected, burst.wire[1], burst.wire[2]}, "port 1");
+}
+
+// ----------------------------------------------------------------------------
+// Hold changes
+// ----------------------------------------------------------------------------
+// Frames at preamble edges 400, 3,000, 6,000 and 9,000: j = 471, 3,071,
+// 6,071, 9,071. HOLD = 1,000 commits in the slot in which the calendar
+// decides B under the old hold (3,071 + 500 - 255 - PIPE_K, less
+// HOLD_DECISION_LEAD), so B waits for the new one: R = 4,071. HOLD = 600
+// commits one slot after C's decision under 1,000, so C keeps 1,000
+// (R = 7,071) and D gets 600 (R = 9,671).
+void case_hold_change() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  std::vector<std::vector<uint8_t>> wires;
+  std::vector<int64_t> last;
+  for (int64_t start : {400, 3000, 6000, 9000}) {
+    line.idle_until(start);
+    const std::vector<uint8_t> frame = make_frame(64, static_cast<uint32_t>(start));
+    last.push_back(line.frame(frame));
+    wires.push_back(wire_of(frame));
+  }
+  line.idle(800);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  const int64_t decision_b = 3071 + 500 - p::TAP_SPAN - K - mdr::HOLD_DECISION_LEAD;
+  const int64_t decision_c = 6071 + 1000 - p::TAP_SPAN - K - mdr::HOLD_DECISION_LEAD;
+  harness.write_at(decision_b + (broken() ? 1 : 0), feed_reg(0, p::FEED_HOLD), 1000);
+  harness.write_at(decision_c + 1, feed_reg(0, p::FEED_HOLD), 600);
+
+  // Clamping on the idle feed
+  std::vector<uint32_t> reads;
+  auto read_hold = [&](Model& model) { reads.push_back(model.read_register(feed_reg(1, p::FEED_HOLD))); };
+  harness.probe(50, read_hold);
+  harness.write_at(100, feed_reg(1, p::FEED_HOLD), 100);
+  harness.probe(100, read_hold);
+  harness.write_at(200, feed_reg(1, p::FEED_HOLD), 0xFFFF);
+  harness.probe(200, read_hold);
+  harness.write_at(300, feed_reg(1, p::FEED_HOLD), 0x10000 | 700);
+  harness.probe(299, read_hold);
+  harness.probe(300, read_hold);
+  harness.run(11000);
+
+  check_launches(harness, 0, {971, 4071, 7071, 9671}, wires, "hold change");
+  check(reads == std::vector<uint32_t>{500, 500, 50000, 50000, 700}, "HOLD reset value and clamping");
+}
+
+// ----------------------------------------------------------------------------
+// Egress port rules
+// ----------------------------------------------------------------------------
+std::vector<int64_t> shifted(const Burst& burst, const Line& line, const std::vector<int>& comp) {
+  std::vector<int64_t> slots;
+  for (size_t i = 0; i < burst.last.size(); ++i) slots.push_back(stamp_of(line, burst.last[i]) + HOLD - comp[i]);
+  return slots;
+}
+
+uint32_t state(Model& model, int port) { return model.read_register(port_reg(port, p::PORT_STATE)); }
+uint32_t state_value(bool link, bool sending, bool pending, int feed, int comp) {
+  return (link ? 1u : 0u) | (sending ? 2u : 0u) | (pending ? 4u : 0u) | (static_cast<uint32_t>(feed) << 3) |
+         (static_cast<uint32_t>(comp) << 8);
+}
+
+// Ports at c = 0, 1, 100 and 255 launch frame i in R(i) - c, R(i) = 971 + 84 i.
+// A disabled port sends nothing and counts nothing.
+void case_port_start() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const int frames = 10;
+  const Burst burst = line_rate(line, frames);
+  harness.lines = {&line};
+  const int comps[] = {0, 1, 100, 255};
+  for (int port = 0; port < 4; ++port)
+    harness.enable_port(20 + 2 * port, port, 0, comps[port] + (broken() && port == 2 ? 1 : 0));
+  harness.write_at(40, port_reg(4, p::PORT_LINK_FORCE), 2);
+  harness.write_at(41, port_reg(4, p::PORT_CONFIG), config_value(false, 0, 0));
+  harness.run(3000);
+
+  for (int port = 0; port < 4; ++port) {
+    std::vector<int64_t> slots;
+    for (int i = 0; i < frames; ++i) slots.push_back(971 + 84 * i - comps[port]);
+    check_launches(harness, port, slots, burst.wire, "line rate");
+    check_equal(reg(harness.model, port_reg(port, p::PORT_SENT)), static_cast<uint32_t>(frames), "FRAMES_SENT");
+    check_equal(reg(harness.model, port_reg(port, p::PORT_PASSED)), 0u, "FRAMES_PASSED");
+  }
+  check(harness.port_launches(4).empty(), "disabled port sends nothing");
+  check_equal(reg(harness.model, port_reg(4, p::PORT_PASSED)), 0u, "disabled port FRAMES_PASSED");
+}
+
+// Port 3 at c = 40 is raised to 41 in the middle of frame 10 of a line-rate
+// burst of 30 frames. Every gap is 12 slots, short of 13, so the rise stays
+// pending and every burst frame goes out at R - 40. Frame 30 follows a gap of
+// 500 idle edges and goes out at R - 41.
+void case_port_rise_pending() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  std::map<int, int> gaps{{30, 500}};
+  if (broken()) gaps[20] = 13;
+  const Burst burst = line_rate(line, 31, gaps);
+  harness.lines = {&line};
+  harness.enable_port(20, 3, 0, 40);
+  const int64_t r10 = 971 + 84 * 10;
+  harness.write_at(r10 - 40 + 20, port_reg(3, p::PORT_CONFIG), config_value(true, 0, 41));
+
+  const int64_t r29 = 971 + 84 * 29;
+  const int64_t r30 = stamp_of(line, burst.last[30]) + HOLD;
+  uint32_t during = 0, after = 0;
+  harness.probe(r29 - 40 + 100, [&](Model& model) { during = state(model, 3); });
+  harness.probe(r30 - 41 + 100, [&](Model& model) { after = state(model, 3); });
+  harness.run(r30 + 500);
+
+  std::vector<int> comp(31, 40);
+  comp[30] = 41;
+  check_launches(harness, 3, shifted(burst, line, comp), burst.wire, "pending rise");
+  check_equal(during, state_value(true, false, true, 0, 40), "STATE while pending");
+  check_equal(after, state_value(true, false, false, 0, 41), "STATE after the rise");
+  check_equal(reg(harness.model, port_reg(3, p::PORT_PASSED)), 0u, "FRAMES_PASSED");
+}
+
+// Port 4 at c = 50 is raised to 55 (D = 5) during frame 3. Frame 10 follows a
+// gap of 16 idle slots (12 + D - 1): too short. Frame 20 follows a gap of 17
+// (12 + D): the tap moves there, so frames 0 to 19 leave at R - 50 and the
+// rest at R - 55, none lost or repeated.
+void case_port_rise_gap() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 25, {{10, 16}, {20, broken() ? 16 : 17}});
+  harness.lines = {&line};
+  harness.enable_port(20, 4, 0, 50);
+  harness.write_at(971 + 84 * 3 - 50 + 10, port_reg(4, p::PORT_CONFIG), config_value(true, 0, 55));
+  harness.run(5000);
+
+  std::vector<int> comp(25, 50);
+  for (int i = 20; i < 25; ++i) comp[i] = 55;
+  check_launches(harness, 4, shifted(burst, line, comp), burst.wire, "rise in a gap");
+  check_equal(reg(harness.model, port_reg(4, p::PORT_SENT)), 25u, "FRAMES_SENT");
+  check_equal(reg(harness.model, port_reg(4, p::PORT_PASSED)), 0u, "FRAMES_PASSED");
+}
+
+// Port 5 at c = 200 is lowered to 100 (D = 100), seen 30 slots into frame 10
+// at the pins. The change applies after the frame, in slot R(10) - 127, and
+// opens a window of 100 slots. The tap meets frame 10's sof again in slot
+// R(10) - 100, inside the window, so it is not sent again. Frame 11 leaves at
+// R(11) - 100 after 112 idle slots.
+//
+// Port 8 takes the same fall and a second one, to c = 50, five slots later.
+// The windows add up to end in R(10) - 127 + 150, so frame 10's sof, met
+// again in R(10) - 50, is still ignored. Frame 11 leaves at R(11) - 50.
+void case_port_fall() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 20);
+  harness.lines = {&line};
+  harness.enable_port(20, 5, 0, 200);
+  const int64_t r10 = 971 + 84 * 10;
+  harness.write_at(r10 - 200 + 30 - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG),
+                   config_value(true, 0, broken() ? 99 : 100));
+  harness.enable_port(24, 8, 0, 200);
+  harness.write_at(r10 - 200 + 30 - p::CONFIG_SEEN_LAG, port_reg(8, p::PORT_CONFIG), config_value(true, 0, 100));
+  harness.write_at(r10 - 127 + 5 - p::CONFIG_SEEN_LAG, port_reg(8, p::PORT_CONFIG), config_value(true, 0, 50));
+  uint32_t after = 0;
+  harness.probe(r10 - 127, [&](Model& model) { after = state(model, 5); });
+  harness.run(4000);
+
+  std::vector<int> comp(20, 200);
+  for (int i = 11; i < 20; ++i) comp[i] = 100;
+  check_launches(harness, 5, shifted(burst, line, comp), burst.wire, "fall");
+  check_equal(after, state_value(true, false, false, 0, 100), "STATE after the fall");
+  check_equal(reg(harness.model, port_reg(5, p::PORT_SENT)), 20u, "FRAMES_SENT");
+  check_equal(reg(harness.model, port_reg(5, p::PORT_PASSED)), 0u, "FRAMES_PASSED");
+
+  for (int i = 11; i < 20; ++i) comp[i] = 50;
+  check_launches(harness, 8, shifted(burst, line, comp), burst.wire, "two falls");
+  check_equal(reg(harness.model, port_reg(8, p::PORT_SENT)), 20u, "FRAMES_SENT after two falls");
+}
+
+// Port 6 at c = 10. Feed 0 frame i is at the pins in [961 + 84 i, 1,033 + 84 i),
+// feed 1 frame i, started 7 edges later, in [968 + 84 i, 1,040 + 84 i).
+// The switch to feed 1 is seen in slot 1,454, just after feed 0 frame 5: the
+// tap lands inside feed 1 frame 5 (PASSED) and feed 1 frame 6 leaves at
+// 1,472. The switch back is seen during feed 1 frame 15 and applies in slot
+// 2,301: feed 0 frame 16 reaches the tap in 2,305, 5 idle slots after feed 1
+// frame 15 (PASSED), and feed 0 frame 17 leaves at 2,389.
+//
+// Ports 10 and 11 do the same but return to feed 0 at c = 4 and c = 3. Feed 0
+// frame 16 then reaches the tap 11 and 12 idle slots after feed 1 frame 15:
+// port 10 passes it over and port 11 sends it.
+void case_port_feed() {
+  Harness harness(24, per_slot_engine);
+  Line zero(0, PHASE, TX_PERIOD);
+  Line one(1, PHASE, TX_PERIOD);
+  const int frames = 25;
+  const Burst burst0 = line_rate(zero, frames);
+  const Burst burst1 = line_rate(one, frames, {}, 64, 407);
+  harness.lines = {&zero, &one};
+  harness.enable_port(20, 6, 0, 10);
+  const int64_t first_seen = broken() ? 1461 : 1454;
+  harness.write_at(first_seen - p::CONFIG_SEEN_LAG, port_reg(6, p::PORT_CONFIG), config_value(true, 1, 10));
+  harness.write_at(968 + 84 * 15 + 30 - p::CONFIG_SEEN_LAG, port_reg(6, p::PORT_CONFIG), config_value(true, 0, 10));
+  for (int port : {10, 11}) {
+    harness.enable_port(30 + 2 * port, port, 0, 10);
+    harness.write_at(1454 - p::CONFIG_SEEN_LAG, port_reg(port, p::PORT_CONFIG), config_value(true, 1, 10));
+    harness.write_at(968 + 84 * 15 + 30 - p::CONFIG_SEEN_LAG, port_reg(port, p::PORT_CONFIG),
+                     config_value(true, 0, port == 10 ? 4 : 3));
+  }
+  harness.run(5000);
+
+  std::vector<int64_t> slots;
+  std::vector<std::vector<uint8_t>> wires;
+  for (int i = 0; i <= 5; ++i) { slots.push_back(961 + 84 * i); wires.push_back(burst0.wire[i]); }
+  for (int i = 6; i <= 15; ++i) { slots.push_back(968 + 84 * i); wires.push_back(burst1.wire[i]); }
+  for (int i = 17; i < frames; ++i) { slots.push_back(961 + 84 * i); wires.push_back(burst0.wire[i]); }
+  check_equal(stamp_of(one, burst1.last[0]), int64_t{478}, "feed 1 E(0)");
+  check_launches(harness, 6, slots, wires, "feed change");
+  check_equal(reg(harness.model, port_reg(6, p::PORT_PASSED)), 2u, "FRAMES_PASSED");
+  check_equal(reg(harness.model, port_reg(6, p::PORT_SENT)), static_cast<uint32_t>(slots.size()), "FRAMES_SENT");
+
+  for (int port : {10, 11}) {
+    const int comp = port == 10 ? 4 : 3;
+    std::vector<int64_t> back_slots(slots.begin(), slots.begin() + 16);
+    std::vector<std::vector<uint8_t>> back_wires(wires.begin(), wires.begin() + 16);
+    for (int i = port == 10 ? 17 : 16; i < frames; ++i) {
+      back_slots.push_back(971 + 84 * i - comp);
+      back_wires.push_back(burst0.wire[i]);
+    }
+    check_launches(harness, port, back_slots, back_wires, "return at c = " + std::to_string(comp));
+    check_equal(reg(harness.model, port_reg(port, p::PORT_PASSED)), port == 10 ? 2u : 1u,
+                "FRAMES_PASSED at c = " + std::to_string(comp));
+  }
+}
+
+// Frames A, B, C and D with R = 971, 1,055, 1,671 and 2,271.
+//
+// Port 13 at c = 200 sends A in 771 to 842. A fall to 100 seen in 800 applies
+// in 844 and opens a window to 944. The port is disabled in 850 and enabled
+// again in 860, which leaves the window open, so A's sof, met again in 871,
+// is ignored. B leaves at 955.
+//
+// Port 14 takes the same fall, then loses its link in 850, is set to c = 150
+// in 852 and gets its link back in 860. The rise of 50 while the link is down
+// shortens the window to 894, so B, never sent before, leaves at 905.
+//
+// Port 15 at c = 50 is raised to 60 in 1,100. C follows a gap of 544 and is
+// scheduled to be taken at 60, but a second rise to 70 is seen in 1,550,
+// after C reached the port input, so C leaves at c = 50 (1,621) and the rise
+// to 70 is taken at D (2,201).
+//
+// Ports 16 and 17 at c = 50 see a rise to 60 in the slot in which C's sof
+// reaches the port input (R - 255 - PIPE_K + FANOUT_STAGES) and one slot
+// later. Port 16 takes it at C, port 17 at D.
+void case_port_window() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  std::vector<std::vector<uint8_t>> wires;
+  for (int64_t start : {400, 484, 1100, 1700}) {
+    line.idle_until(start);
+    const std::vector<uint8_t> frame = make_frame(64, static_cast<uint32_t>(start + 7));
+    line.frame(frame);
+    wires.push_back(wire_of(frame));
+  }
+  line.idle(800);
+  harness.lines = {&line};
+  auto seen = [&](int64_t slot, int port, uint32_t value, int offset = p::PORT_CONFIG) {
+    harness.write_at(slot - p::CONFIG_SEEN_LAG, port_reg(port, offset), value);
+  };
+  harness.enable_port(20, 13, 0, 200);
+  seen(800, 13, config_value(true, 0, 100));
+  seen(850, 13, config_value(false, 0, 100));
+  seen(860, 13, config_value(true, 0, broken() ? 101 : 100));
+  harness.enable_port(30, 14, 0, 200);
+  seen(800, 14, config_value(true, 0, 100));
+  seen(850, 14, 1, p::PORT_LINK_FORCE);
+  seen(852, 14, config_value(true, 0, 150));
+  seen(860, 14, 2, p::PORT_LINK_FORCE);
+  harness.enable_port(40, 15, 0, 50);
+  seen(1100, 15, config_value(true, 0, 60));
+  seen(1550, 15, config_value(true, 0, 70));
+  const int64_t c_input = 1671 - p::TAP_SPAN - K + p::FANOUT_STAGES;
+  harness.enable_port(50, 16, 0, 50);
+  seen(c_input, 16, config_value(true, 0, 60));
+  harness.enable_port(52, 17, 0, 50);
+  seen(c_input + 1, 17, config_value(true, 0, 60));
+  harness.run(3000);
+
+  check_launches(harness, 13, {771, 955, 1671 - 100, 2271 - 100}, wires, "disabled inside the window");
+  check_launches(harness, 14, {771, 905, 1671 - 150, 2271 - 150}, wires, "rise with the link down");
+  check_launches(harness, 15, {921, 1005, 1621, 2201}, wires, "second rise before the jump");
+  check_launches(harness, 16, {921, 1005, 1611, 2211}, wires, "rise seen as C reaches the input");
+  check_launches(harness, 17, {921, 1005, 1621, 2211}, wires, "rise seen a slot later");
+}
+
+// Port 7, disabled at c = 0, is set to c = 255 while still disabled: the value
+// is taken in the slot the port sees it, with nothing pending. Enabled later,
+// it sends every frame at R - 255.
+void case_port_disabled_rise() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 8);
+  harness.lines = {&line};
+  harness.write_at(20, port_reg(7, p::PORT_LINK_FORCE), 2);
+  harness.write_at(600, port_reg(7, p::PORT_CONFIG), config_value(broken(), 0, 255));
+  harness.write_at(700, port_reg(7, p::PORT_CONFIG), config_value(true, 0, 255));
+  const int64_t seen = 600 + p::CONFIG_SEEN_LAG;
+  uint32_t before = 0, at = 0;
+  harness.probe(seen - 1, [&](Model& model) { before = state(model, 7); });
+  harness.probe(seen, [&](Model& model) { at = state(model, 7); });
+  harness.run(3000);
+
+  check_equal(before, state_value(true, false, false, 0, 0), "STATE before");
+  check_equal(at, state_value(true, false, false, 0, 255), "STATE when seen");
+  check_launches(harness, 7, shifted(burst, line, std::vector<int>(8, 255)), burst.wire, "c = 255");
+}
+
+// Port 9 at c = 20 follows the polled link. The link drops 30 slots into
+// frame 8 at the pins: frame 8 finishes, 9 to 19 are neither sent nor counted.
+// The link returns before frame 20. LINK_FORCE = 1 then holds it down over
+// frames 25 to 27, and LINK_FORCE = 0 hands it back for 28 and 29.
+void case_port_link() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 30);
+  harness.lines = {&line};
+  harness.write_at(21, port_reg(9, p::PORT_CONFIG), config_value(true, 0, 20));
+  auto pin = [](int i) { return 971 + 84 * i - 20; };
+  harness.link_at(100, 9, true);
+  harness.link_at(pin(broken() ? 9 : 8) + 30, 9, false);
+  harness.link_at(pin(20) - 50, 9, true);
+  harness.write_at(pin(25) - 60, port_reg(9, p::PORT_LINK_FORCE), 1);
+  harness.write_at(pin(28) - 60, port_reg(9, p::PORT_LINK_FORCE), 0);
+  uint32_t down = 0, forced = 0;
+  harness.probe(pin(12), [&](Model& model) { down = state(model, 9); });
+  harness.probe(pin(26), [&](Model& model) { forced = state(model, 9); });
+  harness.run(4000);
+
+  std::vector<int64_t> slots;
+  std::vector<std::vector<uint8_t>> wires;
+  for (int i = 0; i < 30; ++i) {
+    if ((i >= 9 && i <= 19) || (i >= 25 && i <= 27)) continue;
+    slots.push_back(pin(i));
+    wires.push_back(burst.wire[i]);
+  }
+  check_launches(harness, 9, slots, wires, "link");
+  check_equal(down, state_value(false, false, false, 0, 20), "STATE with link down");
+  check_equal(forced, state_value(false, false, false, 0, 20), "STATE forced down");
+  check_equal(reg(harness.model, port_reg(9, p::PORT_PASSED)), 0u, "FRAMES_PASSED");
+}
+
+// ----------------------------------------------------------------------------
+// Cross-port equality
+// ----------------------------------------------------------------------------
+// Both feeds carry random sizes and gaps, including line-rate runs that mix
+// 1,522 and 64 bytes. Every port launches every frame of its feed in R - c
+// with identical bytes, R restated here as max(E + H, R(n-1) + L(n-1) + 20).
+void case_cross_port() {
+  Harness harness(24, per_slot_engine);
+  std::mt19937 random(12345);
+  Line lines[2] = {Line(0, PHASE, TX_PERIOD), Line(1, 3'000'037, 8'000'400)};
+  const int64_t holds[2] = {700, 1300};
+  std::vector<int64_t> releases[2];
+  std::vector<std::vector<uint8_t>> wires[2];
+  for (int f = 0; f < 2; ++f) {
+    Line& line = lines[f];
+    line.idle_until(400);
+    int64_t previous_release = mdr::NEVER;
+    int previous_length = 0;
+    for (int i = 0; i < 300; ++i) {
+      const int choice = static_cast<int>(random() % 4);
+      const int length = choice == 0 ? 64 : choice == 1 ? 1522 : 64 + static_cast<int>(random() % 1459);
+      const std::vector<uint8_t> frame = make_frame(length, random());
+      const int64_t last = line.frame(frame);
+      line.idle(random() % 3 == 0 ? 12 + random() % 300 : 12);
+      const int64_t release = std::max(stamp_of(line, last) + holds[f], previous_release + previous_length + 20);
+      releases[f].push_back(release);
+      wires[f].push_back(wire_of(frame));
+      previous_release = release;
+      previous_length = length;
+    }
+    line.idle(2000);
+    harness.write_at(100 + f, feed_reg(f, p::FEED_HOLD), static_cast<uint32_t>(holds[f]));
+  }
+  int comps[32];
+  for (int port = 0; port < 32; ++port) {
+    comps[port] = (port * 37) % 256;
+    harness.enable_port(20 + 2 * port, port, port % 2, comps[port] + (broken() && port == 17 ? 1 : 0));
+  }
+  harness.lines = {&lines[0], &lines[1]};
+  harness.run(std::max(lines[0].size(), lines[1].size()) + 3000);
+
+  for (int port = 0; port < 32; ++port) {
+    const int feed = port % 2;
+    std::vector<int64_t> slots;
+    for (int64_t release : releases[feed]) slots.push_back(release - comps[port]);
+    check_launches(harness, port, slots, wires[feed], "cross-port");
+  }
+  check(harness.model.release_slots(0) == releases[0], "feed 0 release slots");
+  check(harness.model.release_slots(1) == releases[1], "feed 1 release slots");
+}
+
+// ----------------------------------------------------------------------------
+// Event-driven ports against the per-slot engine
+// ----------------------------------------------------------------------------
+// Random frames, configuration writes, link changes and link forcing on every
+// port. Both engines must give the same launches and the same STATE, SENT and
+// PASSED of every port at every probe. Each port must also keep 12 idle slots
+// between its frames.
+struct Observation {
+  std::vector<Launch> launches;
+  std::vector<uint32_t> registers;
+};
+
+Observation run_engine(bool per_slot, uint32_t seed, bool alter_writes) {
+  Harness harness(24, per_slot);
+  std::mt19937 random(seed);
+  Line lines[2] = {Line(0, 1'000'037, 7'999'600), Line(1, 2'000'037, 8'000'700)};
+  const int64_t length_of_run = 120000;
+  for (int f = 0; f < 2; ++f) {
+    Line& line = lines[f];
+    line.idle_until(400);
+    while (line.size() < length_of_run) {
+      const int choice = static_cast<int>(random() % 5);
+      const int length = choice == 0 ? 64 : choice == 1 ? 1522 : 64 + static_cast<int>(random() % 300);
+      line.frame(make_frame(length, random()));
+      const int gap_choice = static_cast<int>(random() % 6);
+      line.idle(gap_choice < 3 ? 12 : gap_choice == 3 ? 12 + random() % 20 : 12 + random() % 600);
+    }
+    line.idle(1000);
+  }
+  harness.lines = {&lines[0], &lines[1]};
+
+  for (int port = 0; port < 32; ++port) {
+    harness.write_at(20 + port, port_reg(port, p::PORT_LINK_FORCE), port < 24 ? 2 : 0);
+    harness.write_at(60 + port, port_reg(port, p::PORT_CONFIG),
+                     config_value(port % 5 != 0, port % 2, static_cast<int>(random() % 256)));
+    if (port >= 24) harness.link_at(150, port, true);
+  }
+  int64_t slot = 1000;
+  int writes = 0;
+  while (slot < length_of_run) {
+    slot += 50 + random() % 400;
+    const int port = static_cast<int>(random() % 32);
+    const int action = static_cast<int>(random() % 10);
+    if (action < 6) {
+      const bool enable = random() % 8 != 0;
+      const int feed = random() % 4 == 0 ? 1 - port % 2 : port % 2;
+      int comp = static_cast<int>(random() % 256);
+      if (alter_writes && ++writes > 40) comp = (comp + 1) % 256;
+      harness.write_at(slot, port_reg(port, p::PORT_CONFIG), config_value(enable, feed, comp));
+    } else if (action < 8) {
+      harness.link_at(slot, port, random() % 2);
+    } else {
+      harness.write_at(slot, port_reg(port, p::PORT_LINK_FORCE), random() % 4);
+    }
+  }
+
+  Observation observation;
+  for (int64_t probe = 500; probe < length_of_run + 2000; probe += 97) {
+    harness.probe(probe, [&observation](Model& model) {
+      for (int port = 0; port < 32; ++port) {
+        observation.registers.push_back(model.read_register(port_reg(port, p::PORT_STATE)));
+        observation.registers.push_back(model.read_register(port_reg(port, p::PORT_SENT)));
+        observation.registers.push_back(model.read_register(port_reg(port, p::PORT_PASSED)));
+      }
+    });
+  }
+  harness.run(length_of_run + 3000);
+  observation.launches = harness.launches;
+  return observation;
+}
+
+void case_engines() {
+  const auto started = std::chrono::steady_clock::now();
+  for (uint32_t seed : {1u, 2u, 3u}) {
+    const Observation fast = run_engine(false, seed, false);
+    const Observation slow = run_engine(true, seed, broken() && seed == 1);
+    const std::string tag = "seed " + std::to_string(seed);
+    check_equal(fast.launches.size(), slow.launches.size(), tag + " launch count");
+    bool same = fast.launches.size() == slow.launches.size();
+    for (size_t i = 0; same && i < fast.launches.size(); ++i)
+      same = fast.launches[i].port == slow.launches[i].port && fast.launches[i].slot == slow.launches[i].slot &&
+             fast.launches[i].bytes == slow.launches[i].bytes;
+    check(same, tag + " launches identical");
+    check(fast.registers == slow.registers, tag + " STATE, SENT and PASSED identical at every probe");
+
+    int64_t last_end[32];
+    std::fill(std::begin(last_end), std::end(last_end), mdr::NEVER);
+    bool spaced = true;
+    for (const Launch& launch : fast.launches) {
+      if (launch.slot - last_end[launch.port] < p::GAP_SLOTS) spaced = false;
+      last_end[launch.port] = launch.slot + static_cast<int64_t>(launch.bytes.size());
+    }
+    check(spaced, tag + " 12 idle slots between frames of a port");
+
+    // Coverage of the rules by the random stimulus
+    size_t pending = 0, sending = 0;
+    for (size_t i = 0; i < fast.registers.size(); i += 3) {
+      if (fast.registers[i] & 4) ++pending;
+      if (fast.registers[i] & 2) ++sending;
+    }
+    uint32_t passed = 0;
+    for (size_t i = fast.registers.size() - 96; i < fast.registers.size(); i += 3) passed += fast.registers[i + 2];
+    std::printf("engines: %s, %zu launches, %u passed, %zu pending and %zu sending at probes\n", tag.c_str(),
+                fast.launches.size(), passed, pending, sending);
+    check(fast.launches.size() > 2000 && passed > 10 && pending > 10, tag + " stimulus reaches the rules");
+  }
+  const double seconds =
+      std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  std::printf("engines: 3 seeds in %.2f s\n", seconds);
+}
+
+// ----------------------------------------------------------------------------
+// Host registers
+// ----------------------------------------------------------------------------
+// Writes take effect in their commit slot. Read-back keeps the defined
+// fields only, and the registers the model cannot know are flagged.
+void case_registers() {
+  Harness harness(24, per_slot_engine);
+  const uint32_t scratch = 0xA5C3F00Fu;
+  harness.write_at(broken() ? 300 : 100, p::REG_SCRATCH, scratch);
+  harness.write_at(101, p::REG_PHY_RESET, 0xFFFF0F0Fu);
+  harness.write_at(102, port_reg(3, p::PORT_CONFIG), 0xFFFFFFFFu);
+  harness.write_at(103, port_reg(3, p::PORT_LINK_FORCE), 0xFFFFFFFEu);
+  harness.write_at(104, feed_reg(0, p::FEED_GOOD), 77);
+  uint32_t early = 1;
+  harness.probe(99, [&](Model& model) { early = model.read_register(p::REG_SCRATCH); });
+  harness.run(200);
+
+  Model& model = harness.model;
+  check_equal(early, 0u, "SCRATCH before its commit slot");
+  check_equal(reg(model, p::REG_ID), 0x4D445201u, "ID");
+  check_equal(reg(model, p::REG_SCRATCH), scratch, "SCRATCH");
+  check_equal(reg(model, p::REG_PHY_RESET), 0x0F0Fu, "PHY_RESET");
+  check_equal(reg(model, port_reg(3, p::PORT_CONFIG)), 0xFF03u, "CONFIG");
+  check_equal(reg(model, port_reg(3, p::PORT_LINK_FORCE)), 2u, "LINK_FORCE");
+  check_equal(reg(model, port_reg(3, p::PORT_STATE)), state_value(true, false, false, 1, 255), "STATE");
+  check_equal(reg(model, feed_reg(0, p::FEED_GOOD)), 0u, "write to a counter ignored");
+  check_equal(reg(model, 0x00F0), 0u, "unlisted global address");
+  check_equal(reg(model, 0x0150), 0u, "unlisted feed address");
+  check_equal(reg(model, port_reg(31, 7)), 0u, "unlisted port address");
+  for (uint16_t addr : {p::REG_STATUS, p::REG_SLOT, p::REG_LINK_STATUS0, p::REG_LINK_STATUS1, p::REG_MDIO_CMD0,
+                        p::REG_MDIO_DATA0, p::REG_MDIO_CMD1, p::REG_MDIO_DATA1}) {
+    check(!Model::predictable(addr), "register " + std::to_string(addr) + " flagged");
+    check_equal(reg(model, addr), mdr::REGISTER_UNKNOWN, "register " + std::to_string(addr) + " marker");
+  }
+  check(Model::predictable(p::REG_SCRATCH), "SCRATCH predictable");
+}
+
+// ----------------------------------------------------------------------------
+// Case table
+// ----------------------------------------------------------------------------
+struct Case {
+  const char* name;
+  void (*run)();
+};
+
+const Case CASES[] = {
+    {"crc", case_crc},
+    {"stamp", case_stamp},
+    {"stamp-drift", case_stamp_drift},
+    {"back-to-back", case_back_to_back},
+    {"mixed-sizes", case_mixed_sizes},
+    {"idle-wrap", case_idle_wrap},
+    {"live-values", case_live_values},
+    {"admit-8001", case_admit_8001},
+    {"admit-8002", case_admit_8002},
+    {"admit-free-boundary", case_admit_free_boundary},
+    {"clock-loss", case_clock_loss},
+    {"mac-status", case_mac_status},
+    {"ecc-single", case_ecc_single},
+    {"ecc-double", case_ecc_double},
+    {"hold-change", case_hold_change},
+    {"port-start", case_port_start},
+    {"port-rise-pending", case_port_rise_pending},
+    {"port-rise-gap", case_port_rise_gap},
+    {"port-fall", case_port_fall},
+    {"port-feed", case_port_feed},
+    {"port-disabled-rise", case_port_disabled_rise},
+    {"port-window", case_port_window},
+    {"port-link", case_port_link},
+    {"cross-port", case_cross_port},
+    {"engines", case_engines},
+    {"registers", case_registers},
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  for (int i = 1; i < argc; ++i) {
+    if (std::strcmp(argv[i], "--break") == 0 && i + 1 < argc) {
+      breaking = argv[++i];
+    } else if (std::strcmp(argv[i], "--list") == 0) {
+      for (const Case& entry : CASES) std::printf("%s\n", entry.name);
+      return 0;
+    } else {
+      std::fprintf(stderr, "usage: %s [--list] [--break CASE]\n", argv[0]);
+      return 2;
+    }
+  }
+
+  bool known = breaking.empty();
+  for (const Case& entry : CASES) known = known || breaking == entry.name;
+  if (!known) {
+    std::fprintf(stderr, "unknown case %s\n", breaking.c_str());
+    return 2;
+  }
+
+  std::printf("constants: STAMP_LAG %lld FIFO_WRITE_LAG %lld FIFO_READ_LAG %lld PIPE_K %lld "
+              "WRITE_COMMIT_LAG %lld CONFIG_SEEN_LAG %lld ACTIVITY_LAG %lld\n",
+              static_cast<long long>(A), static_cast<long long>(Y), static_cast<long long>(X),
+              static_cast<long long>(K), static_cast<long long>(p::WRITE_COMMIT_LAG),
+              static_cast<long long>(p::CONFIG_SEEN_LAG), static_cast<long long>(mdr::ACTIVITY_LAG));
+  const auto started = std::chrono::steady_clock::now();
+  for (const Case& entry : CASES) {
+    if (!breaking.empty() && breaking != entry.name) continue;
+    current_case = entry.name;
+    const bool both = std::strncmp(entry.name, "port-", 5) == 0 || std::strcmp(entry.name, "cross-port") == 0;
+    for (int engine = 0; engine < (both ? 2 : 1); ++engine) {
+      per_slot_engine = engine == 1;
+      const int before = failures;
+      try {
+        entry.run();
+      } catch (const std::exception& error) {
+        check(false, std::string("exception: ") + error.what());
+      }
+      std::printf("%-20s %-9s %s\n", entry.name, per_slot_engine ? "per-slot" : "", failures == before ? "pass" : "FAIL");
+    }
+    per_slot_engine = false;
+  }
+  const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  std::printf("%d checks, %d failed, %.2f s%s\n", checks, failures, seconds,
+              breaking.empty() ? "" : (" (input of " + breaking + " broken on purpose)").c_str());
+  return failures == 0 ? 0 : 1;
+}

@@ -1,0 +1,88 @@
+# Reference Model
+
+## 1 Design
+
+The reference model predicts, from the stimulus at the device pins, the pin slot and bytes of every frame that every egress port launches, and the value of every register that does not depend on the PHYs or the host clock. It is written from the interface specification alone and takes its sizes and latencies from `rtl/mdr_pkg.sv`, which `scripts/gen_model_params.py` turns into `build/model/mdr_params.h` at build time. The generator stops on any `localparam` it cannot evaluate, so the model and the RTL cannot drift apart silently.
+
+Each rising RXC edge runs the receive MAC of its feed, which writes DATA and END symbols with their presentation slots. The writer, release calendar and playout then advance symbol by symbol and frame by frame. An egress port acts only in slots where a rule can change its output: a start of frame at its tap, the end of a frame, a configuration or link change, or a scheduled compensation rise. A per-slot port engine (`Config::per_slot_ports`) steps every port in every slot with the same rule code and is kept to check the event-driven one.
+
+## 2 Interface
+
+The calls below form the interface. Times are femtoseconds, slots are unwrapped, and calls come in nondecreasing time order.
+
+| Call | Use |
+|---|---|
+| `tx_origin(t, period)` | tx_clk edge that begins slot 0, once, first |
+| `rx_edge(feed, t, byte, dv, er)` | one call per rising RXC edge |
+| `host_write(t, addr, data)` | committed SPI write, t being its last SCK rising edge |
+| `link(slot, port, up)` | polled link of a port, changing in `slot` |
+| `run_until(slot)` | run through `slot` |
+| `take_launches()` | launches whose last byte has left the pins |
+| `read_register(addr)` | register value at the end of the last slot run |
+| `predictable(addr)` | false for STATUS, SLOT, LINK_STATUS, LINK_STATUS1 and the MDIO registers, which read `REGISTER_UNKNOWN` |
+| `ingress_reset_intervals(feed)` | slots in which `ingress_reset` is high |
+
+After `run_until(s)`, a later rx edge or host write must fall after the tx_clk edge that begins slot s + 1, and a later `link()` must name a slot above s. The model throws `ModelError` on a call out of order, on an rx edge that meets a tx_clk edge, and when a hold and slot width would make the calendar compare values 2^(SLOT_BITS−1) or more apart.
+
+## 3 Timing Rules
+
+The interface specification leaves the rules below to the implementation. The model fixes them as stated, and the RTL must match.
+
+| Rule | Model |
+|---|---|
+| Clock activity | Tx cycle n, between the edges that begin slots n and n + 1, is active when an odd number of rx edges fall in it (the toggle changed). It is counted in slot n + ACTIVITY_LAG (3). |
+| Clock loss | When 16 consecutive counted slots are inactive, ending in slot s, `ingress_reset` is high from slot s + 1. |
+| Clock release | While in reset, when 256 consecutive counted slots are active, ending in slot s, `ingress_reset` is low from slot b = s + 1. Power-on reset holds it high from slot 0. |
+| Rx side release | The MAC leaves reset at the RX_RELEASE_EDGES-th (3) rx edge after the tx_clk edge that begins slot b − RX_RELEASE_LEAD (3), that edge included, then waits for DV low. |
+| Hold decision | Frame n starts in the first slot s after the playout is free with E + H − 255 − PIPE_K ≤ s, H being the hold in effect in slot s − HOLD_DECISION_LEAD (0). |
+| Bad-FCS ending | Word w is read before frame byte 8w − PLAYOUT_READ_LEAD (8) is emitted, so every FCS byte from there on is replaced. With the default all four are. |
+| Port rule slot | Every port rule is stated for the pin slot of the symbol concerned. CONFIG_SEEN_LAG counts from the commit slot to the first pin slot whose rules use the new value. |
+| Rule application | A change seen while a port is sending, or in the slot its frame ends, applies in the slot after that end. |
+| Pending rise | A rise is scheduled in the slot in which a sof reaches the port input (stream slot + FANOUT_STAGES) with at least 12 + D idle stream symbols before it, while the rise is pending. It takes effect in the slot in which the new tap reads that sof. Any change of the seen enable, feed, compensation or link cancels it. |
+| Suppression window | The window always ends where the tap passes the last stream symbol output. A change of c on the same feed (rules 3a, 3c, 3d) adds the fall or takes off the rise. A feed change clears it. |
+| Rule 3a | Judged on the seen enable and link of the current slot, so enabling a port and raising its c in one write makes the rise pending. |
+| Length 0 | An SFD followed by DV low ends a frame of length 0 at the SFD edge: END with RUNT, counted by the writer. |
+| Oversize | RX_ER on the edge of byte 1,523 still makes the status RX_ERROR. |
+| Overflow | A dropped frame counts OVERFLOW once. Its END and a reset during it count nothing more. |
+| ECC injection | A bit index above 71 flips nothing, and bit_b equal to bit_a cancels. The arm is used by the first DATA symbol presented in or after the commit slot. |
+| HOLD write | Bits [15:0] are clamped to 500..50,000. |
+
+The constants in parentheses are the model's defaults. A `localparam` of the same name added to `rtl/mdr_pkg.sv` replaces each at the next build.
+
+## 4 Counter Timing
+
+Counters change in the slots below. The harness should compare them where no event is due within a few slots, since the RTL may differ by its register stages.
+
+| Counter | Slot |
+|---|---|
+| GOOD, FCS_BAD, RUNT, OVERSIZE, RX_ERROR | END presented |
+| OVERFLOW | first DATA symbol presented |
+| CUT | `ingress_reset` rises |
+| RELEASED, LATE, LATENESS_* | P(n) |
+| ECC_CORRECTED, ECC_UNCORRECTABLE | first byte of the word emitted |
+| SENT, PASSED | pin slot of the sof at the tap |
+| RING_USED | word complete, END, or free presented plus one |
+| QUEUE_DEPTH | END GOOD presented, P(n) |
+
+## 5 Build and Test
+
+The make fragment `model/model.mk` provides the targets below.
+
+| Target | Result |
+|---|---|
+| `model` | `build/model/libmdr_model.a` |
+| `model-test` | self-test, hand-computed cases and the engine cross-check |
+| `model-test-breaks` | runs every case with its input broken, and fails unless each case fails |
+| `model-bench` | full-length run of the model alone |
+
+The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +100 ppm and feed 1 at −100 ppm, hold 50,000 slots, all 32 ports subscribed across compensations of 0 to 255. It checks every launch against a release slot worked out from the edge times. The results on the build machine are these.
+
+| Run | Time | Result |
+|---|---|---|
+| `model-test` | 1.5 s | 26 cases pass |
+| `model-test-breaks` | 10.6 s | 26 of 26 breaks detected |
+| `model-bench` | 16.6 s (94 ns per rx edge) | 33,554,432 launches, no cross-port difference, maximum lateness 8,809 slots on feed 0 |
+
+## 6 Limits
+
+The model assumes that no rx edge meets a tx_clk edge and that DV does not change within a few edges of the rx side release. LATENESS_SUM_HI is computed but no case reaches a sum of 2^32. A symbol left in the ingress FIFO at an ingress reset is dropped, but the detector timing makes this case unreachable.
