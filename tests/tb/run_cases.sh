@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_cases.sh
+# Run testbench scenarios and tally the results
+# ============================================================================
+set -u
+
+mode=$1
+build=$2
+variant=$3
+parallel=$4
+shift 4
+
+logs=$build/logs
+mkdir -p "$logs"
+
+# ----------------------------------------------------------------------------
+# Selection
+# ----------------------------------------------------------------------------
+cases=()
+for scenario in "$@"; do
+  if grep -qE '^[[:space:]]*full([[:space:]]|#|$)' "$scenario"; then
+    [ "$mode" = full ] && cases+=("$scenario")
+  else
+    [ "$mode" != full ] && cases+=("$scenario")
+  fi
+done
+if [ ${#cases[@]} -eq 0 ]; then
+  echo "tb: no scenario selected" >&2
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+binary_for() {
+  local bits
+  bits=$(sed -n 's/^[[:space:]]*slot_bits[[:space:]]\+\([0-9]\+\).*/\1/p' "$1" | head -n 1)
+  echo "$build/$variant${bits:-24}/tb_mdr"
+}
+
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+run_one() {
+  local scenario=$1 extra=$2 tag=$3
+  local name binary log code
+  name=$(basename "$scenario" .scn)
+  binary=$(binary_for "$scenario")
+  log=$logs/$name$tag.log
+  local coverage=""
+  [ "$variant" = cov ] && coverage="--coverage=$logs/$name$tag.dat"
+  if [ ! -x "$binary" ]; then
+    echo "missing testbench binary $binary" > "$log"
+    echo 2 > "$log.rc"
+    return
+  fi
+  "$binary" "$scenario" $extra $coverage > "$log" 2>&1
+  echo $? > "$log.rc"
+}
+export -f run_one binary_for
+export build variant logs
+
+jobs_file=$(mktemp)
+if [ "$mode" = selftest ]; then
+  for mode_break in byte slot spread drop egress hold counter; do
+    printf '%s\t--break=%s\t.break-%s\n' "${cases[0]}" "$mode_break" "$mode_break" >> "$jobs_file"
+  done
+else
+  for scenario in "${cases[@]}"; do printf '%s\t\t\n' "$scenario" >> "$jobs_file"; done
+fi
+tr '\n' '\0' < "$jobs_file" | xargs -0 -P "$parallel" -I{} bash -c 'IFS=$'"'"'\t'"'"' read -r s e t <<< "{}"; run_one "$s" "$e" "$t"'
+
+# ----------------------------------------------------------------------------
+# Tally
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+while IFS=$'\t' read -r scenario extra tag; do
+  name=$(basename "$scenario" .scn)
+  log=$logs/$name$tag.log
+  code=$(cat "$log.rc" 2>/dev/null || echo 2)
+  closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  speed=$(grep -E '^simulated ' "$log" | tail -n 1 | sed 's/.*: //')
+  if [ "$mode" = selftest ]; then
+    # A deliberately broken checker must make the run fail
+    if [ "$code" != 0 ] && grep -q '^FAIL ' "$log"; then
+      passed=$((passed + 1))
+      echo "CAUGHT $name ${extra#--break=}: $(grep -m 1 '^FAIL ' "$log")"
+    else
+      failed=$((failed + 1))
+      echo "MISSED $name ${extra#--break=}: the broken checker still passed"
+    fi
+    continue
+  fi
+  if [ "$code" = 0 ] && [ -n "$closing" ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($closing checks, ${speed:-no speed figure})"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $code, ${closing:-no closing line})"
+    grep -m 8 -E '^FAIL |%Error|error:|what\(\)' "$log" | sed 's/^/    /'
+  fi
+done < "$jobs_file"
+rm -f "$jobs_file"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,278 @@
+// ============================================================================
+// scenario.cpp
+// Scenario file parser
+// ============================================================================
+//
+// Scenario format
+//
+// One setting or action per line. A '#' starts a comment. Numbers may be
+// decimal or 0x hex. Times carry a unit (fs, ps, ns, us, ms, s).
+//
+// Settings have no time field:
+//   slot_bits N        slot counter width of the build to run (24 or 16)
+//   seed N             seed for payloads, clock phases and random fields
+//   spi_mhz F          SCK frequency, at most 25
+//   mdio_delay TIME    PHY clock-to-output on MDIO (default 300ns)
+//   drain TIME         quiet time after "end" before the register dump
+//   timeout SECONDS    wall-clock limit of the run
+//   compare_every N    slots between two model comparisons (default 256)
+//   no_dump            skip the closing register dump
+//   no_power_up_pulse  no empty CS_N frame before the first SPI frame
+//   full               full-length scenario, never part of the CI set
+//
+// An action line starts with its time, then a verb and its arguments.
+// The time is absolute ("12us"), relative to the previous action ("+2us"),
+// or relative to the last power-on release, that is the start of slot 0
+// ("por+100ns"). Actions run in file order and never before their time.
+// Register accesses queue on the SPI host in order.
+//
+//   lock 0|1                          PLL LOCK level (power-on reset)
+//   reset_n 0|1                       host RESET_N pin
+//   write ADDR DATA [rstn_fall=BIT:OFFSET rstn_low=TIME] [force=1]
+//                                     SPI write; RESET_N may fall at OFFSET
+//                                     from SCK rising edge BIT (1..56);
+//                                     force=1 lets CS_N fall while RESET_N
+//                                     is low or less than 100 ns high
+//   read ADDR [expect=VALUE] [model=1]
+//   hold FEED SLOTS                   HOLD register write
+//   port RANGE [enable=0|1] [feed=0|1|alt|half] [comp=N|A..B|rand|spread]
+//              [link=mdio|up|down]    CONFIG and LINK_FORCE writes
+//   frames FEED count=N size=SPEC [gap=SPEC] [kind=KIND] [er_at=BYTE]
+//               [cut_at=BYTE cut_for=TIME] [idle_er=1] [preamble=N]
+//   ppm FEED VALUE                    receive clock offset from 125 MHz
+//   clock FEED stop|start             stop after the next falling edge
+//   phy BUS ADDR up|down              PHY link state seen in BMSR
+//   mdio_read BUS PHY REG             host MDIO read, checked against the PHY
+//   mdio_write BUS PHY REG DATA       host MDIO write
+//   ecc FEED WORD BIT_A [BIT_B]       arm one ECC injection
+//   dump                              read and compare every register
+//   end                               stop the stimulus, drain and finish
+//
+// RANGE is "all", "even", "odd", a port, "A-B" or a comma list of these.
+// A size SPEC is a comma list of items, each "N" or "A..B" (uniform random),
+// optionally followed by "*R" to repeat it R times; the list is cycled.
+// KIND is good, fcs, runt, oversize, rxer, badpre or cut.
+//
+// ============================================================================
+
+#include "scenario.h"
+
+#include <cctype>
+#include <cmath>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+#include "tb_common.h"
+
+namespace tb {
+
+// ----------------------------------------------------------------------------
+// Number and time fields
+// ----------------------------------------------------------------------------
+int64_t parse_int(const std::string& text, bool& ok) {
+  ok = false;
+  if (text.empty()) return 0;
+  size_t used = 0;
+  int64_t value = 0;
+  try {
+    value = std::stoll(text, &used, 0);
+  } catch (...) {
+    return 0;
+  }
+  ok = used == text.size();
+  return value;
+}
+
+int64_t parse_time(const std::string& text, bool& ok) {
+  ok = false;
+  size_t split = 0;
+  while (split < text.size() &&
+         (std::isdigit(static_cast<unsigned char>(text[split])) || text[split] == '.' ||
+          text[split] == '-' || text[split] == '+'))
+    split++;
+  if (split == 0) return 0;
+  double number = 0;
+  try {
+    number = std::stod(text.substr(0, split));
+  } catch (...) {
+    return 0;
+  }
+  const std::string unit = text.substr(split);
+  double scale = 0;
+  if (unit == "fs") scale = 1;
+  else if (unit == "ps") scale = PS;
+  else if (unit == "ns") scale = NS;
+  else if (unit == "us") scale = US;
+  else if (unit == "ms") scale = MS;
+  else if (unit == "s") scale = 1e15;
+  else return 0;
+  ok = true;
+  return static_cast<int64_t>(std::llround(number * scale));
+}
+
+// ----------------------------------------------------------------------------
+// Action fields
+// ----------------------------------------------------------------------------
+std::string Action::get(const std::string& key, const std::string& fallback) const {
+  auto found = keys.find(key);
+  return found == keys.end() ? fallback : found->second;
+}
+
+int64_t Action::get_int(const std::string& key, int64_t fallback) const {
+  auto found = keys.find(key);
+  if (found == keys.end()) return fallback;
+  bool ok = false;
+  int64_t value = parse_int(found->second, ok);
+  if (!ok) throw std::runtime_error(where() + ": bad number in " + key + "=" + found->second);
+  return value;
+}
+
+int64_t Action::get_time(const std::string& key, int64_t fallback) const {
+  auto found = keys.find(key);
+  if (found == keys.end()) return fallback;
+  bool ok = false;
+  int64_t value = parse_time(found->second, ok);
+  if (!ok) throw std::runtime_error(where() + ": bad time in " + key + "=" + found->second);
+  return value;
+}
+
+int64_t Action::word_int(size_t index) const {
+  if (index >= words.size()) throw std::runtime_error(where() + ": missing argument");
+  bool ok = false;
+  int64_t value = parse_int(words[index], ok);
+  if (!ok) throw std::runtime_error(where() + ": bad number " + words[index]);
+  return value;
+}
+
+std::string Action::where() const { return "line " + std::to_string(line) + " (" + verb + ")"; }
+
+// ----------------------------------------------------------------------------
+// File
+// ----------------------------------------------------------------------------
+static bool is_time_field(const std::string& word) {
+  if (word.rfind("por", 0) == 0) return true;
+  if (word.empty()) return false;
+  char first = word[0];
+  return std::isdigit(static_cast<unsigned char>(first)) || first == '+';
+}
+
+bool load_scenario(const std::string& path, Scenario& scenario, std::string& error) {
+  std::ifstream in(path);
+  if (!in) {
+    error = "cannot open scenario " + path;
+    return false;
+  }
+  scenario.path = path;
+  size_t slash = path.find_last_of('/');
+  std::string base = slash == std::string::npos ? path : path.substr(slash + 1);
+  scenario.name = base.substr(0, base.find('.'));
+  scenario.mdio_delay = 300 * NS;
+  scenario.drain = 20 * US;
+
+  TimeBase last_base = TimeBase::ABSOLUTE;
+  int64_t last_offset = 0;
+  std::string text;
+  int line_number = 0;
+  static const char* const verbs[] = {"lock", "reset_n", "write", "read", "hold", "port",
+                                      "frames", "ppm", "clock", "phy", "mdio_read",
+                                      "mdio_write", "ecc", "dump", "end"};
+  try {
+    while (std::getline(in, text)) {
+      line_number++;
+      size_t hash = text.find('#');
+      if (hash != std::string::npos) text.resize(hash);
+      std::istringstream fields(text);
+      std::vector<std::string> words;
+      std::string word;
+      while (fields >> word) words.push_back(word);
+      if (words.empty()) continue;
+
+      // Settings
+      const std::string& head = words[0];
+      bool ok = true;
+      if (!is_time_field(head)) {
+        auto value = [&](size_t i) -> std::string {
+          if (i >= words.size()) throw std::runtime_error("line " + std::to_string(line_number) + ": " + head + " needs a value");
+          return words[i];
+        };
+        if (head == "slot_bits") scenario.slot_bits = static_cast<int>(parse_int(value(1), ok));
+        else if (head == "seed") scenario.seed = static_cast<uint64_t>(parse_int(value(1), ok));
+        else if (head == "spi_mhz") scenario.spi_mhz = std::stod(value(1));
+        else if (head == "mdio_delay") scenario.mdio_delay = parse_time(value(1), ok);
+        else if (head == "drain") scenario.drain = parse_time(value(1), ok);
+        else if (head == "timeout") scenario.timeout_seconds = std::stod(value(1));
+        else if (head == "compare_every") scenario.compare_every = parse_int(value(1), ok);
+        else if (head == "no_dump") scenario.dump = false;
+        else if (head == "no_power_up_pulse") scenario.power_up_pulse = false;
+        else if (head == "full") scenario.full = true;
+        else {
+          error = path + ":" + std::to_string(line_number) + ": unknown setting " + head;
+          return false;
+        }
+        if (!ok) {
+          error = path + ":" + std::to_string(line_number) + ": bad value for " + head;
+          return false;
+        }
+        continue;
+      }
+
+      // Time field
+      Action action;
+      action.line = line_number;
+      std::string stamp = head;
+      if (stamp[0] == '+') {
+        action.base = last_base;
+        action.offset = last_offset + parse_time(stamp.substr(1), ok);
+      } else if (stamp.rfind("por", 0) == 0) {
+        action.base = TimeBase::POWER_ON;
+        action.offset = stamp.size() == 3 ? 0 : parse_time(stamp.substr(3), ok);
+      } else {
+        action.base = TimeBase::ABSOLUTE;
+        action.offset = parse_time(stamp, ok);
+      }
+      if (!ok || words.size() < 2) {
+        error = path + ":" + std::to_string(line_number) + ": bad time or missing action";
+        return false;
+      }
+      last_base = action.base;
+      last_offset = action.offset;
+
+      // Verb and arguments
+      action.verb = words[1];
+      bool known = false;
+      for (const char* verb : verbs) known |= action.verb == verb;
+      if (!known) {
+        error = path + ":" + std::to_string(line_number) + ": unknown action " + action.verb;
+        return false;
+      }
+      for (size_t i = 2; i < words.size(); i++) {
+        size_t equals = words[i].find('=');
+        if (equals == std::string::npos) action.words.push_back(words[i]);
+        else action.keys[words[i].substr(0, equals)] = words[i].substr(equals + 1);
+      }
+      scenario.actions.push_back(action);
+    }
+  } catch (const std::exception& problem) {
+    error = path + ": " + problem.what();
+    return false;
+  }
+
+  if (scenario.slot_bits != 24 && scenario.slot_bits != 16) {
+    error = path + ": slot_bits must be 24 or 16";
+    return false;
+  }
+  if (scenario.spi_mhz <= 0 || scenario.spi_mhz > 25.0) {
+    error = path + ": spi_mhz must be in (0, 25]";
+    return false;
+  }
+  bool has_end = false;
+  for (const Action& action : scenario.actions) has_end |= action.verb == "end";
+  if (!has_end) {
+    error = path + ": no end action";
+    return false;
+  }
+  return true;
+}
+
+}  // namespace tb
