@@ -1,0 +1,354 @@
+// ============================================================================
+// egress_port.sv
+// Egress history, tap and transmit gating
+// ============================================================================
+
+module egress_port (
+  input  logic clk, rst,
+  input  mdr_pkg::stream_sym_t [1:0] feed_stream,
+  input  logic enable, feed, input logic [7:0] comp, input logic link_up,
+  output logic tx_en, output logic [7:0] tx_data,   // registered, to ODDRX1F in the top
+  output logic st_sending, st_pending, st_feed, output logic [7:0] st_comp,
+  output logic ev_sent, ev_passed);
+
+  import mdr_pkg::stream_sym_t, mdr_pkg::GAP_SLOTS, mdr_pkg::PORT_LATENCY,
+         mdr_pkg::CONFIG_SEEN_LAG, mdr_pkg::PIPE_K, mdr_pkg::FANOUT_STAGES;
+
+  // Stages, counted back from the pin slot p of a symbol:
+  //   p-7  settings registered (seen_early holds the view of slot p)
+  //   p-6  settings classified against the active tap
+  //   p-5  tap stage: read address, change and jump decisions
+  //   p-4  read stage: block RAM output, suppression
+  //   p-3  fetch stage: RAM word registered without logic, feed select
+  //   p-2  rule stage: start, send, pass
+  //   p-1  tx_en and tx_data, then one slot in ODDRX1F
+  // The rules start at pin slot 266 after reset, when every tap reads history
+  // written after reset. Before that the port sends, counts and applies
+  // nothing.
+  if (PORT_LATENCY != 8 || CONFIG_SEEN_LAG != 7) begin : g_latency_check
+    $error("egress_port timing is fixed at PORT_LATENCY 8 and CONFIG_SEEN_LAG 7");
+  end
+  if (PIPE_K != FANOUT_STAGES + PORT_LATENCY) begin : g_pipe_check
+    $error("PIPE_K must equal FANOUT_STAGES + PORT_LATENCY");
+  end
+
+  localparam int ADDR_BITS = 9;
+
+  typedef logic [ADDR_BITS-1:0] addr_t;
+
+  typedef struct packed {
+    logic        later_en;
+    logic        next_en;
+    stream_sym_t sym;
+  } entry_t;
+
+  typedef struct packed {
+    logic       enable;
+    logic       link;
+    logic       feed;
+    logic [7:0] comp;
+  } setting_t;
+
+  // --------------------------------------------------------------------------
+  // History write
+  // --------------------------------------------------------------------------
+  // Each word holds both feeds two slots late, beside the en bits of the two
+  // symbols that follow, so the tap stage sees two slots past the rule stage.
+  // The tap never reads the address being written, so the read-during-write
+  // check is dropped to avoid bypass logic.
+  stream_sym_t [1:0] held, held_late;
+  addr_t             wr_addr, wr_next;
+  logic [3:0]        ready;
+  (* no_rw_check *)
+  entry_t [1:0]      history [1 << ADDR_BITS];
+
+  always_ff @(posedge clk) begin
+    held      <= feed_stream;
+    held_late <= held;
+    history[wr_addr] <= {feed_stream[1].en, held[1].en, held_late[1],
+                         feed_stream[0].en, held[0].en, held_late[0]};
+  end
+
+  assign wr_next = rst ? '0 : wr_addr + 1'b1;
+
+  // ready[k] is set from slot 260 + k
+  always_ff @(posedge clk) begin
+    wr_addr <= wr_next;
+    if (rst) ready <= '0;
+    else     ready <= {ready[2:0], ready[0] | (wr_addr == 9'd259)};
+  end
+
+  // --------------------------------------------------------------------------
+  // Settings as seen by the rules
+  // --------------------------------------------------------------------------
+  // open_tap holds the view of slot t + 5 in slot t, each delay one slot less
+  setting_t seen_early, seen_tap;
+  logic     open_tap, open_read, open_fetch, open_rule;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      seen_early <= '0;
+      seen_tap   <= '0;
+      open_read  <= 1'b0;
+      open_fetch <= 1'b0;
+      open_rule  <= 1'b0;
+    end else begin
+      seen_early <= {enable, link_up, feed, comp};
+      seen_tap   <= seen_early;
+      open_read  <= open_tap;
+      open_fetch <= open_read;
+      open_rule  <= open_fetch & ready[3];
+    end
+
+  assign open_tap = seen_tap.enable & seen_tap.link;
+
+  // --------------------------------------------------------------------------
+  // Change classification
+  // --------------------------------------------------------------------------
+  // Classes: load at once (port closed before or after, new feed, or lower
+  // compensation), or a raise by rise slots that waits for a long enough gap.
+  // The port counts as closed before the rules start.
+  logic       active_feed;
+  logic [7:0] active_comp;
+  logic       load_request, raise_request, window_request, feed_request;
+  logic [7:0] rise;
+
+  always_ff @(posedge clk) begin : classify
+    logic       closed, feed_differs, higher;
+    logic [8:0] difference;
+    closed       = !(seen_early.enable & seen_early.link) | !open_tap | !ready[1];
+    feed_differs = seen_early.feed != active_feed;
+    difference   = {1'b0, seen_early.comp} - {1'b0, active_comp};
+    higher       = !difference[8] & (difference[7:0] != '0);
+    if (rst) begin
+      load_request   <= 1'b0;
+      raise_request  <= 1'b0;
+      window_request <= 1'b0;
+      feed_request   <= 1'b0;
+      rise           <= '0;
+    end else begin
+      load_request   <= ready[0] & (feed_differs | difference[8] | (higher & closed));
+      raise_request  <= ready[0] & !feed_differs & higher & !closed;
+      window_request <= !feed_differs & difference[8] & !closed;
+      feed_request   <= feed_differs;
+      rise           <= difference[7:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tap stage
+  // --------------------------------------------------------------------------
+  logic [1:0] changed;
+  logic       idle_ahead, pending, apply, jump, retap;
+  logic       mark_valid, at_mark;
+  addr_t      mark;
+  addr_t      rd_addr, rd_prev, load_addr;
+
+  // Read stage tags
+  logic       read_feed, read_fresh, read_reset, read_pending;
+  logic [7:0] read_comp;
+
+  // No change is taken in the two slots after another one, because the
+  // look-ahead bits behind idle_ahead belong to the old tap.
+  assign pending = raise_request & (changed == '0);
+  assign apply   = load_request & (changed == '0) & idle_ahead;
+  assign jump    = pending & mark_valid & at_mark;
+  assign retap   = apply | jump;
+
+  // The read address is wr_addr + 256 + c. Both candidates are ready before
+  // retap settles, which is the slowest signal in the port.
+  assign rd_addr = retap ? load_addr : rd_prev + 1'b1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      active_feed  <= 1'b0;
+      active_comp  <= '0;
+      changed      <= '0;
+      rd_prev      <= addr_t'(255);
+      load_addr    <= addr_t'(256);
+      read_feed    <= 1'b0;
+      read_comp    <= '0;
+      read_fresh   <= 1'b0;
+      read_reset   <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      if (retap) begin
+        active_feed <= seen_tap.feed;
+        active_comp <= seen_tap.comp;
+      end
+      changed      <= {changed[0], retap};
+      rd_prev      <= rd_addr;
+      load_addr    <= wr_addr - {1'b0, ~seen_early.comp};
+      read_feed    <= retap ? seen_tap.feed : active_feed;
+      read_comp    <= retap ? seen_tap.comp : active_comp;
+      read_fresh   <= apply & feed_request;
+      read_reset   <= jump | (apply & !window_request);
+      read_pending <= pending & !jump;
+    end
+
+  // --------------------------------------------------------------------------
+  // Gap watch at the port input
+  // --------------------------------------------------------------------------
+  // A raise by D waits for a sof that closes a gap of at least 12 + D idle
+  // slots. slack is the idle run minus 12, saturating at 255. mark holds the
+  // address before that sof (written two slots later), and the tap jumps when
+  // the new tap would read the sof. The settings cannot change in between,
+  // or mark_valid drops.
+  logic [1:0][8:0] slack;
+  logic [1:0]      sofs;
+  logic [8:0]      watched_slack;
+  logic            closing;
+
+  for (genvar f = 0; f < 2; f++) begin : g_slack
+    always_ff @(posedge clk)
+      if (rst)                     slack[f] <= 9'd255;
+      else if (feed_stream[f].en)  slack[f] <= -9'(GAP_SLOTS);
+      else if (slack[f] != 9'd255) slack[f] <= slack[f] + 1'b1;
+  end
+
+  assign sofs          = {feed_stream[1].sof, feed_stream[0].sof};
+  assign watched_slack = slack[active_feed];
+  assign closing       = sofs[active_feed] & !watched_slack[8] & (watched_slack[7:0] >= rise);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      mark_valid <= 1'b0;
+      mark       <= '0;
+      at_mark    <= 1'b0;
+    end else begin
+      mark_valid <= pending & (seen_early == seen_tap) & (mark_valid | closing);
+      if (!mark_valid)
+        mark <= wr_next;
+      at_mark <= mark_valid & (load_addr == mark);
+    end
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+  // Suppression: after a lower compensation the tap rereads addresses behind
+  // frontier, the next address never read. A second lowering inside the
+  // window therefore extends it. Any other change moves frontier to the tap.
+  // muted_after assumes no change in the next slot.
+  entry_t [1:0] word;
+  addr_t        frontier;
+  logic         muted_read, muted_after;
+  logic         fetch_feed, fetch_fresh, fetch_muted, fetch_pending;
+  logic [7:0]   fetch_comp;
+
+  always_ff @(posedge clk)
+    word <= history[rd_addr];
+
+  assign muted_read  = !read_reset & (rd_prev != frontier);
+  assign muted_after = muted_read & (rd_prev + 1'b1 != frontier);
+
+  always_ff @(posedge clk)
+    if (rst)              frontier <= addr_t'(255);
+    else if (!muted_read) frontier <= rd_prev + 1'b1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      fetch_feed    <= 1'b0;
+      fetch_comp    <= '0;
+      fetch_fresh   <= 1'b0;
+      fetch_muted   <= 1'b0;
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_feed    <= read_feed;
+      fetch_comp    <= read_comp;
+      fetch_fresh   <= read_fresh;
+      fetch_muted   <= muted_read;
+      fetch_pending <= read_pending;
+    end
+
+  // --------------------------------------------------------------------------
+  // Fetch stage
+  // --------------------------------------------------------------------------
+  // The block RAM output is slow, so it feeds a bare register whose only load
+  // is the feed select.
+  entry_t [1:0] fetched;
+  entry_t       tap;
+  logic         rule_feed, rule_fresh, rule_muted, rule_pending;
+  logic [7:0]   rule_comp;
+
+  always_ff @(posedge clk)
+    fetched <= word;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      tap          <= '0;
+      rule_feed    <= 1'b0;
+      rule_comp    <= '0;
+      rule_fresh   <= 1'b0;
+      rule_muted   <= 1'b0;
+      rule_pending <= 1'b0;
+    end else begin
+      tap          <= fetched[fetch_feed];
+      rule_feed    <= fetch_feed;
+      rule_comp    <= fetch_comp;
+      rule_fresh   <= fetch_fresh;
+      rule_muted   <= fetch_muted;
+      rule_pending <= fetch_pending;
+    end
+
+  // --------------------------------------------------------------------------
+  // Rule stage
+  // --------------------------------------------------------------------------
+  logic       sending, start_ok, gap_ok, fill_ok;
+  logic [3:0] idle;
+  logic       start, sending_next, passed;
+  logic [3:0] idle_next;
+
+  assign start        = tap.sym.sof & start_ok;
+  assign sending_next = (sending & tap.sym.en) | start;
+  assign idle_next    = sending_next ? 4'd0 : (idle == 4'(GAP_SLOTS) ? idle : idle + 1'b1);
+  assign passed       = (tap.sym.sof & open_rule & !rule_muted & !start)
+                      | (rule_fresh & open_rule & tap.sym.en & !tap.sym.sof);
+
+  // Not sending after slot p-1, while the rule stage is on p-3. next_en and
+  // later_en are the en bits of p-2 and p-1, and a sof is an en after an
+  // idle slot. gap_ok and fill_ok are the start conditions of p-2 and p-1
+  // when p-3 ends idle.
+  assign idle_ahead = !tap.later_en
+                    | (tap.next_en ? !sending_next & !(!tap.sym.en & gap_ok)
+                                   : sending_next | !fill_ok);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sending  <= 1'b0;
+      idle     <= 4'(GAP_SLOTS);
+      start_ok <= 1'b0;
+      gap_ok   <= 1'b0;
+      fill_ok  <= 1'b0;
+    end else begin
+      sending  <= sending_next;
+      idle     <= idle_next;
+      start_ok <= ready[3] & open_fetch & (idle_next == 4'(GAP_SLOTS)) & !fetch_muted;
+      gap_ok   <= ready[2] & open_read & (idle_next >= 4'(GAP_SLOTS - 1)) & !muted_read;
+      fill_ok  <= ready[1] & open_tap & (idle_next >= 4'(GAP_SLOTS - 2)) & !muted_after;
+    end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    if (rst) begin
+      tx_en      <= 1'b0;
+      tx_data    <= '0;
+      st_sending <= 1'b0;
+      st_pending <= 1'b0;
+      st_feed    <= 1'b0;
+      st_comp    <= '0;
+      ev_sent    <= 1'b0;
+      ev_passed  <= 1'b0;
+    end else begin
+      tx_en      <= sending_next;
+      tx_data    <= sending_next ? tap.sym.data : 8'd0;
+      st_sending <= sending_next;
+      st_pending <= rule_pending;
+      st_feed    <= rule_feed;
+      st_comp    <= rule_comp;
+      ev_sent    <= start;
+      ev_passed  <= passed;
+    end
+
+endmodule

@@ -1,0 +1,66 @@
+// ============================================================================
+// stream_fanout.sv
+// Stream distribution tree to the egress ports
+// ============================================================================
+
+module stream_fanout (
+  input  logic clk,
+  input  mdr_pkg::stream_sym_t [1:0] stream,
+  output mdr_pkg::stream_sym_t [31:0][1:0] port_stream);
+
+  import mdr_pkg::stream_sym_t, mdr_pkg::PORTS, mdr_pkg::FANOUT_STAGES;
+
+  // --------------------------------------------------------------------------
+  // Tree shape
+  // --------------------------------------------------------------------------
+  // One region per die half as in the pin plan: ports 0-15 on the left
+  // (banks 0, 7, 6), ports 16-31 on the right (banks 1, 2, 3). One group per
+  // bank, so a group register drives at most eight port registers.
+  localparam int REGIONS = 2;
+  localparam int GROUPS  = 6;
+
+  function automatic int group_of(input int port);
+    if (port < 3)  return 0;
+    if (port < 8)  return 1;
+    if (port < 16) return 2;
+    if (port < 19) return 3;
+    if (port < 24) return 4;
+    return 5;
+  endfunction
+
+  function automatic int region_of(input int group);
+    return group / 3;
+  endfunction
+
+  if (FANOUT_STAGES != 3) begin : g_stage_check
+    $error("stream_fanout has three register stages, FANOUT_STAGES is %0d", FANOUT_STAGES);
+  end
+
+  // --------------------------------------------------------------------------
+  // Register stages
+  // --------------------------------------------------------------------------
+  // The copies carry identical values. keep on each process marks its flip
+  // flops, which stops opt_merge from folding them into one register with a
+  // die-wide fanout (keep on the variables alone does not).
+  stream_sym_t [REGIONS-1:0][1:0] region_stage;
+  stream_sym_t [GROUPS-1:0][1:0]  group_stage;
+  stream_sym_t [PORTS-1:0][1:0]   port_stage;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    (* keep *)
+    always_ff @(posedge clk) region_stage[r] <= stream;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk) group_stage[g] <= region_stage[region_of(g)];
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    localparam int GROUP = group_of(p);
+    (* keep *)
+    always_ff @(posedge clk) port_stage[p] <= group_stage[GROUP];
+    assign port_stream[p] = port_stage[p];
+  end
+
+endmodule
