@@ -1,0 +1,191 @@
+# ============================================================================
+# Makefile
+# Lint, synthesis, place and route and bitstream of mdr_top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD  ?= build
+SPEED  ?= 8
+SEED   ?= 1
+PLACER ?= heap
+EXTRA  ?=
+UNIT   ?=
+
+export TMPDIR ?= /tmp
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# RTL_EXTRA adds files after rtl/, for example a stand-in for a unit that is
+# not written yet.
+RTL_EXTRA ?=
+RTL       := rtl/mdr_pkg.sv $(filter-out rtl/mdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(RTL_EXTRA)
+LPF       := constraints/mdr_top.lpf
+
+YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
+export CELLS_BB := $(YOSYS_DATDIR)/ecp5/cells_bb.v
+
+STAMP := scripts/stamp.py
+
+.PHONY: all ci lint synth pack pnr sweep ooc bit pinout pinout-check clean FORCE
+
+all: lint synth pack
+
+# Every CI stage, with a closing tally
+ci:
+	scripts/ci.sh
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+pinout:
+	python3 scripts/pinout.py --lpf $(LPF) --rst doc/pinout_table.rst
+
+pinout-check:
+	mkdir -p $(BUILD)/pinout
+	python3 scripts/pinout.py --lpf $(BUILD)/pinout/mdr_top.lpf --rst $(BUILD)/pinout/pinout_table.rst
+	diff -u $(LPF) $(BUILD)/pinout/mdr_top.lpf
+	diff -u doc/pinout_table.rst $(BUILD)/pinout/pinout_table.rst
+	python3 scripts/pinout.py --check $(LPF)
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+LINT_DIR := $(BUILD)/lint
+
+lint: $(LINT_DIR)/lint.ok
+
+$(LINT_DIR)/inputs.sha: FORCE
+	$(STAMP) $@ $(CELLS_BB) -- flow/lint.vlt flow/lint_pads.sv $(CELLS_BB) $(RTL)
+
+$(LINT_DIR)/lint.ok: $(LINT_DIR)/inputs.sha
+	verilator --lint-only -Wall --top-module mdr_top \
+	  flow/lint.vlt $(CELLS_BB) flow/lint_pads.sv $(RTL)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/mdr_top.json
+
+synth: $(NETLIST) $(SYNTH_DIR)/utilization.rst
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(STAMP) $@ $(CELLS_BB) -- flow/synth.tcl flow/synth_units.tcl scripts/unit_report.py $(RTL)
+
+$(SYNTH_DIR)/sources.f: $(SYNTH_DIR)/inputs.sha
+	printf '%s\n' $(RTL) > $@
+
+$(NETLIST): $(SYNTH_DIR)/sources.f
+	OUT=$(SYNTH_DIR) SOURCES=$< yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+$(SYNTH_DIR)/units.stat.json: $(SYNTH_DIR)/sources.f
+	OUT=$(SYNTH_DIR) SOURCES=$< yosys -q -l $(SYNTH_DIR)/units.log -c flow/synth_units.tcl
+
+$(SYNTH_DIR)/utilization.rst: $(SYNTH_DIR)/units.stat.json $(NETLIST)
+	python3 scripts/unit_report.py --units $< --flat $(SYNTH_DIR)/mdr_top.stat.json --out $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Packing
+# ----------------------------------------------------------------------------
+PACK_DIR := $(BUILD)/pack
+
+pack: $(PACK_DIR)/pack.ok
+
+$(PACK_DIR)/inputs.sha: FORCE | $(NETLIST)
+	$(STAMP) $@ speed=$(SPEED) -- flow/pack.sh scripts/pinout.py $(LPF) $(NETLIST)
+
+$(PACK_DIR)/pack.ok: $(PACK_DIR)/inputs.sha
+	python3 scripts/pinout.py --check $(LPF) --netlist $(NETLIST)
+	OUT=$(PACK_DIR) NETLIST=$(NETLIST) SPEED=$(SPEED) flow/pack.sh
+	grep -A40 "Device utilisation" $(PACK_DIR)/pack.log | tee $(PACK_DIR)/utilisation.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# The block RAMs of the buffer, the ingress FIFOs and the port histories are
+# fixed before placement. FLOORPLAN=0 leaves them to the placer.
+FLOORPLAN ?= 1
+PNR_INPUT := $(if $(filter 1,$(FLOORPLAN)),$(SYNTH_DIR)/mdr_top.floorplan.json,$(NETLIST))
+
+pnr_dir = $(BUILD)/pnr/speed$(SPEED)_seed$(1)_$(PLACER)$(if $(filter 1,$(FLOORPLAN)),_fp)$(if $(filter --timing-allow-fail,$(EXTRA)),_allowfail)
+PNR_DIR := $(call pnr_dir,$(SEED))
+
+pnr: $(PNR_DIR)/summary.txt
+
+$(SYNTH_DIR)/mdr_top.floorplan.json: $(NETLIST) $(LPF) scripts/floorplan.py scripts/pinout.py
+	python3 scripts/floorplan.py --netlist $(NETLIST) --lpf $(LPF) --out $@
+
+$(PNR_DIR)/inputs.sha: FORCE | $(PNR_INPUT)
+	$(STAMP) $@ speed=$(SPEED) seed=$(SEED) placer=$(PLACER) extra="$(EXTRA)" -- \
+	  flow/pnr.sh $(LPF) $(PNR_INPUT)
+
+$(PNR_DIR)/mdr_top.config: $(PNR_DIR)/inputs.sha
+	OUT=$(PNR_DIR) NETLIST=$(PNR_INPUT) SPEED=$(SPEED) SEED=$(SEED) PLACER=$(PLACER) \
+	  EXTRA="$(EXTRA)" flow/pnr.sh
+
+# The reports are cheap, so they are simply redone whenever a script is newer.
+$(PNR_DIR)/summary.txt: $(PNR_DIR)/mdr_top.config scripts/pnr_summary.py scripts/placement_png.py
+	python3 scripts/pnr_summary.py --report $(PNR_DIR)/report.json \
+	  --log $(PNR_DIR)/nextpnr.log --out $@
+	cat $@
+	python3 scripts/placement_png.py $(PNR_DIR)/mdr_top.routed.json $(PNR_DIR)/placement.png
+
+# Seeds side by side at one speed grade. Every seed is a full run, so the
+# sweep fails if any seed misses timing.
+SEEDS ?= 1 2 3 4
+
+sweep:
+	status=0; \
+	for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > /dev/null 2>&1 || status=1; \
+	done; \
+	grep -H -E "glbnet|Hold|Timing" $(foreach s,$(SEEDS),$(call pnr_dir,$(s))/summary.txt) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bitstream
+# ----------------------------------------------------------------------------
+bit: $(PNR_DIR)/mdr_top.bit
+
+$(PNR_DIR)/mdr_top.bit: $(PNR_DIR)/summary.txt
+	ecppack --input $(PNR_DIR)/mdr_top.config --bit $@
+
+# ----------------------------------------------------------------------------
+# Out-of-context runs
+# ----------------------------------------------------------------------------
+OOC_DIR  := $(BUILD)/ooc/$(UNIT)
+OOC_GOAL ?= 167
+
+ooc: $(OOC_DIR)/summary.txt
+
+$(OOC_DIR)/inputs.sha: FORCE
+	test -n "$(UNIT)" || { echo "make ooc needs UNIT=<module>"; exit 1; }
+	$(STAMP) $@ unit=$(UNIT) speed=$(SPEED) seed=$(SEED) goal=$(OOC_GOAL) $(CELLS_BB) -- \
+	  flow/ooc.sh flow/synth_ooc.tcl scripts/pnr_summary.py $(RTL)
+
+$(OOC_DIR)/sources.f: $(OOC_DIR)/inputs.sha
+	printf '%s\n' $(RTL) > $@
+
+$(OOC_DIR)/summary.txt: $(OOC_DIR)/sources.f
+	OUT=$(OOC_DIR) UNIT=$(UNIT) SOURCES=$< SPEED=$(SPEED) SEED=$(SEED) flow/ooc.sh
+	python3 scripts/pnr_summary.py --report $(OOC_DIR)/report.json \
+	  --log $(OOC_DIR)/nextpnr.log --stat $(OOC_DIR)/$(UNIT).stat.json --goal $(OOC_GOAL) --out $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Fragments of other owners
+# ----------------------------------------------------------------------------
+-include tests/tb/tb.mk model/model.mk tests/unit/*/unit.mk
+
+clean:
+	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(PACK_DIR) $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/pinout

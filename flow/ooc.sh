@@ -1,0 +1,16 @@
+#!/bin/sh
+# ============================================================================
+# ooc.sh
+# Out-of-context synthesis and timing of one unit
+# ============================================================================
+
+set -eu
+
+TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$OUT/synth.log" -c flow/synth_ooc.tcl
+
+# The run is judged against the out-of-context goal in its summary, so a unit
+# below 125 MHz still gets its report.
+nextpnr-ecp5 --85k --package CABGA554 --speed "$SPEED" --seed "$SEED" \
+  --json "$OUT/$UNIT.json" --out-of-context --freq 125 \
+  --timing-allow-fail --report "$OUT/report.json" \
+  --log "$OUT/nextpnr.log" --quiet
