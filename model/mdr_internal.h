@@ -22,38 +22,12 @@ namespace p = params;
 // ----------------------------------------------------------------------------
 // Latencies of the clock-loss detector and the playout read-ahead
 // ----------------------------------------------------------------------------
-// The package does not carry these yet. A constant of the same name added to
-// rtl/mdr_pkg.sv replaces the value below at the next build.
-#ifdef MDR_PARAM_HAS_CLOCK_LOSS_CYCLES
 inline constexpr int64_t CLOCK_LOSS_CYCLES = p::CLOCK_LOSS_CYCLES;
-#else
-inline constexpr int64_t CLOCK_LOSS_CYCLES = 16;
-#endif
-#ifdef MDR_PARAM_HAS_CLOCK_RELEASE_CYCLES
 inline constexpr int64_t CLOCK_RELEASE_CYCLES = p::CLOCK_RELEASE_CYCLES;
-#else
-inline constexpr int64_t CLOCK_RELEASE_CYCLES = 256;
-#endif
-#ifdef MDR_PARAM_HAS_ACTIVITY_LAG
 inline constexpr int64_t ACTIVITY_LAG = p::ACTIVITY_LAG;
-#else
-inline constexpr int64_t ACTIVITY_LAG = 3;
-#endif
-#ifdef MDR_PARAM_HAS_RX_RELEASE_CYCLES
 inline constexpr int64_t RX_RELEASE_CYCLES = p::RX_RELEASE_CYCLES;
-#else
-inline constexpr int64_t RX_RELEASE_CYCLES = 256;
-#endif
-#ifdef MDR_PARAM_HAS_HOLD_DECISION_LEAD
 inline constexpr int64_t HOLD_DECISION_LEAD = p::HOLD_DECISION_LEAD;
-#else
-inline constexpr int64_t HOLD_DECISION_LEAD = 0;
-#endif
-#ifdef MDR_PARAM_HAS_PLAYOUT_READ_LEAD
 inline constexpr int64_t PLAYOUT_READ_LEAD = p::PLAYOUT_READ_LEAD;
-#else
-inline constexpr int64_t PLAYOUT_READ_LEAD = 8;
-#endif
 
 // ----------------------------------------------------------------------------
 // Consistency of the package values

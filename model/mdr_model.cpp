@@ -511,7 +511,7 @@ void Engine::host_write(int64_t t, uint16_t addr, uint32_t data) {
     const int offset = (addr - p::FEED_BASE) % p::FEED_STRIDE;
     Feed& feed = feeds[f];
     if (offset == p::FEED_HOLD) {
-      const uint32_t hold = std::clamp<uint32_t>(data & 0xFFFF, p::HOLD_MIN, p::HOLD_MAX);
+      const uint32_t hold = std::clamp<uint32_t>(data, p::HOLD_MIN, p::HOLD_MAX);
       feed.holds.push_back({commit, hold});
       feed.cached_start = NEVER;
     } else if (offset == p::FEED_LATE_MAX) {

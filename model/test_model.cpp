@@ -659,7 +659,7 @@ void case_hold_change() {
   harness.run(11000);
 
   check_launches(harness, 0, {971, 4071, 7071, 9671}, wires, "hold change");
-  check(reads == std::vector<uint32_t>{500, 500, 50000, 50000, 700}, "HOLD reset value and clamping");
+  check(reads == std::vector<uint32_t>{500, 500, 50000, 50000, 50000}, "HOLD reset value and clamping");
 }
 
 // ----------------------------------------------------------------------------

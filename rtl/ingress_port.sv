@@ -20,9 +20,9 @@ module ingress_port #(
   output logic                  rx_active
 );
 
-  localparam int QUIET_LIMIT  = 16;
-  localparam int RX_RELEASE   = 256;
-  localparam int READ_RELEASE = RX_RELEASE + 4;
+  localparam int QUIET_LIMIT  = mdr_pkg::CLOCK_LOSS_CYCLES;
+  localparam int RX_RELEASE   = mdr_pkg::RX_RELEASE_CYCLES;
+  localparam int READ_RELEASE = mdr_pkg::CLOCK_RELEASE_CYCLES;
 
   // The stamp, write and read pipelines below are fixed, so the shared
   // latency constants must hold exactly these values.
@@ -66,6 +66,7 @@ module ingress_port #(
   logic       lost_next;
   logic       rx_hold;
   logic       read_hold;
+  logic       writer_hold;
 
   always_comb begin
     if (toggle_seen != toggle_last)
@@ -87,20 +88,24 @@ module ingress_port #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      quiet     <= 5'(QUIET_LIMIT);
-      run       <= '0;
-      rx_hold   <= 1'b1;
-      read_hold <= 1'b1;
-      rx_active <= 1'b0;
+      quiet       <= 5'(QUIET_LIMIT);
+      run         <= '0;
+      rx_hold     <= 1'b1;
+      read_hold   <= 1'b1;
+      writer_hold <= 1'b1;
+      rx_active   <= 1'b0;
     end else begin
-      quiet     <= quiet_next;
-      run       <= run_next;
-      rx_hold   <= run_next < 9'(RX_RELEASE);
-      read_hold <= run_next < 9'(READ_RELEASE);
-      rx_active <= !lost_next;
+      quiet       <= quiet_next;
+      run         <= run_next;
+      rx_hold     <= run_next < 9'(RX_RELEASE);
+      read_hold   <= run_next < 9'(READ_RELEASE);
+      writer_hold <= run_next < 9'(READ_RELEASE);
+      rx_active   <= !lost_next;
     end
 
-  assign ingress_reset = read_hold;
+  // The writer takes its own copy, because read_hold is an asynchronous reset
+  // of the FIFO read side and the writer uses the reset synchronously.
+  assign ingress_reset = writer_hold;
 
   // Release synchronizer
   // Asserted at once from tx_clk, which also works with rx_clk stopped.

@@ -59,11 +59,13 @@ package mdr_pkg;
   localparam int CONFIG_SEEN_LAG   = 7;
 
   // CLOCK_LOSS_CYCLES     quiet tx_clk cycles that declare a receive clock lost
+  // RX_RELEASE_CYCLES     active tx_clk cycles before the rx side leaves reset
   // CLOCK_RELEASE_CYCLES  active tx_clk cycles before the ingress reset ends
   // ACTIVITY_LAG          slots from an rx edge to its activity count
   // HOLD_DECISION_LEAD    slots from the hold sample to the playout start
   // PLAYOUT_READ_LEAD     frame bytes between a word's read and its first byte
   localparam int CLOCK_LOSS_CYCLES    = 16;
+  localparam int RX_RELEASE_CYCLES    = 256;
   localparam int CLOCK_RELEASE_CYCLES = 260;
   localparam int ACTIVITY_LAG         = 2;
   localparam int HOLD_DECISION_LEAD   = 3;

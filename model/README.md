@@ -30,24 +30,24 @@ The interface specification leaves the rules below to the implementation. The mo
 
 | Rule | Model |
 |---|---|
-| Clock activity | Tx cycle n, between the edges that begin slots n and n + 1, is active when an odd number of rx edges fall in it (the toggle changed). It is counted in slot n + ACTIVITY_LAG (3). |
-| Clock loss | When 16 consecutive counted slots are inactive, ending in slot s, `ingress_reset` is high from slot s + 1. |
-| Clock release | While in reset, when 256 consecutive counted slots are active, ending in slot s, `ingress_reset` is low from slot b = s + 1. Power-on reset holds it high from slot 0. |
-| Rx side release | The MAC leaves reset at the RX_RELEASE_EDGES-th (3) rx edge after the tx_clk edge that begins slot b − RX_RELEASE_LEAD (3), that edge included, then waits for DV low. |
-| Hold decision | Frame n starts in the first slot s after the playout is free with E + H − 255 − PIPE_K ≤ s, H being the hold in effect in slot s − HOLD_DECISION_LEAD (0). |
-| Bad-FCS ending | Word w is read before frame byte 8w − PLAYOUT_READ_LEAD (8) is emitted, so every FCS byte from there on is replaced. With the default all four are. |
+| Clock activity | Tx cycle n, between the edges that begin slots n and n + 1, is active when an odd number of rx edges fall in it (the toggle changed). It is counted in slot n + ACTIVITY_LAG. |
+| Clock loss | The quiet count is 0 after an active counted slot and otherwise grows to CLOCK_LOSS_CYCLES, where the clock is lost. The run count is 0 while lost and otherwise grows to CLOCK_RELEASE_CYCLES. |
+| Clock release | With the run count r at the end of slot s, the rx side is held from slot s + 1 while r < RX_RELEASE_CYCLES and `ingress_reset` is high from slot s + 1 while r < CLOCK_RELEASE_CYCLES. Power-on reset leaves the quiet count full and the run at 0 in slot 0. |
+| Rx side release | Released from the tx_clk edge that begins slot b, the MAC sees the byte of the last rx edge before that edge first, and accepts a burst when DV is low on that byte or a later one before the burst starts. |
+| Hold decision | Frame n starts in the first slot s after the playout is free with E + H − 255 − PIPE_K ≤ s, H being the hold in effect in slot s − HOLD_DECISION_LEAD. |
+| Bad-FCS ending | Word w is read before frame byte 8w − PLAYOUT_READ_LEAD (8) is emitted, so every FCS byte from there on is replaced. With PLAYOUT_READ_LEAD at 8 all four are. |
 | Port rule slot | Every port rule is stated for the pin slot of the symbol concerned. CONFIG_SEEN_LAG counts from the commit slot to the first pin slot whose rules use the new value. |
 | Rule application | A change seen while a port is sending, or in the slot its frame ends, applies in the slot after that end. |
 | Pending rise | A rise is scheduled in the slot in which a sof reaches the port input (stream slot + FANOUT_STAGES) with at least 12 + D idle stream symbols before it, while the rise is pending. It takes effect in the slot in which the new tap reads that sof. Any change of the seen enable, feed, compensation or link cancels it. |
 | Suppression window | The window always ends where the tap passes the last stream symbol output. A change of c on the same feed (rules 3a, 3c, 3d) adds the fall or takes off the rise. A feed change clears it. |
-| Rule 3a | Judged on the seen enable and link of the current slot, so enabling a port and raising its c in one write makes the rise pending. |
+| Rule 3a | The port counts as closed when it is disabled or without link in the current slot or the slot before, so one write that enables a port and raises its c loads at once. A feed change made this way counts PASSED when the new tap lands inside a frame of an open port. |
 | Length 0 | An SFD followed by DV low ends a frame of length 0 at the SFD edge: END with RUNT, counted by the writer. |
 | Oversize | RX_ER on the edge of byte 1,523 still makes the status RX_ERROR. |
 | Overflow | A dropped frame counts OVERFLOW once. Its END and a reset during it count nothing more. |
 | ECC injection | A bit index above 71 flips nothing, and bit_b equal to bit_a cancels. The arm is used by the first DATA symbol presented in or after the commit slot. |
-| HOLD write | Bits [15:0] are clamped to 500..50,000. |
+| HOLD write | The whole written word is clamped to 500..50,000. |
 
-The constants in parentheses are the model's defaults. A `localparam` of the same name added to `rtl/mdr_pkg.sv` replaces each at the next build.
+Every constant named here comes from `rtl/mdr_pkg.sv`.
 
 ## 4 Counter Timing
 
