@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Continuous integration stages and their tally
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.log "$LOGS"/*.status
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# Each stage writes its log and an exit status; a stage that never writes a
+# status counts as failed.
+stage() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" > "$LOGS/$name.status"
+  else
+    echo "fail $((SECONDS - start))" > "$LOGS/$name.status"
+  fi
+}
+
+STAGES=(synth pack pinout lint unit-ingress unit-buffer unit-scheduler unit-egress
+        unit-host model tb-short mutants)
+
+# ----------------------------------------------------------------------------
+# Synthesis and packing in the background
+# ----------------------------------------------------------------------------
+( stage synth make synth && stage pack make pack ) &
+implementation=$!
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+stage pinout make pinout-check
+stage lint make lint
+
+units=()
+stage unit-ingress make -C tests/unit/ingress & units+=($!)
+stage unit-buffer tests/unit/buffer/run.sh & units+=($!)
+stage unit-scheduler tests/unit/scheduler/run.sh & units+=($!)
+stage unit-egress tests/unit/egress/run.sh & units+=($!)
+stage unit-host tests/unit/host/run.sh & units+=($!)
+wait "${units[@]}"
+
+stage model make model-test
+stage tb-short make tb-short TB_PARALLEL=8 TB_JOBS=8
+stage mutants python3 scripts/mutants.py run
+
+wait "$implementation"
+
+# ----------------------------------------------------------------------------
+# Tally
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+for name in "${STAGES[@]}"; do
+  read -r result seconds < "$LOGS/$name.status" 2>/dev/null || { result=fail; seconds=-; }
+  printf '%-16s %-4s %6s s\n' "$name" "$result" "$seconds"
+  if [ "$result" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "---- last lines of $LOGS/$name.log"
+    tail -n 30 "$LOGS/$name.log" 2>/dev/null || echo "(no log)"
+  fi
+done
+
+grep -E "^[0-9]+ passed, [0-9]+ failed" "$LOGS/tb-short.log" | tail -n 1 | sed 's/^/tb-short: /'
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
