@@ -9,6 +9,8 @@
       pick N new lines and append one row each to the table
   mutants.py run [--only ID ...]
       plant every live row in a copy of the tree and require a check to fail
+  mutants.py mark ID equivalent|gone|unbuildable --why TEXT
+      record why a row no longer runs; the row itself stays in the table
 
 The table (tests/mutants.tsv) is append-only: a row leaves only when its
 line no longer exists or the planted copy does not build, and a row shown
@@ -263,6 +265,27 @@ def run(only):
     return 1 if survived else 0
 
 
+def mark(identifier, status, why):
+    lines = TABLE.read_text().splitlines()
+    notes = ROOT / "tests" / "mutants_notes.tsv"
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == identifier:
+            if fields[1] != "live":
+                sys.exit(f"mutants: row {identifier} is already {fields[1]}")
+            fields[1] = status
+            lines[index] = "\t".join(fields)
+            TABLE.write_text("\n".join(lines) + "\n")
+            new = not notes.exists()
+            with notes.open("a") as out:
+                if new:
+                    out.write("# Why a planted fault no longer runs, written by scripts/mutants.py mark.\n")
+                    out.write("id\tstatus\treason\n")
+                out.write(f"{identifier}\t{status}\t{why}\n")
+            return
+    sys.exit(f"mutants: no row {identifier}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -273,7 +296,14 @@ def main():
     draw_parser.add_argument("--kind", choices=["rtl", "constraints"], default="rtl")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*", default=[])
+    mark_parser = sub.add_parser("mark")
+    mark_parser.add_argument("id")
+    mark_parser.add_argument("status", choices=["equivalent", "gone", "unbuildable"])
+    mark_parser.add_argument("--why", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "mark":
+        mark(arguments.id, arguments.status, arguments.why)
+        return 0
     if arguments.command == "draw":
         draw(arguments.count, arguments.seed, arguments.kind)
         return 0
