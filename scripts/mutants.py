@@ -231,10 +231,10 @@ def checks_for(row):
 
 def run(only):
     rows = [r for r in read_table() if r["status"] == "live"]
-    if only:
-        rows = [r for r in rows if r["id"] in only]
     if len([r for r in rows if r["check"] == "rtl"]) < 2 or not any(r["check"] == "constraints" for r in rows):
         sys.exit("mutants: the table needs live RTL rows and a constraints row")
+    if only:
+        rows = [r for r in rows if r["id"] in only]
     survived = 0
     for row in rows:
         tree = WORK / row["id"]
