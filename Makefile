@@ -31,7 +31,7 @@ export CELLS_BB := $(YOSYS_DATDIR)/ecp5/cells_bb.v
 
 STAMP := scripts/stamp.py
 
-.PHONY: all ci lint synth pack pnr sweep ooc bit pinout pinout-check clean FORCE
+.PHONY: all ci full lint synth pack pnr sweep ooc bit pinout pinout-check clean FORCE
 
 all: lint synth pack
 
@@ -144,13 +144,33 @@ $(PNR_DIR)/summary.txt: $(PNR_DIR)/mdr_top.config scripts/pnr_summary.py scripts
 # sweep fails if any seed misses timing.
 SEEDS ?= 1 2 3 4
 
-sweep:
-	status=0; \
+sweep: $(PNR_INPUT)
+	status=0; pids=(); \
 	for seed in $(SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed > /dev/null 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr/sweep_speed$(SPEED)_seed$$seed.out 2>&1 & \
+	  pids+=($$!); \
 	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	grep -H -E "glbnet|Hold|Timing" $(foreach s,$(SEEDS),$(call pnr_dir,$(s))/summary.txt) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Full-size results
+# ----------------------------------------------------------------------------
+# Every figure of the status table, from committed files: both speed grades
+# on four seeds, every unit out of context, the full-length scenarios and
+# the planted faults.
+UNITS := ingress_port buffer_writer ring_buffer feed_scheduler stream_fanout egress_port \
+         spi_slave register_file mdio_master time_base
+
+full:
+	$(MAKE) lint synth pack
+	mkdir -p $(BUILD)/pnr
+	$(MAKE) sweep SPEED=8
+	$(MAKE) sweep SPEED=7
+	for unit in $(UNITS); do $(MAKE) ooc UNIT=$$unit || exit 1; done
+	$(MAKE) tb-full
+	python3 scripts/mutants.py run
 
 # ----------------------------------------------------------------------------
 # Bitstream

@@ -1,0 +1,604 @@
+..
+   ===========================================================================
+   specification.rst
+   Pushkar-mdr functional and timing specification
+   ===========================================================================
+
+==================================
+Pushkar-mdr Specification
+==================================
+
+1 Design
+========
+
+Pushkar-mdr receives two market-data feeds on RGMII ingress ports and sends
+every good frame on each of 32 RGMII egress ports subscribed to its feed. Every
+subscriber starts the frame's preamble in the same 8 ns slot once its own
+compensation is taken off. The device is the LFE5U-85F in the CABGA554
+package. The design closes at speed grade 8 and then at speed grade 7 with the
+same pinout, the same clocks and the same rates.
+
+The design rests on read combining. All subscribers of a feed send the same
+bytes and differ only in their compensation, so each frame is read from the
+buffer exactly once, by one playout engine per feed. The playout emits the
+feed's wire stream (preamble, SFD, frame and FCS) at one byte per slot, and
+every egress port keeps the last 512 slots of both feeds' streams in its own
+block RAM. A port reads the stream back 255 − c slots later, where c is its
+compensation in slots. Simultaneity across ports is therefore a matter of
+address arithmetic, and no bank of the buffer is ever contended.
+
+Figure 1 in words: each ingress MAC feeds a buffer writer through an
+asynchronous FIFO. The writer stores good frames in its feed's ring of eight
+banks and hands a descriptor to the release calendar. The calendar starts the
+playout when the frame is due, and the playout's stream reaches all 32 ports
+through a register tree of equal depth.
+
+1.1 Units
+---------
+
+Table 1 lists the units, their clocks and the modules that implement them.
+
+.. table:: Table 1. Units
+
+   ===================== ===== ================= ===============================================
+   Unit                  Count Clock             Modules
+   ===================== ===== ================= ===============================================
+   Ingress port          2     rx_clk[f], tx_clk ``ingress_port``, ``ingress_mac``, ``async_fifo``
+   Buffer writer         2     tx_clk            ``buffer_writer``, ``secded_encoder``
+   Ring buffer           2     tx_clk            ``ring_buffer``
+   Feed scheduler        2     tx_clk            ``feed_scheduler``, ``release_calendar``,
+                                                 ``feed_playout``, ``descriptor_fifo``
+   Stream fan-out        1     tx_clk            ``stream_fanout``
+   Egress port           32    tx_clk, tx_clk90  ``egress_port``, ODDRX1F in ``mdr_top``
+   Time base             1     tx_clk            ``time_base``
+   Host interface        1     spi_sck, tx_clk   ``spi_slave``, ``register_file``
+   MDIO master           2     tx_clk            ``mdio_master``
+   Clocks and resets     1     all               ``reset_gen``, EHXPLLL in ``mdr_top``
+   ===================== ===== ================= ===============================================
+
+2 Clocks and Time
+=================
+
+2.1 Clocks
+----------
+
+The core clock is the transmit clock. Table 2 lists every clock.
+
+.. table:: Table 2. Clocks
+
+   =========== ================== =================================================
+   Clock       Frequency          Source and use
+   =========== ================== =================================================
+   clk25       25 MHz             oscillator, PLL reference only
+   tx_clk      125 MHz            EHXPLLL CLKOP, every tx_clk register and ODDRX1F
+   tx_clk90    125 MHz, 90°       EHXPLLL CLKOS, the 32 TXC ODDRX1F only
+   rx_clk[f]   125 MHz ± 100 ppm  RXC of ingress f on a PCLK pin
+   spi_sck     up to 25 MHz       host, toggles only inside a CS_N frame
+   =========== ================== =================================================
+
+A separate core clock would add a crossing on the launch path and buy nothing,
+because the buffer needs only 4 Gb/s with read combining (section 5.1). Grade 7
+therefore keeps every frequency.
+
+2.2 Slots and the slot counter
+------------------------------
+
+One tx_clk cycle is one slot of 8 ns. The slot counter ``slot`` is a
+``SLOT_BITS``-bit register in ``time_base`` (24 bits in the product). It reads
+0 in the first cycle after the power-on reset ends and increments every cycle,
+wrapping. Slot n is the tx_clk cycle in which ``slot`` reads n.
+
+S(t) denotes the value that ``slot`` holds after the last tx_clk rising edge
+strictly before time t. All timing rules below are stated with S(t) so that the
+reference model can follow them edge by edge.
+
+Slot numbers are compared modulo 2^SLOT_BITS, and only between live values
+whose true difference is below 2^(SLOT_BITS−1). The longest live difference is
+the hold plus the time that the ring's full content of minimum frames takes to
+play, 50,000 + 1,024 × 84 = 136,016 slots, so any width of 19 bits or more is
+correct. The width is a parameter so that a testbench can run through many
+wraps with a 16-bit counter and holds below 16,000 slots.
+
+3 Ingress
+=========
+
+3.1 Receive path
+----------------
+
+Each RGMII ingress port is captured by IDDRX1F registers on its own RXC. The
+PHY is assumed to add the RGMII clock delay (RGMII-ID). The low nibble of a
+byte is sampled at the RXC rising edge and the high nibble at the following
+falling edge. RX_DV is the RX_CTL value at the rising edge and RX_ER is the
+exclusive OR of both RX_CTL samples.
+
+The MAC treats each RX_DV burst as follows:
+
+* After power-on or an ingress reset it waits for RX_DV low before it accepts
+  a burst.
+* Bytes of 0x55 are preamble and the first 0xD5 is the SFD. The frame is
+  every byte after the SFD until RX_DV falls. Any other byte before the SFD
+  discards the burst without a count. RX_ER while RX_DV is low is ignored.
+* The frame length L counts the destination address to the FCS inclusive.
+
+Table 3 gives the frame status, in order of priority.
+
+.. table:: Table 3. Frame status
+
+   ========== ============================================================= ====
+   Status     Condition                                                     Code
+   ========== ============================================================= ====
+   RX_ERROR   RX_ER with RX_DV high after the SFD                           4
+   OVERSIZE   L > 1,522; the MAC stops forwarding at byte 1,523             3
+   RUNT       L < 64                                                        2
+   FCS_BAD    the CRC-32 over all L bytes does not leave the residue        1
+   GOOD       none of the above                                             0
+   ========== ============================================================= ====
+
+The CRC is the IEEE 802.3 CRC-32, processed least significant bit first from
+an all-ones register. Over a frame including a correct FCS the register ends
+at 0xDEBB20E3.
+
+3.2 End stamp
+-------------
+
+The target time of a frame is taken from its end at the ingress pins. Let j be
+the rising RXC edge at which the low nibble of the last FCS byte is sampled.
+The end stamp is
+
+   E = S(t\ :sub:`j+A`) − A,   A = ``STAMP_LAG`` = 0
+
+The slot counter crosses into rx_clk as a Gray code through a two-flop
+synchronizer. The MAC pipeline keeps the synchronizer's sample of edge j beside
+the byte of edge j, and the one-slot lag of the Gray register is added back, so
+the stamp is the slot in which the last byte reached the pins. For an OVERSIZE
+frame the stamp is taken at byte 1,522. In hardware the synchronizer can resolve
+either way when both clocks switch together, which moves E by one slot for
+every port of the feed alike.
+
+3.3 Ingress symbols and the FIFO
+--------------------------------
+
+The MAC passes the frame to tx_clk through an asynchronous FIFO of 512 × 36
+bits in one block RAM with Gray-coded pointers. Table 4 gives the symbol.
+
+.. table:: Table 4. Ingress symbol
+
+   ======= ================= ===============================
+   Bits    DATA (kind 01)    END (kind 10)
+   ======= ================= ===============================
+   35:34   01                10
+   33:27   0                 0
+   26:24   0                 status (Table 3)
+   23:0    byte in [7:0]     end stamp E
+   ======= ================= ===============================
+
+A frame is its DATA symbols followed by one END. A byte whose low nibble is at
+the pins at edge j is written at edge j + Y (Y = ``FIFO_WRITE_LAG`` = 4) and the
+END one edge after the last byte. An SFD followed directly by RX_DV low gives
+an END with status RUNT and no DATA symbol. An OVERSIZE END is written at the edge where
+byte 1,523 would have been. A symbol written at time t\ :sub:`w` is presented to
+the writer in slot
+
+   max(S(t\ :sub:`w`) + X, previous symbol's slot + 1),   X = ``FIFO_READ_LAG`` = 4
+
+and the writer accepts one symbol every slot, so the FIFO never applies
+back-pressure. The receive clock is at most 100 ppm fast and a frame is
+followed by at least 20 byte times of preamble and gap, so the FIFO drains
+between frames.
+
+3.4 Clock loss and the ingress reset
+------------------------------------
+
+A toggle flop on rx_clk is watched from tx_clk through a two-flop
+synchronizer, so tx_clk cycle n shows activity in slot n + 2 when an odd number
+of rx edges fell in it. A quiet count is cleared by activity and grows to 16,
+where the receive clock is lost. A run count is 0 while the clock is lost and
+otherwise grows by one per slot. Table 5 gives the thresholds, each applied
+from the slot after the count reaches it.
+
+.. table:: Table 5. Receive clock loss and release
+
+   ================================= ============= ==================================
+   Event                             Count         Effect
+   ================================= ============= ==================================
+   clock lost                        quiet = 16    rx side, both FIFO sides and the
+                                                   writer's ingress reset asserted
+   rx side released                  run = 256     MAC, synchronizers, FIFO write side
+   ingress reset released            run = 260     FIFO read side and writer
+   ================================= ============= ==================================
+
+The writer abandons the frame in progress and counts it as CUT. After the
+release the MAC looks first at the byte of the last rx edge before the release
+and accepts a burst only after it has seen RX_DV low. Both FIFO sides are held
+in reset together, because resetting one side of an asynchronous FIFO while the
+other runs corrupts its pointers. With rx_clk running through a power-on reset
+the ingress reset ends in slot 260.
+
+4 Buffer
+========
+
+4.1 Organisation
+----------------
+
+The buffer is 16 banks of 1,024 × 72 bits, each bank four DP16KD at
+1,024 × 18. Banks 0 to 7 hold feed 0's ring and banks 8 to 15 hold feed 1's,
+8,192 words (64 KB of data) each. The ring address has 13 bits and the bank is
+address bits 12:10. The writer uses port A and the playout port B, so no
+arbitration is needed.
+
+A word holds 64 data bits and 8 check bits. Byte i of a frame (i = 0 for the
+first destination address byte) is in word start + ⌊i/8⌋ at bits
+[8(i mod 8)+7 : 8(i mod 8)]. Unused bytes of the last word are zero, and every
+frame starts on a word boundary. A frame of L bytes takes W = ⌈L/8⌉ words, at
+most 191.
+
+4.2 SECDED code
+---------------
+
+Buffer words carry a (72,64) Hsiao code. Codeword bits 63:0 are the data and
+bits 71:64 the check bits. Every column of the check matrix has odd weight, so
+a single-bit error in any of the 72 bits gives a syndrome equal to its column
+and is corrected, and a double-bit error gives a non-zero even-weight syndrome
+and is flagged as uncorrectable. The data of an uncorrectable word is passed on
+uncorrected. Table 6 gives column j of the check matrix as a byte whose bit k
+feeds check bit k (codeword bit 64 + k). The data columns are the 56 bytes of
+weight 3 in ascending order followed by the eight rotations of 0x1F, so every
+check bit covers exactly 26 data bits.
+
+.. table:: Table 6. SECDED check matrix
+
+   ========== ===============================================
+   Columns    Check-bit pattern, in column order
+   ========== ===============================================
+   data 0-7   07 0B 0D 0E 13 15 16 19
+   data 8-15  1A 1C 23 25 26 29 2A 2C
+   data 16-23 31 32 34 38 43 45 46 49
+   data 24-31 4A 4C 51 52 54 58 61 62
+   data 32-39 64 68 70 83 85 86 89 8A
+   data 40-47 8C 91 92 94 98 A1 A2 A4
+   data 48-55 A8 B0 C1 C2 C4 C8 D0 E0
+   data 56-63 1F 3E 7C F8 F1 E3 C7 8F
+   check 0-7  01 02 04 08 10 20 40 80
+   ========== ===============================================
+
+The decoder is split by a register after the syndrome, so it takes two slots
+in the playout.
+
+4.3 Writer
+----------
+
+The writer of each feed packs DATA symbols into words, encodes them and writes
+its ring. It keeps a write pointer wp and a free pointer fp, the start of the
+oldest frame still queued or playing.
+
+* Admission is decided in the slot in which a frame's first DATA symbol is
+  presented, with fp as it stood at the end of the previous slot. The frame
+  is accepted only if at least 191 words are free (wp − fp ≤ 8,001) and the
+  descriptor FIFO is not full. Otherwise nothing of it is written and it is
+  counted as OVERFLOW.
+* The writer never writes a 192nd word of a frame.
+* On END GOOD it writes the last partial word, pushes the descriptor and
+  counts GOOD.
+* On any other END, or on an ingress reset inside a frame, it rewinds wp to
+  the frame's start and counts the status (CUT for the reset).
+
+The ring therefore holds only good frames, back to back. The descriptor is
+{start [12:0], length [10:0], stamp [23:0]}, 48 bits, and the descriptor FIFO of
+each feed holds 1,024 entries in three block RAMs. At 8 words per minimum frame
+the ring cannot hold more than 1,024 frames, so the FIFO cannot fill while the
+ring admits frames.
+
+5 Release and Playout
+=====================
+
+5.1 Buffer bandwidth
+--------------------
+
+The requirements budget the buffer for 32 independent readers: 2 Gb/s of
+writes and 32 Gb/s of reads, about 49 Gb/s of raw bank bandwidth at 70 %
+efficiency. With read combining each feed's ring carries 1 Gb/s of writes and
+1 Gb/s of reads, one 72-bit word every 8 slots on each port. A DP16KD port at
+125 MHz moves 64 data bits per slot, 8 Gb/s, so each ring port is busy one slot
+in eight.
+
+5.2 Release rule
+----------------
+
+The hold H of a feed is 500 to 50,000 slots (4 to 400 µs in 8 ns steps). The
+target of frame n is T(n) = E(n) + H, and the release slot R(n), the slot in
+which a port with c = 0 starts the preamble, is
+
+   R(n) = max(T(n), R(n−1) + L(n−1) + 20)
+
+where 20 is the preamble, SFD and 12-byte gap. The second term is never kept
+as a slot number. The playout is busy for exactly L + 20 slots per frame and
+the calendar starts the next frame only when the playout is free, so the
+previous release is held as a busy count that runs down to zero. A stored slot
+number would age past the comparison window while the feed is idle and then
+read as far in the future.
+
+The playout emits the first preamble symbol of frame n in slot
+
+   P(n) = R(n) − 255 − K,   K = ``PIPE_K`` = 11
+
+where K is the number of slots from the playout's output register to the TXD
+pins of a port at c = 255, identical for every port by construction. In slot
+terms the calendar starts frame n in the first slot x with
+x ≥ P(n−1) + L(n−1) + 20 and x ≥ E(n) + H − 255 − K, where H is the hold
+register's value in slot x − 3 (``HOLD_DECISION_LEAD``). A new hold therefore
+applies to every frame whose start slot is at least 3 slots after the write
+takes effect. The descriptor must be in the FIFO 5 slots before the start,
+which every hold of 500 slots or more leaves with about 200 slots to spare.
+
+5.3 Lateness
+------------
+
+A frame released after its target is late by R − T slots. The calendar counts
+late frames, their sum (48 bits) and the maximum. Lateness has two sources.
+
+With a receive clock 100 ppm fast at line rate the feed delivers frames faster
+than the playout can send them, so lateness grows by 100 µs per second and
+every port of the feed slips by the same whole number of slots.
+
+Lateness also arises at nominal clocks. The target is taken from a frame's end
+but the release is its preamble, so a 64-byte frame that follows a 1,522-byte
+frame at line rate ends 84 slots after it but cannot start until 1,542 slots
+after it. It is late by 1,542 − 84 = 1,458 slots, and so is the rest of the
+burst until a gap absorbs the backlog. The requirements' definition of the
+target is kept and the lateness is counted.
+
+5.4 Latency margin
+------------------
+
+The playout reads a frame only after the whole frame and its descriptor are in
+the buffer. At the shortest hold of 500 slots, P = E + 500 − 255 − K. The END
+symbol is presented about X + Y slots after E and the descriptor one or two
+slots later, so the margin is more than 200 slots.
+
+5.5 Playout
+-----------
+
+The playout reads the frame's W words, decodes them and emits one stream
+symbol per slot from its output register: seven 0x55 bytes (sof on the first),
+0xD5, the L frame bytes, and 12 idle slots. Table 7 gives the stream symbol.
+
+.. table:: Table 7. Stream symbol
+
+   ====== ====== =====================================================
+   Bits   Name   Meaning
+   ====== ====== =====================================================
+   9      sof    first preamble byte of a frame
+   8      en     preamble, SFD or frame byte
+   7:0    data   byte, 0 when en is 0
+   ====== ====== =====================================================
+
+Each corrected word and each uncorrectable word is counted. Every word of a
+frame is decoded before its first FCS byte leaves the playout, so when any
+word of a frame is uncorrectable all four FCS bytes are replaced by the bytes
+of the CRC register over the emitted bytes 0 to L − 5, without the final
+complement. That value is the complement of the correct FCS, so every port
+ends the frame with a bad FCS. No port has sent any part of the frame that the
+playout has not emitted, so no port can finish it first. The bytes of an
+uncorrectable word are emitted as stored.
+
+A frame's words are freed in the slot in which its last byte is emitted, at
+P + 7 + L.
+
+5.6 Ring occupancy and overflow
+-------------------------------
+
+A frame occupies the ring from its first byte, about L slots before E, until
+its last byte is emitted at P + 7 + L, a residence of H + 2L − 249 − K slots.
+At line rate a frame arrives every L + 20 slots. Table 8 gives the worst case
+at the 400 µs hold with K = 11 and the headroom below the 8,001 words at which
+drops begin.
+
+.. table:: Table 8. Ring occupancy at line rate, 400 µs hold
+
+   =========== ===== ===== ========== ============== ===============
+   Frame size  Words Slots Residence  Words in ring  Headroom
+   =========== ===== ===== ========== ============== ===============
+   64 bytes    8     84    49,868     4,752          3,249 words
+   65 bytes    9     85    49,870     5,283          2,718 words
+   1,522 bytes 191   1,542 52,784     6,685          1,316 words
+   =========== ===== ===== ========== ============== ===============
+
+With the receive clock 100 ppm fast the backlog grows by 148.8 minimum frames
+(1,190 words) or 8.13 maximum frames (1,552 words) per second, so whole-frame
+drops begin after about 2.7 s of 64-byte frames and 0.85 s of 1,522-byte
+frames. After that, whole frames are dropped at ingress and counted.
+
+6 Egress Port
+=============
+
+6.1 History and tap
+-------------------
+
+Both feeds' stream symbols reach every port through ``FANOUT_STAGES``
+register stages. Each port writes them into a 512 × 20 block RAM every slot and
+reads the symbol of its active feed at its tap, so that a symbol emitted by the
+playout in slot x leaves the port's pins in slot x + K + 255 − c. A byte
+leaves in slot n when its low nibble is driven on TXD in the first half of
+tx_clk cycle n and its high nibble in the second half. TX_CTL carries TX_EN in
+both halves, because TX_ER is never driven, and TXC comes from an ODDRX1F on
+tx_clk90.
+
+6.2 Gating
+----------
+
+Each port keeps its own active feed and compensation. Its settings (enable,
+feed, c) come from the CONFIG register and its link state from the MDIO poll
+or LINK_FORCE. The rules are evaluated every slot.
+
+The rules are stated for the pin slot n of the symbol concerned. They see the
+settings and link state that were at the port's inputs in slot
+n − ``CONFIG_SEEN_LAG`` (7 slots), and a port is open when it is enabled and
+its link is up. After a power-on reset the rules start at pin slot 266, when
+every tap reads history written after the reset.
+
+1. A port starts sending at a tap symbol with sof only if it is open, the last
+   12 slots at its pins were idle, and the symbol is outside a suppression
+   window. A started frame is sent to its end even if the port is disabled,
+   remapped or loses its link meanwhile.
+2. A tap sof that is not started while the port is open and outside a
+   suppression window is counted as PASSED. After a change of feed, the first
+   tap symbol is counted as PASSED if the port is open and the symbol lies
+   inside a frame.
+3. A change is applied only when the previous pin slot was idle, and no change
+   is taken in the two slots after another one:
+
+   a. While the port is closed, or was closed one slot earlier, the new feed
+      and c are loaded at once, rises included, because no frame needs
+      protecting. One write that enables a port and raises its c therefore
+      loads the new c at once.
+   b. A new feed is loaded at once together with its c.
+   c. A lower c, by D slots, is loaded at once. The tap then re-reads D slots
+      that have already left the port, so sof symbols in the next D slots are
+      ignored and not counted.
+   d. A higher c, by D slots, moves the tap forward past D slots of stream.
+      It is held pending until the feed's stream has a gap of at least
+      12 + D idle slots whose closing sof reaches the port input no earlier
+      than 5 slots before the rise was seen, and the tap jumps in the slot in
+      which the new tap reads that sof. No frame is lost or repeated.
+      STATE.pending is set meanwhile, so the host can disable the port, let
+      the value load and enable it again when a live feed never leaves such a
+      gap (a feed at line rate leaves exactly 12).
+
+   Only the latest setting counts. Two writes in a row make the second the
+   target, and an intermediate value may never be applied.
+4. While not sending, the port drives TX_EN low and TXD zero.
+
+One port's changes, link state and counter reads touch only its own tap and
+gating, so they never move another port's schedule.
+
+7 Host Interface
+================
+
+The SPI frame, the register map and the outcome of colliding requests are
+specified in the interface document. This section gives the clock-domain
+behaviour.
+
+Address and write data are captured into holding registers in the spi_sck
+domain and a request toggle flips. tx_clk synchronizes the toggle through two
+flops, then waits 8 cycles and commits the write only if the synchronized
+RESET_N was high in every one of them. A write whose last SCK rising edge is at
+time t therefore takes effect in slot S(t) + ``WRITE_COMMIT_LAG``. The holding
+registers are stable from the toggle until the next frame's address has been
+shifted in, at least 24 SCK periods later.
+
+8 Resets
+========
+
+Table 9 gives what each reset clears. No unit accepts a transfer while the
+logic behind it is in reset.
+
+.. table:: Table 9. Reset domains
+
+   =========== ====================================== =======================================================
+   Reset       Source                                 Clears
+   =========== ====================================== =======================================================
+   Power-on    PLL LOCK low                           every tx_clk register, both ingress ports, the SPI bit
+                                                      counter and shift register
+   Ingress f   loss of rx_clk[f], or power-on         ingress f capture, MAC, both FIFO sides; the writer
+                                                      abandons the frame in progress
+   Host        RESET_N pin                            SPI bit counter and shift register only
+   =========== ====================================== =======================================================
+
+The power-on reset is asserted asynchronously and released synchronously, so
+that slot 0 is the cycle that begins at the ``POR_RELEASE_EDGES``-th tx_clk
+rising edge strictly after LOCK rises.
+
+A host reset never touches traffic, tables or counters. It never clears the
+request toggles or the holding registers of the SPI crossing, because clearing
+them mid-write would tear a table entry. The slave is released from the pin
+only while CS_N is high, and a frame whose CS_N fell before the release is
+ignored.
+
+9 Clock Crossings
+=================
+
+Table 10 lists every crossing. nextpnr-ecp5 does not honour false-path
+constraints, so every crossing is a synchronizer or a handshake whose data is
+held stable for many cycles, and its routed delay is bounded from the timing
+report.
+
+.. table:: Table 10. Clock crossings
+
+   ============================ ================================================ ==================================
+   Crossing                     Method                                           Data held stable
+   ============================ ================================================ ==================================
+   rx_clk[f] to tx_clk          async FIFO, Gray pointers, two flops             FIFO word until read
+   tx_clk to rx_clk[f]          slot counter in Gray code, two flops             one bit changes per slot
+   rx_clk[f] activity           toggle flop, two flops                           n/a
+   tx_clk to rx_clk[f] reset    asynchronous assert, two-flop release            n/a
+   spi_sck to tx_clk            request toggle, two flops, 8-cycle commit wait    ≥ 24 SCK periods
+   tx_clk to spi_sck            read data holding register                       ≥ 8 SCK periods before first use
+   RESET_N to tx_clk            two flops                                        n/a
+   MDIO data to tx_clk          two flops                                        MDC period of 50 cycles
+   ============================ ================================================ ==================================
+
+10 Timing Constants
+===================
+
+The reference model predicts every launch slot, so every fixed latency of the
+design is a named constant of ``mdr_pkg`` that the model reads at build time.
+Table 11 gives them.
+
+.. table:: Table 11. Timing constants
+
+   ==================== ===== ============================================================
+   Constant             Value Rule
+   ==================== ===== ============================================================
+   STAMP_LAG            0     E = S(t\ :sub:`j+A`) − A
+   FIFO_WRITE_LAG       4     rx edges from a byte at the pins to its FIFO write
+   FIFO_READ_LAG        4     slots from S(write edge) to the symbol at the writer
+   RING_READ_LATENCY    3     slots from a ring read to its data
+   FANOUT_STAGES        3     slots from the playout output to every port input
+   PORT_LATENCY         8     slots from a port input to its pins at c = 255
+   PIPE_K               11    FANOUT_STAGES + PORT_LATENCY
+   POR_RELEASE_EDGES    6     tx_clk edges from PLL LOCK rising to the start of slot 0
+   WRITE_COMMIT_LAG     12    slots from the last SCK rising edge of a write to its effect
+   CONFIG_SEEN_LAG      7     slots from a setting at a port input to its pin slot
+   ACTIVITY_LAG         2     slots from a tx_clk cycle to its activity count
+   CLOCK_LOSS_CYCLES    16    quiet count at which a receive clock is lost
+   RX_RELEASE_CYCLES    256   run count at which the rx side leaves reset
+   CLOCK_RELEASE_CYCLES 260   run count at which the ingress reset ends
+   HOLD_DECISION_LEAD   3     slots from the hold sample to the frame's start
+   ==================== ===== ============================================================
+
+11 Resources
+============
+
+Table 12 compares the requirements' estimate with the synthesis result of
+commit ``RESOURCES_COMMIT`` (yosys ``synth_ecp5``, LUT4 counting a CCU2C as two).
+The differences come mainly from read combining, which removes the bank
+arbiter, the read crossbar and the 32 per-port buffer readers.
+
+.. table:: Table 12. Resources against the requirements' estimate
+
+   ====================================== ======================== =============== ============================
+   Requirements' unit                     Estimate, LUTs / EBR     Result          Modules
+   ====================================== ======================== =============== ============================
+   Ingress MAC (2)                        4,000 / 4                808 / 2         ``ingress_port``
+   Buffer write, SECDED encode, free list 2,500 / 64               1,857 / 64      ``buffer_writer``,
+                                                                                   ``ring_buffer``
+   Bank arbiter, read crossbar, decode    8,000 / 0                in calendar     none, read combining
+   Release-slot calendar                  2,500 / 8                1,686 / 6       ``feed_scheduler``
+   Egress port (32)                       28,800 / 32              7,040 / 32      ``egress_port``,
+                                                                                   ``stream_fanout``
+   Time base and slot generator           800 / 0                  25 / 0          ``time_base``
+   Host SPI, register bus, counter store  1,500 / 2                3,515 / 0       ``spi_slave``,
+                                                                                   ``register_file``
+   Port map, hold and compensation tables 1,200 / 2                in host         ``register_file``
+   MDIO master and PHY resets (2)         600 / 0                  334 / 0         ``mdio_master``
+   Total                                  49,900 / 112             14,543 / 104    flat netlist
+   ====================================== ======================== =============== ============================
+
+The ingress FIFO needs one block RAM. The calendar and playout share the
+descriptor FIFOs, three block RAMs per feed, and carry the SECDED decoder. The
+host interface holds its counters in flip-flops and distributed RAM, because a
+block RAM's clock-to-output delay of 4.26 ns at speed grade 8, without the
+output register that synthesis does not infer, left too little of the 8 ns slot
+for the read path. That moves the requirements' two counter-store block RAMs
+into logic and makes the host interface larger than estimated. The egress
+ports are a quarter of the estimate because they hold no buffer reader.
