@@ -448,9 +448,12 @@ every tap reads history written after the reset.
    is taken in the two slots after another one:
 
    a. While the port is closed, or was closed one slot earlier, the new feed
-      and c are loaded at once, rises included, because no frame needs
-      protecting. One write that enables a port and raises its c therefore
-      loads the new c at once.
+      and c are loaded at once, rises included, because no frame is in
+      flight. One write that enables a port and raises its c therefore loads
+      the new c at once. On the same feed the suppression window of rule 3c
+      is kept. A fall of D slots adds D to what is left of it and a rise
+      takes D off it, so a frame that has already left the port is not sent
+      again when the port opens.
    b. A new feed is loaded at once together with its c.
    c. A lower c, by D slots, is loaded at once. The tap then re-reads D slots
       that have already left the port, so sof symbols in the next D slots are

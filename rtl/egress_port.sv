@@ -110,7 +110,7 @@ module egress_port (
   // The port counts as closed before the rules start.
   logic       active_feed;
   logic [7:0] active_comp;
-  logic       load_request, raise_request, window_request, feed_request;
+  logic       load_request, raise_request, feed_request;
   logic [7:0] rise;
 
   always_ff @(posedge clk) begin : classify
@@ -123,13 +123,11 @@ module egress_port (
     if (rst) begin
       load_request   <= 1'b0;
       raise_request  <= 1'b0;
-      window_request <= 1'b0;
       feed_request   <= 1'b0;
       rise           <= '0;
     end else begin
       load_request   <= ready[0] & (feed_differs | difference[8] | (higher & closed));
       raise_request  <= ready[0] & !feed_differs & higher & !closed;
-      window_request <= !feed_differs & difference[8] & !closed;
       feed_request   <= feed_differs;
       rise           <= difference[7:0];
     end
@@ -145,7 +143,7 @@ module egress_port (
   addr_t      rd_addr, rd_prev, load_addr;
 
   // Read stage tags
-  logic       read_feed, read_fresh, read_reset, read_pending;
+  logic       read_feed, read_fresh, read_pending;
   logic [7:0] read_comp;
 
   // No change is taken in the two slots after another one, because the
@@ -169,7 +167,6 @@ module egress_port (
       read_feed    <= 1'b0;
       read_comp    <= '0;
       read_fresh   <= 1'b0;
-      read_reset   <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       if (retap) begin
@@ -182,7 +179,6 @@ module egress_port (
       read_feed    <= retap ? seen_tap.feed : active_feed;
       read_comp    <= retap ? seen_tap.comp : active_comp;
       read_fresh   <= apply & feed_request;
-      read_reset   <= jump | (apply & !window_request);
       read_pending <= pending & !jump;
     end
 
@@ -225,12 +221,15 @@ module egress_port (
   // --------------------------------------------------------------------------
   // Read stage
   // --------------------------------------------------------------------------
-  // Suppression: after a lower compensation the tap rereads addresses behind
-  // frontier, the next address never read. A second lowering inside the
-  // window therefore extends it. Any other change moves frontier to the tap.
+  // Suppression: the tap rereads addresses behind frontier, the next address
+  // never read. A change of c on the same feed leaves frontier in place, also
+  // when the port is closed, so lowerings add up and a rise shortens what is
+  // left. A change of feed moves frontier to the tap.
+  // frontier is never more than 255 addresses ahead of the tap, so a negative
+  // distance means that a rise has carried the tap past it.
   // muted_after assumes no change in the next slot.
   entry_t [1:0] word;
-  addr_t        frontier;
+  addr_t        frontier, distance;
   logic         muted_read, muted_after;
   logic         fetch_feed, fetch_fresh, fetch_muted, fetch_pending;
   logic [7:0]   fetch_comp;
@@ -238,8 +237,9 @@ module egress_port (
   always_ff @(posedge clk)
     word <= history[rd_addr];
 
-  assign muted_read  = !read_reset & (rd_prev != frontier);
-  assign muted_after = muted_read & (rd_prev + 1'b1 != frontier);
+  assign distance    = frontier - rd_prev;
+  assign muted_read  = !read_fresh & !distance[ADDR_BITS-1] & (distance != '0);
+  assign muted_after = muted_read & (distance != addr_t'(1));
 
   always_ff @(posedge clk)
     if (rst)              frontier <= addr_t'(255);

@@ -109,6 +109,7 @@ module tb_egress;
   int fc_id, fc_write, ld_id, ld_write, dis_id, dis_write;
   int raise_write, raise255_write, r2_write;
   int gr_write, gr_sof_pin;
+  int closed_id, closed_write;
 
   localparam int RAISE_PORT    = 10;
   localparam int REVIEW2_PORT  = 11;
@@ -120,6 +121,11 @@ module tb_egress;
   localparam int GAPRULE_PORT  = 23;
   localparam int COUPLED_PORT  = 24;
   localparam int COUPLE_SOURCE = LINK_PORT;
+  localparam int CLOSED_FIRST  = 28;    // ports 28 to 31: closed loads on one feed
+  localparam int CLOSED_START  = 240;
+  localparam int CLOSED_LOW    = 20;
+  localparam int CLOSED_MIDDLE = 130;
+  localparam int CLOSED_RAISED = 60;
 
   int fault_couple, fault_noresume, churn_min, churn_span;
 
@@ -174,7 +180,7 @@ module tb_egress;
         static_comp[i] = comps[i % 5];
       end
     end
-    for (int p = 24; p < PORTS; p++) begin
+    for (int p = 24; p < CLOSED_FIRST; p++) begin
       is_static[p]   = 1;
       static_feed[p] = p % 2;
       static_comp[p] = (p == 24) ? 0 : (p == 25) ? 255 : $urandom_range(255);
@@ -241,6 +247,32 @@ module tb_egress;
       end
     end
 
+    // Closed loads that lower c by more than a short frame plus its gap, seen
+    // three slots after that frame ends, so the tap rereads its sof after the
+    // port opens again. Ports 28 to 31: link down for one slot, disabled for
+    // one slot, disabled over two lowerings, and a lowering then a raise.
+    closed_id = -1;
+    for (int id = 0; id < frame_x.size() && closed_id < 0; id++)
+      if (frame_feed[id] == 1 && frame_x[id] >= 1500 && frame_len[id] <= 90) closed_id = id;
+    closed_write = -1;
+    for (int p = CLOSED_FIRST; p < PORTS; p++) set_port(p, 0, 1, 1, 1, CLOSED_START);
+    if (closed_id >= 0) begin
+      int w;
+      w = frame_x[closed_id] + K + SPAN - CLOSED_START + frame_len[closed_id] + WIRE + 3 - LAG;
+      closed_write = w;
+      set_port(CLOSED_FIRST,     w,     1, 0, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST,     w + 1, 1, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 1, w,     0, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 1, w + 1, 1, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 2, w,     0, 1, 1, CLOSED_MIDDLE);
+      set_port(CLOSED_FIRST + 2, w + 4, 0, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 2, w + 5, 1, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 3, w,     1, 0, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 3, w + 1, 1, 1, 1, CLOSED_LOW);
+      set_port(CLOSED_FIRST + 3, w + 4, 0, 1, 1, CLOSED_RAISED);
+      set_port(CLOSED_FIRST + 3, w + 5, 1, 1, 1, CLOSED_RAISED);
+    end
+
     // Random changes, with back-to-back writes and overlapping lowerings
     churn_ports = '{16, 18, 19, 20, 21, 22};
     foreach (churn_ports[i]) begin
@@ -295,7 +327,7 @@ module tb_egress;
   logic [PORTS-1:0]         tx_en, st_sending, st_pending, st_feed, ev_sent, ev_passed;
   logic [PORTS-1:0][7:0]    tx_data, st_comp;
 
-  stream_fanout u_fanout (.clk, .stream, .port_stream);
+  stream_fanout u_fanout (.clk, .rst, .stream, .port_stream, .port_rst());
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic port_link;
@@ -398,7 +430,7 @@ module tb_egress;
   function automatic expect_t model_step(int p, int n);
     setting_t    v, vp;
     bit          open_now, closed, differs_feed, lower, higher, load, raise;
-    bit          apply, jump, pending, fresh, reset_front, muted, start;
+    bit          apply, jump, pending, fresh, reset_front, muted, start, in_window, risen;
     int          source;
     stream_sym_t sym;
     expect_t     e;
@@ -436,9 +468,14 @@ module tb_egress;
     note("load, lower c", apply & !closed & !differs_feed & lower);
     note("raise pending", pending);
     note("raise jump", jump);
+    in_window = n - K - SPAN + model[p].comp < model[p].frontier;
+    note("load, closed, lower c", apply & closed & !differs_feed & lower);
+    note("load, closed, lower c in window", apply & closed & !differs_feed & lower & in_window);
+    risen = (apply | jump) & !differs_feed & higher & in_window;
+    note("jump in window", jump & in_window);
     model[p].was_pending = pending;
     fresh       = apply & differs_feed;
-    reset_front = jump | (apply & !(lower & !differs_feed & !closed));
+    reset_front = fresh;
     if (apply | jump) begin
       model[p].feed = v.feed;
       model[p].comp = int'(v.comp);
@@ -462,6 +499,8 @@ module tb_egress;
     e.comp    = model[p].comp;
     e.sent    = start;
     e.passed  = (sym.sof & open_now & !muted & !start) | (fresh & open_now & sym.en & !sym.sof);
+    note("rise in window, window left", risen & muted);
+    note("rise in window, window ends", risen & !muted);
     note("sof suppressed", muted & sym.sof);
     note("suppressed slot", muted);
     note("passed, gap rule", sym.sof & open_now & !muted & !start);
@@ -689,6 +728,24 @@ module tb_egress;
               $sformatf("frame started at pin %0d", gr_sof_pin));
     end
 
+    // Closed loads on one feed: every frame once, the reread sof not counted
+    check("CLOSED_ONCE", closed_id >= 0, "no short frame of feed 1 for the closed loads");
+    if (closed_id >= 0)
+      for (int p = CLOSED_FIRST; p < PORTS; p++) begin
+        int final_comp = (p == CLOSED_FIRST + 3) ? CLOSED_RAISED : CLOSED_LOW;
+        int passed = 0;
+        check("CLOSED_ONCE", find_launch(p, closed_id).pin == pin_of(closed_id, CLOSED_START),
+              $sformatf("port %0d frame %0d at pin %0d, expected %0d", p, closed_id,
+                        find_launch(p, closed_id).pin, pin_of(closed_id, CLOSED_START)));
+        for (int id = 0; id < frame_x.size(); id++)
+          if (frame_feed[id] == 1 && pin_of(id, CLOSED_START) >= READY + GAP
+              && pin_of(id, final_comp) < last_pin)
+            check("CLOSED_ONCE", count_sent(p, id) == 1,
+                  $sformatf("port %0d frame %0d sent %0d times", p, id, count_sent(p, id)));
+        for (int s = closed_write; s < closed_write + 2 * SPAN; s++) passed += passed_at[p][s];
+        check("CLOSED_ONCE", passed == 0, $sformatf("port %0d passed %0d", p, passed));
+      end
+
     // Link down and disable mid-frame: frame completes, silence, resume
     begin
       int ports [2] = '{LINK_PORT, DISABLE_PORT};
@@ -749,9 +806,9 @@ module tb_egress;
 
     begin
       automatic int failed = 0;
-      automatic string names [20] = '{"FANOUT", "REF", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
+      automatic string names [21] = '{"FANOUT", "REF", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
                             "R3_ONCE", "R3_LAUNCH", "R3_PENDING", "R2_LOAD", "R2_LAUNCH",
-                            "LOWER_ONCE", "FC_COMPLETE", "FC_PASSED", "FC_FEED",
+                            "LOWER_ONCE", "CLOSED_ONCE", "FC_COMPLETE", "FC_PASSED", "FC_FEED",
                             "STOP_COMPLETE", "STOP_SILENT", "STOP_RESUME"};
       foreach (names[i]) begin
         automatic int runs = checks.exists(names[i]) ? checks[names[i]] : 0;

@@ -21,7 +21,7 @@ module tb_egress_x;
   logic [31:0]             tx_en, st_sending, st_pending, st_feed, ev_sent, ev_passed;
   logic [31:0][7:0]        tx_data, st_comp;
 
-  stream_fanout u_fanout (.clk(clk), .stream(stream), .port_stream(port_stream));
+  stream_fanout u_fanout (.clk(clk), .rst(rst), .stream(stream), .port_stream(port_stream), .port_rst());
 
   for (genvar p = 0; p < 32; p++) begin : g_port
     egress_port u_port (

@@ -53,7 +53,9 @@ The model evaluates pin slot n of each port in this order.
 4. The tap symbol of slot n is the active feed's playout symbol of slot
    n - 11 - 255 + c. A lower c taps symbols again. Symbols before the highest
    one already tapped are suppressed: their sof neither starts nor passes a
-   frame. Any change other than a lower c on the same feed ends suppression.
+   frame. A change of c on the same feed keeps that limit, whether the port
+   is open or closed, so falls add up and a rise shortens what is left. A
+   change of feed ends suppression.
 5. A sof starts a frame if the port is open, the last 12 output slots were
    idle and the sof is not suppressed. A started frame runs until the tap
    shows en low, whatever the settings. A sof that is not started while the
@@ -81,6 +83,7 @@ Table 1 lists the checks. Each was seen failing on a planted fault
 | R3_ONCE, R3_LAUNCH, R3_PENDING | c 40 to 41 and 0 to 255 during line rate: pending while gaps are 12, jump at the first long gap, no frame lost or repeated |
 | R2_LOAD, R2_LAUNCH | disabled port at c = 0 enabled at c = 255 on sparse traffic: loads at once, launches at R - 255 |
 | LOWER_ONCE | c lowered by 100, 1, 2 and 3 mid-burst: every burst frame sent once |
+| CLOSED_ONCE | c lowered from 240 while closed, three slots after a short frame, on ports 28 to 31 (link down one slot, disabled one slot, disabled over two lowerings of 110, a lowering of 220 then a raise of 40): the frame and every other frame of the feed sent once, nothing passed |
 | FC_COMPLETE, FC_PASSED, FC_FEED | feed change seen mid-frame: the frame completes, one PASSED, then the new feed |
 | STOP_COMPLETE, STOP_SILENT, STOP_RESUME | link down, and disable with a lower c, mid-frame: the frame completes, nothing is sent, sending resumes |
 | X_OUTPUT | Icarus: no unknown port output from the first slot after reset |
@@ -96,6 +99,8 @@ faults rather than RTL edits.
 | data_bit | one transmit data bit inverted |
 | raise_at_once | a raise loads at once |
 | no_suppression | lowered tap never suppressed |
+| closed_clears_window | suppression only while the port is open |
+| unsigned_distance | a tap past the frontier counts as suppressed |
 | apply_while_sending | changes applied mid-frame |
 | link_cuts_frame | link down ends the frame at once |
 | no_closed_load | enable with a raise waits for a gap |
