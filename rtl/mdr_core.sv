@@ -166,11 +166,14 @@ module mdr_core #(
   // Stream fan-out
   // --------------------------------------------------------------------------
   mdr_pkg::stream_sym_t [31:0][1:0] port_stream;
+  logic [31:0]                      port_rst;
 
   stream_fanout u_fanout (
     .clk         (clk),
+    .rst         (rst),
     .stream      (stream),
-    .port_stream (port_stream)
+    .port_stream (port_stream),
+    .port_rst    (port_rst)
   );
 
   // --------------------------------------------------------------------------
@@ -191,7 +194,7 @@ module mdr_core #(
 
     egress_port u_egress (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (port_rst[p]),
       .feed_stream (port_stream[p]),
       .enable      (port_enable[p]),
       .feed        (port_feed[p]),

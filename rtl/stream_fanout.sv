@@ -4,9 +4,10 @@
 // ============================================================================
 
 module stream_fanout (
-  input  logic clk,
+  input  logic clk, rst,
   input  mdr_pkg::stream_sym_t [1:0] stream,
-  output mdr_pkg::stream_sym_t [31:0][1:0] port_stream);
+  output mdr_pkg::stream_sym_t [31:0][1:0] port_stream,
+  output logic [31:0] port_rst);
 
   import mdr_pkg::stream_sym_t, mdr_pkg::PORTS, mdr_pkg::FANOUT_STAGES;
 
@@ -42,24 +43,48 @@ module stream_fanout (
   // The copies carry identical values. keep on each process marks its flip
   // flops, which stops opt_merge from folding them into one register with a
   // die-wide fanout (keep on the variables alone does not).
+  // The power-on reset takes the same tree, so that no synchronous reset net
+  // spans the die in one hop. Each stage is set at once by rst and released
+  // by the clock, so every port enters reset with rst and leaves it
+  // FANOUT_STAGES slots after it.
   stream_sym_t [REGIONS-1:0][1:0] region_stage;
   stream_sym_t [GROUPS-1:0][1:0]  group_stage;
   stream_sym_t [PORTS-1:0][1:0]   port_stage;
+  logic        [REGIONS-1:0]      region_rst;
+  logic        [GROUPS-1:0]       group_rst;
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     (* keep *)
-    always_ff @(posedge clk) region_stage[r] <= stream;
+    always_ff @(posedge clk)
+      region_stage[r] <= stream;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) region_rst[r] <= 1'b1;
+      else     region_rst[r] <= 1'b0;
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     (* keep *)
-    always_ff @(posedge clk) group_stage[g] <= region_stage[region_of(g)];
+    always_ff @(posedge clk)
+      group_stage[g] <= region_stage[region_of(g)];
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) group_rst[g] <= 1'b1;
+      else     group_rst[g] <= region_rst[region_of(g)];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int GROUP = group_of(p);
     (* keep *)
-    always_ff @(posedge clk) port_stage[p] <= group_stage[GROUP];
+    always_ff @(posedge clk)
+      port_stage[p] <= group_stage[GROUP];
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) port_rst[p] <= 1'b1;
+      else     port_rst[p] <= group_rst[GROUP];
     assign port_stream[p] = port_stage[p];
   end
 
