@@ -130,6 +130,7 @@ $(PNR_DIR)/inputs.sha: FORCE | $(PNR_INPUT)
 	  flow/pnr.sh $(LPF) $(PNR_INPUT)
 
 $(PNR_DIR)/mdr_top.config: $(PNR_DIR)/inputs.sha
+	rm -f $(PNR_DIR)/summary.txt $(PNR_DIR)/mdr_top.config
 	OUT=$(PNR_DIR) NETLIST=$(PNR_INPUT) SPEED=$(SPEED) SEED=$(SEED) PLACER=$(PLACER) \
 	  EXTRA="$(EXTRA)" flow/pnr.sh
 

@@ -179,7 +179,7 @@ an END with status RUNT and no DATA symbol. An OVERSIZE END is written at the ed
 byte 1,523 would have been. A symbol written at time t\ :sub:`w` is presented to
 the writer in slot
 
-   max(S(t\ :sub:`w`) + X, previous symbol's slot + 1),   X = ``FIFO_READ_LAG`` = 4
+   max(S(t\ :sub:`w`) + X, previous symbol's slot + 1),   X = ``FIFO_READ_LAG`` = 5
 
 and the writer accepts one symbol every slot, so the FIFO never applies
 back-pressure. The receive clock is at most 100 ppm fast and a frame is
@@ -433,8 +433,9 @@ or LINK_FORCE. The rules are evaluated every slot.
 The rules are stated for the pin slot n of the symbol concerned. They see the
 settings and link state that were at the port's inputs in slot
 n − ``CONFIG_SEEN_LAG`` (7 slots), and a port is open when it is enabled and
-its link is up. After a power-on reset the rules start at pin slot 266, when
-every tap reads history written after the reset.
+its link is up. Each port leaves the power-on reset 3 slots after the rest of
+the core, through the fan-out tree, and its rules start 266 slots after that
+(pin slot 269), when every tap reads history written after the reset.
 
 1. A port starts sending at a tap symbol with sof only if it is open, the last
    12 slots at its pins were idle, and the symbol is outside a suppression
@@ -554,7 +555,7 @@ Table 11 gives them.
    ==================== ===== ============================================================
    STAMP_LAG            0     E = S(t\ :sub:`j+A`) − A
    FIFO_WRITE_LAG       4     rx edges from a byte at the pins to its FIFO write
-   FIFO_READ_LAG        4     slots from S(write edge) to the symbol at the writer
+   FIFO_READ_LAG        5     slots from S(write edge) to the symbol at the writer
    RING_READ_LATENCY    3     slots from a ring read to its data
    FANOUT_STAGES        3     slots from the playout output to every port input
    PORT_LATENCY         8     slots from a port input to its pins at c = 255

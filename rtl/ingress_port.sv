@@ -27,7 +27,7 @@ module ingress_port #(
   // The stamp, write and read pipelines below are fixed, so the shared
   // latency constants must hold exactly these values.
   if (mdr_pkg::STAMP_LAG != 0 || mdr_pkg::FIFO_WRITE_LAG != 4 ||
-      mdr_pkg::FIFO_READ_LAG != 4) begin : g_latency_mismatch
+      mdr_pkg::FIFO_READ_LAG != 5) begin : g_latency_mismatch
     $error("ingress_port: latency constants do not match the pipeline");
   end
 
@@ -176,6 +176,9 @@ module ingress_port #(
     .sym       (mac_sym)
   );
 
+  logic                  fifo_valid;
+  mdr_pkg::ingress_sym_t fifo_data;
+
   async_fifo #(
     .WIDTH      ($bits(mdr_pkg::ingress_sym_t)),
     .ADDR_BITS  (9),
@@ -188,8 +191,17 @@ module ingress_port #(
     .wr_room  (fifo_room),
     .rd_clk   (clk),
     .rd_rst   (read_hold),
-    .rd_valid (sym_valid),
-    .rd_data  (sym)
+    .rd_valid (fifo_valid),
+    .rd_data  (fifo_data)
   );
+
+  // Output stage
+  // The writer sits beside its ring, far from the FIFO's block RAM, so the
+  // symbol crosses the die in a slot of its own. A symbol still in this stage
+  // when the ingress reset rises meets the reset in the writer and is dropped.
+  always_ff @(posedge clk) begin
+    sym_valid <= fifo_valid;
+    sym       <= fifo_data;
+  end
 
 endmodule

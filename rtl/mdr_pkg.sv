@@ -49,7 +49,7 @@ package mdr_pkg;
   // CONFIG_SEEN_LAG    slots from a port setting's effect to the port's rules
   localparam int STAMP_LAG         = 0;
   localparam int FIFO_WRITE_LAG    = 4;
-  localparam int FIFO_READ_LAG     = 4;
+  localparam int FIFO_READ_LAG     = 5;
   localparam int RING_READ_LATENCY = 3;
   localparam int FANOUT_STAGES     = 3;
   localparam int PORT_LATENCY      = 8;
