@@ -114,8 +114,11 @@ the falling edge. Table 4 gives the frames.
    ====== ======= ======================================================== ====
 
 A frame with another command is ignored to its end, and a write cut short by
-CS_N is ignored. A write takes effect ``WRITE_COMMIT_LAG`` slots after its last
-SCK rising edge.
+CS_N is ignored. A write takes effect ``WRITE_COMMIT_LAG`` (12) slots after its
+last SCK rising edge. A read returns the register as it stands 8 slots after
+the 24th SCK rising edge, the last address bit, so SLOT reads S(t) + 8 for that
+edge at time t. Counters include every event presented up to one slot before
+that.
 
 2.2 Timing
 ----------
@@ -173,7 +176,15 @@ Table 6 lists the global registers.
 ECC_INJECT flips bit A, and bit B when enabled, of codeword ``word`` (0 for the
 first) of the next frame of the chosen feed whose first byte reaches the
 writer after the write. The arm bit clears when that frame starts, also when
-the frame is shorter or is rejected.
+the frame is shorter or is rejected. A bit number of 72 or more flips nothing,
+and bit B equal to bit A cancels.
+
+An MDIO_CMD write starts a clause 22 access between two link polls, unless
+the bus is busy, in which case the register is written but nothing starts.
+MDIO_DATA bit 16 is set when the access ends and cleared by the next MDIO_CMD
+write. A read from a PHY that does not drive the turnaround returns 0xFFFF. A
+full poll of the 17 PHYs of a bus takes 442 µs, and a PHY that does not answer
+a poll is recorded as link down.
 
 3.2 Feed registers
 ------------------
