@@ -220,12 +220,12 @@ module buffer_writer (
   // The injection target is compared with the index of the word's last byte,
   // which is count >> 3 both for a full word and for the partial last word.
   always_ff @(posedge clk) begin
-    word_data       <= word_complete ? {data_byte, pack} : {8'd0, pack};
-    word_address    <= write_pointer[RING_ADDR_BITS-1:0];
-    word_inject     <= inject_frame && count[LEN_BITS-1:3] == inject_target;
-    push_descriptor <= '{start:  frame_start[RING_ADDR_BITS-1:0],
-                         length: count,
-                         stamp:  sym.value};
+    word_data              <= word_complete ? {data_byte, pack} : {8'd0, pack};
+    word_address           <= write_pointer[RING_ADDR_BITS-1:0];
+    word_inject            <= inject_frame && count[LEN_BITS-1:3] == inject_target;
+    push_descriptor.start  <= frame_start[RING_ADDR_BITS-1:0];
+    push_descriptor.length <= count;
+    push_descriptor.stamp  <= sym.value;
   end
 
   // --------------------------------------------------------------------------

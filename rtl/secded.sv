@@ -11,15 +11,15 @@ package secded_pkg;
   // --------------------------------------------------------------------------
   // Check matrix
   // --------------------------------------------------------------------------
-  // Entry j is column j of H, and bit k of an entry feeds check bit k, which is
-  // codeword bit 64 + k. The data columns are the 56 weight-3 bytes in
-  // ascending order followed by the eight rotations of 8'h1F, so every check
-  // bit covers exactly 26 data bits.
+  // Byte j of the list is column j of H, and bit k of a column feeds codeword
+  // bit 64 + k. The data columns are the 56 weight-3 bytes in ascending order
+  // and then the eight rotations of 8'h1F, so every check bit covers 26 data
+  // bits. The matrix is held flat because Icarus has no array parameters.
   localparam int CODE_BITS  = 72;
   localparam int DATA_BITS  = 64;
   localparam int CHECK_BITS = 8;
 
-  localparam logic [7:0] COLUMN [CODE_BITS] = '{
+  localparam logic [8*CODE_BITS-1:0] COLUMN_LIST = {
     // data 0-7
     8'h07, 8'h0B, 8'h0D, 8'h0E, 8'h13, 8'h15, 8'h16, 8'h19,
     // data 8-15
@@ -43,15 +43,22 @@ package secded_pkg;
   // --------------------------------------------------------------------------
   // Rows of H
   // --------------------------------------------------------------------------
-  function automatic logic [CHECK_BITS-1:0][CODE_BITS-1:0] rows();
-    logic [CHECK_BITS-1:0][CODE_BITS-1:0] result;
-    for (int k = 0; k < CHECK_BITS; k++)
+  function automatic logic [CHECK_BITS*CODE_BITS-1:0] rows();
+    logic [CHECK_BITS*CODE_BITS-1:0] result;
+    for (int k = CHECK_BITS - 1; k >= 0; k--)
       for (int j = 0; j < CODE_BITS; j++)
-        result[k][j] = COLUMN[j][k];
+        result[CODE_BITS*k + j] = COLUMN_LIST[8*(CODE_BITS-1-j) + k];
     return result;
   endfunction
 
-  localparam logic [CHECK_BITS-1:0][CODE_BITS-1:0] ROW = rows();
+  // Row k is ROW[CODE_BITS*k +: CODE_BITS]. Rows are filled from the top, so
+  // a column loop that overran would spoil a finished row instead of being
+  // written over by the next one.
+  localparam logic [CHECK_BITS*CODE_BITS-1:0] ROW = rows();
+
+  function automatic logic [7:0] column(int j);
+    return COLUMN_LIST[8*(CODE_BITS-1-j) +: 8];
+  endfunction
 
 endpackage
 
@@ -68,7 +75,7 @@ module secded_encoder (
   always_comb begin
     code[DATA_BITS-1:0] = data;
     for (int k = 0; k < CHECK_BITS; k++)
-      code[DATA_BITS+k] = ^(data & ROW[k][DATA_BITS-1:0]);
+      code[DATA_BITS+k] = ^(data & ROW[CODE_BITS*k +: DATA_BITS]);
   end
 
 endmodule
@@ -85,7 +92,7 @@ module secded_syndrome (
 
   always_comb
     for (int k = 0; k < CHECK_BITS; k++)
-      syndrome[k] = ^(code & ROW[k]);
+      syndrome[k] = ^(code & ROW[CODE_BITS*k +: CODE_BITS]);
 
 endmodule
 
@@ -102,15 +109,15 @@ module secded_correct (
 
   import secded_pkg::*;
 
-  // Column membership by nibble, COLUMN_SET[h][l] = 1 when {h, l} is a column
-  function automatic logic [15:0][15:0] column_sets();
-    logic [15:0][15:0] result = '0;
+  // Column membership, COLUMN_SET[{h, l}] = 1 when {h, l} is a column
+  function automatic logic [255:0] column_sets();
+    logic [255:0] result = '0;
     for (int j = 0; j < CODE_BITS; j++)
-      result[COLUMN[j][7:4]][COLUMN[j][3:0]] = 1'b1;
+      result[column(j)] = 1'b1;
     return result;
   endfunction
 
-  localparam logic [15:0][15:0] COLUMN_SET = column_sets();
+  localparam logic [255:0] COLUMN_SET = column_sets();
 
   // The nibble decodes are kept as nets so that each data bit is one LUT
   // behind them. Left to itself, synthesis merges them into deeper cones.
@@ -125,11 +132,11 @@ module secded_correct (
     for (int v = 0; v < 16; v++) begin
       low_match[v]  = syndrome[3:0] == 4'(v);
       high_match[v] = syndrome[7:4] == 4'(v);
-      low_member[v] = COLUMN_SET[v][syndrome[3:0]];
+      low_member[v] = COLUMN_SET[{4'(v), syndrome[3:0]}];
     end
 
     for (int i = 0; i < DATA_BITS; i++)
-      data[i] = code[i] ^ (low_match[COLUMN[i][3:0]] & high_match[COLUMN[i][7:4]]);
+      data[i] = code[i] ^ (low_match[4'(column(i))] & high_match[4'(column(i) >> 4)]);
 
     single        = low_member[syndrome[7:4]];
     corrected     = single;

@@ -27,7 +27,7 @@ stage() {
 }
 
 STAGES=(synth pack pinout lint unit-ingress unit-buffer unit-scheduler unit-egress
-        unit-host model tb-short mutants)
+        unit-host model tb-short xcheck mutants coverage netlist-smoke)
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing in the background
@@ -51,9 +51,15 @@ wait "${units[@]}"
 
 stage model make model-test
 stage tb-short make tb-short TB_PARALLEL=8 TB_JOBS=8
+stage xcheck make xcheck
 stage mutants python3 scripts/mutants.py run
+stage coverage make coverage COV_PARALLEL=8 COV_JOBS=8
 
 wait "$implementation"
+
+# The netlist smoke test runs only on a finished synthesis, and a stage that
+# is not run counts as failed.
+grep -q '^pass' "$LOGS/synth.status" 2>/dev/null && stage netlist-smoke make netlist-smoke NETLIST_JOBS=8
 
 # ----------------------------------------------------------------------------
 # Tally
@@ -73,5 +79,6 @@ for name in "${STAGES[@]}"; do
 done
 
 grep -E "^[0-9]+ passed, [0-9]+ failed" "$LOGS/tb-short.log" | tail -n 1 | sed 's/^/tb-short: /'
+grep -E "^line coverage" "$LOGS/coverage.log" 2>/dev/null | sed 's/^/coverage: /'
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

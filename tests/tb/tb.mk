@@ -101,3 +101,8 @@ tb-selftest: tb-build
 
 tb-clean:
 	rm -rf $(TB_BUILD)/fast* $(TB_BUILD)/cov* $(TB_BUILD)/trace* $(TB_BUILD)/prims $(TB_BUILD)/include
+
+# ----------------------------------------------------------------------------
+# Coverage, netlist and four-state runs
+# ----------------------------------------------------------------------------
+-include tests/tb/coverage.mk tests/netlist/netlist.mk tests/xcheck/xcheck.mk

@@ -138,7 +138,7 @@ module tb_buffer_writer;
     logic [7:0] check_bits = '0;
     for (int i = 0; i < 64; i++)
       if (data[i])
-        check_bits ^= secded_pkg::COLUMN[i];
+        check_bits ^= secded_pkg::column(i);
     return {check_bits, data};
   endfunction
 

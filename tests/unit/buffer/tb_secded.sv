@@ -47,14 +47,14 @@ module tb_secded;
   // --------------------------------------------------------------------------
   task automatic check_matrix();
     for (int j = 0; j < CODE_BITS; j++) begin
-      if ($countones(COLUMN[j]) % 2 != 1)
-        fail($sformatf("matrix: column %0d (%02h) has even weight", j, COLUMN[j]));
-      if (j < DATA_BITS && $countones(COLUMN[j]) < 3)
-        fail($sformatf("matrix: data column %0d (%02h) has weight below 3", j, COLUMN[j]));
-      if (j >= DATA_BITS && COLUMN[j] != 8'(1 << (j - DATA_BITS)))
-        fail($sformatf("matrix: check column %0d is %02h", j, COLUMN[j]));
+      if ($countones(column(j)) % 2 != 1)
+        fail($sformatf("matrix: column %0d (%02h) has even weight", j, column(j)));
+      if (j < DATA_BITS && $countones(column(j)) < 3)
+        fail($sformatf("matrix: data column %0d (%02h) has weight below 3", j, column(j)));
+      if (j >= DATA_BITS && column(j) != 8'(1 << (j - DATA_BITS)))
+        fail($sformatf("matrix: check column %0d is %02h", j, column(j)));
       for (int k = 0; k < j; k++)
-        if (COLUMN[j] == COLUMN[k])
+        if (column(j) == column(k))
           fail($sformatf("matrix: columns %0d and %0d are equal", k, j));
       table_checks++;
     end
@@ -71,9 +71,9 @@ module tb_secded;
     for (int i = 0; i < DATA_BITS; i++) begin
       data = 64'd1 << i;
       #1;
-      if (code[71:64] != COLUMN[i])
+      if (code[71:64] != column(i))
         fail($sformatf("encoder: data bit %0d gives check %02h, column is %02h",
-                       i, code[71:64], COLUMN[i]));
+                       i, code[71:64], column(i)));
       table_checks++;
     end
   endtask
