@@ -409,10 +409,23 @@ module register_file #(
 
   assign sum_low = 32'(lateness_sum[addr_a[5]]);
 
+  // Port status
+  // The ports sit on the die edges and the read multiplexer beside the host
+  // logic, so their status is registered here before it is selected.
+  logic [31:0]      sending_q, pending_q, feed_q;
+  logic [31:0][7:0] comp_q;
+
+  always_ff @(posedge clk) begin
+    sending_q <= st_sending;
+    pending_q <= st_pending;
+    feed_q    <= st_feed;
+    comp_q    <= st_comp;
+  end
+
   // Port fields are selected by port first and by offset afterwards
   always_comb
     for (int p = 0; p < 32; p++)
-      port_fields[p] = {link_force[p], st_comp[p], st_feed[p], st_pending[p], st_sending[p],
+      port_fields[p] = {link_force[p], comp_q[p], feed_q[p], pending_q[p], sending_q[p],
                         port_link_up[p], port_comp[p], port_feed[p], port_enable[p]};
 
   always_comb

@@ -160,8 +160,19 @@ module host_tb;
     end
   end
 
+  // The register file registers port status before selecting it, so a read
+  // shows the status of one slot earlier than its other level inputs.
+  logic [31:0]      st_sending_prev = '0;
+  logic [31:0]      st_pending_prev = '0;
+  logic [31:0]      st_feed_prev    = '0;
+  logic [31:0][7:0] st_comp_prev    = '0;
+
   // Event and level drivers
   always @(negedge clk) begin
+    st_sending_prev = st_sending;
+    st_pending_prev = st_pending;
+    st_feed_prev    = st_feed;
+    st_comp_prev    = st_comp;
     for (int e = 0; e < EVENTS; e++)
       ev_intended[e] = events_on && !rst && ($urandom_range(255) < ev_rate[e]);
     for (int f = 0; f < 2; f++)
@@ -326,8 +337,8 @@ module host_tb;
       p = int'(a[7:3]);
       case (a[2:0])
         3'h0:    return {16'd0, sh_comp[p], 6'd0, sh_feed[p], sh_enable[p]};
-        3'h1:    return {16'd0, st_comp[p], 4'd0, st_feed[p], st_pending[p], st_sending[p],
-                         expected_link(p)};
+        3'h1:    return {16'd0, st_comp_prev[p], 4'd0, st_feed_prev[p], st_pending_prev[p],
+                         st_sending_prev[p], expected_link(p)};
         3'h4:    return {30'd0, sh_force[p]};
         default: return '0;
       endcase
