@@ -574,7 +574,7 @@ Table 11 gives them.
 ============
 
 Table 12 compares the requirements' estimate with the synthesis result of
-commit ``RESOURCES_COMMIT`` (yosys ``synth_ecp5``, LUT4 counting a CCU2C as two).
+commit ``e5455e0`` (yosys ``synth_ecp5``, LUT4 counting a CCU2C as two).
 The differences come mainly from read combining, which removes the bank
 arbiter, the read crossbar and the 32 per-port buffer readers.
 
@@ -583,19 +583,19 @@ arbiter, the read crossbar and the 32 per-port buffer readers.
    ====================================== ======================== =============== ============================
    Requirements' unit                     Estimate, LUTs / EBR     Result          Modules
    ====================================== ======================== =============== ============================
-   Ingress MAC (2)                        4,000 / 4                808 / 2         ``ingress_port``
+   Ingress MAC (2)                        4,000 / 4                798 / 2         ``ingress_port``
    Buffer write, SECDED encode, free list 2,500 / 64               1,857 / 64      ``buffer_writer``,
                                                                                    ``ring_buffer``
    Bank arbiter, read crossbar, decode    8,000 / 0                in calendar     none, read combining
-   Release-slot calendar                  2,500 / 8                1,686 / 6       ``feed_scheduler``
-   Egress port (32)                       28,800 / 32              7,040 / 32      ``egress_port``,
+   Release-slot calendar                  2,500 / 8                1,683 / 6       ``feed_scheduler``
+   Egress port (32)                       28,800 / 32              7,008 / 32      ``egress_port``,
                                                                                    ``stream_fanout``
    Time base and slot generator           800 / 0                  25 / 0          ``time_base``
-   Host SPI, register bus, counter store  1,500 / 2                3,515 / 0       ``spi_slave``,
+   Host SPI, register bus, counter store  1,500 / 2                3,523 / 0       ``spi_slave``,
                                                                                    ``register_file``
    Port map, hold and compensation tables 1,200 / 2                in host         ``register_file``
    MDIO master and PHY resets (2)         600 / 0                  334 / 0         ``mdio_master``
-   Total                                  49,900 / 112             14,543 / 104    flat netlist
+   Total                                  49,900 / 112             14,423 / 104    flat netlist
    ====================================== ======================== =============== ============================
 
 The ingress FIFO needs one block RAM. The calendar and playout share the

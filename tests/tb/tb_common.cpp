@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_common.cpp
-// CRC, check tally and text helpers
+// CRC, check tally and text utilities
 // ============================================================================
 
 #include "tb_common.h"

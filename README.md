@@ -39,10 +39,12 @@ make ci
 ```
 
 It runs the pinout check, lint, the five unit testbenches, the model
-self-test, the 19 short testbench scenarios against the model, the planted
-faults, synthesis of the whole design and packing for LFE5U-85F CABGA554, and
-closes with one `N passed, N failed` line. It takes about 4 minutes on 15
-cores from an empty `build/`.
+self-test, the 20 short testbench scenarios against the model, a four-state
+Icarus run of the whole design, the planted faults, line coverage of the
+short scenarios (at least 90 % of the RTL's lines), synthesis of the whole
+design, packing for LFE5U-85F CABGA554 and a smoke scenario on the
+synthesized netlist. It closes with one `N passed, N failed` line and takes
+about 7 minutes on 15 cores from an empty `build/`.
 
 Other targets:
 
@@ -63,46 +65,56 @@ Figures come from the commit named with each; the runs are recorded in
 
 ### 3.1 Met
 
-| Item | Figure | Commit, run |
+| Item | Figure | Commit, record |
 |---|---|---|
-| Short testbench, all 32 ports against the model | 19 of 19 scenarios pass, zero cross-port spread | `cf0a1f8`, CI |
-| Place and route, speed grade 8 | tx_clk 127.4 to 149.8 MHz on seeds 2 to 4, hold met, no allow-fail option | `30fe7de`, run 01 |
-| Place and route, speed grade 7 | tx_clk 128.0 to 132.8 MHz on seeds 2 to 4, hold met | `30fe7de`, run 01 |
-| Utilization | 14,543 LUT4, 15,609 FF, 104 of 208 DP16KD, 230 of 259 I/O | `30fe7de`, run 01 |
-| Pinout | 230 pins with LOCATE and IO_TYPE, same for both grades | `616bcb1` |
-| Planted faults | 4 live rows caught (1 equivalent row kept) | `cf0a1f8`, CI |
+| Short testbench, all 32 ports against the model | 20 of 20 scenarios, zero cross-port spread | `e5455e0`, CI |
+| Line coverage of the RTL by the short scenarios | 98.0 % (1,021 of 1,042 lines) | `bae061f`, CI |
+| Synthesized netlist, smoke scenario against the model | pass | `bae061f`, CI |
+| Four-state run after reset | no unknown control output | `bae061f`, CI |
+| Planted faults | 4 live rows caught, 1 equivalent row kept | `bae061f`, CI |
+| Full-length runs, 2^20 minimum frames per feed at ±100 ppm | 33.5 M launches compared, zero spread, lateness 8,807 slots | `ce71daf`, run 03 |
+| Whole-frame overflow at 1,522 bytes and +100 ppm for 1.23 s | 3 frames dropped whole and counted | `ce71daf`, run 03 |
+| Place and route, speed grade 8, seeds 1 to 4 | tx_clk 142.9 to 151.2 MHz, every clock and hold met, no allow-fail option | `e5455e0`, run 02 |
+| Place and route, speed grade 7, seeds 1 to 4 | tx_clk 126.8 to 130.5 MHz, every clock and hold met | `e5455e0`, run 02 |
+| Utilization | 16,617 LUT4 cells, 15,997 FF, 104 of 208 DP16KD, 230 of 259 I/O | `e5455e0`, run 02 |
+| Every unit out of context at speed grade 8 | 172 to 885 MHz against a 167 MHz goal | `30fe7de`, run 01 |
+| Pinout | 230 pins with LOCATE and IO_TYPE, the same for both grades | `616bcb1` |
 
 ### 3.2 Open
 
-The release checks that are not yet run: line coverage of 90 % in CI (a
-coverage build exists, `TB_COVERAGE=1`), the smoke test on the synthesized
-netlist, the four-state Icarus run of the whole design, and the seed-1 results
-of run 01.
+The timing of the RGMII and SPI pins against the interface budgets in the
+interface document is derived by hand and not analysed by nextpnr. The
+requirements' LUT figure of 49,900 is an estimate; the design synthesizes to
+14,423 LUT4 (commit `e5455e0`) because read combining removes the read crossbar and the per-port
+buffer readers (specification, section 11).
 
 ## 4 Known Issues
 
-1. Timing margin is thin. tx_clk closes at 127 to 150 MHz against 125 MHz on
-   the full device. The limit is the block RAM clock-to-output delay (4.26 ns
-   at speed 8, 5.05 ns at speed 7), because yosys does not infer the DP16KD
-   output register, and the routes from the ingress FIFO to the writer's
-   pointer enable.
-2. The four-state Icarus run of the whole design cannot run: Icarus 13 does
-   not compile the array parameters of `secded.sv` and `buffer_writer.sv`.
-3. An egress port that lowers its compensation while closed applies no
-   suppression window, so a link drop of one slot together with a lower c can
-   send a frame twice. The model keeps the window, and no scenario covers the
-   case.
-4. MISO tri-state is not checked by the testbench, because Verilator gives no
-   enable for an output port.
-5. The MDIO poll-to-link latency has no named constant. Link changes in the
+1. The speed grade 7 margin is thin. tx_clk closes at 127 to 130 MHz against
+   125 MHz, and small netlist changes move a seed across the line (`bae061f`
+   missed on seed 3). The egress port reaches only 166 MHz out of context at
+   grade 7 on its tap-to-RAM-address path, and the DP16KD output registers are
+   unused because yosys does not infer them, so every block RAM read costs
+   4.26 ns (5.05 ns at grade 7) before any logic.
+2. The egress port takes no change in the two slots after another one; the
+   model has no such rule. A setting or link change seen within two slots of a
+   jump or load would apply up to two slots later than the model predicts. No
+   scenario reaches it.
+3. The top-level testbench cannot close a port for less than one host write
+   (295 slots), so a lowered compensation re-reading a frame already sent
+   while the port is open again is checked only by the egress unit test.
+4. The MDIO poll-to-link latency has no named constant. Link changes in the
    scenarios fall in quiet windows, so the model does not predict launches
    across an MDIO-driven link change slot by slot.
-6. The SPI bit counter and shift register have no power-up value in
+5. The SPI bit counter and shift register have no power-up value in
    simulation, so the harness sends one empty CS_N pulse first.
-7. Register reads during traffic are compared with literal values only; the
+6. Register reads during traffic are compared with literal values only; the
    model comparison of all registers is made at the end of each scenario.
-8. The 48-bit lateness sum is never driven past 32 bits.
-9. Metastability is not simulated; in hardware an end stamp can move by one
+7. The 48-bit lateness sum is never driven past 32 bits.
+8. Metastability is not simulated; in hardware an end stamp can move by one
    slot for every port of a feed alike.
-10. TXC on tx_clk90 shares an I/O register pair with TX_CTL on tx_clk. The
-    tools accept it; it is not checked on hardware.
+9. TXC on tx_clk90 shares an I/O register pair with TX_CTL on tx_clk. The
+   tools accept it; it is not checked on hardware.
+10. The host interface is 3,523 LUT4 against the requirements' 1,500 and
+    2 block RAMs, because its counters sit in flip-flops and distributed RAM
+    to keep the block RAM clock-to-output delay off the read path.

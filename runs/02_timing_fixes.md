@@ -1,7 +1,7 @@
-# Run 02: Reset Tree and Ingress Output Stage
+# Run 02: Reset Tree, Ingress Output Stage and Status Registers
 
-Two faults found by the seed sweeps of run 01 and of the netlist after it
-were fixed, and both speed grades were swept again on four seeds. Every run is
+Three faults found by the seed sweeps of run 01 and of the netlists after it
+were fixed, and both speed grades were swept again on four seeds after each. Every run is
 `make sweep SPEED=8` and `SPEED=7` (nextpnr-ecp5 0.11, heap placer, block RAM
 floorplan, no `--timing-allow-fail`).
 
@@ -30,30 +30,59 @@ Commit `faa5f49` presents the ingress symbols from a register of their own
 (FIFO_READ_LAG 4 to 5). The reference model takes the new value from the
 package, and the ingress unit test and all 20 short scenarios pass.
 
-## Results
-
-Table 1 gives Fmax in MHz against 125 MHz (25 MHz for spi_sck) before and after
-the ingress stage. Every run listed as met has zero hold violations.
-
-| Speed | Seed | tx_clk `c159eb4` | tx_clk `faa5f49` | rx_clk[0] | rx_clk[1] | spi_sck | Hold |
-|---|---|---|---|---|---|---|---|
-| 8 | 1 | 154.80 | 144.49 | 205.38 | 198.22 | 112.82 | met |
-| 8 | 2 | 146.37 | 140.85 | 183.86 | 179.37 | 125.13 | met |
-| 8 | 3 | 140.51 | 157.46 | 170.68 | 197.04 | 122.85 | met |
-| 8 | 4 | 144.59 | 146.67 | 199.64 | 200.04 | 112.51 | met |
-| 7 | 1 | 135.72 | 128.27 | 185.05 | 179.37 | 101.24 | met |
-| 7 | 2 | 126.53 | 127.44 | 171.67 | 157.95 | 106.11 | met |
-| 7 | 3 | 106.92, fail | 130.06 | 169.23 | 172.00 | 107.71 | met |
-| 7 | 4 | 129.82 | 127.03 | 163.29 | 160.49 | 116.63 | met |
-
-The rx_clk and spi_sck columns are from `faa5f49`. The committed seed is 1
-(`SEED ?= 1` in the Makefile), and all four seeds meet at both grades.
-
-Utilization at `faa5f49` (speed 8, seed 1):
+Commit `bae061f` rewrote the SECDED matrix and the writer's descriptor
+assignment so that Icarus compiles them. yosys proves the old and new modules
+equivalent, but the mapped netlist differs by 46 LUT4, and its sweep missed on
+seed 3 at speed grade 7 (121.94 MHz). The path ran from the register file's
+read address into status logic that synthesis had merged beside port 8 at the
+die edge and back, 3.87 ns of routing in one hop:
 
 ```
-TRELLIS_COMB     16647 /   83640  19.9%
-TRELLIS_FF       15645 /   83640  18.7%
+Info:   clk-to-q  0.46  0.46 Source u_core.u_registers.addr_a_TRELLIS_FF_Q_3.Q
+Info:    routing  1.85  2.31 Net u_core.u_registers.addr_a[4] (76,25) -> (64,41)
+Info:    routing  3.87  6.39 Net u_core.gen_port[0].u_egress.feed_LUT4_D_Z_... (64,41) -> (12,57)
+```
+
+Commit `e5455e0` registers the status of all 32 ports inside the register
+file before its read multiplexer, so STATE shows the status of one slot
+earlier, which the host unit testbench follows.
+
+## Results
+
+Table 1 gives tx_clk Fmax in MHz against 125 MHz for each netlist.
+
+| Speed | Seed | `c159eb4` | `faa5f49` | `bae061f` | `e5455e0` |
+|---|---|---|---|---|---|
+| 8 | 1 | 154.80 | 144.49 | 154.25 | 147.60 |
+| 8 | 2 | 146.37 | 140.85 | 146.31 | 144.26 |
+| 8 | 3 | 140.51 | 157.46 | 149.68 | 151.15 |
+| 8 | 4 | 144.59 | 146.67 | 146.07 | 142.94 |
+| 7 | 1 | 135.72 | 128.27 | 128.78 | 130.46 |
+| 7 | 2 | 126.53 | 127.44 | 134.30 | 128.82 |
+| 7 | 3 | 106.92, fail | 130.06 | 121.94, fail | 126.81 |
+| 7 | 4 | 129.82 | 127.03 | 129.32 | 129.67 |
+
+Table 2 gives every clock of the final netlist, `e5455e0`, in MHz against
+125 MHz (25 MHz for spi_sck). All eight runs have zero hold violations. The
+committed seed is 1 (`SEED ?= 1` in the Makefile), and all four seeds meet at
+both grades.
+
+| Speed | Seed | tx_clk | rx_clk[0] | rx_clk[1] | spi_sck | Hold |
+|---|---|---|---|---|---|---|
+| 8 | 1 | 147.60 | 173.67 | 194.63 | 142.21 | met |
+| 8 | 2 | 144.26 | 196.35 | 184.67 | 126.81 | met |
+| 8 | 3 | 151.15 | 185.53 | 185.67 | 123.76 | met |
+| 8 | 4 | 142.94 | 190.26 | 210.79 | 127.26 | met |
+| 7 | 1 | 130.46 | 168.66 | 185.08 | 118.51 | met |
+| 7 | 2 | 128.82 | 161.06 | 154.94 | 130.75 | met |
+| 7 | 3 | 126.81 | 145.48 | 168.38 | 140.53 | met |
+| 7 | 4 | 129.67 | 155.35 | 175.81 | 108.86 | met |
+
+Utilization at `e5455e0` (speed 8, seed 1):
+
+```
+TRELLIS_COMB     16617 /   83640  19.9%
+TRELLIS_FF       15997 /   83640  19.1%
 TRELLIS_RAMW        80 /   10455   0.8%
 DP16KD             104 /     208  50.0%
 TRELLIS_IO         230 /     365  63.0%
@@ -63,11 +92,11 @@ EHXPLLL              1 /       4  25.0%
 ```
 
 The worst speed grade 7 paths are now inside single units, for example the
-egress port's tap to its own history RAM address (7.80 to 7.87 ns, 6 logic
-levels, within three tiles) and the writer's byte counter to its packing
-register (7.85 ns).
+egress port's tap to its own history RAM address (7.67 to 7.76 ns, 6 logic
+levels, within five tiles) and the ingress clock-loss counter to the writer's
+copy of the ingress reset (7.89 ns, 11 logic levels).
 
-![Placement, speed grade 8, seed 1, faa5f49](placement.png)
+![Placement, speed grade 8, seed 1, e5455e0](placement.png)
 
 Colours: ingress orange, writer red, ring purple, scheduler green, fan-out
 yellow, egress blue, SPI teal, registers brown, MDIO pink. The two rings sit
@@ -76,7 +105,8 @@ their pins.
 
 ## Not checked, and next
 
-The grade 7 margin is 1.6 % to 4 % on tx_clk. The egress port alone reaches
+The grade 7 margin is 1.4 % to 4.4 % on tx_clk, and `bae061f` showed that a
+small netlist change can move a seed across the line. The egress port alone reaches
 166 MHz out of context at grade 7, below the 167 MHz goal, on its tap-to-RAM
 address path, and the block RAM output registers are still unused. Those are
 the next steps for grade 7. The RGMII and SPI pin timing against the interface
