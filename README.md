@@ -67,11 +67,11 @@ Figures come from the commit named with each; the runs are recorded in
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| Short testbench, all 32 ports against the model | 20 of 20 scenarios, zero cross-port spread | `e5455e0`, CI |
-| Line coverage of the RTL by the short scenarios | 98.0 % (1,021 of 1,042 lines) | `bae061f`, CI |
-| Synthesized netlist, smoke scenario against the model | pass | `bae061f`, CI |
-| Four-state run after reset | no unknown control output | `bae061f`, CI |
-| Planted faults | 4 live rows caught, 1 equivalent row kept | `bae061f`, CI |
+| Short testbench, all 32 ports against the model | 20 of 20 scenarios, zero cross-port spread | `58ba655`, CI |
+| Line coverage of the RTL by the short scenarios | 98.0 % of the RTL's lines | `58ba655`, CI |
+| Synthesized netlist, smoke scenario against the model | pass | `58ba655`, CI |
+| Four-state run after reset | no unknown control output | `58ba655`, CI |
+| Planted faults | 4 live rows caught, 1 equivalent row kept | `58ba655`, CI |
 | Full-length runs, 2^20 minimum frames per feed at ±100 ppm | 33.5 M launches compared, zero spread, lateness 8,807 slots | `ce71daf`, run 03 |
 | Whole-frame overflow at 1,522 bytes and +100 ppm for 1.23 s | 3 frames dropped whole and counted | `ce71daf`, run 03 |
 | Place and route, speed grade 8, seeds 1 to 4 | tx_clk 142.9 to 151.2 MHz, every clock and hold met, no allow-fail option | `e5455e0`, run 02 |
@@ -84,9 +84,9 @@ Figures come from the commit named with each; the runs are recorded in
 
 The timing of the RGMII and SPI pins against the interface budgets in the
 interface document is derived by hand and not analysed by nextpnr. The
-requirements' LUT figure of 49,900 is an estimate; the design synthesizes to
-14,423 LUT4 (commit `e5455e0`) because read combining removes the read crossbar and the per-port
-buffer readers (specification, section 11).
+requirements' LUT figure of 49,900 is an estimate. The design synthesizes to
+14,423 LUT4 at `e5455e0`, because read combining removes the read crossbar
+and the per-port buffer readers (specification, section 11).
 
 ## 4 Known Issues
 
