@@ -27,11 +27,11 @@ block RAM. A port reads the stream back 255 − c slots later, where c is its
 compensation in slots. Simultaneity across ports is therefore a matter of
 address arithmetic, and no bank of the buffer is ever contended.
 
-Figure 1 in words: each ingress MAC feeds a buffer writer through an
-asynchronous FIFO. The writer stores good frames in its feed's ring of eight
-banks and hands a descriptor to the release calendar. The calendar starts the
-playout when the frame is due, and the playout's stream reaches all 32 ports
-through a register tree of equal depth.
+Each ingress MAC feeds a buffer writer through an asynchronous FIFO. The
+writer stores good frames in its feed's ring of eight banks and hands a
+descriptor to the release calendar. The calendar starts the playout when the
+frame is due, and the playout's stream reaches all 32 ports through a register
+tree of equal depth.
 
 1.1 Units
 ---------
