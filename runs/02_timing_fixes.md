@@ -103,11 +103,34 @@ yellow, egress blue, SPI teal, registers brown, MDIO pink. The two rings sit
 in block RAM rows 46 and 70 and the port histories at the row ends beside
 their pins.
 
+## Egress port alone at grade 7
+
+Five restructurings of the egress port's tap decision were timed out of
+context at speed grade 7 against the unchanged port (166.14 MHz, tap to
+history RAM address, 4 logic levels). Deciding `apply` and `retap` one slot
+ahead removed that path, but the placer then moved the flip-flops fed by the
+RAM 11 to 17 rows away and the port fell to 153 to 155 MHz. Keeping four
+logic levels in front of the address gave 163 to 165 MHz, and one variant
+failed the four-state check. None was kept. The RAM without its output
+register needs 5.84 ns from clock to the next flip-flop at grade 7, which caps
+the port near 171 MHz whatever the tap logic does; with the output register
+set in a copy of the netlist, for timing only, the RAM path dropped out and
+the tap path set 170 MHz.
+
+| Variant | Speed 8 | Speed 7 | LUT4 / FF |
+|---|---|---|---|
+| unchanged | 199.72 | 166.14 | 221 / 246 |
+| `apply` and `retap` one slot ahead | 179.15 | 153.49 | 276 / 242 |
+| `jump` and load condition one slot ahead | 189.93 | 165.34 | 241 / 246 |
+| as above, idle look-ahead per tap value | 194.02 | 162.65 | 225 / 252 |
+| `retap` per tap value | 172.12 | 155.28 | 254 / 252 |
+| first variant with a second copy of the look-ahead bits | 178.57 | 154.92 | 256 / 246 |
+
 ## Not checked, and next
 
 The grade 7 margin is 1.4 % to 4.4 % on tx_clk, and `bae061f` showed that a
-small netlist change can move a seed across the line. The egress port alone reaches
-166 MHz out of context at grade 7, below the 167 MHz goal, on its tap-to-RAM
-address path, and the block RAM output registers are still unused. Those are
-the next steps for grade 7. The RGMII and SPI pin timing against the interface
-budgets was not analysed.
+small netlist change can move a seed across the line. The next step for grade
+7 is the block RAM output register, which yosys does not infer: the history
+and ring RAMs would be instantiated directly, with a model of the cell in the
+testbench. The RGMII and SPI pin timing against the interface budgets was
+not analysed.
