@@ -254,11 +254,14 @@ resource.
    Counter read while the counter increments             the read returns the value before or after the increment,
                                                          never a mix
    LATENESS_SUM_LO read, then HI                         HI holds the bits of the same sum as the LO read
-   LATENESS_MAX written while a late frame is released   order is free: the result is 0 or that frame's lateness
-   HOLD written while frames are queued                  every frame whose start is decided after the write uses the
-                                                         new hold
+   LATENESS_MAX written while a late frame is released   a late frame released in the slot before the write takes
+                                                         effect is cleared with the old maximum; one released in
+                                                         that slot or later counts
+   HOLD written while frames are queued                  every frame that starts 3 or more slots after the write
+                                                         takes effect uses the new hold
    ECC_INJECT written twice before a frame starts        the second write replaces the first
-   MDIO_CMD written while busy                           ignored; MDIO_DATA bit 31 shows busy
+   MDIO_CMD written while busy                           the register takes the value but no access starts;
+                                                         MDIO_DATA bit 31 shows busy
    Host reset during a write                             the write is discarded whole if RESET_N is seen low within
                                                          8 slots of the request; otherwise it commits whole
    Two feeds or 32 ports on the buffer                   no contention: each feed owns its banks, writer on port A and
