@@ -146,6 +146,7 @@ $(PNR_DIR)/summary.txt: $(PNR_DIR)/mdr_top.config scripts/pnr_summary.py scripts
 SEEDS ?= 1 2 3 4
 
 sweep: $(PNR_INPUT)
+	mkdir -p $(BUILD)/pnr
 	status=0; pids=(); \
 	for seed in $(SEEDS); do \
 	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr/sweep_speed$(SPEED)_seed$$seed.out 2>&1 & \
@@ -166,7 +167,6 @@ UNITS := ingress_port buffer_writer ring_buffer feed_scheduler stream_fanout egr
 
 full:
 	$(MAKE) lint synth pack
-	mkdir -p $(BUILD)/pnr
 	$(MAKE) sweep SPEED=8
 	$(MAKE) sweep SPEED=7
 	for unit in $(UNITS); do $(MAKE) ooc UNIT=$$unit || exit 1; done
