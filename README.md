@@ -72,8 +72,8 @@ Figures come from the commit named with each; the runs are recorded in
 | Synthesized netlist, smoke scenario against the model | pass | `58ba655`, CI |
 | Four-state run after reset | no unknown control output | `58ba655`, CI |
 | Planted faults | 4 live rows caught, 1 equivalent row kept | `58ba655`, CI |
-| Full-length runs, 2^20 minimum frames per feed at ±100 ppm | 33.5 M launches compared, zero spread, lateness 8,807 slots | `ce71daf`, run 03 |
-| Whole-frame overflow at 1,522 bytes and +100 ppm for 1.23 s | 3 frames dropped whole and counted | `ce71daf`, run 03 |
+| Full-length runs, 2^20 minimum frames per feed at ±100 ppm | 33.5 M launches compared, zero spread, lateness 8,807 slots | `b7617e6`, run 03 |
+| Whole-frame overflow at 1,522 bytes and +100 ppm for 1.23 s | 3 frames dropped whole and counted | `b7617e6`, run 03 |
 | Place and route, speed grade 8, seeds 1 to 4 | tx_clk 142.9 to 151.2 MHz, every clock and hold met, no allow-fail option | `e5455e0`, run 02 |
 | Place and route, speed grade 7, seeds 1 to 4 | tx_clk 126.8 to 130.5 MHz, every clock and hold met | `e5455e0`, run 02 |
 | Utilization | 16,617 LUT4 cells, 15,997 FF, 104 of 208 DP16KD, 230 of 259 I/O | `e5455e0`, run 02 |

@@ -1,8 +1,10 @@
 # Run 03: Full-Length Scenarios
 
-The five full-length scenarios were run in Verilator at commit `ce71daf`
-with `make tb-full TB_FULL_PARALLEL=5`, each against the reference model on
-every port and every byte, and with the model-free checks of spread, single
+The five full-length scenarios were run in Verilator at commit `ce71daf` and
+again at `b7617e6`, after the last RTL changes, with
+`make tb-full TB_FULL_PARALLEL=5`. Both runs gave the same counters and the
+same lateness. Each scenario is compared with the reference model on every
+port and every byte, and with the model-free checks of spread, single
 delivery and release slot. Every check passed. An earlier run of four of them
 at `cf0a1f8`, before the egress window fix, the reset tree and the ingress
 output stage, also passed with the same frame counts and, except in
