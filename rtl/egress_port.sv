@@ -220,9 +220,7 @@ module egress_port (
   logic       load_request, raise_request, rise_request, feed_request;
   logic       load_offset;
   logic [7:0] rise;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ADDR_BITS+1:0] load_sum;   // bit 0 only carries o in
-  /* verilator lint_on UNUSEDSIGNAL */
+  position_t  load_base;
 
   always_ff @(posedge clk) begin : classify
     logic       closed, feed_differs, higher, unchanged, offset_set, offset_clear, offset_next;
@@ -250,8 +248,10 @@ module egress_port (
       load_offset   <= offset_next;
       rise          <= unchanged ? 8'd1 : difference[7:0];
     end
-    // wr_addr + 256 + c - o, with o as the carry-in
-    load_sum <= {wr_addr, 1'b1} + {2'b11, view.comp, !offset_next};
+    // The load position without o, wr_addr + 256 + c in the address bits.
+    // o is taken off in the tap stage, so that it does not ripple through
+    // this sum.
+    load_base <= wr_addr + {2'b11, view.comp} + 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -262,7 +262,9 @@ module egress_port (
   logic       busy_after, check_later, pending, may_load, apply, jump, retap, tap_bad, check_bad;
   logic       mark_valid, at_mark;
   addr_t      mark;
-  position_t  rd_addr, rd_prev, load_addr, after_read;
+  addr_t      rd_addr, load_addr;
+  position_t  read_next, read_after, load_next, load_after, after_read;
+  logic       busy, retap_if_busy, retap_if_free;
 
   // Read stage tags
   logic       read_feed, read_fresh, read_pending, read_load, read_jump, read_offset;
@@ -276,17 +278,26 @@ module egress_port (
   // outcome arrive late, at the last level before the read address.
   assign pending  = rise_request & (changed == '0);
   assign may_load = load_request & (changed == '0) & !tap_bad;
-  assign apply    = may_load & !check_bad & !(check_later & (settled ? busy_settled : busy_after));
+  assign busy     = settled ? busy_settled : busy_after;
+  assign apply    = may_load & !check_bad & !(check_later & busy);
   assign jump     = pending & mark_valid & at_mark;
   assign retap    = apply | jump;
 
-  // The read address is wr_addr + 256 + c - o. Both candidates are ready
-  // before retap settles, which is the slowest signal in the port.
-  assign load_addr = load_sum[ADDR_BITS+1:1];
-  assign rd_addr   = retap ? load_addr : after_read;
+  // The read address is wr_addr + 256 + c - o. Both candidates come from
+  // flip-flops. busy, the slowest signal in the port, selects last between
+  // the two outcomes of retap.
+  assign retap_if_free = jump | (may_load & !check_bad);
+  assign retap_if_busy = jump | (may_load & !check_bad & !check_later);
+  assign load_addr     = load_base[ADDR_BITS-1:0] - addr_t'(load_offset);
+  assign load_next     = load_base + position_t'(!load_offset);
+  assign load_after    = load_base + position_t'({!load_offset, load_offset});
+  assign rd_addr       = busy ? (retap_if_busy ? load_addr : read_next[ADDR_BITS-1:0])
+                              : (retap_if_free ? load_addr : read_next[ADDR_BITS-1:0]);
 
-  // rd_prev resets to address 255 with the top bit that wr_addr implies at
-  // c = 0, so that positions stay in step until the first load.
+  // read_next and read_after hold the two positions after the one read.
+  // They reset to 256 and 257 with the top bit that wr_addr implies at c =
+  // 0, as if address 255 had been read, so that positions stay in step until
+  // the first load.
   always_ff @(posedge clk)
     if (rst) begin
       active_feed  <= 1'b0;
@@ -294,7 +305,8 @@ module egress_port (
       offset       <= 1'b0;
       changed      <= '0;
       settled      <= 1'b0;
-      rd_prev      <= position_t'(767);
+      read_next    <= position_t'(768);
+      read_after   <= position_t'(769);
       read_feed    <= 1'b0;
       read_comp    <= '0;
       read_fresh   <= 1'b0;
@@ -312,7 +324,8 @@ module egress_port (
       end
       changed      <= {changed[0], retap};
       settled      <= changed[1];
-      rd_prev      <= rd_addr;
+      read_next    <= retap ? load_next : read_after;
+      read_after   <= retap ? load_after : read_after + 1'b1;
       read_feed    <= retap ? seen.feed : active_feed;
       read_comp    <= retap ? seen.comp : active_comp;
       read_fresh   <= apply & feed_request;
@@ -362,7 +375,7 @@ module egress_port (
       mark_valid <= steady & (mark_valid | (closing & was_steady));
       if (!mark_valid)
         mark <= wr_next[ADDR_BITS-1:0];
-      at_mark <= mark_valid & (load_addr[ADDR_BITS-1:0] == mark);
+      at_mark <= mark_valid & (load_addr == mark);
     end
 
   // --------------------------------------------------------------------------
@@ -394,10 +407,12 @@ module egress_port (
   // that no change uses in the two slots after one.
   position_t window_start, window_stop, frontier, behind;
   position_t start_distance, stop_distance, frontier_distance;
+  position_t start_beyond, stop_beyond, frontier_beyond;
+  logic      start_ahead, stop_ahead, frontier_ahead;
   logic      before_start, from_stop, before_frontier;
   logic      next_before_start, next_from_stop, next_before_frontier;
   logic      start_later, stop_later, frontier_later;
-  logic      muted_read, muted_after, dealt, was_dealt, closes;
+  logic      muted_read, muted_after, dealt, closes;
   logic      fetch_feed, fetch_fresh, fetch_muted, fetch_pending, fetch_load, fetch_jump, fetch_offset;
   logic [7:0] fetch_comp;
 
@@ -405,11 +420,16 @@ module egress_port (
     return distance[ADDR_BITS] & !distance[ADDR_BITS-1];
   endfunction
 
-  assign after_read        = rd_prev + 1'b1;
+  // Each distance is taken from after_read, and each beyond from the
+  // position after it, so that both are one carry chain from flip-flops
+  assign after_read        = read_next;
   assign behind            = {after_read[ADDR_BITS:ADDR_BITS-1] - 2'd1, after_read[ADDR_BITS-2:0]};
-  assign start_distance    = window_start + ~rd_prev;
-  assign stop_distance     = window_stop + ~rd_prev;
-  assign frontier_distance = frontier + ~rd_prev;
+  assign start_distance    = window_start - read_next;
+  assign stop_distance     = window_stop - read_next;
+  assign frontier_distance = frontier - read_next;
+  assign start_beyond      = window_start + ~read_after;
+  assign stop_beyond       = window_stop + ~read_after;
+  assign frontier_beyond   = frontier + ~read_after;
 
   assign before_start         = !start_distance[ADDR_BITS];
   assign from_stop            = stop_distance[ADDR_BITS];
@@ -418,8 +438,16 @@ module egress_port (
   assign next_from_stop       = !stop_later;
   assign next_before_frontier = frontier_later;
 
-  assign dealt  = open_read & ready[2];
-  assign closes = !dealt & was_dealt;
+  // dealt is open_read & ready[2], registered from their inputs, and
+  // closes is its fall
+  always_ff @(posedge clk)
+    if (rst) begin
+      dealt  <= 1'b0;
+      closes <= 1'b0;
+    end else begin
+      dealt  <= open_tap & ready[1];
+      closes <= !(open_tap & ready[1]) & dealt;
+    end
 
   // muted_after is the suppression of the next position after this read,
   // assuming no change in the next slot
@@ -431,10 +459,11 @@ module egress_port (
   // A position 2 or more ahead of after_read lies beyond the position after
   // the next read. A stretch bound that moves takes the frontier's compare, or
   // none when it moves to after_read or behind, which are never that far
-  // ahead.
-  function automatic logic two_ahead(input position_t distance);
-    return !distance[ADDR_BITS] & (distance[ADDR_BITS-1:1] != '0);
-  endfunction
+  // ahead. With d its distance, d is 2 to 511 when neither d nor d - 2, its
+  // beyond, is negative.
+  assign start_ahead    = !start_distance[ADDR_BITS] & !start_beyond[ADDR_BITS];
+  assign stop_ahead     = !stop_distance[ADDR_BITS] & !stop_beyond[ADDR_BITS];
+  assign frontier_ahead = !frontier_distance[ADDR_BITS] & !frontier_beyond[ADDR_BITS];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -442,9 +471,9 @@ module egress_port (
       stop_later     <= 1'b0;
       frontier_later <= 1'b0;
     end else begin
-      start_later    <= !read_fresh & two_ahead(closes ? frontier_distance : start_distance);
-      stop_later     <= !read_fresh & two_ahead(dealt ? stop_distance : frontier_distance);
-      frontier_later <= !read_fresh & two_ahead(frontier_distance);
+      start_later    <= !read_fresh & (closes ? frontier_ahead : start_ahead);
+      stop_later     <= !read_fresh & (dealt ? stop_ahead : frontier_ahead);
+      frontier_later <= !read_fresh & frontier_ahead;
     end
 
   always_ff @(posedge clk)
@@ -452,10 +481,7 @@ module egress_port (
       window_start <= position_t'(767);
       window_stop  <= position_t'(767);
       frontier     <= position_t'(767);
-      was_dealt    <= 1'b0;
     end else begin
-      was_dealt <= dealt;
-
       if (read_fresh || !before_frontier)
         frontier <= after_read;
 
@@ -519,7 +545,7 @@ module egress_port (
     .read_clk      (clk),
     .read_enable   (1'b1),
     .output_enable (1'b1),
-    .read_addr     (rd_addr[ADDR_BITS-1:0]),
+    .read_addr     (rd_addr),
     .read_data     (history_out)
   );
 
@@ -672,8 +698,8 @@ module egress_port (
   logic       sending, start_ok, start_next_ok, start_fill_ok, start_last_ok;
   logic [3:0] idle;
   logic       start, sending_next, passed;
-  logic       sending_first;
   logic [3:0] idle_next;
+  logic       start_ok_next, start_next_ok_next, start_fill_ok_next, start_last_ok_next;
 
   assign start        = tap.sym.sof & start_ok;
   assign sending_next = (sending & tap.sym.en) | start;
@@ -687,9 +713,20 @@ module egress_port (
   // start_fill_ok and start_last_ok are the start conditions of p-3, p-2 and
   // p-1 when every slot between p-4 and that one ends idle. busy_after tells
   // whether p-1 sends if its en is set.
-  assign sending_first = tap.next_en & (sending_next | (!tap.sym.en & start_next_ok));
-  assign busy_after    = tap.later_en ? sending_first | (!tap.next_en & !sending_next & start_fill_ok)
-                                      : !sending_next & !sending_first & start_last_ok;
+  //
+  // busy_after is a function of the rule stage's registers alone, so it is
+  // registered from their inputs and reaches the read address from a
+  // flip-flop. The egress unit testbench compares it with busy_of of the
+  // registers in every slot.
+  function automatic logic busy_of(input entry_t rule_entry, input logic was_sending,
+                                   input logic ok, input logic next_ok, input logic fill_ok,
+                                   input logic last_ok);
+    logic sends, sends_first;
+    sends       = (was_sending & rule_entry.sym.en) | (rule_entry.sym.sof & ok);
+    sends_first = rule_entry.next_en & (sends | (!rule_entry.sym.en & next_ok));
+    return rule_entry.later_en ? sends_first | (!rule_entry.next_en & !sends & fill_ok)
+                               : !sends & !sends_first & last_ok;
+  endfunction
 
   // In the first slot after the settle slots, p-3 is the first entry of the
   // new tap and the rule entry still belongs to the old one, so its
@@ -703,6 +740,11 @@ module egress_port (
   assign busy_settled = first_next ? first_sent | (!first_en & start_fill_ok)
                                    : !first_sent & start_last_ok;
 
+  assign start_ok_next      = ready[4] & open_check & (idle_next == 4'(GAP_SLOTS)) & !check_muted;
+  assign start_next_ok_next = ready[3] & open_fetch & (idle_next >= 4'(GAP_SLOTS - 1)) & !fetch_muted;
+  assign start_fill_ok_next = ready[2] & open_read & (idle_next >= 4'(GAP_SLOTS - 2)) & !muted_read;
+  assign start_last_ok_next = ready[1] & open_tap & (idle_next >= 4'(GAP_SLOTS - 3)) & !muted_after;
+
   always_ff @(posedge clk)
     if (rst) begin
       sending       <= 1'b0;
@@ -711,13 +753,16 @@ module egress_port (
       start_next_ok <= 1'b0;
       start_fill_ok <= 1'b0;
       start_last_ok <= 1'b0;
+      busy_after    <= 1'b0;
     end else begin
       sending       <= sending_next;
       idle          <= idle_next;
-      start_ok      <= ready[4] & open_check & (idle_next == 4'(GAP_SLOTS)) & !check_muted;
-      start_next_ok <= ready[3] & open_fetch & (idle_next >= 4'(GAP_SLOTS - 1)) & !fetch_muted;
-      start_fill_ok <= ready[2] & open_read & (idle_next >= 4'(GAP_SLOTS - 2)) & !muted_read;
-      start_last_ok <= ready[1] & open_tap & (idle_next >= 4'(GAP_SLOTS - 3)) & !muted_after;
+      start_ok      <= start_ok_next;
+      start_next_ok <= start_next_ok_next;
+      start_fill_ok <= start_fill_ok_next;
+      start_last_ok <= start_last_ok_next;
+      busy_after    <= busy_of(tap_in, sending_next, start_ok_next, start_next_ok_next,
+                               start_fill_ok_next, start_last_ok_next);
     end
 
   // --------------------------------------------------------------------------

@@ -51,6 +51,7 @@ module ingress_mac #(
   // --------------------------------------------------------------------------
   state_e      state, state_next;
   logic [10:0] length;
+  logic        length_zero, length_runt, length_max;
   logic [31:0] crc;
   logic        error_seen;
 
@@ -62,7 +63,7 @@ module ingress_mac #(
   always_comb begin
     if (error_seen)
       end_status = RX_ERROR;
-    else if (length < 11'(MIN_FRAME))
+    else if (length_runt)
       end_status = RX_RUNT;
     else if (crc != CRC_RESIDUE)
       end_status = RX_FCS_BAD;
@@ -94,11 +95,11 @@ module ingress_mac #(
       FRAME:
         if (!rx_dv) begin
           // An empty frame needs room like the first byte of any other
-          write_next  = length != '0 || room;
+          write_next  = !length_zero || room;
           kind_next   = SYM_END;
           status_next = end_status;
           state_next  = IDLE;
-        end else if (length == 11'(MAX_FRAME)) begin
+        end else if (length_max) begin
           write_next  = 1'b1;
           kind_next   = SYM_END;
           status_next = RX_OVERSIZE;
@@ -108,7 +109,7 @@ module ingress_mac #(
         end else if (!room) begin
           // FIFO overrun can only follow a clock far outside its tolerance.
           // The frame is cut with RX_ERROR, or dropped unseen at its start.
-          write_next  = length != '0;
+          write_next  = !length_zero;
           kind_next   = SYM_END;
           status_next = RX_ERROR;
           state_next  = DISCARD;
@@ -128,16 +129,29 @@ module ingress_mac #(
     else
       state <= state_next;
 
-  // Frame accumulators
+  // Frame accumulators. The length compares are kept as flags beside the
+  // length, each set from the count before the increment, so the symbol
+  // logic starts from flip-flops. length never passes MAX_FRAME, because the
+  // state leaves FRAME there.
+  if (MIN_FRAME < 2 || MAX_FRAME < MIN_FRAME) begin : g_length_check
+    $error("ingress_mac length flags assume 2 <= MIN_FRAME <= MAX_FRAME");
+  end
+
   always_ff @(posedge clk) begin
     if (state != FRAME) begin
-      length     <= '0;
-      crc        <= CRC_INIT;
-      error_seen <= 1'b0;
+      length      <= '0;
+      length_zero <= 1'b1;
+      length_runt <= 1'b1;
+      length_max  <= 1'b0;
+      crc         <= CRC_INIT;
+      error_seen  <= 1'b0;
     end else if (rx_dv) begin
-      length     <= length + 11'd1;
-      crc        <= crc32_byte(crc, rx_byte);
-      error_seen <= error_seen | rx_er;
+      length      <= length + 11'd1;
+      length_zero <= 1'b0;
+      length_runt <= length < 11'(MIN_FRAME - 1);
+      length_max  <= length == 11'(MAX_FRAME - 1);
+      crc         <= crc32_byte(crc, rx_byte);
+      error_seen  <= error_seen | rx_er;
     end
   end
 
@@ -151,7 +165,7 @@ module ingress_mac #(
   logic parity;
   logic first_byte;
 
-  assign first_byte = length == '0;
+  assign first_byte = length_zero;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -132,7 +132,17 @@ module secded_correct (
     for (int v = 0; v < 16; v++) begin
       low_match[v]  = syndrome[3:0] == 4'(v);
       high_match[v] = syndrome[7:4] == 4'(v);
-      low_member[v] = COLUMN_SET[{4'(v), syndrome[3:0]}];
+    end
+
+    // low_member is written as a sum of nibble compares rather than a look-up
+    // in COLUMN_SET, because synthesis turns a look-up in a constant into a
+    // ROM and then moves the syndrome register behind it, which puts the ROM
+    // in front of that register.
+    for (int v = 0; v < 16; v++) begin
+      low_member[v] = 1'b0;
+      for (int l = 0; l < 16; l++)
+        if (COLUMN_SET[16 * v + l])
+          low_member[v] |= ~|(syndrome[3:0] ^ 4'(l));
     end
 
     for (int i = 0; i < DATA_BITS; i++)

@@ -700,6 +700,31 @@ module tb_egress;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Registered look-ahead
+  // --------------------------------------------------------------------------
+  // busy_after is registered from the inputs of the rule stage's registers.
+  // In every slot it must equal the look-ahead taken from those registers:
+  // whether pin slot p-1 sends if its en is set, when the rule stage is on
+  // p-4 and every slot up to p-1 follows from the rule entry's en bits.
+  for (genvar p = 0; p < PORTS; p++) begin : g_busy_check
+    always @(negedge clk) begin
+      logic sends, sends_first, expected;
+      sends       = (g_port[p].u_port.sending & g_port[p].u_port.tap.sym.en)
+                  | (g_port[p].u_port.tap.sym.sof & g_port[p].u_port.start_ok);
+      sends_first = g_port[p].u_port.tap.next_en
+                  & (sends | (!g_port[p].u_port.tap.sym.en & g_port[p].u_port.start_next_ok));
+      if (g_port[p].u_port.tap.later_en)
+        expected = sends_first | (!g_port[p].u_port.tap.next_en & !sends & g_port[p].u_port.start_fill_ok);
+      else
+        expected = !sends & !sends_first & g_port[p].u_port.start_last_ok;
+      if (slot >= 0 && slot < SLOTS)
+        check("BUSY", g_port[p].u_port.busy_after == expected,
+              $sformatf("slot %0d port %0d: busy_after %b, from the rule registers %b",
+                        slot, p, g_port[p].u_port.busy_after, expected));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Reference model, one pin slot per port per cycle
   // --------------------------------------------------------------------------
   typedef struct {
@@ -1476,13 +1501,13 @@ module tb_egress;
 
     begin
       automatic int failed = 0;
-      automatic string names [35] = '{"FANOUT", "REF", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
+      automatic string names [36] = '{"FANOUT", "REF", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
                             "R3_ONCE", "R3_LAUNCH", "R3_PENDING", "R2_LOAD", "R2_LAUNCH", "SETTLE_JUMP",
                             "LOWER_ONCE", "CLOSED_ONCE", "OPEN_LOWER", "FC_COMPLETE", "FC_PASSED",
                             "FC_FEED", "STOP_COMPLETE", "STOP_SILENT", "STOP_RESUME",
                             "INJECT_DONE", "HIST_SINGLE", "HIST_DOUBLE", "HIST_NONE", "FCS_BAD",
                             "AUDIT_QUIET", "AUDIT_FIRES", "OFFSET_RETURN", "EXACT_WINDOW", "EXACT_AGED",
-                            "THIRD_SLOT", "REOPEN"};
+                            "THIRD_SLOT", "REOPEN", "BUSY"};
       foreach (names[i]) begin
         automatic int runs = checks.exists(names[i]) ? checks[names[i]] : 0;
         automatic int bad  = errors.exists(names[i]) ? errors[names[i]] : 0;
