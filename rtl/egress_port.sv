@@ -220,7 +220,9 @@ module egress_port (
   logic       load_request, raise_request, rise_request, feed_request;
   logic       load_offset;
   logic [7:0] rise;
-  position_t  load_base;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ADDR_BITS+1:0] load_sum;   // bit 0 only carries o in
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin : classify
     logic       closed, feed_differs, higher, unchanged, offset_set, offset_clear, offset_next;
@@ -248,10 +250,8 @@ module egress_port (
       load_offset   <= offset_next;
       rise          <= unchanged ? 8'd1 : difference[7:0];
     end
-    // The load position without o, wr_addr + 256 + c in the address bits.
-    // o is taken off in the tap stage, so that it does not ripple through
-    // this sum.
-    load_base <= wr_addr + {2'b11, view.comp} + 1'b1;
+    // wr_addr + 256 + c - o, with o as the carry-in
+    load_sum <= {wr_addr, 1'b1} + {2'b11, view.comp, !offset_next};
   end
 
   // --------------------------------------------------------------------------
@@ -262,9 +262,8 @@ module egress_port (
   logic       busy_after, check_later, pending, may_load, apply, jump, retap, tap_bad, check_bad;
   logic       mark_valid, at_mark;
   addr_t      mark;
-  addr_t      rd_addr, load_addr;
-  position_t  read_next, read_after, load_next, load_after, after_read;
-  logic       busy, retap_if_busy, retap_if_free;
+  addr_t      rd_addr;
+  position_t  read_next, load_addr, after_read;
 
   // Read stage tags
   logic       read_feed, read_fresh, read_pending, read_load, read_jump, read_offset;
@@ -278,26 +277,18 @@ module egress_port (
   // outcome arrive late, at the last level before the read address.
   assign pending  = rise_request & (changed == '0);
   assign may_load = load_request & (changed == '0) & !tap_bad;
-  assign busy     = settled ? busy_settled : busy_after;
-  assign apply    = may_load & !check_bad & !(check_later & busy);
+  assign apply    = may_load & !check_bad & !(check_later & (settled ? busy_settled : busy_after));
   assign jump     = pending & mark_valid & at_mark;
   assign retap    = apply | jump;
 
-  // The read address is wr_addr + 256 + c - o. Both candidates come from
-  // flip-flops. busy, the slowest signal in the port, selects last between
-  // the two outcomes of retap.
-  assign retap_if_free = jump | (may_load & !check_bad);
-  assign retap_if_busy = jump | (may_load & !check_bad & !check_later);
-  assign load_addr     = load_base[ADDR_BITS-1:0] - addr_t'(load_offset);
-  assign load_next     = load_base + position_t'(!load_offset);
-  assign load_after    = load_base + position_t'({!load_offset, load_offset});
-  assign rd_addr       = busy ? (retap_if_busy ? load_addr : read_next[ADDR_BITS-1:0])
-                              : (retap_if_free ? load_addr : read_next[ADDR_BITS-1:0]);
+  // The read address is wr_addr + 256 + c - o. Both candidates are ready
+  // before retap settles, which is the slowest signal in the port.
+  assign load_addr = load_sum[ADDR_BITS+1:1];
+  assign rd_addr   = retap ? load_addr[ADDR_BITS-1:0] : after_read[ADDR_BITS-1:0];
 
-  // read_next and read_after hold the two positions after the one read.
-  // They reset to 256 and 257 with the top bit that wr_addr implies at c =
-  // 0, as if address 255 had been read, so that positions stay in step until
-  // the first load.
+  // read_next is the position after the one read. It resets to 256 with the
+  // top bit that wr_addr implies at c = 0, as if address 255 had been read,
+  // so that positions stay in step until the first load.
   always_ff @(posedge clk)
     if (rst) begin
       active_feed  <= 1'b0;
@@ -306,7 +297,6 @@ module egress_port (
       changed      <= '0;
       settled      <= 1'b0;
       read_next    <= position_t'(768);
-      read_after   <= position_t'(769);
       read_feed    <= 1'b0;
       read_comp    <= '0;
       read_fresh   <= 1'b0;
@@ -324,8 +314,7 @@ module egress_port (
       end
       changed      <= {changed[0], retap};
       settled      <= changed[1];
-      read_next    <= retap ? load_next : read_after;
-      read_after   <= retap ? load_after : read_after + 1'b1;
+      read_next    <= retap ? load_addr + 1'b1 : read_next + 1'b1;
       read_feed    <= retap ? seen.feed : active_feed;
       read_comp    <= retap ? seen.comp : active_comp;
       read_fresh   <= apply & feed_request;
@@ -375,7 +364,7 @@ module egress_port (
       mark_valid <= steady & (mark_valid | (closing & was_steady));
       if (!mark_valid)
         mark <= wr_next[ADDR_BITS-1:0];
-      at_mark <= mark_valid & (load_addr == mark);
+      at_mark <= mark_valid & (load_addr[ADDR_BITS-1:0] == mark);
     end
 
   // --------------------------------------------------------------------------
@@ -407,8 +396,6 @@ module egress_port (
   // that no change uses in the two slots after one.
   position_t window_start, window_stop, frontier, behind;
   position_t start_distance, stop_distance, frontier_distance;
-  position_t start_beyond, stop_beyond, frontier_beyond;
-  logic      start_ahead, stop_ahead, frontier_ahead;
   logic      before_start, from_stop, before_frontier;
   logic      next_before_start, next_from_stop, next_before_frontier;
   logic      start_later, stop_later, frontier_later;
@@ -420,16 +407,11 @@ module egress_port (
     return distance[ADDR_BITS] & !distance[ADDR_BITS-1];
   endfunction
 
-  // Each distance is taken from after_read, and each beyond from the
-  // position after it, so that both are one carry chain from flip-flops
   assign after_read        = read_next;
   assign behind            = {after_read[ADDR_BITS:ADDR_BITS-1] - 2'd1, after_read[ADDR_BITS-2:0]};
   assign start_distance    = window_start - read_next;
   assign stop_distance     = window_stop - read_next;
   assign frontier_distance = frontier - read_next;
-  assign start_beyond      = window_start + ~read_after;
-  assign stop_beyond       = window_stop + ~read_after;
-  assign frontier_beyond   = frontier + ~read_after;
 
   assign before_start         = !start_distance[ADDR_BITS];
   assign from_stop            = stop_distance[ADDR_BITS];
@@ -459,11 +441,10 @@ module egress_port (
   // A position 2 or more ahead of after_read lies beyond the position after
   // the next read. A stretch bound that moves takes the frontier's compare, or
   // none when it moves to after_read or behind, which are never that far
-  // ahead. With d its distance, d is 2 to 511 when neither d nor d - 2, its
-  // beyond, is negative.
-  assign start_ahead    = !start_distance[ADDR_BITS] & !start_beyond[ADDR_BITS];
-  assign stop_ahead     = !stop_distance[ADDR_BITS] & !stop_beyond[ADDR_BITS];
-  assign frontier_ahead = !frontier_distance[ADDR_BITS] & !frontier_beyond[ADDR_BITS];
+  // ahead.
+  function automatic logic two_ahead(input position_t distance);
+    return !distance[ADDR_BITS] & (distance[ADDR_BITS-1:1] != '0);
+  endfunction
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -471,9 +452,9 @@ module egress_port (
       stop_later     <= 1'b0;
       frontier_later <= 1'b0;
     end else begin
-      start_later    <= !read_fresh & (closes ? frontier_ahead : start_ahead);
-      stop_later     <= !read_fresh & (dealt ? stop_ahead : frontier_ahead);
-      frontier_later <= !read_fresh & frontier_ahead;
+      start_later    <= !read_fresh & (closes ? two_ahead(frontier_distance) : two_ahead(start_distance));
+      stop_later     <= !read_fresh & (dealt ? two_ahead(stop_distance) : two_ahead(frontier_distance));
+      frontier_later <= !read_fresh & two_ahead(frontier_distance);
     end
 
   always_ff @(posedge clk)
@@ -553,10 +534,13 @@ module egress_port (
 
   // Both halves are checked and the feed is selected last, so the select
   // does not sit in front of the syndrome trees, which start at the block
-  // RAM output.
-  logic [1:0][CHECK_BITS-1:0] half_syndrome;
+  // RAM output. The syndromes are kept as nets, so that synthesis builds each
+  // from the RAM output in two LUT levels rather than sharing deeper trees
+  // with the parity.
+  (* keep *) logic [1:0][CHECK_BITS-1:0] half_syndrome;
   logic [1:0]                 half_parity;
   logic [1:0]                 half_at_later, half_at_next, half_at_sof, half_at_en;
+  logic [1:0]                 half_in_range, half_nonzero;
 
   for (genvar f = 0; f < 2; f++) begin : g_half
     hamming_syndrome #(.DATA_BITS(ENTRY_BITS)) check (
@@ -566,6 +550,8 @@ module egress_port (
     assign half_at_next[f]  = half_syndrome[f] == CHECK_BITS'(NEXT_POSITION);
     assign half_at_sof[f]   = half_syndrome[f] == CHECK_BITS'(SOF_POSITION);
     assign half_at_en[f]    = half_syndrome[f] == CHECK_BITS'(EN_POSITION);
+    assign half_in_range[f] = half_syndrome[f] < CHECK_BITS'(CODE_BITS);
+    assign half_nonzero[f]  = half_syndrome[f] != '0;
   end
 
   assign syndrome = half_syndrome[fetch_feed];
@@ -576,7 +562,7 @@ module egress_port (
   // read before the rules check as clean.
   always_ff @(posedge clk) begin
     check_code     <= fetched;
-    check_in_range <= syndrome < CHECK_BITS'(CODE_BITS);
+    check_in_range <= half_in_range[fetch_feed];
     check_at_later <= half_at_later[fetch_feed];
     check_at_next  <= half_at_next[fetch_feed];
     check_at_sof   <= half_at_sof[fetch_feed];
@@ -588,7 +574,7 @@ module egress_port (
     end else begin
       check_syndrome <= syndrome;
       check_parity   <= parity;
-      check_nonzero  <= syndrome != '0;
+      check_nonzero  <= half_nonzero[fetch_feed];
     end
   end
 
@@ -700,6 +686,7 @@ module egress_port (
   logic       start, sending_next, passed;
   logic [3:0] idle_next;
   logic       start_ok_next, start_next_ok_next, start_fill_ok_next, start_last_ok_next;
+  logic       start_fill_ok_open;
 
   assign start        = tap.sym.sof & start_ok;
   assign sending_next = (sending & tap.sym.en) | start;
@@ -716,8 +703,8 @@ module egress_port (
   //
   // busy_after is a function of the rule stage's registers alone, so it is
   // registered from their inputs and reaches the read address from a
-  // flip-flop. The egress unit testbench compares it with busy_of of the
-  // registers in every slot.
+  // flip-flop. The egress unit testbench compares it with the function of
+  // the registers in every slot.
   function automatic logic busy_of(input entry_t rule_entry, input logic was_sending,
                                    input logic ok, input logic next_ok, input logic fill_ok,
                                    input logic last_ok);
@@ -742,7 +729,8 @@ module egress_port (
 
   assign start_ok_next      = ready[4] & open_check & (idle_next == 4'(GAP_SLOTS)) & !check_muted;
   assign start_next_ok_next = ready[3] & open_fetch & (idle_next >= 4'(GAP_SLOTS - 1)) & !fetch_muted;
-  assign start_fill_ok_next = ready[2] & open_read & (idle_next >= 4'(GAP_SLOTS - 2)) & !muted_read;
+  assign start_fill_ok_open = ready[2] & open_read & (idle_next >= 4'(GAP_SLOTS - 2));
+  assign start_fill_ok_next = start_fill_ok_open & !muted_read;
   assign start_last_ok_next = ready[1] & open_tap & (idle_next >= 4'(GAP_SLOTS - 3)) & !muted_after;
 
   always_ff @(posedge clk)
@@ -761,8 +749,11 @@ module egress_port (
       start_next_ok <= start_next_ok_next;
       start_fill_ok <= start_fill_ok_next;
       start_last_ok <= start_last_ok_next;
-      busy_after    <= busy_of(tap_in, sending_next, start_ok_next, start_next_ok_next,
-                               start_fill_ok_next, start_last_ok_next);
+      // muted_read, behind the window's carry chains, selects last
+      busy_after    <= muted_read ? busy_of(tap_in, sending_next, start_ok_next, start_next_ok_next,
+                                            1'b0, start_last_ok_next)
+                                  : busy_of(tap_in, sending_next, start_ok_next, start_next_ok_next,
+                                            start_fill_ok_open, start_last_ok_next);
     end
 
   // --------------------------------------------------------------------------
@@ -806,7 +797,16 @@ module egress_port (
   logic [1:0] audit_high;
 
   assign started      = started_late | (start & rule_offset);
-  assign launch_slot  = wr_addr + 10'(RULE_SLOT_AHEAD) + {2'b0, rule_comp};
+
+  // launch_slot is wr_addr + RULE_SLOT_AHEAD + rule_comp, registered from
+  // the inputs of wr_addr and rule_comp. audit_base runs at wr_addr +
+  // RULE_SLOT_AHEAD + 1 from the first slot of reset on.
+  logic [9:0] audit_base;
+
+  always_ff @(posedge clk) begin
+    audit_base  <= rst ? 10'(RULE_SLOT_AHEAD + 1) : audit_base + 1'b1;
+    launch_slot <= rst ? 10'(RULE_SLOT_AHEAD) : audit_base + {2'b0, check_comp};
+  end
   assign launch_error = audit_armed & !tap_bad
                       & (!audit_low_ok | (tap.sym.data[1:0] != audit_high));
 

@@ -87,23 +87,30 @@ def utilization(build):
 
 def units(build):
     text = read(build / "synth" / "utilization.rst")
-    out = ["Units out of context (tx_clk Fmax in MHz, goal 167 MHz) and LUT4 per",
-           "unit against release 1.0 (eb792a2). One netlist serves both grades.", "",
-           "| Unit | Grade 8 | Grade 7 | LUT4 each | Baseline | Growth |", "|---|---|---|---|---|---|"]
+    out = ["Units out of context (Fmax in MHz of every clock of the unit, goal a",
+           "third above its clock: 166.6 MHz for tx_clk and rx_clk, 33.3 MHz for",
+           "spi_sck) and LUT4 per unit against release 1.0 (eb792a2). One netlist",
+           "serves both grades.", "",
+           "| Unit | Grade 8 | Grade 7 | Goal | LUT4 each | Baseline | Growth |",
+           "|---|---|---|---|---|---|---|"]
     for unit in UNITS:
         match = field(r"^%s\s+\d+\s+(\d+)(?:-(\d+))?\s" % unit, text, "%s in utilization" % unit)
         lut4 = int(match.group(2) or match.group(1))
         base = BASELINE_LUT4[unit]
         growth = "n/a" if base == 0 else "%+.1f %%" % (100.0 * (lut4 - base) / base)
         fmax = []
+        goals = []
         for speed in (8, 7):
             try:
                 summary = read(build / "ooc" / ("%s_speed%d" % (unit, speed)) / "summary.txt")
-                clk = [f for name, f in clocks(summary).items() if re.search(r"\bclk\b|tx_clk", name)]
-                fmax.append("%.2f" % clk[0][0] if clk else "no clk")
+                table = clocks(summary)
+                fmax.append(", ".join("%s %.2f" % (name, f[0]) for name, f in table.items()))
+                goals.append(field(r"^Out-of-context goal: (met|NOT met)$", summary, "goal line").group(1))
             except ReportError as error:
                 fmax.append("failed: %s" % error)
-        out.append("| %s | %s | %s | %d | %d | %s |" % (unit, fmax[0], fmax[1], lut4, base, growth))
+                goals.append("failed")
+        goal = "met" if goals == ["met", "met"] else "grade 8 %s, grade 7 %s" % tuple(goals)
+        out.append("| %s | %s | %s | %s | %d | %d | %s |" % (unit, fmax[0], fmax[1], goal, lut4, base, growth))
     return out
 
 
