@@ -21,7 +21,7 @@ RTL_FILE    = re.compile(r"\brtl/(\w+)\.sv:")
 PORT_FILES  = {"egress_port", "ebr_simple_dual"}
 
 TILE_CELLS     = 8
-FILL           = float(os.environ.get("REGION_FILL", "0.55"))
+FILL           = float(os.environ.get("REGION_FILL", "0.60"))
 WIDTHS         = range(4, 14)
 REACH          = int(os.environ.get("REGION_REACH", "30"))
 CROWD_DISTANCE = 12
@@ -209,7 +209,9 @@ if errors:
 # ----------------------------------------------------------------------------
 # Each port gets its own rectangle of logic tiles, filled to FILL, no more
 # than twice as long as it is wide. From half full upwards the HeAP legaliser
-# gave up on some seeds. Ports with the most RAMs of other ports
+# gave up on some seeds, while the static placer legalises these ports at 60 %
+# (run 09), at which the rectangles still fit around every RAM. Ports with
+# the most RAMs of other ports
 # nearby choose first. The rectangle with the shortest reach from the RAM to
 # its far corner plus its own span is taken, then the nearest, then the first
 # by position.
