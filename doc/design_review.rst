@@ -195,9 +195,9 @@ the faults found. The proposal was corrected before the RTL was written.
                  second injection before the first applies,                                                port_arm)
                  TAP_INJECT while its offset is set).
    R21  moderate No pipeline stage was stated for the history The decode has a check stage of its own:     out of context and full-device runs at
-                 decode, whose depth could miss timing at     PORT_LATENCY 9 and PIPE_K 12, with the       both grades (run 08); the port misses
-                 grade 7 or, if registered, move every launch port inputs registered first                 the out-of-context goal at grade 7
-                 slot.                                        (CONFIG_SEEN_LAG 8); the model takes every
+                 decode, whose depth could miss timing at     PORT_LATENCY 9 and PIPE_K 12, with the       both grades (runs 08 and 09); the port
+                 grade 7 or, if registered, move every launch port inputs registered first                 misses the out-of-context goal at
+                 slot.                                        (CONFIG_SEEN_LAG 8); the model takes every   grade 7
                                                               constant from the package.
    R22  minor    An empty frame arriving while the writer     An END of the other parity is a frame of its ``tests/unit/buffer`` (lost words
                  discarded after a lost END was dropped       own and is counted by its status.            against a reference of the discard

@@ -427,8 +427,11 @@ synthesis of ``ff56f96`` reproduces, and C8's routed configuration is
 byte-identical to that of release run A8. A8 and A7 are the release figures
 in nextpnr's model alone. Run 08 repeated the pin and crossing checks on the
 netlist of the upset detection change (commit ``e8f4ef2``, static placer) at
-both grades on seed 1, and every budget is met there too; the tables keep
-the figures of C8 and C7.
+both grades on seed 1, and the release run 09 on release 1.1 (commit
+``8afbaa4``). Every budget is met in both; the tables keep the figures of C8
+and C7. In run 09 the TXC margins are 0.366 ns setup and 0.126 ns hold at
+grade 8, the receive margins 0.089 ns setup and 0.877 ns hold at grade 7,
+and the MISO margin 1.023 ns at grade 7.
 
 .. table:: Table 10. Runs behind the timing budgets
 

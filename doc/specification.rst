@@ -757,45 +757,47 @@ Table 11 gives them.
 ============
 
 Table 12 compares the requirements' estimate with the synthesis result of
-commit ``b72fbbf`` (yosys ``synth_ecp5``, LUT4 counting a CCU2C as two) and
-with release 1.0 (``eb792a2``). Unit figures come from the hierarchical
-netlist, where constants and logic shared across unit boundaries are counted
-in each unit, so their sum (32,773) exceeds the flat netlist that is placed
-and routed. The differences from the estimate come mainly from read
+release 1.1 (commit ``8afbaa4``, yosys ``synth_ecp5``, LUT4 counting a CCU2C
+as two) and with release 1.0 (``eb792a2``). Unit figures come from the
+hierarchical netlist, where constants and logic shared across unit
+boundaries are counted in each unit, so their sum (34,517) exceeds the flat
+netlist that is placed and routed. The differences from the estimate come mainly from read
 combining, which removes the bank arbiter, the read crossbar and the 32
 per-port buffer readers.
 
 .. table:: Table 12. Resources against the requirements' estimate
 
    ====================================== ======================== =============== =============== ============================
-   Requirements' unit                     Estimate, LUTs / EBR     Release 1.0     ``b72fbbf``     Modules
+   Requirements' unit                     Estimate, LUTs / EBR     Release 1.0     Release 1.1     Modules
    ====================================== ======================== =============== =============== ============================
-   Ingress MAC (2)                        4,000 / 4                830 / 2         1,889 / 2       ``ingress_port``
+   Ingress MAC (2)                        4,000 / 4                830 / 2         1,821 / 2       ``ingress_port``
    Buffer write, SECDED encode, free list 2,500 / 64               1,857 / 64      2,043 / 64      ``buffer_writer``,
                                                                                                    ``ring_buffer``
    Bank arbiter, read crossbar, decode    8,000 / 0                in calendar     in calendar     none, read combining
-   Release-slot calendar                  2,500 / 8                1,670 / 6       2,922 / 8       ``feed_scheduler``
-   Egress port (32)                       28,800 / 32              7,456 / 32      19,616 / 32     ``egress_port``,
+   Release-slot calendar                  2,500 / 8                1,670 / 6       2,882 / 8       ``feed_scheduler``
+   Egress port (32)                       28,800 / 32              7,456 / 32      21,468 / 32     ``egress_port``,
                                                                                                    ``stream_fanout``
    Time base and slot generator           800 / 0                  25 / 0          25 / 0          ``time_base``
    Host SPI, register bus, counter store  1,500 / 2                3,631 / 0       5,922 / 0       ``spi_slave``,
                                                                                                    ``register_file``
    Port map, hold and compensation tables 1,200 / 2                in host         in host         ``register_file``
    MDIO master and PHY resets (2)         600 / 0                  334 / 0         334 / 0         ``mdio_master``
-   Total                                  49,900 / 112             14,725 / 104    29,471 / 106    flat netlist
+   Total                                  49,900 / 112             14,725 / 104    30,787 / 106    flat netlist
    ====================================== ======================== =============== =============== ============================
 
 The upset detection of section 13 doubles the logic. Each egress port grows
-from 233 to 613 LUT4 for its history code, check stage, launch audit,
-injection and exact window, the ingress port from 415 to about 945 LUT4 for
+from 233 to about 670 LUT4 for its history code, check stage, launch audit,
+injection and exact window, the ingress port from 415 to about 910 LUT4 for
 the FIFO code and its injection, and the calendar's descriptor queue takes a
 fourth block RAM and the descriptor code. The host interface holds its 196
 counters in flip-flops and distributed RAM, which keeps any block RAM read
 off its read multiplexer. That moves the requirements' two counter-store
 block RAMs into logic and makes the host interface larger than estimated.
 The egress ports stay below the estimate because they hold no buffer
-reader. One netlist serves both speed grades, so no unit grows to close
-grade 7.
+reader. One netlist serves both speed grades. The timing work on the units
+out of context (run 09) grew each egress port by 2.3 to 2.5 % (from 651
+to 656 LUT4 to 667 to 671) and shrank the ingress port and the calendar, so no unit grows by more than
+a tenth to close grade 7.
 
 12 Floorplan
 ============
@@ -851,10 +853,11 @@ when more than 2 % of the constrained cells lie outside. The limits sit just
 above the release 1.0 runs, in which 185 of 15,292 cells (1.21 %) at speed
 grade 8 and 151 (0.99 %) at speed grade 7 lie outside, none more than 8 tiles
 (seed 1, netlist of ``eb792a2``). Section 13's larger design keeps far fewer
-cells outside (run 08).
+cells outside (runs 08 and 09).
 
-Figure 1 shows the placement of run 08 (commit ``e8f4ef2``), with block RAMs,
-logic and I/O by unit.
+Figure 1 shows the placement of release 1.1 (run 09, commit ``8afbaa4``),
+with block RAMs, logic and I/O by unit. ``scripts/placement_png.py`` draws
+it from the routed netlist.
 
 .. figure:: ../runs/placement.png
 

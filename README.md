@@ -46,9 +46,9 @@ four-state Icarus run of the whole design, the planted faults, line coverage
 of the short scenarios (at least 90 % of the RTL's lines) and a smoke
 scenario on the synthesized netlist. It closes with one `N passed, N failed`
 line. From a clean clone it passed all 16 stages at `eb792a2` in 7 min 57 s
-and all 17 at `40e720c` in 14 min 14 s on 15 cores, the latter beside a
-full-length simulation on 6 of them; the netlist smoke test and the planted
-faults take longest.
+and all 17 at `8afbaa4` (release 1.1) in 15 min 26 s on 15 cores, the latter
+beside the release run's full-length simulations on 3 of them; the planted
+faults and the netlist smoke test take longest.
 
 Other targets:
 
@@ -59,7 +59,7 @@ Other targets:
 | `make sweep SPEED=7 SEEDS="1 2 3 4"` | seeds side by side, fails if any seed misses timing |
 | `make pin-timing SPEED=8 SEED=1` | pin budgets of a routed run (interface document, section 5) |
 | `make crossings SPEED=8 SEED=1` | routed delay of every clock crossing against its bound |
-| `make ooc UNIT=egress_port SPEED=7` | one unit out of context, each clock judged a third above its frequency |
+| `make ooc UNIT=egress_port SPEED=7` | one unit out of context with the full device's placer (the ring buffer with the heap placer), each clock judged a third above its frequency |
 | `make bit SPEED=8 SEED=1` | bitstream of a routed run |
 | `make tb-full` | full-length scenarios (hours of CPU, outside CI) |
 | `make full` | all of the above at both speed grades, every step run, failures listed at the end |
@@ -76,7 +76,64 @@ Other targets:
 | Upset detection | `doc/specification.rst` section 13: the check codes of every block RAM, their outcomes, the launch audit |
 | Design review | `doc/design_review.rst`: the faults found in the plan and in the revised design, with their tests |
 
-## 4 Release 1.0
+## 4 Release 1.1
+
+Release 1.1 is commit `8afbaa4` at both speed grades, with the pinout of
+release 1.0. `make full` ran on a clean clone of it (run 09), and every
+stage passed; later commits change only documents and run records. It adds
+upset detection to release 1.0:
+
+- Every block RAM outside the buffer carries an extended Hamming code (port
+  histories, ingress FIFOs, descriptor queues), with counters, an injection
+  register per RAM kind, and outcomes that keep a feed's ports equal or stay
+  on one port (specification, section 13).
+- Every port audits each frame it starts against its feed's release slot,
+  counts launches in any other slot in LAUNCH_ERRORS and sets STATUS bit 3.
+  TAP_INJECT plants a one-slot error.
+- The suppression window is exact: a fall of c sends or counts every frame
+  that went by while the port was closed.
+- STATUS and MDIO_DATA are compared with the model at their read slots.
+- The design review of the change found 14 faults (design review, Table 3),
+  fixed in the documents before the RTL or listed below.
+
+The change moved PORT_LATENCY to 9 (PIPE_K 12), CONFIG_SEEN_LAG to 8 and
+FIFO_READ_LAG to 7 with FIFO_WRITE_LAG 5. Place and route uses nextpnr's
+static placer, with rectangles for the egress ports and the buffer writers
+(runs 08 and 09). The table gives every target of the requirements'
+sign-off beside its figure. One target is not met: the egress port misses
+the out-of-context goal at grade 7 (known issue 16).
+
+| Target | Figure | Run |
+|---|---|---|
+| CI lints, runs the self-checking testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes and packs | 17 of 17 stages, 30 of 30 scenarios | `8afbaa4`, CI on a clean clone |
+| Full-length runs show the stated rates | 2^20 minimum frames per feed at line rate and ±100 ppm, 1.23 s of whole-frame overflow, a 100 ms idle gap, mixed sizes and live register reads: six scenarios, every launch, byte and register read equal to the model | `8afbaa4`, run 09 |
+| Full-length run at minimum frames, all 32 ports subscribed, no cross-port spread | 33,554,432 launches compared in each of two runs, zero spread; lateness max 8,807 slots on the +100 ppm feed | `8afbaa4`, run 09 |
+| nextpnr meets every clock and hold on the committed seed and at least one other, all four reported, no allow-fail option | grade 8: tx_clk 143.68 to 151.17 MHz; grade 7: 127.23 to 132.68 MHz; every clock met, 0 hold violations on all eight runs | `8afbaa4`, run 09 |
+| Same rates, slot, hold range and compensation at grade 7 | one netlist and one pinout for both grades, every clock at its grade 8 frequency | `8afbaa4`, run 09 |
+| No unit grows by more than a tenth to close grade 7 | egress port 651 to 656 LUT4 before the closure work of run 09, 667 to 671 after it (2.5 % at most); the ingress port and the calendar shrank | `23bb2ad` and `8afbaa4` synthesis, run 09 |
+| Every unit a third faster than its clock out of context, both grades (goal 166.6 MHz) | not met: 9 of 10 units; egress port 181.65 MHz at grade 8 and 159.16 MHz at grade 7 (154.54 to 162.68 over four seeds), known issue 16; slowest of the others ring buffer 167.39 MHz and feed scheduler 169.72 MHz at grade 7 | `8afbaa4`, run 09 |
+| Every port has its pin and I/O standard | 230 of 259 I/O with LOCATE and IO_TYPE, checked against the bank plan and packed | `8afbaa4`, CI and run 09 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 19 crossing paths (specification, Table 10), every bound met at both grades on seed 1 | `8afbaa4`, run 09 |
+| Each external interface has a timing budget, assumed figures marked | RGMII transmit and receive, SPI, MDIO and oscillator budgets met at both grades on seed 1 with the device's I/O figures; TXC hold margin 0.126 ns at grade 8, receive setup margin 0.089 ns at grade 7 (interface document, section 5; known issue 1) | `8afbaa4`, run 09 |
+| Testbench covers 90 % of the RTL's lines | 97.96 % | `8afbaa4`, CI on a clean clone |
+| Smoke test passes on the synthesized netlist | pass | `8afbaa4`, CI on a clean clone |
+| Short four-state run shows no unknown control output after reset | pass | `8afbaa4`, CI on a clean clone |
+| Bitstream packs | both grades, seed 1 | `8afbaa4`, run 09 |
+| CI catches at least three planted faults, one in constraints or flow settings | 15 live rows caught (2 in the constraints), rows 8 and 10 by lint alone (known issue 13), 1 equivalent row kept | `8afbaa4`, run 09 |
+| Hand-off of the pin and bank plan, clock and reset plan, floorplan and interface | section 3 above | `8afbaa4` |
+
+Utilization at grade 8, seed 1: 34,301 LUT4 cells, 22,811 FF, 106 of 208
+DP16KD and 230 of 259 I/O. Synthesis gives 30,787 LUT4 against the
+requirements' estimate of 49,900 (specification, section 11). The
+bitstreams of seed 1 at both grades packed; they are not committed.
+
+Run 08 records the upset detection change on the full device, and run 09
+the unit timing work and this release. Against release 1.0 the egress port
+grew from 233 to 671 LUT4, the ingress port from 415 to 911, the feed
+scheduler from 837 to 1,467, the register file from 3,530 to 5,821 and the
+buffer writer from 492 to 588; the other units are unchanged (run 09).
+
+## 5 Release 1.0
 
 Release 1.0 is commit `eb792a2` at both speed grades, with the same pinout.
 `make full` ran on a clean clone of it (run 05), and every step passed. The
@@ -84,8 +141,9 @@ bitstreams of seed 1 at both grades packed; they are not committed. A second
 clean clone gave byte-identical place-and-route inputs and routed result. Up
 to `1331e31`, later commits change only documents, run records and the order
 of the checks in `scripts/mutants.py`; the commits after it carry the
-interface budgets of run 07 and the upset detection change of section 5. The
-table gives every target of the requirements' sign-off beside its figure.
+interface budgets of run 07 and the upset detection change of release 1.1.
+The table gives every target of the requirements' sign-off beside its
+figure for release 1.0.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -116,36 +174,6 @@ first full-length runs; run 06 the sweeps behind the block RAM output
 registers and the register read path, and run 04 the egress placement
 regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
 
-## 5 Upset Detection (after Release 1.0)
-
-Main holds release 1.0 plus the upset detection change, which is not yet a
-release. Every block RAM outside the buffer now carries an extended Hamming
-code (port histories, ingress FIFOs, descriptor queues), with counters, an
-injection register per RAM kind and outcomes that keep a feed's ports equal
-or stay on one port (specification, section 13). Every port audits each
-frame it starts against its feed's release slot, counts launches in any
-other slot in LAUNCH_ERRORS and sets STATUS bit 3. The suppression window is
-exact: a fall of c sends or counts every frame that went by while the port
-was closed. STATUS and MDIO_DATA are compared with the model at their read
-slots. The design review of the change found 14 faults (design review,
-Table 3), all fixed in the documents before the RTL or listed below.
-
-The change moved three constants: PORT_LATENCY 9 (PIPE_K 12),
-CONFIG_SEEN_LAG 8 and FIFO_READ_LAG 7 with FIFO_WRITE_LAG 5. Place and route
-now uses nextpnr's static placer, with rectangles for the egress ports and
-the buffer writers (run 08). The table gives the figures of the change.
-
-| Target | Figure | Run |
-|---|---|---|
-| Every clock and hold at both grades, four seeds each, no allow-fail option | grade 8: tx_clk 143.39 to 151.08 MHz; grade 7: 127.10 to 131.68 MHz; every clock met, 0 hold violations on all eight runs | `e8f4ef2`, run 08 |
-| Every unit a third above its clock out of context | 8 of 10 units on seed 1; egress port 168.12 MHz at grade 8 and 145.41 MHz at grade 7, ingress port rx_clk 161.68 MHz at grade 7 (183.05 and 178.54 on seeds 2, 3), against 166.6 MHz (known issue 16) | `e8f4ef2`, run 08 |
-| Unit growth against release 1.0 | egress port 233 to 613 LUT4 (+163 %), ingress port 415 to 946 (+128 %), feed scheduler 837 to 1,487 (+78 %), register file 3,530 to 5,821 (+65 %), buffer writer 492 to 588 (+20 %), others unchanged | `b72fbbf` synthesis |
-| Resources | 29,471 LUT4 and 22,121 FF in synthesis; 33,339 LUT4 cells, 106 of 208 DP16KD and 230 I/O placed at grade 8 | `b72fbbf` synthesis, `e8f4ef2` run 08 |
-| Short scenarios | 30 of 30, including `inject_history`, `inject_ingress`, `inject_desc`, `launch_audit` and `window_exact`, which fails on release 1.0 | `e8f4ef2` |
-| Planted faults | 15 live rows caught, rows 14 to 16 drawn from the logic changed since release 1.0 | `9e97088`, run 08 |
-| Pin timing, crossings and region check | met at both grades on seed 1; 0.13 to 0.22 % of the constrained cells outside their rectangles, at most 3 tiles | `e8f4ef2`, run 08 |
-| Full-length scenarios | all six pass, every launch and byte equal to the model; 33,554,432 launches compared at minimum frames with zero spread; the closing STATUS read shows no launch error | `e8f4ef2` and `9e97088`, run 08 |
-
 ## 6 Known Issues
 
 1. The pin budgets (interface document, section 5) add each grade's buffer,
@@ -155,16 +183,20 @@ the buffer writers (run 08). The table gives the figures of the change.
    data sheet's centred GDDRX1 figures were looked for in the ECP5 and
    ECP5-5G Family Data Sheet and the High-Speed I/O Interface technical note
    and not found, so they are assumed. On them the TXC hold margin is
-   0.13 ns at grade 8, the receive setup margin 0.09 ns at grade 7 (holding
-   for a tap up to 27.3 ps and resting on the model's 0.55 ns RXC insertion)
-   and the grade 7 MISO margin 0.18 ns (run 07). Only seed 1 is reported.
+   0.13 ns at grade 8 and the receive setup margin 0.09 ns at grade 7
+   (holding for a tap up to 27.3 ps and resting on the model's 0.55 ns RXC
+   insertion), in run 07 and again in the release run 09. The grade 7 MISO
+   margin was 0.18 ns in run 07 and is 1.02 ns in run 09. Only seed 1 is
+   reported.
 2. The egress and writer rectangles leave a few constrained cells outside
-   (0.15 to 0.23 % of 32,233, at most 3 tiles, in the runs of `9e97088`; run
-   08). `make pnr` fails above 10 tiles or 2 % (specification, section 12).
-   The heap placer cannot legalize the larger ports in these rectangles, so
-   the flow uses the static placer; a netlist change could still tip a seed
-   into an illegal placement. The rectangles of the register file's write
-   strobes and of the two writers are fixed by hand.
+   (0.11 to 0.18 % of 35,033, at most 4 tiles, in the eight runs of
+   `8afbaa4`; run 09). `make pnr` fails above 10 tiles or 2 % (specification,
+   section 12). The heap placer cannot legalize the larger ports in these
+   rectangles, so the flow uses the static placer. The egress rectangles are
+   sized for 60 % of their tiles since run 09, because at 55 % the ports of
+   `42d3826` found no free rectangle; a larger port could again leave a port
+   without one. The rectangles of the register file's write strobes and of
+   the two writers are fixed by hand.
 3. The settle rule of the egress port is reached at the top level only after
    a load (scenario `settle`). A change within two slots after a jump cannot
    occur, because the port always starts the frame at the jump slot; this is
@@ -219,18 +251,21 @@ the buffer writers (run 08). The table gives the figures of the change.
     below 0.36 ns peak to peak and the supply noise within 5 %. None of this
     is measured.
 16. The egress port misses the out-of-context goal of a third above 125 MHz
-    at grade 7. Three restructurings (a check stage of its own, an address
-    path from flops, registered inputs and window compares) took it from
-    132.77 to between 137 and 155 MHz over seeds and steps, against
-    166.6 MHz, and at `e8f4ef2` it reaches 145.41 MHz at grade 7 and
-    168.12 MHz at grade 8 (run 08). The limit is the block RAM output
-    through the syndrome compare into the check stage and the rule stage to
-    the history read address, 5 to 6 levels each. The ingress port's rx_clk
-    reaches 161.68 MHz at grade 7 on seed 1 on a MAC path of 6 levels, and
-    183.05 and 178.54 MHz on seeds 2 and 3. The full device meets 125 MHz at
-    grade 7 on every seed with 1.7 to 5.3 % to spare (run 08). The feed
-    scheduler (171.00 MHz) and the ring buffer (167.39 MHz) keep thin
-    margins at grade 7.
+    at grade 7. Three restructurings in run 08 (a check stage of its own, an
+    address path from flops, registered inputs and window compares) and a
+    fourth in run 09 (busy_after and the launch slot registered, the read
+    position as a flip-flop, shallower syndrome and window tests) took it
+    from 132.77 MHz to 159.16 MHz on seed 1 and 154.54 to 162.68 MHz over
+    four seeds at `8afbaa4`, against 166.6 MHz; grade 8 reaches 181.65 MHz.
+    A version that met the goal on all four seeds (171.61 to 177.68 MHz)
+    grew the port by a quarter, beyond the tenth that a unit may grow to
+    close grade 7, and is not used. Four path classes of 6.2 to 6.5 ns at
+    grade 7 limit it: the window's bound tests behind the read position's
+    carry chain, the load sum behind the tap offset, the history RAM output
+    through the syndrome compare, and the check stage through retap to the
+    RAM address (run 09). The full device meets 125 MHz at grade 7 on every
+    seed with 1.8 to 6.1 % to spare. The ring buffer (167.39 MHz) and the
+    feed scheduler (169.72 MHz) keep thin margins at grade 7.
 17. An uncorrectable history entry in the first slot after a load, or in a
     port's first rule slot, is taken as idle: a frame that starts there is lost
     on that port and counted only in HISTORY_UNCORRECTABLE. Two uncorrectable
@@ -251,6 +286,8 @@ the buffer writers (run 08). The table gives the figures of the change.
     comparison is exact.
 20. The counter store (distributed RAM) carries no check, because it holds
     event counts only, not frame data, descriptors or schedule state.
-21. The upset detection change is not yet a release. The figures of section 5
-    come from working-tree runs of the commits named there, not from `make
-    full` on a clean clone.
+21. Out of context, the units are placed with the full device's static
+    placer, except the ring buffer: the static placer did not converge on it
+    alone (64 block RAMs, 448 LUT4) and was stopped after 45,000 iterations,
+    so it keeps the heap placer (run 09). Its figure therefore comes from a
+    different placer than the other units'.
