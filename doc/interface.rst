@@ -100,7 +100,9 @@ bus begins with bit 0 rising at slot ``MDIO_FIRST_RISE`` + 3,250 f (75 +
 3,250 f). Both buses keep the same schedule. A frame reads BMSR (register 1)
 of PHY addresses 1 to 17 in turn, starting with address 1 after the power-on
 reset, unless a host command is pending when the frame is decided, in the
-slot before its bit 0 is driven. A command frame takes the slot of a poll,
+slot before its bit 0 is driven. A command whose write takes effect in the
+decision slot waits for the next frame. MDC runs continuously on this
+schedule, also in the idle period of each frame. A command frame takes the slot of a poll,
 and the next poll reads the address that was due.
 
 The PHY clocks in the register address at the MDC rise of frame bit 45 and
@@ -167,7 +169,9 @@ in which its unit presents it (the reference model's event slot):
   include the port's events up to slot r. STATUS bits 0 to 2 and MDIO_DATA are
   the values in slot r.
 * The arm bit of an injection register reads 0 from the slot in which the
-  arm is taken.
+  arm is taken. HISTORY_INJECT reads 1 in the slot in which the start of
+  frame reaches the port and 0 from the next slot. TAP_INJECT reads 0 from
+  two slots before the pin slot of the load that sets the offset.
 * OCTETS_GOOD reads with the writer counters, OCTETS_RELEASED with the
   release counters and OCTETS_SENT with the port's counters. SNAPSHOT, COMMIT,
   STAGE and the snapshot window are the values in slot r.
@@ -206,7 +210,9 @@ An ignored read returns zero.
 ==============
 
 Registers are 32 bits at 16-bit word addresses. Unlisted addresses read 0 and
-ignore writes. Counters are 64 bits, count from the power-on reset and wrap
+ignore writes. Registers without a stated reset value read 0 after the
+power-on reset, and bits outside a register's fields read 0 and ignore
+writes. Counters are 64 bits, count from the power-on reset and wrap
 at 2^64. A read of a counter's address returns the low word of its live
 value and latches the high word of the same value into COUNTER_HIGH, so a
 read of the address followed by a read of COUNTER_HIGH, with no other
@@ -283,7 +289,9 @@ and bit B equal to bit A cancels.
 
 INGRESS_INJECT flips bit A, and bit B when enabled, of the 36-bit ingress FIFO
 word of symbol ``index`` of the next frame of the chosen feed whose first
-symbol is read from the FIFO at or after the write. Symbol 0 is the first DATA
+symbol is presented to the writer 3 or more slots after the write takes
+effect. The symbol is read from the FIFO 3 slots before it is presented, in
+the slot in which the unit takes the arm. Symbol 0 is the first DATA
 symbol, or the END of a frame without data, and the END of a frame of L bytes
 is symbol L. The bits are flipped in the word as read, ahead of its check, so
 the FIFO content is not changed. The arm bit clears when that first symbol is
@@ -292,15 +300,17 @@ number of 36 or more flips nothing, an index beyond the END flips nothing, and
 bit B equal to bit A cancels.
 
 DESC_INJECT flips bit A, and bit B when enabled, of the 55-bit codeword written
-to the descriptor queue for the next descriptor of the chosen feed pushed at
-or after the write. The arm bit clears with that push. A bit number of 55 or
+to the descriptor queue for the next descriptor of the chosen feed pushed in
+or after the slot in which the write takes effect. A descriptor is pushed 2
+slots after its END GOOD is presented to the writer. The arm bit clears with
+that push. A bit number of 55 or
 more flips nothing, and bit B equal to bit A cancels.
 
 HISTORY_INJECT flips bit A, and bit B when enabled, of the chosen feed's
 18-bit codeword in port ``port``'s history, in the word that holds symbol
 ``index`` of the next frame of that feed whose start of frame reaches the port
-at or after the write. Symbol 0 is the start of frame. The arm bit clears when
-that start of frame arrives. An index beyond the frame's last symbol falls in
+at or after the write. Symbol 0 is the start of frame. The arm bit clears in
+the slot after that start of frame reaches the port. An index beyond the frame's last symbol falls in
 the idle gap after it and still flips that word. A bit number of 18 or more
 flips nothing, and bit B equal to bit A cancels.
 
@@ -310,14 +320,17 @@ port could take a load of its settings. A frame that the port starts while it
 reads one slot older leaves one slot late and counts a launch error. After the
 first such frame, the port returns to its own tap at the first slot in which a
 load could be taken and its last 12 pin slots were idle. The arm bit clears
-when the older read begins. A write that arms TAP_INJECT while the port still
+two slots before the pin slot of the load that sets the offset, so after a
+frame ending in slot e it reads 0 from e when the older read begins in
+e + 2. A write that arms TAP_INJECT while the port still
 reads one slot older waits until the port has returned.
 
-The four injection registers share these rules. The fields are taken when the
+The five injection registers share these rules. The fields are taken when the
 unit takes the arm. A write before then replaces the armed one, and a write
-with bit 0 clear disarms. A write that takes effect after the arm was taken,
-or in the slot in which it is taken, arms again, so the earlier arm and the
-new one both act. HISTORY_INJECT and TAP_INJECT arm only the named port, and
+with bit 0 clear disarms. A write that takes effect in the slot in which the
+arm is taken replaces it, and the earlier arm never acts. A write that takes
+effect after that slot arms again, so the earlier arm and the new one both
+act. HISTORY_INJECT and TAP_INJECT arm only the named port, and
 their arm bit reads 1 until that port has taken it.
 
 An MDIO_CMD write starts a clause 22 access between two link polls, unless
@@ -378,8 +391,8 @@ Port p occupies 0x0200 + 8 p. Table 8 lists its registers.
    Offset Name                  Access Fields
    ====== ===================== ====== ================================================================
    0x0    CONFIG                RW     [0] enable, [1] feed, [15:8] compensation in slots; reset 0
-   0x1    STATE                 RO     [0] link up, [1] sending, [2] change pending, [3] active feed,
-                                       [15:8] active compensation
+   0x1    STATE                 RO     [0] link up, [1] sending (TX_EN at the pins in the read slot),
+                                       [2] change pending, [3] active feed, [15:8] active compensation
    0x2    FRAMES_SENT           RO     frames started on the port
    0x3    FRAMES_PASSED         RO     frames of its feed passed over (specification, section 6.2)
    0x4    LINK_FORCE            RW     [1:0] 0 or 3 MDIO state, 1 forced down, 2 forced up; reset 0
@@ -432,10 +445,11 @@ resource.
                                                          takes effect uses the new hold
    ECC_INJECT, HISTORY_INJECT, INGRESS_INJECT or         the second write replaces the first
    DESC_INJECT written twice before its arm is taken
-   An injection register written in the slot in which    the write wins and arms again for a later frame or port
-   its arm is taken
-   HISTORY_INJECT arming a port whose previous flip is   the arm waits until that flip has been written
-   not yet written
+   An injection register written in the slot in which    the write replaces the arm, which never acts; a write in a
+   its arm is taken                                      later slot arms again for a later frame or port
+   HISTORY_INJECT arming a port whose previous flip is   the arm waits until that flip has been written; a start of
+   not yet written                                       frame reaching the port after the slot of that write can
+                                                         take it, one in that slot cannot
    TAP_INJECT naming a port whose tap offset is set      the arm waits until the offset has been removed
    STATUS written with bit 3 set in the slot of a        bit 3 stays set
    launch error

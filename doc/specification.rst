@@ -648,7 +648,9 @@ logic behind it is in reset.
 
 The power-on reset is asserted asynchronously and released synchronously, so
 that slot 0 is the cycle that begins at the ``POR_RELEASE_EDGES``-th tx_clk
-rising edge strictly after LOCK rises.
+rising edge strictly after LOCK rises. Every egress port drives TX_CTL and
+TXD low from the fourth tx_clk rising edge after LOCK falls until its rules
+start.
 
 During the power-on reset the request seen flags of tx_clk follow the
 synchronized toggles, so a toggle left over from a write before the reset, or
@@ -783,7 +785,7 @@ Table 11 gives them.
    RX_RELEASE_CYCLES    256   run count at which the rx side leaves reset
    CLOCK_RELEASE_CYCLES 260   run count at which the ingress reset ends
    HOLD_DECISION_LEAD   3     slots from the hold sample to the frame's start
-   DESC_HEAD_LAG        7     slots from a descriptor's push to its check at the head
+   DESC_HEAD_LAG        7     slots from a frame's END GOOD presented to its descriptor check
    DESC_NEXT_LAG        1     slots from the previous descriptor's pop or drop to the next check
    MDIO_BIT_SLOTS       50    slots per MDC period
    MDIO_FIRST_RISE      75    slot whose first edge raises MDC for bit 0 of the first frame

@@ -39,7 +39,7 @@ struct Engine {
   std::array<Feed, 2> feeds;
   std::array<Port, 32> port_list;
   std::vector<std::pair<int64_t, uint32_t>> inject_writes;
-  ArmRegister history_arm;
+  ArmRegister history_arm{{}, 1};
   ArmRegister ingress_arm;
   ArmRegister desc_arm;
   ArmRegister tap_arm;

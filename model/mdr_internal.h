@@ -37,6 +37,12 @@ inline constexpr int64_t EPOCH_LEAD = p::EPOCH_LEAD;
 inline constexpr int64_t COMPLETE_LAG = p::COMPLETE_LAG;
 inline constexpr int64_t COMMIT_APPLY_LAG = p::COMMIT_APPLY_LAG;
 
+// The ingress port reads a symbol from its FIFO this many slots before the
+// writer is presented with it, and the writer pushes a descriptor this many
+// slots after its END GOOD is presented. The injection arms are taken there.
+inline constexpr int64_t FIFO_READ_LEAD = 3;
+inline constexpr int64_t DESC_PUSH_LAG = 2;
+
 // A launch error is counted, and STATUS bit 3 set, when the port has read
 // the second tag symbol and its event has reached the register file
 inline constexpr int64_t LAUNCH_ERROR_LAG = 2;
@@ -217,6 +223,7 @@ struct ArmRegister {
     int64_t taken;
   };
   std::vector<Write> writes;
+  int64_t clear_lag = 0;  // slots from the take to the arm bit reading 0
 
   Write* latest(int64_t slot) {
     auto after = std::upper_bound(writes.begin(), writes.end(), slot,
@@ -234,7 +241,7 @@ struct ArmRegister {
   uint32_t read(int64_t slot) const {
     const Write* write = latest(slot);
     if (!write) return 0;
-    return write->taken <= slot ? write->value & ~1u : write->value;
+    return write->taken + clear_lag <= slot ? write->value & ~1u : write->value;
   }
 };
 

@@ -299,10 +299,11 @@ uint64_t fifo_data(const Symbol& symbol) {
 
 }  // namespace
 
-// The read side decodes every word. INGRESS_INJECT is taken by the first
-// symbol of a frame presented in or after its commit slot, a DATA with the
-// first flag or an END between frames, and flips the word of symbol k of that
-// frame as it is read. Returns true for an uncorrectable word.
+// The read side decodes every word. INGRESS_INJECT is taken when the first
+// symbol of a frame, a DATA with the first flag or an END between frames, is
+// read from the FIFO, FIFO_READ_LEAD slots before it is presented, and flips
+// the word of symbol k of that frame as it is read. Returns true for an
+// uncorrectable word.
 bool Engine::fifo_check(int f, const Symbol& symbol) {
   Feed& feed = feeds[f];
   if (feed.reader_in_frame) {
@@ -310,8 +311,9 @@ bool Engine::fifo_check(int f, const Symbol& symbol) {
   } else {
     feed.reader_index = 0;
     feed.flip_index = -1;
-    if (ArmRegister::Write* arm = ingress_arm.pending(symbol.slot); arm && static_cast<int>((arm->value >> 1) & 1) == f) {
-      arm->taken = symbol.slot;
+    const int64_t read = symbol.slot - FIFO_READ_LEAD;
+    if (ArmRegister::Write* arm = ingress_arm.pending(read); arm && static_cast<int>((arm->value >> 1) & 1) == f) {
+      arm->taken = read;
       feed.flip_index = static_cast<int>((arm->value >> 2) & 0x7FF);
       feed.flip_mask = FIFO_CODE.flips((arm->value >> 13) & 63, (arm->value >> 19) & 63, (arm->value >> 25) & 1);
     }
@@ -437,8 +439,9 @@ void Engine::writer_symbol(int f, const Symbol& symbol, bool lost) {
 
     // DESC_INJECT flips the queue word of the next descriptor pushed
     Outcome outcome = Outcome::CLEAN;
-    if (ArmRegister::Write* arm = desc_arm.pending(symbol.slot); arm && static_cast<int>((arm->value >> 1) & 1) == f) {
-      arm->taken = symbol.slot;
+    const int64_t push = symbol.slot + DESC_PUSH_LAG;
+    if (ArmRegister::Write* arm = desc_arm.pending(push); arm && static_cast<int>((arm->value >> 1) & 1) == f) {
+      arm->taken = push;
       const uint64_t start = static_cast<uint64_t>(feed.write_words - (length + 7) / 8) & (p::RING_WORDS - 1);
       const uint64_t data = (static_cast<uint64_t>(symbol.stamp) & 0xFFFFFF) | (uint64_t(length) << 24) | (start << 35);
       const uint64_t mask = DESC_CODE.flips((arm->value >> 2) & 63, (arm->value >> 8) & 63, (arm->value >> 14) & 1);

@@ -1484,8 +1484,8 @@ uint32_t desc_inject(int feed, int bit_a, int bit_b = -1) {
          (bit_b >= 0 ? (static_cast<uint32_t>(bit_b) << 8) | (1u << 14) : 0u);
 }
 
-// Three 64-byte frames at line rate: pushes (END presented) in 481, 565 and
-// 649, R = 971, 1,055 and 1,139, P = R - 255 - PIPE_K (705, 789 and 873 at
+// Three 64-byte frames at line rate: END presented in 481, 565 and 649, and
+// DESC_INJECT taken 2 slots later, R = 971, 1,055 and 1,139, P = R - 255 - PIPE_K (705, 789 and 873 at
 // PIPE_K 11). Frame 1's queue word takes bits 0 and 54: it is the decoded
 // head in D = max(565 + DESC_HEAD_LAG, P(0) + DESC_NEXT_LAG) and leaves there
 // unreleased. Frame 2 keeps its P, since the playout was free from P(1), and
@@ -1511,8 +1511,8 @@ void case_desc_inject() {
   auto sample = [&](int64_t slot, const std::string& name, uint16_t addr) {
     harness.probe(slot, [&seen, name, addr](Model& model) { seen[name] = model.read_register(addr); });
   };
-  sample(555 + X + Y, "arm before push", p::REG_DESC_INJECT);
-  sample(556 + X + Y, "arm at push", p::REG_DESC_INJECT);
+  sample(557 + X + Y, "arm before push", p::REG_DESC_INJECT);
+  sample(558 + X + Y, "arm at push", p::REG_DESC_INJECT);
   sample(drop - 1, "lost before", feed_reg(0, p::FEED_DESC_LOST));
   sample(drop, "lost at", feed_reg(0, p::FEED_DESC_LOST));
   sample(drop - 1, "depth before", feed_reg(0, p::FEED_QUEUE));

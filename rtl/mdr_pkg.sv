@@ -41,7 +41,7 @@ package mdr_pkg;
   // STAMP_LAG          rx_clk edges from the last byte's pin edge to the stamp sample
   // FIFO_WRITE_LAG     rx_clk edges from a byte's pin edge to its FIFO write
   // FIFO_READ_LAG      slots from the FIFO write edge to the symbol's presentation
-  // DESC_HEAD_LAG      slots from a descriptor push to its earliest decode outcome
+  // DESC_HEAD_LAG      slots from a descriptor's END GOOD presented to its earliest decode outcome
   // DESC_NEXT_LAG      slots from the previous descriptor's release or drop to the outcome
   // RING_READ_LATENCY  cycles from ring read enable to read data
   // FANOUT_STAGES      register stages from playout output to a port input

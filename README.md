@@ -414,9 +414,10 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
    testbench would take for a poll.
 6. The interface document gives the slots up to which each register group
    includes its events, but not each event's own slot; the reference model
-   defines them. The arm bits of HISTORY_INJECT and TAP_INJECT read 0 one
-   cycle after the port takes the arm, and the model has them read 0 from the
-   take; no read lands in between.
+   defines them. The model clears the arm bit of TAP_INJECT in the pin slot
+   of the load that sets the offset, two slots after the design (interface
+   document, section 3.1), so a read whose read slot falls in those two slots
+   would differ.
 7. The counters are carried past 2^32 and wrap past 2^64 only in the host
    unit test, on live words preloaded in the counter store's block RAMs and
    on a preloaded lateness sum, and in the model self-test with preset

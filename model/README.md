@@ -46,7 +46,7 @@ The interface specification leaves the rules below to the implementation. The mo
 | Rule application | A change seen while a port is sending, or in the first idle slot after its frame, applies in the slot after that first idle slot (e + 2 for a last byte in e). |
 | Pending rise | A rise is pending in every settled slot in which the port is open now and in the slot before. The jump takes the first sof with at least 12 + D idle stream symbols before it that reaches the port input (stream slot + FANOUT_STAGES) no earlier than 7 slots before the first pending slot, and takes effect in the slot in which the new tap reads that sof. Any change of the seen enable, feed, compensation or link ends the pending run. |
 | Settle | No load or jump in the four slots after a load or jump, and no rise pending in them. A held load is taken in the fifth slot, or after the frame end, by its class then. |
-| MDIO poll | Frame f of a bus has bit b rising at MDIO_FIRST_RISE + MDIO_BIT_SLOTS (65 f + b). A command written in slot c on a free bus takes the first frame decided after c, the decision being one slot before bit 0 is driven, and keeps the bus busy until its link update slot. Other frames poll BMSR of PHYs 1 to 17 in turn. The PHY answers with its state at the rise of bit 45 unless PHY_RESET held its line as of two slots before, link status latching low until read, and link_up follows MDIO_LINK_LAG slots after that rise. |
+| MDIO poll | Frame f of a bus has bit b rising at MDIO_FIRST_RISE + MDIO_BIT_SLOTS (65 f + b). A command written in slot c on a free bus takes the first frame decided after c, the decision being one slot before bit 0 is driven, and keeps the bus busy until its link update slot. A command whose write takes effect in the decision slot waits for the next frame. Other frames poll BMSR of PHYs 1 to 17 in turn. The PHY answers with its state at the rise of bit 45 unless PHY_RESET held its line as of two slots before, link status latching low until read, and link_up follows MDIO_LINK_LAG slots after that rise. |
 | Read slot | A read with its 24th SCK rising edge at t is valued for r = S(t) + 8: the writer counters (GOOD to OVERFLOW, FIFO_CORRECTED, FRAMES_FIFO_ERROR, OCTETS_GOOD) as of slot r − 2, RELEASED to ECC_UNCORRECTABLE, DESC_CORRECTED, FRAMES_DESC_ERROR and OCTETS_RELEASED as of r − 1, RING_USED with additions as of r − 2 and removals as of r − 1, QUEUE_DEPTH with additions as of r − 3 and removals as of r − 1, and every other register, STATE, SENT, PASSED and OCTETS_SENT included, as of r. The link bit of STATE is the port's input in slot r, which its rules see in slot r + CONFIG_SEEN_LAG. A counter read returns the low word and sets COUNTER_HIGH to the high word of the same value, a LATENESS_SUM_LO read LATENESS_SUM_HI too. |
 | Suppression window | The frontier is the stream slot after the last one tapped while the port was open. A change of c on the same feed (rules 3a, 3c, 3d) leaves the frontier in place, so it adds the fall or takes off the rise. Stream tapped while the port is closed leaves it in place too. A feed change clears it. The window is the stream before the frontier outside the closed stretch. |
 | Rule 3a | The port counts as closed when it is disabled or without link in the current slot or the slot before, so one write that enables a port and raises its c loads at once. A feed change made this way counts PASSED when the new tap lands inside a frame of an open port. |
@@ -54,12 +54,12 @@ The interface specification leaves the rules below to the implementation. The mo
 | Oversize | RX_ER on the edge of byte 1,523 still makes the status RX_ERROR. |
 | Overflow | A dropped frame counts OVERFLOW once. Its END and a reset during it count nothing more. |
 | ECC injection | A bit index above 71 flips nothing, and bit_b equal to bit_a cancels. The arm is used by the first DATA symbol presented in or after the commit slot. |
-| Injection arms | HISTORY_, INGRESS_, DESC_ and TAP_INJECT hold one value each. An arm is taken only from the latest write committed by the slot in which a unit looks, with the fields of that write, and its arm bit reads 0 from the slot in which it is taken. A write before that replaces the pending arm, and a later one arms again. |
+| Injection arms | HISTORY_, INGRESS_, DESC_ and TAP_INJECT hold one value each. An arm is taken only from the latest write committed by the slot in which a unit looks, with the fields of that write, so a write committed in the take slot replaces the pending arm, which never acts. The arm bit reads 0 from the slot in which the arm is taken, HISTORY_INJECT's from the slot after. A write before the take slot replaces the pending arm, and a later one arms again. |
 | Ingress symbol marks | DATA carries the parity of the ENDs that the MAC has written since its rx side reset in value bit 8 and the first-byte flag in bit 9; END carries that parity in kind bit 0. |
-| INGRESS_INJECT | Taken by the first symbol of a frame presented in or after the commit slot: a DATA with the first flag, or an END presented between frames. That symbol is index 0, and the read word of index k is flipped. |
+| INGRESS_INJECT | Taken 3 slots before the presentation of the first symbol of a frame presented 3 or more slots after the commit slot, when that symbol is read from the FIFO: a DATA with the first flag, or an END presented between frames. That symbol is index 0, and the read word of index k is flipped. |
 | FIFO word outcome | Counted in the presentation slot of the word. A corrected word is used. An uncorrectable one is dropped and starts discard mode as the amended proposal states, the discard parity being the writer's expected parity, which is the parity of the frame in progress inside a frame and of the next frame between frames. |
 | Discard mode | A flagged DATA ends it and starts a frame. An unflagged DATA of the discard parity is dropped, one of the other parity takes that parity and counts FRAMES_FIFO_ERROR. An END of the discard parity ends it silently, one of the other parity ends it and counts its own status. An ingress reset ends it and sets the expected parity to 0. |
-| DESC_INJECT | Taken by the first descriptor pushed in or after the commit slot, the push being the slot in which its END GOOD is presented. Bits 55 and above flip nothing. |
+| DESC_INJECT | Taken 2 slots after an END GOOD is presented, when the writer pushes that descriptor, by the first descriptor for which that slot is in or after the commit slot. Bits 55 and above flip nothing. |
 | Descriptor head | A descriptor is the decoded head from h = max(push + DESC_HEAD_LAG, previous pop + DESC_NEXT_LAG), the pop of a released one being its P. A corrected one counts DESC_CORRECTED in h and is released no earlier than h. An uncorrectable one leaves in h: QUEUE_DEPTH falls and FRAMES_DESC_ERROR counts there, the playout recurrence is untouched, and its words are freed with the next released frame's words. |
 | HISTORY_INJECT | Taken by the first sof of the named feed whose stream slot x plus FANOUT_STAGES is at or after the commit slot. The word of stream slot x + k of that feed in the named port's history gets the flips, whatever that slot holds. Bits 18 and above flip nothing. |
 | History read | Every tap read of a flipped word of the active feed from pin slot 272, the first rule slot counts HISTORY_CORRECTED or HISTORY_UNCORRECTABLE in its pin slot, also a read while the port is closed and every re-read. |
@@ -93,7 +93,7 @@ Counters change in the slots below. The harness should compare them where no eve
 | ECC_CORRECTED, ECC_UNCORRECTABLE | first byte of the word emitted |
 | SENT, PASSED | pin slot of the sof at the tap |
 | OCTETS_SENT | pin slot of each byte from the destination address to the FCS |
-| RING_USED | word complete, END, or free presented plus one |
+| RING_USED | word complete, END, or free presented |
 | QUEUE_DEPTH | END GOOD presented, P(n), drop slot h |
 | FIFO_CORRECTED | word presented |
 | FRAMES_FIFO_ERROR | uncorrectable word presented, or unflagged DATA of the other parity presented in discard mode |
