@@ -122,6 +122,8 @@ struct Engine {
   void port_step(Port& port, int64_t slot);
   bool offset_set(Port& port, int64_t slot);
   const HistoryFlip* history_flip(const Port& port, int64_t x) const;
+  bool load_held(const Port& port, int64_t slot) const;
+  int64_t load_slot(const Port& port, int64_t slot) const;
   Launch launch_frame(Port& port, int64_t slot, const StreamFrame& frame);
   int64_t port_next_event(const Port& port) const;
   void advance_ports(int64_t slot);

@@ -108,11 +108,12 @@ void Engine::notify_ports(int feed, const StreamFrame& frame) {
 // idle output slot after a frame, and loads nothing while busy. A load seen
 // while busy is applied in slot busy_end + 1.
 //
-// Settle rule: no load or jump is taken in the two slots after another one,
+// Settle rule: no load or jump is taken in the four slots after another one,
 // and a rise is not pending in them either. A change held back this way is
-// taken in the third slot, or after the frame end if the port is busy then,
+// taken in the fifth slot, or after the frame end if the port is busy then,
 // by its class in that slot. Setting the offset is a load of the active
-// settings, and removing it is a jump.
+// settings, and removing it is a jump. A load, the offset set included, is
+// also held while the tap read of slot n - 4 or n - 5 was uncorrectable.
 //
 // The suppression window is kept as its frontier, the stream slot after the
 // last one tapped while the port was open, and the last closed stretch, from
@@ -192,6 +193,7 @@ void Engine::port_step(Port& port, int64_t n) {
   // before, so one write that enables a port and raises its c loads at once.
   const bool closed = !port.open() || !old_open;
   const bool settled = n > port.last_change + SETTLE_SLOTS;
+  const bool behind_bad_entry = settled && load_held(port, n);
   if (seen_change && !settled && port.differs()) ++port.held;
   bool jumped = false;
   bool loaded = false;
@@ -210,6 +212,8 @@ void Engine::port_step(Port& port, int64_t n) {
         port.offset = 0;
       port.scheduled = false;
       jumped = true;
+    } else if (behind_bad_entry) {
+      // Load held behind an uncorrectable entry
     } else if (closed || port.feed != port.active_feed || port.comp < port.active_comp) {
       if (port.feed != port.active_feed) {
         port.frontier = NEVER;
@@ -219,7 +223,7 @@ void Engine::port_step(Port& port, int64_t n) {
       port.active_comp = port.comp;
     }
     loaded = !jumped && (port.active_feed != prior_feed || port.active_comp != prior_comp);
-    if (settled && !jumped && !loaded && !port.differs() && offset_set(port, n)) loaded = true;
+    if (settled && !behind_bad_entry && !jumped && !loaded && !port.differs() && offset_set(port, n)) loaded = true;
     if (loaded || jumped) port.last_change = n;
     if (loaded) port.last_load = n;
     if (jumped) port.last_jump = n;
@@ -351,6 +355,24 @@ const HistoryFlip* Engine::history_flip(const Port& port, int64_t x) const {
   return nullptr;
 }
 
+// The tap stage of pin slot n sees the entries of n - 5 and n - 4 in the
+// rule and check stages, and takes no load while either is uncorrectable,
+// because the look-ahead bits that tell whether n - 1 sends are then not
+// known. The tap has not moved since n - 5 in a settled slot.
+bool Engine::load_held(const Port& port, int64_t n) const {
+  for (int64_t read = n - 5; read <= n - 4; ++read) {
+    const HistoryFlip* flip = read >= FIRST_RULE_SLOT ? history_flip(port, tap_of(port, read)) : nullptr;
+    if (flip && flip->outcome == Outcome::UNCORRECTABLE) return true;
+  }
+  return false;
+}
+
+// First slot from n on in which a load is not held
+int64_t Engine::load_slot(const Port& port, int64_t n) const {
+  while (load_held(port, n)) ++n;
+  return n;
+}
+
 // The audit compares (n + c) mod 1024 with the release tag that the playout
 // put in symbols 1 and 2, unless either was uncorrectable. A frame byte from
 // an uncorrectable entry goes out raw, and the last byte is flipped in bit 0,
@@ -400,7 +422,7 @@ int64_t Engine::port_next_event(const Port& port) const {
   const int64_t settle = port.last_change + SETTLE_SLOTS + 1;
   if (port.differs()) {
     if (!port.raise())
-      event = std::min(event, std::max({port.next, port.busy_end + 1, settle}));
+      event = std::min(event, load_slot(port, std::max({port.next, port.busy_end + 1, settle})));
     else if (!port.pending())
       event = std::min(event, std::max(port.next, settle));
   } else if (port.returning() && !port.pending() && port.offset_return != FOREVER) {
@@ -464,7 +486,7 @@ int64_t Engine::port_next_event(const Port& port) const {
 
   // Offset set, at a load point with nothing else due
   if (port.offset == 0 && !port.differs()) {
-    const int64_t point = std::max({port.next, port.busy_end + 1, settle});
+    const int64_t point = load_slot(port, std::max({port.next, port.busy_end + 1, settle}));
     const ArmRegister::Write* arm = tap_arm.latest(point - p::CONFIG_SEEN_LAG);
     if (arm && (arm->value & 1) && arm->taken > point && static_cast<int>((arm->value >> 1) & 31) == port.index)
       event = std::min(event, point);

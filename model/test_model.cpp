@@ -1656,6 +1656,60 @@ void case_port_history() {
   check_equal(reg(model, p::REG_HISTORY_INJECT), history_inject(4, 0, 0, 13, 14) & ~1u, "HISTORY_INJECT");
 }
 
+// Ports 0 to 3 at c = 100 each read one uncorrectable idle entry, symbol 74
+// of feed 0 frame 2, 4, 6 and 8, in pin slot n = R(i) - 100 + 74, that is
+// 1,113, 1,281, 1,449 and 1,617. Each then sees a fall to c = 90 in n + 3,
+// n + 4, n + 5 and n + 6. The fall in n + 3 is taken at once. In n + 4 and
+// n + 5 the entry is in the check or the rule stage, so both falls wait for
+// n + 6, where the fourth is taken at once. Every frame after the fall
+// leaves at R - 90, and the fall reads the entry again, so it counts twice.
+void case_port_history_hold() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  const int frames = 10;
+  const Burst burst = line_rate(line, frames);
+  harness.lines = {&line};
+  for (int port = 0; port < 4; ++port) harness.enable_port(20 + 2 * port, port, 0, 100);
+  const int64_t arms[] = {840, 1000, 1170, 1340};
+  for (int port = 0; port < 4; ++port) {
+    const bool single = broken() && port == 1;
+    harness.write_at(arms[port], p::REG_HISTORY_INJECT, history_inject(port, 0, 74, 13, single ? -1 : 14));
+  }
+  const int64_t reads[] = {1113, 1281, 1449, 1617};
+  for (int port = 0; port < 4; ++port)
+    harness.write_at(reads[port] + 3 + port - p::CONFIG_SEEN_LAG, port_reg(port, p::PORT_CONFIG),
+                     config_value(true, 0, 90));
+
+  std::map<std::pair<int, int64_t>, uint32_t> states;
+  auto probe = [&](int port, int64_t slot) {
+    harness.probe(slot, [&, port, slot](Model& model) { states[{port, slot}] = state(model, port); });
+  };
+  probe(0, 1116);
+  for (int64_t slot : {1285, 1286, 1287}) probe(1, slot);
+  for (int64_t slot : {1454, 1455}) probe(2, slot);
+  probe(3, 1623);
+  harness.run(3000);
+
+  const uint32_t before = state_value(true, false, false, 0, 100);
+  const uint32_t after = state_value(true, false, false, 0, 90);
+  check_equal(states[{0, 1116}], after, "fall three slots after the read");
+  check_equal(states[{1, 1285}], before, "fall held in n + 4");
+  check_equal(states[{1, 1286}], before, "fall held in n + 5");
+  check_equal(states[{1, 1287}], after, "fall from n + 4 taken in n + 6");
+  check_equal(states[{2, 1454}], before, "fall held in n + 5");
+  check_equal(states[{2, 1455}], after, "fall from n + 5 taken in n + 6");
+  check_equal(states[{3, 1623}], after, "fall six slots after the read");
+
+  const int frame_of_fall[] = {2, 4, 6, 8};
+  for (int port = 0; port < 4; ++port) {
+    std::vector<int64_t> slots;
+    for (int i = 0; i < frames; ++i) slots.push_back(971 + 84 * i - (i <= frame_of_fall[port] ? 100 : 90));
+    check_launches(harness, port, slots, burst.wire, "port " + std::to_string(port));
+    check_equal(reg(harness.model, port_reg(port, p::PORT_HISTORY_FATAL)), 2u,
+                "HISTORY_UNCORRECTABLE of port " + std::to_string(port));
+  }
+}
+
 // ----------------------------------------------------------------------------
 // Launch audit
 // ----------------------------------------------------------------------------
@@ -2429,6 +2483,7 @@ const Case CASES[] = {
     {"port-link", case_port_link},
     {"port-settle", case_port_settle},
     {"port-history", case_port_history},
+    {"port-history-hold", case_port_history_hold},
     {"port-audit", case_port_audit},
     {"port-window-exact", case_port_window_exact},
     {"port-epochs-feeds", case_port_epochs_feeds},

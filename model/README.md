@@ -63,7 +63,7 @@ The interface specification leaves the rules below to the implementation. The mo
 | Descriptor head | A descriptor is the decoded head from h = max(push + DESC_HEAD_LAG, previous pop + DESC_NEXT_LAG), the pop of a released one being its P. A corrected one counts DESC_CORRECTED in h and is released no earlier than h. An uncorrectable one leaves in h: QUEUE_DEPTH falls and FRAMES_DESC_ERROR counts there, the playout recurrence is untouched, and its words are freed with the next released frame's words. |
 | HISTORY_INJECT | Taken by the first sof of the named feed whose stream slot x plus FANOUT_STAGES is at or after the commit slot. The word of stream slot x + k of that feed in the named port's history gets the flips, whatever that slot holds. Bits 18 and above flip nothing. |
 | History read | Every tap read of a flipped word of the active feed from pin slot 272, the first rule slot counts HISTORY_CORRECTED or HISTORY_UNCORRECTABLE in its pin slot, also a read while the port is closed and every re-read. |
-| Uncorrectable entry | Rebuilt from the entry of slot n − 1, which gives en and sof exactly. In the slot of a load (the offset set included) it is taken as idle. In the slot of a jump (the offset removal included) it is the sof the jump lands on. A port whose frame bytes include an uncorrectable entry sends the raw byte there and flips its last byte once, by 0x07 when the last byte's own entry is uncorrectable and by 0x01 otherwise. |
+| Uncorrectable entry | Rebuilt from the entry of slot n − 1, which gives en and sof exactly. In the slot of a load (the offset set included) it is taken as idle. In the slot of a jump (the offset removal included) it is the sof the jump lands on. No load, the offset set included, is taken in pin slot n + 4 or n + 5 after an uncorrectable read in n, whether the port is open or not, and a held load waits for the first later slot that allows one. A port whose frame bytes include an uncorrectable entry sends the raw byte there and flips its last byte once, by 0x07 when the last byte's own entry is uncorrectable and by 0x01 otherwise. |
 | Launch audit | A frame started in pin slot n at active c counts LAUNCH_ERRORS in slot n + 2 when (n + c) mod 1024 differs from (x + 255 + PIPE_K) mod 1024, x being its sof's stream slot, unless the entry of stream slot x + 1 or x + 2, which hold the tag, is uncorrectable. |
 | Stream epochs | A SNAPSHOT or COMMIT write with bit 0 set, committing in slot S, is taken when no request of its kind is in progress in S (one that completes in S is not), and is otherwise refused. A taken request advances each feed at its first idle stream slot at or after S + EPOCH_LEAD, the flip slot F(f). Every idle symbol and sof carries the number of advances of each kind at or before its slot, modulo 4. |
 | Port epochs | From pin slot 272, a tap symbol that is idle or a sof and not uncorrectable gives an event of a kind in its pin slot when its epoch is one more, modulo 4, than the port's, which then takes it. The first such symbol after a load that changes the feed is taken without events, and that load is the port's event for both kinds. |
@@ -124,10 +124,12 @@ Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit
 
 The five `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, and six snapshots through the 2-bit wrap. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `ca9dcef`, `model-test` passes 43 cases with 41,210 checks, and `model-test-breaks` detects all 43 broken inputs.
 
+The case `port-history-hold` reads one uncorrectable idle entry on each of four ports and then sees a fall 3, 4, 5 and 6 slots later. The falls seen 4 and 5 slots after the read are taken 6 slots after it, the others at once.
+
 The five `port-commit-*` cases compute theirs the same way: STAGE, CONFIG, STATE and COMMIT around a commit on idle feeds with a port that leaves by a change of feed, falls of 70 with direct writes while the enable waits, in its slot and in the slot of the event's write, a STAGE write in that slot carried to a second commit, three ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate traffic, all starting with the same frame, and a rise pending at the COMMIT that is dropped, so that two ports disabled by it end with the same frame.
 
 ## 6 Limits
 
 The read slots of section 3 were found by comparing reads in mid-traffic with the model at r − 2 to r + 1 and are not all what the interface specification states for counters. A PHY reset line that changes while its PHY answers a frame is outside the MDIO rule, and so is a host BMSR write. The model assumes that no rx edge meets a tx_clk edge and that DV does not change within a few edges of the rx side release. Counters pass 2^32 and 2^64 only in the `counters` case, which presets them with `preset_counter`, and no case carries the lateness sum past 2^32. A symbol left in the ingress FIFO at an ingress reset is dropped, but the detector timing makes this case unreachable.
 
-An uncorrectable history entry is rebuilt with its last look-ahead bit set, which in the RTL can hold back a load or jump whose look-ahead uses it, and the RTL also holds back a load in pin slot n while the entry of pin slot n − 5 or n − 4, then in the rule or the check stage, is uncorrectable. The model takes such a load as if the entry were correct, so a stimulus should keep port changes at least five slots away from the read of a flipped word. The model refuses (`ModelError`) an uncorrectable entry that would be rebuilt from one that was itself rebuilt or taken at a retap, which takes three flipped words in a row or two around a load. Several uncorrectable entries in one frame flip its last byte once. A flipped history word cannot be read before pin slot 272, because no host write commits that early, so the start slot of the rules is not modelled for it.
+An uncorrectable history entry is rebuilt with its last look-ahead bit set. In the RTL that bit reaches only the load decisions that the held load of section 3 already stops, and no jump, so the model does not carry it. The model refuses (`ModelError`) an uncorrectable entry that would be rebuilt from one that was itself rebuilt or taken at a retap, which takes three flipped words in a row or two around a load. Several uncorrectable entries in one frame flip its last byte once. A flipped history word cannot be read before pin slot 272, because no host write commits that early, so the start slot of the rules is not modelled for it.
