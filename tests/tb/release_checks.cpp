@@ -72,6 +72,9 @@ void ReleaseChecks::host_write(int64_t commit_slot, uint16_t address, uint32_t d
     if (PortChange* change = committing(port)) {
       change->excluded = true;
       change->why = "a direct CONFIG write in slot " + std::to_string(commit_slot) + " before its point";
+    } else if (last) {
+      for (PortChange& change : last->ports)
+        if (change.port == port) change.rewritten = std::min(change.rewritten, commit_slot);
     }
   } else if (address >= 0x0300 && address < 0x0380 && address % 4 == 0) {
     int port = (address - 0x0300) / 4;
@@ -94,8 +97,9 @@ void ReleaseChecks::launch(const Launch& launch) {
   if (frame[12] != 0x88 || frame[13] != 0xB5 || frame[14] > 1) return;
   uint32_t seq = (uint32_t(frame[15]) << 24) | (uint32_t(frame[16]) << 16) | (uint32_t(frame[17]) << 8) |
                  frame[18];
-  launches_[launch.port].push_back(
-      LaunchEntry{static_cast<int>(intervals_.size()) - 1, launch.slot, frame[14], seq});
+  launches_[launch.port].push_back(LaunchEntry{static_cast<int>(intervals_.size()) - 1, launch.slot,
+                                               launch.slot + static_cast<int64_t>(launch.bytes.size()) - 1,
+                                               frame[14], seq});
 }
 
 void ReleaseChecks::slot(int64_t slot) {
@@ -543,10 +547,16 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
     const LaunchEntry* last_old = nullptr;
     const LaunchEntry* first_new = nullptr;
     const LaunchEntry* too_late = nullptr;
+    // A direct CONFIG write after the bound may send the old feed again once
+    // the port's rules see it
+    const int64_t judged_until =
+        change.rewritten == INT64_MAX ? INT64_MAX : change.rewritten + CONFIG_SEEN_LAG;
     for (const LaunchEntry& entry : launches_[p]) {
       if (entry.interval != interval) continue;
       if (ends && entry.feed == old_feed && entry.slot < S + COMPLETION_BOUND) last_old = &entry;
-      if (ends && entry.feed == old_feed && entry.slot >= S + COMPLETION_BOUND && !too_late) too_late = &entry;
+      if (ends && entry.feed == old_feed && entry.slot >= S + COMPLETION_BOUND && entry.slot < judged_until &&
+          !too_late)
+        too_late = &entry;
       if (starts && entry.feed == new_feed && entry.slot >= S && !first_new) first_new = &entry;
     }
     if (too_late)

@@ -63,6 +63,7 @@ class ReleaseChecks {
   struct LaunchEntry {
     int interval;
     int64_t slot;
+    int64_t last;   // slot of the last byte
     int feed;
     uint32_t seq;
   };
@@ -90,6 +91,7 @@ class ReleaseChecks {
     uint32_t after;
     bool excluded = false;
     std::string why;
+    int64_t rewritten = INT64_MAX;   // first direct CONFIG write after the bound
   };
 
   struct Commit {

@@ -163,6 +163,35 @@ void commit_case(const char* name, int first_port_1, const std::string& late, bo
   expect(name, before, should_fail);
 }
 
+// Ports 0 and 1 on feed 0 are disabled by one commit in slot 9,600 and both
+// end with frame 5. Port 1 sends again from frame `resume`, which is judged
+// only before a direct CONFIG write after the bound (write 0: none) is seen.
+// Frame 36 leaves in slot 13,293, after the bound (13,212) and before a write
+// of slot 13,300 is seen.
+void commit_resume_case(const char* name, int resume, int64_t write, bool should_fail) {
+  const int64_t before = checks.failed();
+  Setup setup;
+  for (int port = 0; port < 2; ++port) {
+    setup.board.force_write(100, port, 2);
+    setup.release.host_write(100, reg::port(port, reg::CONFIG), 1);
+  }
+  setup.release.host_write(9000, reg::stage(0), 0);
+  setup.release.host_write(9300, reg::stage(1), 0);
+  setup.release.host_write(9600, reg::COMMIT, 1);
+  if (write > 0) setup.release.host_write(write, reg::port(1, reg::CONFIG), 1);
+  for (int n = 0; n <= 5; n++) {
+    setup.send(0, n, 0);
+    setup.send(1, n, 0);
+  }
+  for (int n = resume; n < FRAMES; n++) setup.send(1, n, 0);
+  for (int64_t slot = 9600; slot < 20000; slot += 100) setup.release.slot(slot);
+  Action action;
+  action.verb = "commit_check";
+  action.keys["ports"] = "0-1";
+  setup.release.action(action, 20000);
+  expect(name, before, should_fail);
+}
+
 }  // namespace
 
 int main() {
@@ -178,6 +207,9 @@ int main() {
   commit_case("commit-port-early", 5, "", true);
   commit_case("commit-port-late-allowed", 9, "1", false);
   commit_case("commit-port-two-late", 10, "1", true);
-  std::printf("%d of 12 release check cases as expected\n", 12 - cases_failed);
+  commit_resume_case("commit-rewritten", 37, 13300, false);
+  commit_resume_case("commit-still-sends", 37, 0, true);
+  commit_resume_case("commit-sends-before-rewrite", 36, 13300, true);
+  std::printf("%d of 15 release check cases as expected\n", 15 - cases_failed);
   return cases_failed == 0 ? 0 : 1;
 }
