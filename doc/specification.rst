@@ -1454,9 +1454,14 @@ The exceptions are these:
   rise at the same frame only if their D is equal.
 * A change held back by the settle rule, because the port made another change
   in the four slots before its point, or by an uncorrectable history entry
-  (section 13.5), is taken up to 4 or 2 slots later. The port ends its old
-  feed with its peers unless a sof falls in those slots, and can start its
-  new feed one frame after them, the first frame counted as PASSED.
+  (section 13.5), is taken up to 4 or 2 slots later. If no sof falls in
+  those slots, the port ends its old feed with its peers and can start its
+  new feed one frame after them, the first frame counted as PASSED. If one
+  does, the port sends that frame of its old feed too, takes the change in
+  pin slot e + 2 after the frame's last byte in slot e, and starts its new
+  feed with the first frame whose sof leaves in slot e + 13 or later
+  (rule 1). After a long frame of the old feed that can be several frames
+  of the new feed after its peers.
 * A port that returns from its tap offset (section 13.6) while committing can
   jump over the advance like a rise; TAP_INJECT is a test function.
 * A port whose link is down at its point is closed there, and rule 3a loads

@@ -6,6 +6,7 @@
 #include "release_checks.h"
 
 #include <algorithm>
+#include <functional>
 #include <stdexcept>
 #include <tuple>
 
@@ -23,6 +24,7 @@ constexpr int64_t COMMIT_JUDGE_AFTER = 6000;
 constexpr int64_t LINK_MARGIN = 300;
 constexpr int64_t EDGE_MARGIN = 2;
 constexpr int STREAM_DELAY = 255 + PIPE_K;
+constexpr int64_t GAP_SLOTS = TB_GAP_SLOTS;
 
 bool link_up(const PortSetting& setting) {
   if (setting.force == 1) return false;
@@ -516,6 +518,7 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
   };
   std::map<std::tuple<int, int, int>, std::vector<Edge>> first_groups;
   std::map<int, std::vector<Edge>> last_groups;
+  std::map<int, const LaunchEntry*> last_sent;
   const std::string where = "line " + std::to_string(action.line) + ": commit of slot " + std::to_string(S) + ", ";
 
   for (const PortChange& change : commit->ports) {
@@ -564,11 +567,13 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
                                       " frame " + std::to_string(too_late->seq) + " at slot " +
                                       std::to_string(too_late->slot));
     if (ends) {
-      if (last_old)
+      if (last_old) {
+        last_sent[p] = last_old;
         last_groups[old_feed].push_back(Edge{p, last_old->seq, last_old->slot});
-      else
+      } else {
         checks.fail("commit.align", where + port_text(p) + " sent no frame of feed " + std::to_string(old_feed) +
                                         " before its point");
+      }
     }
     if (starts) {
       const int rise = std::max(0, new_comp - old_comp);
@@ -581,10 +586,12 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
   }
 
   // A late port may end or start one frame after its peers (a change held
-  // back by the settle rule or an uncorrectable entry)
+  // back by the settle rule or an uncorrectable entry). One that ends one
+  // frame after them may start later still, see after_extra below.
+  using Extra = std::function<bool(const Edge&, uint32_t)>;
   int compared = 0;
-  auto judge = [&](const std::string& what, const std::vector<Edge>& edges) {
-    if (edges.size() < 2) return;
+  auto judge = [&](const std::string& what, const std::vector<Edge>& edges, const Extra& extra) -> int64_t {
+    if (edges.size() < 2) return -1;
     compared++;
     bool any_peer = false;
     uint32_t peer = 0;
@@ -601,7 +608,7 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
     std::string list;
     for (const Edge& edge : edges) {
       if (late.count(edge.port))
-        same &= edge.seq == peer || edge.seq == peer + 1;
+        same &= edge.seq == peer || edge.seq == peer + 1 || (extra && extra(edge, peer));
       else
         same &= edge.seq == peer;
       list += " " + port_text(edge.port) + ":" + std::to_string(edge.seq) + "@" + std::to_string(edge.slot);
@@ -610,13 +617,46 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
       checks.pass("commit.align", static_cast<int64_t>(edges.size()));
     else
       checks.fail("commit.align", where + what + " differs:" + list);
+    return peer;
   };
-  for (const auto& group : last_groups) judge("last frame of feed " + std::to_string(group.first), group.second);
+  std::map<int, int64_t> last_peer;
+  for (const auto& group : last_groups)
+    last_peer[group.first] = judge("last frame of feed " + std::to_string(group.first), group.second, nullptr);
+
+  // A port that sent one more frame of its old feed takes its change two
+  // slots after that frame's last byte, and rule 1 lets it start only after
+  // 12 idle slots. It must start the first frame of the new feed that leaves
+  // it late enough, judged by a peer's spacing of that frame and the one
+  // before.
+  auto after_extra = [&](const Edge& edge, uint32_t peer, int old_feed, int new_feed,
+                         const std::vector<Edge>& edges) {
+    auto sent = last_sent.find(edge.port);
+    auto ended = last_peer.find(old_feed);
+    if (edge.seq <= peer || sent == last_sent.end() || ended == last_peer.end() || ended->second < 0 ||
+        sent->second->seq != ended->second + 1)
+      return false;
+    const int64_t first_start = sent->second->last + GAP_SLOTS + 1;
+    for (const Edge& other : edges) {
+      if (late.count(other.port)) continue;
+      const LaunchEntry* before = nullptr;
+      const LaunchEntry* at = nullptr;
+      for (const LaunchEntry& entry : launches_[other.port]) {
+        if (entry.interval != interval || entry.feed != new_feed) continue;
+        if (entry.seq + 1 == edge.seq) before = &entry;
+        if (entry.seq == edge.seq) at = &entry;
+      }
+      if (before && at) return edge.slot >= first_start && before->slot + (edge.slot - at->slot) < first_start;
+    }
+    return false;
+  };
   for (const auto& group : first_groups) {
     const auto& key = group.first;
-    judge("first frame of feed " + std::to_string(std::get<1>(key)) + " from feed " +
-              std::to_string(std::get<0>(key)) + " with a rise of " + std::to_string(std::get<2>(key)),
-          group.second);
+    const int old_feed = std::get<0>(key), new_feed = std::get<1>(key);
+    judge("first frame of feed " + std::to_string(new_feed) + " from feed " + std::to_string(old_feed) +
+              " with a rise of " + std::to_string(std::get<2>(key)),
+          group.second, [&](const Edge& edge, uint32_t peer) {
+            return after_extra(edge, peer, old_feed, new_feed, group.second);
+          });
   }
 
   // A larger rise never starts an earlier frame

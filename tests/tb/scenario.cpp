@@ -88,7 +88,12 @@
 //                                     their old feed and start their new one
 //                                     at the same frames, judged at the pins;
 //                                     a late port may do either one frame
-//                                     after its peers
+//                                     after its peers, and one that ends one
+//                                     frame late starts the first frame of
+//                                     its new feed that leaves 13 slots or
+//                                     more after that frame's last byte;
+//                                     old-feed frames after a later direct
+//                                     CONFIG write are not judged
 //   reads feeds|ports|all [count=N]   read the feed registers, the counters
 //                                     and STATE of every port, or both, with
 //                                     STATUS and the injection registers, N

@@ -141,6 +141,22 @@ void closed_case(const char* name, const std::string& ports, bool should_fail) {
 // ----------------------------------------------------------------------------
 // Commit cases
 // ----------------------------------------------------------------------------
+// Stages `value` on ports 0 and 1, commits in slot 9,600 and judges both in
+// slot 20,000
+void commit_and_judge(Setup& setup, uint32_t value, const std::string& late,
+                      const std::function<void()>& send) {
+  setup.release.host_write(9000, reg::stage(0), value);
+  setup.release.host_write(9300, reg::stage(1), value);
+  setup.release.host_write(9600, reg::COMMIT, 1);
+  send();
+  for (int64_t slot = 9600; slot < 20000; slot += 100) setup.release.slot(slot);
+  Action action;
+  action.verb = "commit_check";
+  action.keys["ports"] = "0-1";
+  if (!late.empty()) action.keys["late"] = late;
+  setup.release.action(action, 20000);
+}
+
 // Ports 0 and 1 are disabled on feed 0 at c = 0 and 255, and one commit
 // enables both at c = 0, so both must start the same frame
 void commit_case(const char* name, int first_port_1, const std::string& late, bool should_fail) {
@@ -149,17 +165,10 @@ void commit_case(const char* name, int first_port_1, const std::string& late, bo
   setup.board.force_write(100, 0, 2);
   setup.board.force_write(100, 1, 2);
   setup.release.host_write(100, reg::port(1, reg::CONFIG), 0xFF00);
-  setup.release.host_write(9000, reg::stage(0), 1);
-  setup.release.host_write(9300, reg::stage(1), 1);
-  setup.release.host_write(9600, reg::COMMIT, 1);
-  for (int n = 8; n < FRAMES; n++) setup.send(0, n, 0);
-  for (int n = first_port_1; n < FRAMES; n++) setup.send(1, n, 0);
-  for (int64_t slot = 9600; slot < 20000; slot += 100) setup.release.slot(slot);
-  Action action;
-  action.verb = "commit_check";
-  action.keys["ports"] = "0-1";
-  if (!late.empty()) action.keys["late"] = late;
-  setup.release.action(action, 20000);
+  commit_and_judge(setup, 1, late, [&] {
+    for (int n = 8; n < FRAMES; n++) setup.send(0, n, 0);
+    for (int n = first_port_1; n < FRAMES; n++) setup.send(1, n, 0);
+  });
   expect(name, before, should_fail);
 }
 
@@ -175,20 +184,48 @@ void commit_resume_case(const char* name, int resume, int64_t write, bool should
     setup.board.force_write(100, port, 2);
     setup.release.host_write(100, reg::port(port, reg::CONFIG), 1);
   }
-  setup.release.host_write(9000, reg::stage(0), 0);
-  setup.release.host_write(9300, reg::stage(1), 0);
-  setup.release.host_write(9600, reg::COMMIT, 1);
-  if (write > 0) setup.release.host_write(write, reg::port(1, reg::CONFIG), 1);
-  for (int n = 0; n <= 5; n++) {
-    setup.send(0, n, 0);
-    setup.send(1, n, 0);
+  commit_and_judge(setup, 0, "", [&] {
+    if (write > 0) setup.release.host_write(write, reg::port(1, reg::CONFIG), 1);
+    for (int n = 0; n <= 5; n++) {
+      setup.send(0, n, 0);
+      setup.send(1, n, 0);
+    }
+    for (int n = resume; n < FRAMES; n++) setup.send(1, n, 0);
+  });
+  expect(name, before, should_fail);
+}
+
+// Ports 0 and 1 on feed 1, which sends 900-byte frames 1,000 slots apart,
+// are remapped to feed 0 at c = 0 by one commit in slot 9,600. Port 0 ends
+// with feed 1 frame 1 and starts feed 0 frame 26. Late port 1 may also send
+// feed 1 frame 2 (`extra`), whose last byte leaves in 13,176. The first feed
+// 0 frame that it can then start is frame 35 (13,209), since frame 34 leaves
+// in 13,125.
+void commit_extra_case(const char* name, bool extra, int first, bool should_fail) {
+  const int64_t before = checks.failed();
+  Setup setup;
+  for (int n = 0; n < 4; n++) {
+    FrameRecord record;
+    record.seq = static_cast<uint32_t>(n);
+    record.length = 900;
+    record.t_first = 1000 * NS + n * 1000 * TX_PERIOD;
+    record.t_stamp = record.t_first;
+    record.candidates.push_back(FIRST_SOF + n * 1000 + STREAM_DELAY);
+    setup.board.add_frame(1, record);
   }
-  for (int n = resume; n < FRAMES; n++) setup.send(1, n, 0);
-  for (int64_t slot = 9600; slot < 20000; slot += 100) setup.release.slot(slot);
-  Action action;
-  action.verb = "commit_check";
-  action.keys["ports"] = "0-1";
-  setup.release.action(action, 20000);
+  for (int port = 0; port < 2; ++port) {
+    setup.board.force_write(100, port, 2);
+    setup.release.host_write(100, reg::port(port, reg::CONFIG), 3);
+  }
+  commit_and_judge(setup, 1, "1", [&] {
+    for (int n = 0; n <= 1; n++) {
+      setup.send(0, n, 0, 1);
+      setup.send(1, n, 0, 1);
+    }
+    if (extra) setup.send(1, 2, 0, 1);
+    for (int n = 26; n < FRAMES; n++) setup.send(0, n, 0);
+    for (int n = first; n < FRAMES; n++) setup.send(1, n, 0);
+  });
   expect(name, before, should_fail);
 }
 
@@ -210,6 +247,10 @@ int main() {
   commit_resume_case("commit-rewritten", 37, 13300, false);
   commit_resume_case("commit-still-sends", 37, 0, true);
   commit_resume_case("commit-sends-before-rewrite", 36, 13300, true);
-  std::printf("%d of 15 release check cases as expected\n", 15 - cases_failed);
+  commit_extra_case("commit-after-extra-frame", true, 35, false);
+  commit_extra_case("commit-after-extra-frame-skips", true, 36, true);
+  commit_extra_case("commit-after-extra-frame-early", true, 34, true);
+  commit_extra_case("commit-late-without-extra-frame", false, 35, true);
+  std::printf("%d of 19 release check cases as expected\n", 19 - cases_failed);
   return cases_failed == 0 ? 0 : 1;
 }
