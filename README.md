@@ -501,10 +501,7 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
 17. An uncorrectable history entry in the first slot after a load, or in a
     port's first rule slot, is taken as idle: a frame that starts there is lost
     on that port and counted only in HISTORY_UNCORRECTABLE. Two uncorrectable
-    words in one frame give a bad FCS only with CRC-32's usual probability. A
-    load is also held while the entry four or five slots back was
-    uncorrectable, which the model does not follow; the scenarios keep changes
-    away from flipped words.
+    words in one frame give a bad FCS only with CRC-32's usual probability.
 18. A frame lost to an uncorrectable ingress FIFO word counts
     FRAMES_FIFO_ERROR, never its own status. The harness cannot send an empty
     frame, so an uncorrectable word followed by an empty frame in discard mode
@@ -570,7 +567,7 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     PHY's first poll fails it. It was seen with `commit_basic`'s first
     commit moved from 175 to 170 us (LINK_STATUS0 read 0x1FFF, PHYs answered
     0x3FFF); the committed scenarios do not meet it.
-25. Two release 1.2 scenarios fail and stay in as listed misses
+25. One release 1.2 scenario fails and stays in as a listed miss
     (`tests/cases/known_misses.tsv`, reported as MISS by `make tb-short`).
     `commit_enable` fails the pin-level commit check: ports 2 and 4 are
     remapped from feed 1 to feed 0 by one commit, port 2 with a fall of c
@@ -582,12 +579,8 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     of the specification promises the same first frame. A fix would open a
     fall port D slots after its old frame ends instead of D slots after its
     event, which the register file can see from the port's sending bit; it
-    is not built. `commit_settle` (R33) fails where the model does not hold
-    a load after an uncorrectable history entry (known issue 17), giving
-    launches and counters that the model does not predict, and it also fails
-    the pin-level commit check in at least two of its rounds (ports 0 to 2
-    still sending feed 0 after the completion bound), which has not been
-    analysed. R32's case is covered by `commit_rise`, which passes.
+    is not built. R32's case is covered by `commit_rise` and R33's by
+    `commit_settle`, which pass.
 26. The full device does not place with the snapshot banks and the commit
     (run 14). On all eight seeds at `4a7322e` the static placer's strict
     legalisation did not end within 30 to 43 minutes, where run 12's
