@@ -229,12 +229,13 @@ between frames.
 3.4 Clock loss and the ingress reset
 ------------------------------------
 
-A toggle flop on rx_clk is watched from tx_clk through a two-flop
-synchronizer, so tx_clk cycle n shows activity in slot n + 2 when an odd number
-of rx edges fell in it. A quiet count is cleared by activity and grows to 16,
-where the receive clock is lost. A run count is 0 while the clock is lost and
-otherwise grows by one per slot. Table 5 gives the thresholds, each applied
-from the slot after the count reaches it.
+A two-bit Gray count of rx edges, which has no reset, is watched from tx_clk
+through a two-flop synchronizer. Cycle n of tx_clk shows activity in slot n + 2
+when the number of rx edges that fell in it is not a multiple of four. A quiet
+count is cleared by activity and grows to 16, where the receive clock is lost.
+A run count is 0 while the clock is lost and otherwise grows by one per slot.
+Table 5 gives the thresholds, each applied from the slot after the count
+reaches it.
 
 .. table:: Table 5. Receive clock loss and release
 
@@ -253,6 +254,24 @@ and accepts a burst only after it has seen RX_DV low. Both FIFO sides are held
 in reset together, because resetting one side of an asynchronous FIFO while the
 other runs corrupts its pointers. With rx_clk running through a power-on reset
 the ingress reset ends in slot 260.
+
+A running receive clock never looks quiet. Each bit of the count holds a level
+for two rx cycles, at least 14.4 ns within the RGMII limits of 7.2 to 8.8 ns
+per cycle. That exceeds the 8 ns tx_clk period with its jitter (0.45 ns,
+section 2.1) and the aperture of the first synchronizer flop by more than
+5 ns, so every tx_clk edge captures the count as it stood at one instant near
+that edge, even when a changing bit resolves either way. The change between
+two captures counts the rx edges between their instants. Two consecutive
+instants are less than 14.4 ns apart, so they enclose 0, 1 or 2 rx edges, and
+any edge shows as activity. Three consecutive instants are more than 8.8 ns
+apart, so at least one of the two cycles between them holds an edge. The
+quiet count of a running clock is therefore at most 1, whatever its duty
+cycle, jitter or frequency offset within the RGMII limits.
+
+When the clock stops after an edge in slot n, the quiet count reaches 16 in
+slot n + 18, and ``ingress_reset`` rises and STATUS bit 1 + f falls in slot
+n + 19, 144 to 152 ns after the last edge. In hardware a last edge that meets
+a tx_clk edge can move these slots by one.
 
 4 Buffer
 ========
@@ -703,7 +722,8 @@ falls in no row, when a row finds no path, when no cell matches a row's name
 (a renamed cell), when a bound is missed, or when the worst path between two
 clocks differs from nextpnr's own figure for them. The figures in Table 10 are
 from the runs of the netlist of commit ``eb792a2`` at seed 1, speed grade 8
-(A8) and speed grade 7 (A7), with the bounds of ``ff56f96``.
+(A8) and speed grade 7 (A7), with the bounds of ``ff56f96``. The two-bit
+activity count is newer than those runs and has no routed figure.
 
 Every cycle count of a bound is read from the report offsets of ``mdr_pkg``:
 ``SLOT_NS``, ``SCK_PERIOD_NS``, ``HOST_RESET_GAP_NS``, ``POR_RELEASE_EDGES``
@@ -737,7 +757,7 @@ its path to the clears of the SCK flops has 68 ns.
    ========================= ============================================== ================================= ================== ==================
    rx_clk[f] to tx_clk       async FIFO, Gray pointers, two flops           FIFO word until read              8.00               1.17 / 1.31
    tx_clk to rx_clk[f]       slot counter in Gray code, two flops           one bit changes per slot          8.00               1.42 / 1.36
-   rx_clk[f] activity        toggle flop, two flops                         n/a                               8.00               0.91 / 1.06
+   rx_clk[f] activity        two-bit Gray count, two flops                  one bit changes per rx edge       8.00               not routed
    tx_clk to rx_clk[f] reset asynchronous assert, two-flop release          n/a                               8.00               1.15 / 1.36
    spi_sck to tx_clk         request toggle, two flops, 8-cycle commit wait ≥ 24 SCK periods                  toggles 8.00       1.06 / 1.17
                                                                                                               write addr 32.00   1.21 / 1.44

@@ -143,7 +143,7 @@ struct PendingEnd {
 struct Ingress {
   // Activity detector
   int64_t open_cycle = NEVER;
-  int parity = 0;
+  int edges = 0;
   int64_t closed = -ACTIVITY_LAG - 1;
   int64_t quiet = CLOCK_LOSS_CYCLES;
   int64_t run = 0;

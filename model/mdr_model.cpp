@@ -95,15 +95,16 @@ void Engine::check_time(int64_t t, const char* call) {
 // Clock-loss detector
 // ----------------------------------------------------------------------------
 // Tx cycle n is the interval between the tx_clk edges that begin slots n and
-// n + 1. The activity toggle flips at every rx edge, so cycle n shows activity
-// when an odd number of rx edges fall in it, and the reset logic counts cycle
-// n in slot n + ACTIVITY_LAG. In every counted slot s the quiet count is 0
-// after activity and otherwise grows to CLOCK_LOSS_CYCLES, where the clock is
-// lost. The run count is 0 while lost and otherwise grows to
-// CLOCK_RELEASE_CYCLES. The rx side is held from slot s + 1 while the run is
-// below RX_RELEASE_CYCLES, and ingress_reset is high from slot s + 1 while it
-// is below CLOCK_RELEASE_CYCLES. Power-on reset leaves quiet full and the run
-// at 0 in slot 0, and the synchronizer already shows cycles before slot 0.
+// n + 1. The two-bit Gray count of rx edges changes at every edge, so cycle n
+// shows activity unless the rx edges in it are a multiple of four, and the
+// reset logic counts cycle n in slot n + ACTIVITY_LAG. In every counted slot s
+// the quiet count is 0 after activity and otherwise grows to
+// CLOCK_LOSS_CYCLES, where the clock is lost. The run count is 0 while lost
+// and otherwise grows to CLOCK_RELEASE_CYCLES. The rx side is held from slot
+// s + 1 while the run is below RX_RELEASE_CYCLES, and ingress_reset is high
+// from slot s + 1 while it is below CLOCK_RELEASE_CYCLES. Power-on reset
+// leaves quiet full and the run at 0 in slot 0, and the synchronizer already
+// shows cycles before slot 0.
 void Engine::count_activity(Ingress& receiver, int64_t cycle, bool active) {
   const int64_t counted = cycle + ACTIVITY_LAG;
   if (counted < 0) return;
@@ -145,7 +146,7 @@ void Engine::close_cycles(Ingress& receiver, int64_t through) {
   while (receiver.closed < through) {
     const int64_t cycle = receiver.closed + 1;
     if (cycle == receiver.open_cycle) {
-      count_activity(receiver, cycle, receiver.parity & 1);
+      count_activity(receiver, cycle, receiver.edges % 4 != 0);
       receiver.closed = cycle;
       continue;
     }
@@ -205,11 +206,11 @@ void Engine::rx_edge(int f, int64_t t, uint8_t byte, bool dv, bool er) {
   // Activity
   if (slot >= -ACTIVITY_LAG) {
     if (slot == receiver.open_cycle) {
-      receiver.parity ^= 1;
+      ++receiver.edges;
     } else {
       close_cycles(receiver, slot - 1);
       receiver.open_cycle = slot;
-      receiver.parity = 1;
+      receiver.edges = 1;
     }
   }
 

@@ -42,27 +42,30 @@ module ingress_port #(
   // --------------------------------------------------------------------------
   // Receive clock activity
   // --------------------------------------------------------------------------
-  // The toggle has no reset because it must show activity while the rx side
-  // is held in reset. Its initial value only serves simulation.
+  // Activity is taken from a two-bit Gray count of rx edges. Each bit holds a
+  // level for two rx cycles, longer than a tx_clk period, so no jitter around
+  // the tx_clk edges can hide an edge. The count has no reset, because it must
+  // show activity while the rx side is held in reset. Its initial value only
+  // serves simulation.
   /* verilator lint_off PROCASSINIT */
-  logic rx_toggle = 1'b0;
+  logic [1:0] rx_gray = 2'b00;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge rx_clk)
-    rx_toggle <= ~rx_toggle;
+    rx_gray <= {rx_gray[0], ~rx_gray[1]};
 
-  logic toggle_seen;
-  logic toggle_last;
+  logic [1:0] count_seen;
+  logic [1:0] count_last;
 
-  gray_sync #(.WIDTH(1)) toggle_sync (
+  gray_sync #(.WIDTH(2)) activity_sync (
     .clk      (clk),
     .rst      (1'b0),
-    .gray_in  (rx_toggle),
-    .gray_out (toggle_seen)
+    .gray_in  (rx_gray),
+    .gray_out (count_seen)
   );
 
   always_ff @(posedge clk)
-    toggle_last <= toggle_seen;
+    count_last <= count_seen;
 
   // --------------------------------------------------------------------------
   // Ingress reset sequence
@@ -80,14 +83,14 @@ module ingress_port #(
   // than from quiet_next and run_next, which gives the same values with
   // fewer logic levels in front of the reset flip-flops.
   always_comb begin
-    if (toggle_seen != toggle_last)
+    if (count_seen != count_last)
       quiet_next = '0;
     else if (quiet == 5'(QUIET_LIMIT))
       quiet_next = quiet;
     else
       quiet_next = quiet + 5'd1;
 
-    lost_next = toggle_seen == toggle_last &&
+    lost_next = count_seen == count_last &&
                 (quiet == 5'(QUIET_LIMIT - 1) || quiet == 5'(QUIET_LIMIT));
 
     if (lost_next)

@@ -67,7 +67,7 @@ def crossing_rows(package):
         ("tx_clk to rx_clk[f]", [
             ("slot counter", "tx_clk", "rx_clk[F]", "end", r"\.slot_sync\.meta_", cycles(1))]),
         ("rx_clk[f] activity", [
-            ("toggle", "rx_clk[F]", "tx_clk", "end", r"\.toggle_sync\.meta_", cycles(1))]),
+            ("Gray count", "rx_clk[F]", "tx_clk", "end", r"\.activity_sync\.meta_", cycles(1))]),
         ("tx_clk to rx_clk[f] reset", [
             ("release", "tx_clk", "rx_clk[F]", "end", r"\.u_ingress\.rx_rst(_meta)?_TRELLIS_FF", cycles(1))]),
         ("spi_sck to tx_clk", [

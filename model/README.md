@@ -36,7 +36,7 @@ The interface specification leaves the rules below to the implementation. The mo
 
 | Rule | Model |
 |---|---|
-| Clock activity | Tx cycle n, between the edges that begin slots n and n + 1, is active when an odd number of rx edges fall in it (the toggle changed). It is counted in slot n + ACTIVITY_LAG. |
+| Clock activity | Tx cycle n, between the edges that begin slots n and n + 1, is active when the number of rx edges in it is not a multiple of four (the two-bit Gray count of rx edges changed). It is counted in slot n + ACTIVITY_LAG. |
 | Clock loss | The quiet count is 0 after an active counted slot and otherwise grows to CLOCK_LOSS_CYCLES, where the clock is lost. The run count is 0 while lost and otherwise grows to CLOCK_RELEASE_CYCLES. |
 | Clock release | With the run count r at the end of slot s, the rx side is held from slot s + 1 while r < RX_RELEASE_CYCLES and `ingress_reset` is high from slot s + 1 while r < CLOCK_RELEASE_CYCLES. Power-on reset leaves the quiet count full and the run at 0 in slot 0. |
 | Rx side release | Released from the tx_clk edge that begins slot b, the MAC sees the byte of the last rx edge before that edge first, and accepts a burst when DV is low on that byte or a later one before the burst starts. |
