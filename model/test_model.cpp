@@ -483,6 +483,53 @@ void case_clock_loss() {
 }
 
 // ----------------------------------------------------------------------------
+// Receive clock jitter
+// ----------------------------------------------------------------------------
+// Feed 0, edge k at 8 ns (k + 1), even edges 200 ps early and odd edges 200 ps
+// late, so the tx cycles hold two rx edges and none in turn. The clock never
+// stops, so the power-on reset is the only ingress reset and frames A, B and
+// C are good. The broken input stops the clock for 17 slots inside B.
+void case_clock_jitter() {
+  using mdr::CLOCK_LOSS_CYCLES;
+  constexpr int64_t JITTER = 200'000;
+  Harness harness(24, per_slot_engine);
+
+  Line line(0, TX_PERIOD, TX_PERIOD);
+  line.idle_until(400);
+  const std::vector<uint8_t> a = make_frame(64, 61);
+  const int64_t ja = line.frame(a);
+  line.idle(12);
+  const std::vector<uint8_t> b = make_frame(64, 62);
+  for (int i = 0; i < 7; ++i) line.edge(0x55, true);
+  line.edge(0xD5, true);
+  int64_t jb = 0;
+  for (size_t i = 0; i < b.size(); ++i) {
+    if (broken() && i == 30) line.pause((CLOCK_LOSS_CYCLES + 1) * TX_PERIOD);
+    jb = line.edge(b[i], true);
+  }
+  line.idle(12);
+  const std::vector<uint8_t> c = make_frame(64, 63);
+  const int64_t jc = line.frame(c);
+  line.idle(600);
+  for (int64_t k = 0; k < line.size(); ++k) line.time[k] += k % 2 == 0 ? -JITTER : JITTER;
+
+  // The run ends before the end of the line could count as a loss
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  harness.run(slot_at(line.time.back()) + 1);
+
+  int64_t doubled = 0;
+  for (int64_t k = 1; k < line.size(); ++k) doubled += slot_at(line.time[k]) == slot_at(line.time[k - 1]);
+  check(doubled > line.size() / 3, "two rx edges in one tx cycle");
+  check_equal(harness.model.ingress_reset_intervals(0).size(), size_t{1}, "power-on ingress reset only");
+  Model& model = harness.model;
+  check_equal(reg(model, feed_reg(0, p::FEED_CUT)), 0u, "feed 0 FRAMES_CUT");
+  check_equal(reg(model, feed_reg(0, p::FEED_GOOD)), 3u, "feed 0 FRAMES_GOOD");
+  check_launches(harness, 0, {stamp_of(line, ja) + HOLD, stamp_of(line, jb) + HOLD, stamp_of(line, jc) + HOLD},
+                 {wire_of(a), wire_of(b), wire_of(c)}, "feed 0");
+}
+
+// ----------------------------------------------------------------------------
 // MAC status
 // ----------------------------------------------------------------------------
 void case_mac_status() {
@@ -2411,6 +2458,7 @@ const Case CASES[] = {
     {"admit-8002", case_admit_8002},
     {"admit-free-boundary", case_admit_free_boundary},
     {"clock-loss", case_clock_loss},
+    {"clock-jitter", case_clock_jitter},
     {"mac-status", case_mac_status},
     {"ingress-inject", case_ingress_inject},
     {"ingress-overflow", case_ingress_overflow},

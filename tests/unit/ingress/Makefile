@@ -32,9 +32,10 @@ args_m100    := 12 +ppm=-100
 args_p300    := 12 +ppm=300
 args_m300    := 24 +ppm=-300
 args_slow    := 12 +rxperiod=10000000
+args_jitter  := 24 +ppm=-100 +jitter=200000
 args_overrun := 12 +ppm=-100 +overrun=1 +txperiod=20000000
 
-RUNS   := p100 m100 p300 m300 slow overrun
+RUNS   := p100 m100 p300 m300 slow jitter overrun
 BREAKS := fcs runt oversize rxer stamp wlag rlag reset monitor restart probe xprop drain overrun
 
 # A planted fault runs on the first configuration unless listed here. The

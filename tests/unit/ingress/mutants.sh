@@ -22,6 +22,7 @@ mutants=(
   "binary_pointer|async_fifo.sv|wr_gray <= to_gray(wr_bin_next);|wr_gray <= wr_bin_next;|24 +ppm=100"
   "no_room_check|ingress_mac.sv|end else if (!room) begin|end else if (1'b0) begin|12 +ppm=-100 +overrun=1 +txperiod=20000000"
   "quiet_limit|ingress_port.sv|QUIET_LIMIT  = mdr_pkg::CLOCK_LOSS_CYCLES;|QUIET_LIMIT  = mdr_pkg::CLOCK_LOSS_CYCLES + 1;|24 +ppm=100"
+  "single_toggle|ingress_port.sv|rx_gray <= {rx_gray[0], ~rx_gray[1]};|rx_gray <= {1'b0, ~rx_gray[0]};|24 +ppm=-100 +jitter=200000"
   "release_count|ingress_port.sv|RX_RELEASE   = mdr_pkg::RX_RELEASE_CYCLES;|RX_RELEASE   = mdr_pkg::RX_RELEASE_CYCLES - 1;|24 +ppm=100"
   "no_dv_wait|ingress_mac.sv|state <= WAIT_IDLE;|state <= IDLE;|24 +ppm=100"
   "oversize_limit|ingress_mac.sv|length == 11'(MAX_FRAME)|length == 11'(MAX_FRAME + 1)|24 +ppm=100"

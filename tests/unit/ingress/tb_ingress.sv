@@ -24,6 +24,7 @@ module tb_ingress;
   longint tx_origin = 64'd1_000_000;
   int     ppm       = 100;
   int     overrun   = 0;
+  longint jitter    = 0;
   string  break_mode;
 
   int lag_a;
@@ -40,11 +41,13 @@ module tb_ingress;
       tx_period = 64'd8_000_000;
     if (!$value$plusargs("break=%s", break_mode))
       break_mode = "none";
+    if (!$value$plusargs("jitter=%d", jitter))
+      jitter = 0;
     rx_period = 64'd8_000_000 - 64'(ppm) * 8;
     if ($value$plusargs("rxperiod=%d", rx_period))
       ppm = 0;
-    if (rx_period % 800 != 0 || tx_period % 800 != 0) begin
-      $display("RESULT: FAIL (periods must be multiples of 800 fs)");
+    if (rx_period % 800 != 0 || tx_period % 800 != 0 || jitter % 800 != 0) begin
+      $display("RESULT: FAIL (periods and jitter must be multiples of 800 fs)");
       $finish;
     end
 
@@ -294,6 +297,9 @@ module tb_ingress;
   int     rx_count [0:MAX_EDGES-1];
   int     ref_quiet  = 16;
   int     ref_run    = 0;
+  int     even_run   = 0;
+  int     even_most  = 0;
+  int     edges_last = 0;
   logic   ref_reset  = 1'b1;
   logic   ref_active = 1'b0;
   longint prev_slot  = -1000;
@@ -450,14 +456,31 @@ module tb_ingress;
   // Only an offset of zero or more may let the following frame through. The
   // SFD follows at once, so that the first write comes as early as it can
   // after the release.
+  // Rising edge n sits off its nominal time by the jitter, early on even
+  // edges and late on odd ones
+  function automatic longint edge_jitter(input int n);
+    return n % 2 == 0 ? -jitter : jitter;
+  endfunction
+
+  // Edges of a restarted clock before time t, edge n_first being the first
+  function automatic int edges_before(input longint t, input longint t_first, input int n_first);
+    int i;
+    i = t > t_first + rx_period ? int'((t - t_first) / rx_period) - 1 : 0;
+    while (t_first + 64'(i) * rx_period + edge_jitter(n_first + i) < t)
+      i++;
+    return i;
+  endfunction
+
+  // The Gray count of rx edges shows a change unless a multiple of four
+  // edges fell between the two samples
+  function automatic bit shows_change(input int edges);
+    return edges % 4 != 0;
+  endfunction
+
   function automatic int count_before(input int k, input longint t_first, input int count_first);
-    longint t;
     if (k < tx_edges)
       return rx_count[k];
-    t = tx_origin + 64'(k) * tx_period;
-    if (t < t_first)
-      return count_first;
-    return count_first + int'((t - t_first) / rx_period) + 1;
+    return count_first + edges_before(tx_origin + 64'(k) * tx_period, t_first, count_first);
   endfunction
 
   function automatic longint predict_rx_release(input longint t_first, input int count_first);
@@ -467,8 +490,8 @@ module tb_ingress;
     quiet = ref_quiet;
     run   = ref_run;
     for (int c = tx_edges; c < tx_edges + 4000; c++) begin
-      change = (count_before(c - 2, t_first, count_first) -
-                count_before(c - 3, t_first, count_first)) % 2;
+      change = shows_change(count_before(c - 2, t_first, count_first) -
+                            count_before(c - 3, t_first, count_first));
       if (change != 0)
         quiet = 0;
       else if (quiet < 16)
@@ -493,7 +516,7 @@ module tb_ingress;
     cycle_t c;
 
     t_release = predict_rx_release(t_first, rx_edges);
-    n_release = n_first + int'((t_release - t_first) / rx_period) + 1;
+    n_release = n_first + edges_before(t_release, t_first, n_first);
     low_edge  = n_release - 1 + offset;
     accept    = (offset >= 0) != (break_mode == "probe");
     probes++;
@@ -579,7 +602,7 @@ module tb_ingress;
       rxd_pin = c.x_low ? 4'bx : c.data[3:0];
       ctl_pin = c.dv;
 
-      wait_until(t_rise);
+      wait_until(t_rise + edge_jitter(n));
       if (n >= MAX_EDGES - 8) begin
         fail("edge table full");
         $finish;
@@ -614,9 +637,11 @@ module tb_ingress;
   // ==========================================================================
   // Read side and reset checks, once per slot
   // ==========================================================================
-  // Reference for the clock monitor. In cycle m the synchronized toggle
-  // compares its samples from tx edges m-1 and m-2, so a change shows when an
-  // odd number of rx edges fell between those two tx edges.
+  // Reference for the clock monitor. In cycle m the synchronized Gray count
+  // compares its samples from tx edges m-1 and m-2, so a change shows when
+  // the rx edges between those two tx edges are not a multiple of four. A
+  // jittered clock must also show a stretch of cycles holding two rx edges
+  // and none in turn, where a single toggle would look quiet.
   // Injection reference. The arm of slot t is taken by the first frame
   // symbol presented in slot t + 3 or later, which is index 0, and its done
   // pulse comes a slot before that symbol. A symbol after an END, or a DATA
@@ -664,6 +689,7 @@ module tb_ingress;
 
   always @(posedge tx_clk) begin : slot_check
     int           m;
+    int           edges;
     written_t     w;
     int           due;
     logic         change;
@@ -773,7 +799,15 @@ module tb_ingress;
       ref_quiet = 16;
       ref_run   = 0;
     end else begin
-      change = m >= 3 && ((rx_count[m-2] - rx_count[m-3]) % 2 != 0);
+      edges  = m >= 3 ? rx_count[m-2] - rx_count[m-3] : 0;
+      change = shows_change(edges);
+      if (edges == 2 || (edges == 0 && edges_last == 2))
+        even_run++;
+      else
+        even_run = 0;
+      if (even_run > even_most)
+        even_most = even_run;
+      edges_last = edges;
       if (change)
         ref_quiet = 0;
       else if (ref_quiet < quiet_limit)
@@ -1082,15 +1116,17 @@ module tb_ingress;
       fail("the clock stops did not all reset the port");
     if (ends_seen == 0)
       fail("no frame seen");
+    if (jitter != 0 && even_most < 2 * 16)
+      fail($sformatf("the jittered clock straddled the tx edges for %0d cycles at most", even_most));
     if (done_seen.size() != 0)
       fail($sformatf("%0d inject_done pulses without a take", done_seen.size()));
     if (!overrun && (takes != 15 || corrected_words != 6 || bad_words != 6 || inj_pending))
       fail($sformatf("injection: %0d takes, %0d corrected, %0d uncorrectable",
                      takes, corrected_words, bad_words));
 
-    $display("tb_ingress: rx period %0d fs, tx period %0d fs, SLOT_BITS %0d, break %s: %0d edges, %0d writes, %0d reads, %0d ends, %0d cuts, %0d takes, %0d corrected, %0d uncorrectable, %0d errors",
-             rx_period, tx_period, SLOT_BITS, break_mode, rx_edges, writes, reads, ends_seen, cuts,
-             takes, corrected_words, bad_words, errors);
+    $display("tb_ingress: rx period %0d fs, jitter %0d fs, tx period %0d fs, SLOT_BITS %0d, break %s: %0d edges, %0d writes, %0d reads, %0d ends, %0d cuts, %0d takes, %0d corrected, %0d uncorrectable, %0d straddled, %0d errors",
+             rx_period, jitter, tx_period, SLOT_BITS, break_mode, rx_edges, writes, reads, ends_seen, cuts,
+             takes, corrected_words, bad_words, even_most, errors);
     if (errors == 0)
       $display("RESULT: PASS");
     else
