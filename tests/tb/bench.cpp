@@ -399,12 +399,20 @@ void Bench::rx_init(RxSource& source, int feed) {
   source.next_time = avoid_tx_edge(rx_quarter_time(source, -1));
 }
 
-int64_t Bench::rx_quarter_time(const RxSource& source, int64_t quarter) const {
+int64_t Bench::rx_mean_time(const RxSource& source, int64_t quarter) const {
   __int128 numerator = static_cast<__int128>(quarter) * TX_PERIOD * 1000000000LL;
   __int128 denominator = static_cast<__int128>(4) * (1000000000LL + source.ppb);
   __int128 step = numerator >= 0 ? numerator / denominator
                                  : -((-numerator + denominator - 1) / denominator);
   return source.anchor + static_cast<int64_t>(step);
+}
+
+// Cycle jitter moves the four quarters of a cycle together, the data change
+// before its rising edge included, so the high time and the data's centring
+// stay as they are while the periods alternate long and short
+int64_t Bench::rx_quarter_time(const RxSource& source, int64_t quarter) const {
+  int64_t cycle = floor_div(quarter + 1, 4);
+  return rx_mean_time(source, quarter) + ((cycle & 1) ? source.jitter : -source.jitter);
 }
 
 void Bench::rx_event(RxSource& source) {
@@ -418,9 +426,10 @@ void Bench::rx_event(RxSource& source) {
       break;
     case 0: {
       if (source.ppb_pending) {
-        source.anchor = rx_quarter_time(source, source.quarter);
+        source.anchor = rx_mean_time(source, source.quarter);
         source.quarter = 0;
         source.ppb = source.pending_ppb;
+        source.jitter = source.pending_jitter;
         source.ppb_pending = false;
       }
       top_->rx_clk = static_cast<uint8_t>(top_->rx_clk | (1 << f));
@@ -1501,7 +1510,9 @@ void Bench::action_run(const Action& action) {
       read.has_expect = true;
       read.expect = static_cast<uint32_t>(action.get_int("expect", 0));
     }
-    spi_queue(std::move(read));
+    int64_t count = action.get_int("count", 1);
+    if (count < 1) throw std::runtime_error(action.where() + ": count must be at least 1");
+    for (int64_t n = 0; n < count; n++) spi_queue(read);
   } else if (verb == "hold") {
     host_write(action, reg::feed(static_cast<int>(action.word_int(0)), reg::HOLD),
                static_cast<uint32_t>(action.word_int(1)));
@@ -1512,7 +1523,11 @@ void Bench::action_run(const Action& action) {
   } else if (verb == "ppm") {
     int f = static_cast<int>(action.word_int(0));
     double ppm = std::stod(action.words.at(1));
+    int64_t jitter = action.get_time("jitter", 0);
+    if (jitter < 0 || jitter >= TX_PERIOD / 8)
+      throw std::runtime_error(action.where() + ": jitter must be below an eighth of the period");
     rx_[f].pending_ppb = static_cast<int64_t>(std::llround(ppm * 1000.0));
+    rx_[f].pending_jitter = jitter;
     rx_[f].ppb_pending = true;
   } else if (verb == "clock") {
     int f = static_cast<int>(action.word_int(0));

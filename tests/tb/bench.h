@@ -51,6 +51,8 @@ struct RxSource {
   int64_t ppb = 0;
   int64_t pending_ppb = 0;
   bool ppb_pending = false;
+  int64_t jitter = 0;
+  int64_t pending_jitter = 0;
   int64_t quarter = -1;
   int64_t next_time = NEVER;
   int64_t last_rise = -1;
@@ -180,6 +182,7 @@ class Bench {
 
   // receive sources
   void rx_init(RxSource& source, int feed);
+  int64_t rx_mean_time(const RxSource& source, int64_t quarter) const;
   int64_t rx_quarter_time(const RxSource& source, int64_t quarter) const;
   void rx_event(RxSource& source);
   void rx_next_cycle(RxSource& source);

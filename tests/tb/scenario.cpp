@@ -34,8 +34,9 @@
 //                                     from SCK rising edge BIT (1..56);
 //                                     force=1 lets CS_N fall while RESET_N
 //                                     is low or less than 100 ns high
-//   read ADDR [expect=VALUE] [after_link=PORT:K]
-//                                     every read is also compared with the
+//   read ADDR [expect=VALUE] [count=N] [after_link=PORT:K]
+//                                     N reads back to back; every read is
+//                                     also compared with the
 //                                     model for its read slot, which
 //                                     after_link places K slots after the
 //                                     port's next polled link change
@@ -53,7 +54,9 @@
 //                                     the value staged or, with none, CONFIG
 //   frames FEED count=N size=SPEC [gap=SPEC] [kind=KIND] [er_at=BYTE]
 //               [cut_at=BYTE cut_for=TIME] [idle_er=1] [preamble=N]
-//   ppm FEED VALUE                    receive clock offset from 125 MHz
+//   ppm FEED VALUE [jitter=TIME]      receive clock offset from 125 MHz;
+//                                     jitter puts the rising edges
+//                                     alternately TIME early and late
 //   clock FEED stop|start             stop after the next falling edge
 //   phy BUS ADDR up|down              PHY link state seen in BMSR
 //   mdio_read BUS PHY REG             host MDIO read, checked against the PHY
