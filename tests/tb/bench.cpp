@@ -38,6 +38,12 @@ constexpr int64_t MDC_PERIOD_MIN = 400 * NS;
 constexpr int64_t MDC_PULSE_MIN = 160 * NS;
 constexpr int64_t POR_OUTPUT_GRACE = 3;
 
+// The ingress port takes its arm as it reads the FIFO word, three slots
+// before the writer is presented with the symbol, and the descriptor queue
+// as it pushes, two slots after the END is presented
+constexpr int64_t FIFO_READ_AHEAD = 3;
+constexpr int64_t DESC_PUSH_LAG = 2;
+
 int64_t floor_div(int64_t a, int64_t b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
 
 uint16_t phy_default(int reg, int address) {
@@ -519,6 +525,14 @@ void Bench::rx_next_cycle(RxSource& source) {
         source.current = source.queue.front();
         source.queue.pop_front();
         FrameRecord& record = board_.frame(f, source.current);
+        if (record.planned_start >= 0) {
+          if (now_ == record.planned_start)
+            checks.pass("placement");
+          else
+            checks.fail("placement", "feed " + std::to_string(f) + " frame " + std::to_string(source.current) +
+                                         " starts at " + time_text(now_) + ", planned for " +
+                                         time_text(record.planned_start));
+        }
         if (ecc_pending_[f].first >= 0) {
           // The arm takes the first frame whose preamble starts after it is set
           if (now_ >= ecc_pending_[f].first) {
@@ -680,6 +694,12 @@ void Bench::spi_start() {
   }
   spi_times_.push_back(avoid_tx_edge(t + static_cast<int64_t>(bits) * spi_period_ + half));
   spi_step_ = 0;
+
+  if (spi_current_.plan >= 0 && spi_current_.write) {
+    TakePlan& plan = take_plans_[static_cast<size_t>(spi_current_.plan)];
+    plan.commit = slot_of(spi_times_[static_cast<size_t>(2 * bits - 1)]) + WRITE_COMMIT_LAG;
+    if (plan.frame >= 0) hold_frame(spi_current_.plan);
+  }
   spi_read_ = 0;
   spi_turnaround_ok_ = true;
 
@@ -758,7 +778,7 @@ void Bench::spi_event() {
       if (ambiguous)
         checks.fail("scenario", "line " + std::to_string(spi_current_.line) +
                                     ": RESET_N falls inside the uncertain part of a write's commit window");
-      if (commit) committed_write(now_, spi_current_.address, spi_current_.data);
+      if (commit) committed_write(now_, spi_current_.address, spi_current_.data, spi_current_.plan >= 0);
     }
   } else {
     top_->spi_sck = 0;
@@ -1090,9 +1110,26 @@ void Bench::lock_set(bool level) {
 // ----------------------------------------------------------------------------
 // Model
 // ----------------------------------------------------------------------------
-// A placed CONFIG write starts so that its last SCK rising edge falls in the
-// middle of the slot that makes the port see it in the slot wanted. The bus
-// must be free then, or the placement fails.
+// A placed write starts so that its last SCK rising edge falls in the middle
+// of the slot that gives the commit slot wanted. The bus must be free then, or
+// the placement fails.
+bool Bench::queue_exact_write(uint16_t address, uint32_t data, int64_t commit, int line, int plan) {
+  int64_t last_rise = slot_start(commit - WRITE_COMMIT_LAG) + TX_PERIOD / 2;
+  int64_t start = last_rise - spi_period_ / 2 - 55 * spi_period_;
+  if (start <= now_ || spi_active_ || !spi_queue_.empty()) return false;
+  SpiTransaction write;
+  write.write = true;
+  write.address = address;
+  write.data = data;
+  write.not_before = start;
+  write.exact = true;
+  write.line = line;
+  write.plan = plan;
+  spi_queue(std::move(write));
+  return true;
+}
+
+// A placed CONFIG write makes the port see it in the slot wanted
 void Bench::place_writes(int64_t slot) {
   if (!model_) return;
   for (Placement& placement : placements_) {
@@ -1110,24 +1147,14 @@ void Bench::place_writes(int64_t slot) {
       if (change == INT64_MIN || change <= model_through_) continue;
       seen = change + placement.offset;
     }
-    int64_t last_rise = slot_start(seen - CONFIG_SEEN_LAG - WRITE_COMMIT_LAG) + TX_PERIOD / 2;
-    int64_t start = last_rise - spi_period_ / 2 - 55 * spi_period_;
     placement.queued = true;
-    if (start <= now_ || spi_active_ || !spi_queue_.empty()) {
+    if (!queue_exact_write(placement.address, placement.value, seen - CONFIG_SEEN_LAG, placement.line, -1)) {
       checks.fail(placement.after_link ? "placement" : "settle",
                   "line " + std::to_string(placement.line) + ": port " + std::to_string(placement.port) +
                                 " write cannot be placed for slot " + std::to_string(seen) + " in slot " +
                                 std::to_string(slot));
       continue;
     }
-    SpiTransaction write;
-    write.write = true;
-    write.address = placement.address;
-    write.data = placement.value;
-    write.not_before = start;
-    write.exact = true;
-    write.line = placement.line;
-    spi_queue(std::move(write));
     if (placement.after_link)
       checks.pass("placement");
     else
@@ -1334,6 +1361,13 @@ void Bench::action_frames(const Action& action) {
     int index = board_.add_frame(f, record);
     if (static_cast<uint32_t>(index) != record.seq) throw std::logic_error("frame numbering");
     rx_[f].queue.push_back(index);
+    if (n == 0 && held_plan_[f] >= 0) {
+      const int plan = held_plan_[f];
+      held_plan_[f] = -1;
+      take_plans_[plan].frame = index;
+      board_.frame(f, index).not_before = NEVER;
+      if (take_plans_[plan].commit != INT64_MIN) hold_frame(plan);
+    }
   }
 }
 
@@ -1347,9 +1381,10 @@ void Bench::host_write(const Action& action, uint16_t address, uint32_t data) {
   spi_queue(std::move(write));
 }
 
-void Bench::committed_write(int64_t last_rise, uint16_t address, uint32_t data) {
+void Bench::committed_write(int64_t last_rise, uint16_t address, uint32_t data, bool placed) {
   if (model_) model_->host_write(last_rise, address, data);
   int64_t commit = slot_of(last_rise) + WRITE_COMMIT_LAG;
+  if (address >= reg::ECC_INJECT && address <= reg::TAP_INJECT) arm_writes_[address] = {commit, data};
   release_.host_write(commit, address, data);
   if (address >= 0x0200 && address < 0x0300) {
     int port = (address - 0x0200) / 8;
@@ -1373,7 +1408,7 @@ void Bench::committed_write(int64_t last_rise, uint16_t address, uint32_t data) 
   } else if (address == reg::DESC_INJECT && (data & 1)) {
     desc_pending_[(data >> 1) & 1] = {slot_start(commit), data};
   } else if (address == reg::HISTORY_INJECT && (data & 1)) {
-    board_.history_arm(commit, data);
+    board_.history_arm(commit, data, placed);
   } else if (address == reg::TAP_INJECT && (data & 1)) {
     board_.tap_arm(commit, (data >> 1) & 0x1F);
   } else if (address == reg::STATUS && (data & reg::STATUS_LAUNCH_ERROR)) {
@@ -1601,7 +1636,7 @@ void Bench::action_run(const Action& action) {
                      (static_cast<uint32_t>(action.word_int(2) & 0x7F) << 10);
     if (action.words.size() > 3)
       value |= (static_cast<uint32_t>(action.word_int(3) & 0x7F) << 17) | (1u << 24);
-    host_write(action, reg::ECC_INJECT, value);
+    inject_write(action, reg::ECC_INJECT, value);
   } else if (verb.rfind("inject_", 0) == 0) {
     action_inject(action);
   } else if (verb == "clear_launch_error") {
@@ -1677,20 +1712,146 @@ void Bench::action_inject(const Action& action) {
   if (verb == "inject_history") {
     uint32_t value = 1u | (field(0, PORTS, "port") << 1) | (field(1, FEEDS, "feed") << 6) |
                      (field(2, 2048, "symbol index") << 7) | bits(3, 5, 18, 23, 28);
-    host_write(action, reg::HISTORY_INJECT, value);
+    inject_write(action, reg::HISTORY_INJECT, value);
   } else if (verb == "inject_ingress") {
     uint32_t value = 1u | (field(0, FEEDS, "feed") << 1) | (field(1, 2048, "symbol index") << 2) |
                      bits(2, 6, 13, 19, 25);
-    host_write(action, reg::INGRESS_INJECT, value);
+    inject_write(action, reg::INGRESS_INJECT, value);
   } else if (verb == "inject_desc") {
     uint32_t value = 1u | (field(0, FEEDS, "feed") << 1) | bits(1, 6, 2, 8, 14);
-    host_write(action, reg::DESC_INJECT, value);
+    inject_write(action, reg::DESC_INJECT, value);
   } else if (verb == "inject_tap") {
     if (action.words.size() != 1) throw std::runtime_error(action.where() + ": needs exactly one port");
-    host_write(action, reg::TAP_INJECT, 1u | (field(0, PORTS, "port") << 1));
+    inject_write(action, reg::TAP_INJECT, 1u | (field(0, PORTS, "port") << 1));
   } else {
     throw std::runtime_error(action.where() + ": unknown injection");
   }
+}
+
+// ----------------------------------------------------------------------------
+// Injection writes placed against a take
+// ----------------------------------------------------------------------------
+void Bench::inject_write(const Action& action, uint16_t address, uint32_t data) {
+  if (!action.has("after_take")) {
+    host_write(action, address, data);
+    return;
+  }
+  TakePlan plan;
+  plan.address = address;
+  plan.value = data;
+  plan.offset = action.get_int("after_take", 1);
+  plan.line = action.line;
+  if (plan.offset < 1) throw std::runtime_error(action.where() + ": after_take must be at least 1");
+  if (address == reg::HISTORY_INJECT)
+    plan.feed = static_cast<int>((data >> 6) & 1);
+  else if (address == reg::TAP_INJECT)
+    plan.feed = static_cast<int>((desired_config_[(data >> 1) & 31] >> 1) & 1);
+  else
+    plan.feed = static_cast<int>((data >> 1) & 1);
+  const int index = static_cast<int>(take_plans_.size());
+  take_plans_.push_back(plan);
+
+  if (address == reg::HISTORY_INJECT || address == reg::TAP_INJECT) {
+    place_after_take(index);
+    return;
+  }
+  if (held_plan_[plan.feed] >= 0)
+    throw std::runtime_error(action.where() + ": the feed already waits for a frame to hold");
+  held_plan_[plan.feed] = index;
+  host_write(action, address, data);
+  spi_queue_.back().plan = index;
+}
+
+int64_t Bench::rx_event_time(const RxSource& source, int64_t quarter) const {
+  return avoid_tx_edge(rx_quarter_time(source, quarter));
+}
+
+// Slot in which the unit named by the register takes its arm from a frame
+// whose first preamble byte is driven in quarter `first`. Byte k of the
+// burst is sampled at the rising edge of quarter first + 1 + 4k, and frame
+// symbol i, the END being symbol L, is written FIFO_WRITE_LAG edges after
+// byte i.
+int64_t Bench::ingress_take(uint16_t address, const RxSource& source, const FrameRecord& record,
+                            int64_t first) const {
+  const int64_t data = first + 1 + 4 * (record.preamble + 1);
+  const int64_t last = address == reg::DESC_INJECT ? record.length : 0;
+  int64_t slot = INT64_MIN / 2;
+  int64_t first_slot = 0;
+  for (int64_t i = 0; i <= last; i++) {
+    slot = std::max(slot_of(rx_event_time(source, data + 4 * (i + TB_FIFO_WRITE_LAG))) + TB_FIFO_READ_LAG, slot + 1);
+    if (i == 0) first_slot = slot;
+  }
+  if (address == reg::ECC_INJECT) return first_slot;
+  if (address == reg::INGRESS_INJECT) return first_slot - FIFO_READ_AHEAD;
+  return slot + DESC_PUSH_LAG;
+}
+
+// Starts the held frame in the receive cycle that makes its unit take the
+// arm `offset` slots before the write takes effect
+void Bench::hold_frame(int plan_index) {
+  TakePlan& plan = take_plans_[static_cast<size_t>(plan_index)];
+  RxSource& source = rx_[plan.feed];
+  FrameRecord& record = board_.frame(plan.feed, plan.frame);
+  const int64_t target = plan.commit - plan.offset;
+  auto fail = [&](const std::string& why) {
+    checks.fail("placement", "line " + std::to_string(plan.line) + ": " + why);
+    record.not_before = now_;
+  };
+  if (source.ppb_pending || !source.running || source.state != RxSource::State::IDLE || source.current >= 0 ||
+      source.queue.empty() || source.queue.front() != plan.frame)
+    return fail("feed " + std::to_string(plan.feed) + " is not idle with the held frame next");
+
+  const int64_t first = source.quarter + ((3 - source.quarter % 4) + 4) % 4;
+  for (int64_t start = first;; start += 4) {
+    const int64_t take = ingress_take(plan.address, source, record, start);
+    if (take == target) {
+      record.not_before = rx_event_time(source, start);
+      record.planned_start = record.not_before;
+      return;
+    }
+    if (take > target) return fail("no receive cycle gives a take in slot " + std::to_string(target));
+  }
+}
+
+// Places the write against the take of the last frame of the feed that has
+// ended at the pins. HISTORY_INJECT is taken when the frame's sof reaches the
+// port. TAP_INJECT is taken by a load in the first slot after the frame that
+// the port sends while it sees the arm, and that load sees the register as
+// it was CONFIG_SEEN_LAG slots before, which is the slot of the take.
+void Bench::place_after_take(int plan_index) {
+  TakePlan& plan = take_plans_[static_cast<size_t>(plan_index)];
+  auto fail = [&](const std::string& why) {
+    checks.fail("placement", "line " + std::to_string(plan.line) + ": " + why);
+  };
+  int frame = -1;
+  for (int n = board_.frame_count(plan.feed) - 1; n >= 0 && frame < 0; n--)
+    if (board_.frame(plan.feed, n).t_stamp >= 0) frame = n;
+  const auto armed = arm_writes_.find(plan.address);
+  if (frame < 0 || armed == arm_writes_.end() || !(armed->second.second & 1))
+    return fail("no ended frame or no arm to follow");
+
+  FrameRecord& record = board_.frame(plan.feed, frame);
+  const int64_t release = board_.stamp_slot(record.t_stamp) + board_.hold_now(plan.feed);
+  const int64_t arm_commit = armed->second.first;
+  record.planned_release = release;
+  int64_t take = 0;
+  if (plan.address == reg::HISTORY_INJECT) {
+    take = release - TB_TAP_SPAN - TB_PORT_LATENCY;
+    if (arm_commit > take) return fail("the frame reaches the port before its arm takes effect");
+  } else {
+    const uint32_t port = (plan.value >> 1) & 31;
+    const int64_t launch = release - ((desired_config_[port] >> 8) & 0xFF);
+    const int64_t idle = launch + TB_PREAMBLE_SLOTS + record.length;
+    take = idle + 1 - CONFIG_SEEN_LAG;
+    if (((armed->second.second >> 1) & 31) != port || arm_commit + CONFIG_SEEN_LAG < launch ||
+        arm_commit + CONFIG_SEEN_LAG > idle)
+      return fail("port " + std::to_string(port) + " does not see its arm while it sends frame " +
+                  std::to_string(frame));
+  }
+
+  plan.commit = take + plan.offset;
+  if (!queue_exact_write(plan.address, plan.value, plan.commit, plan.line, plan_index))
+    fail("write cannot be placed for slot " + std::to_string(plan.commit));
 }
 
 // ----------------------------------------------------------------------------
@@ -1834,6 +1995,18 @@ void Bench::finish() {
                   "line " + std::to_string(placement.line) + ": port " + std::to_string(placement.port) +
                       (placement.after_link ? " had no polled link change to follow"
                                             : " never had a load to follow"));
+  for (int f = 0; f < FEEDS; f++)
+    for (int n = 0; n < board_.frame_count(f); n++) {
+      const FrameRecord& record = board_.frame(f, n);
+      if (record.planned_release == INT64_MIN) continue;
+      const int64_t release = record.candidates.empty() ? INT64_MIN : record.candidates.front();
+      if (release == record.planned_release)
+        checks.pass("placement");
+      else
+        checks.fail("placement", "feed " + std::to_string(f) + " frame " + std::to_string(n) + " released in slot " +
+                                     std::to_string(release) + ", placed against " +
+                                     std::to_string(record.planned_release));
+    }
   for (int port : placed_ports_) {
     if (model_ && model_->settle_holds(port) > 0)
       checks.pass("settle");

@@ -93,6 +93,7 @@ struct SpiTransaction {
   bool has_expect = false;
   uint32_t expect = 0;
   int line = 0;
+  int plan = -1;
   std::function<void(uint32_t value, bool clean)> done;
 };
 
@@ -214,6 +215,7 @@ class Bench {
   void model_flush(int64_t through_slot);
   void model_new();
   void read_compare(bool clean);
+  bool queue_exact_write(uint16_t address, uint32_t data, int64_t commit, int line, int plan);
   void place_writes(int64_t slot);
   void place_reads(int64_t slot);
 
@@ -223,10 +225,17 @@ class Bench {
   void action_port(const Action& action);
   void action_frames(const Action& action);
   void host_write(const Action& action, uint16_t address, uint32_t data);
-  void committed_write(int64_t last_rise, uint16_t address, uint32_t data);
+  void committed_write(int64_t last_rise, uint16_t address, uint32_t data, bool placed);
   void start_dump(bool closing_only);
   static std::vector<uint16_t> with_high_words(const std::vector<uint16_t>& addresses);
   void action_inject(const Action& action);
+  void inject_write(const Action& action, uint16_t address, uint32_t data);
+
+  // injection writes placed against the take of the arm before them
+  int64_t rx_event_time(const RxSource& source, int64_t quarter) const;
+  int64_t ingress_take(uint16_t address, const RxSource& source, const FrameRecord& record, int64_t first) const;
+  void hold_frame(int plan_index);
+  void place_after_take(int plan_index);
   int64_t link_change_after(int port, int64_t from) const;
   void finish();
 
@@ -318,6 +327,20 @@ class Bench {
   std::vector<Placement> read_placements_;
   std::vector<int> placed_ports_;
   std::vector<std::pair<int64_t, std::tuple<int, bool>>> link_plan_;
+
+  // Injection writes placed against the take of the arm before them
+  struct TakePlan {
+    uint16_t address;
+    uint32_t value;
+    int feed;
+    int64_t offset;
+    int line;
+    int frame = -1;
+    int64_t commit = INT64_MIN;
+  };
+  std::vector<TakePlan> take_plans_;
+  std::array<int, FEEDS> held_plan_{{-1, -1}};
+  std::map<uint16_t, std::pair<int64_t, uint32_t>> arm_writes_;
 
   // scenario
   size_t next_action_ = 0;

@@ -70,6 +70,10 @@
 //                                     INDEX of the feed's next frame
 //   inject_desc FEED BIT_A [BIT_B]    flip bits of the feed's next descriptor
 //   inject_tap PORT                   launch the port's next frame one slot late
+//   after_take=D                      on ecc and inject_*: the write takes
+//                                     effect D (1 or more) slots after its
+//                                     unit takes the arm written before it
+//                                     (see below)
 //   clear_launch_error                write 1 to STATUS bit 3
 //   snapshot [clear|only_clear]       SNAPSHOT write: 1 takes a snapshot,
 //                                     clear also sets bit 1, only_clear
@@ -103,6 +107,17 @@
 // A size SPEC is a comma list of items, each "N" or "A..B" (uniform random),
 // optionally followed by "*R" to repeat it R times; the list is cycled.
 // KIND is good, fcs, runt, oversize, rxer, badpre or cut.
+//
+// The writer, the ingress FIFO and the descriptor queue take an ECC_INJECT,
+// INGRESS_INJECT or DESC_INJECT arm from a frame. With after_take, the next
+// frame queued on the feed is held until the write's commit slot is known,
+// and then started in the receive cycle that makes its unit take the earlier
+// arm D slots before. HISTORY_INJECT and TAP_INJECT are taken from the
+// release of the feed's last frame ended at the pins, when its sof reaches
+// the port input or by the port's first load after sending it, so the write
+// is placed against that release, which must not be late. The load of a
+// TAP_INJECT sees the register as it was CONFIG_SEEN_LAG slots earlier, and
+// that slot counts as the take.
 //
 // ============================================================================
 

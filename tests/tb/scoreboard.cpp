@@ -186,7 +186,7 @@ void Scoreboard::ecc_arm(int64_t t_commit, int feed, uint32_t value) {
 
 void Scoreboard::late_max_clear(int64_t slot, int feed) { late_max_clears_[feed].push_back(slot); }
 
-void Scoreboard::history_arm(int64_t slot, uint32_t value) {
+void Scoreboard::history_arm(int64_t slot, uint32_t value, bool exact) {
   int port = (value >> 1) & 0x1F;
   uint32_t mask = 0;
   int bit_a = (value >> 18) & 0x1F;
@@ -194,7 +194,7 @@ void Scoreboard::history_arm(int64_t slot, uint32_t value) {
   if (bit_a < HISTORY_BITS) mask ^= 1u << bit_a;
   if (((value >> 28) & 1) && bit_b < HISTORY_BITS) mask ^= 1u << bit_b;
   history_arms_.push_back({slot, port, static_cast<int>((value >> 6) & 1),
-                           static_cast<int>((value >> 7) & 0x7FF), mask, false});
+                           static_cast<int>((value >> 7) & 0x7FF), mask, false, exact});
 }
 
 void Scoreboard::tap_arm(int64_t slot, int port) { tap_arms_[port].push_back(slot); }
@@ -440,12 +440,13 @@ void Scoreboard::history_effect(const Launch& launch, int feed, int index, int64
     arm.used = true;
     if (earlier) continue;
 
-    // A later write before the arm is taken replaces it
+    // A later write before the arm is taken replaces it. A write placed
+    // against the take arms again from the slot of the take on.
     if (i + 1 < history_arms_.size()) {
-      int64_t next = history_arms_[i + 1].slot;
-      if (std::llabs(next - input) <= INJECT_MARGIN)
+      const HistoryArm& next = history_arms_[i + 1];
+      if (!next.exact && std::llabs(next.slot - input) <= INJECT_MARGIN)
         checks.fail("scenario", "HISTORY_INJECT written as its previous arm is taken");
-      if (next <= input) continue;
+      if (next.exact ? next.slot < input : next.slot <= input) continue;
     }
     if (__builtin_popcount(arm.mask) != 2) return;
 

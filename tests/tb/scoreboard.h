@@ -39,6 +39,11 @@ struct FrameRecord {
   bool cut = false;
   bool optional = false;
 
+  // receive cycle that starts the preamble, and release slot, where an
+  // injection write was placed against them
+  int64_t planned_start = -1;
+  int64_t planned_release = INT64_MIN;
+
   int ecc = 0;
   int ecc_word = 0;
   int ecc_bit_a = 0;
@@ -109,7 +114,7 @@ class Scoreboard {
   void mdio_link(int64_t slot, int port, bool up);
   void hold_write(int64_t slot, int feed, uint32_t value);
   void ecc_arm(int64_t t_commit, int feed, uint32_t value);
-  void history_arm(int64_t slot, uint32_t value);
+  void history_arm(int64_t slot, uint32_t value, bool exact = false);
   void tap_arm(int64_t slot, int port);
   void status_clear(int64_t slot);
   void late_max_clear(int64_t slot, int feed);
@@ -146,6 +151,7 @@ class Scoreboard {
     int index;
     uint32_t mask;
     bool used;
+    bool exact;
   };
 
   bool identify(const std::vector<uint8_t>& bytes, int& feed, int& index) const;
