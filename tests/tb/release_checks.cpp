@@ -40,6 +40,7 @@ std::string port_text(int port) { return "port " + std::to_string(port); }
 void ReleaseChecks::power_on(int64_t origin_time) {
   intervals_.push_back(Interval{origin_time, INT64_MAX});
   snapshot_request_ = INT64_MIN;
+  commit_request_ = INT64_MIN;
   config_.fill(0);
   staged_.fill(0);
   is_staged_.fill(false);
@@ -65,6 +66,7 @@ void ReleaseChecks::host_write(int64_t commit_slot, uint16_t address, uint32_t d
   if (address == reg::SNAPSHOT && (data & 1)) {
     snapshot_request_ = commit_slot;
   } else if (address == reg::COMMIT && (data & 1)) {
+    commit_request_ = commit_slot;
     commit_taken(commit_slot);
   } else if (address >= 0x0200 && address < 0x0300 && (address - 0x0200) % 8 == reg::CONFIG) {
     int port = (address - 0x0200) / 8;
@@ -142,6 +144,13 @@ bool ReleaseChecks::action(const Action& action, int64_t slot) {
   }
   if (action.verb == "commit_check") {
     commit_judge(action, slot);
+    return true;
+  }
+  if (action.verb == "commit_wait") {
+    CommitWait wait;
+    wait.line = action.line;
+    waits_.push_back(wait);
+    commit_poll(waits_.size() - 1);
     return true;
   }
   return false;
@@ -628,11 +637,55 @@ void ReleaseChecks::commit_judge(const Action& action, int64_t slot) {
     checks.fail("commit.align", where + "no two committed ports share a boundary to compare");
 }
 
-// Later actions wait for the window reads, so that the next request cannot
-// complete while they run
+// COMMIT is read until bit 0 clears. A read that still shows the commit in
+// progress from the completion bound on fails, and so does the refused bit,
+// which a scenario clears before a request that it checks.
+void ReleaseChecks::commit_poll(size_t index) {
+  read_(reg::COMMIT, waits_[index].line, [this, index](uint32_t value, bool clean, int64_t read_slot) {
+    CommitWait& wait = waits_[index];
+    wait.polls++;
+    if (wait.polls == 1) {
+      wait.request = commit_request_;
+      if (wait.request == INT64_MIN) {
+        checks.fail("scenario", "line " + std::to_string(wait.line) + ": no COMMIT write since the last power-on reset");
+        wait.finished = true;
+        return;
+      }
+    }
+    const std::string where = "line " + std::to_string(wait.line) + ": COMMIT of slot " + std::to_string(wait.request);
+    if (clean && (value & 2)) {
+      checks.fail("commit.bound", where + " reads " + hex(value) + " at read slot " + std::to_string(read_slot) +
+                                      ", a write was refused");
+      wait.finished = true;
+      return;
+    }
+    if (clean && !(value & 1)) {
+      checks.pass("commit.bound");
+      wait.finished = true;
+      return;
+    }
+    if (clean && read_slot >= wait.request + COMPLETION_BOUND) {
+      checks.fail("commit.bound", where + " still in progress at read slot " + std::to_string(read_slot) +
+                                      ", bound " + std::to_string(wait.request + COMPLETION_BOUND));
+      wait.finished = true;
+      return;
+    }
+    if (wait.polls >= MAX_POLLS) {
+      checks.fail("commit.bound", where + " not complete after " + std::to_string(wait.polls) + " reads of COMMIT");
+      wait.finished = true;
+      return;
+    }
+    commit_poll(index);
+  });
+}
+
+// Later actions wait for the window and COMMIT reads, so that the next
+// request cannot complete while they run
 bool ReleaseChecks::busy() const {
   for (const Snapshot& snap : snapshots_)
     if (!snap.finished) return true;
+  for (const CommitWait& wait : waits_)
+    if (!wait.finished) return true;
   return false;
 }
 
@@ -640,6 +693,9 @@ bool ReleaseChecks::busy() const {
 // End of run
 // ----------------------------------------------------------------------------
 void ReleaseChecks::finish() {
+  for (const CommitWait& wait : waits_)
+    if (!wait.finished)
+      checks.fail("commit.bound", "line " + std::to_string(wait.line) + ": the COMMIT reads never finished");
   for (size_t i = 0; i < snapshots_.size(); i++) {
     const Snapshot& snap = snapshots_[i];
     if (!snap.finished)

@@ -104,6 +104,13 @@ class ReleaseChecks {
     uint32_t value;
   };
 
+  struct CommitWait {
+    int line = 0;
+    int64_t request = INT64_MIN;
+    int polls = 0;
+    bool finished = false;
+  };
+
   // snapshot equality
   void snapshot_start(const Action& action);
   void snapshot_poll(size_t index);
@@ -118,6 +125,7 @@ class ReleaseChecks {
   // commit alignment
   void commit_taken(int64_t slot);
   void commit_judge(const Action& action, int64_t slot);
+  void commit_poll(size_t index);
 
   std::vector<int> port_range(const std::string& text, const Action& action) const;
 
@@ -138,6 +146,8 @@ class ReleaseChecks {
   std::array<bool, PORTS> is_staged_{};
   std::vector<Commit> commits_;
   std::vector<Settle> settles_;
+  int64_t commit_request_ = INT64_MIN;
+  std::vector<CommitWait> waits_;
 };
 
 }  // namespace tb

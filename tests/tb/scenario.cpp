@@ -89,6 +89,11 @@
 //                                     at the same frames, judged at the pins;
 //                                     a late port may do either one frame
 //                                     after its peers
+//   commit_wait                       read COMMIT until the last COMMIT write
+//                                     completes; a read that shows it in
+//                                     progress from the completion bound on,
+//                                     or shows a refused write, fails; later
+//                                     actions wait as for snapshot_check
 //   reads feeds|ports|all [count=N]   read the feed registers, the counters
 //                                     and STATE of every port, or both, with
 //                                     STATUS and the injection registers, N
@@ -226,7 +231,7 @@ bool load_scenario(const std::string& path, Scenario& scenario, std::string& err
                                       "frames", "ppm", "clock", "phy", "mdio_read",
                                       "mdio_write", "ecc", "inject_history", "inject_ingress",
                                       "inject_desc", "inject_tap", "clear_launch_error", "snapshot", "commit", "reads",
-                                      "snapshot_check", "commit_check", "dump", "end"};
+                                      "snapshot_check", "commit_check", "commit_wait", "dump", "end"};
   try {
     while (std::getline(in, text)) {
       line_number++;

@@ -19,6 +19,7 @@ constexpr int64_t FRAME_SLOTS = 8 + 64 + 12;
 constexpr int FRAMES = 40;
 constexpr int64_t FIRST_SOF = 10000;
 
+int cases_run = 0;
 int cases_failed = 0;
 
 // ----------------------------------------------------------------------------
@@ -90,6 +91,7 @@ struct Setup {
 
 void expect(const char* name, int64_t failed_before, bool should_fail) {
   const bool failed = checks.failed() > failed_before;
+  cases_run++;
   if (failed == should_fail) {
     std::printf("case %s: %s as expected\n", name, should_fail ? "fails" : "passes");
     return;
@@ -163,6 +165,24 @@ void commit_case(const char* name, int first_port_1, const std::string& late, bo
   expect(name, before, should_fail);
 }
 
+// COMMIT reads busy until slot complete and 0 from there, one read every
+// 330 slots after a request in slot 9,600
+void wait_case(const char* name, uint32_t busy, int64_t complete, bool should_fail) {
+  const int64_t before = checks.failed();
+  Setup setup;
+  int64_t read_slot = 9600;
+  setup.release.set_reader([&read_slot, busy, complete](uint16_t, int, ReadDone done) {
+    read_slot += 330;
+    done(read_slot < complete ? busy : 0, true, read_slot);
+  });
+  setup.release.host_write(9600, reg::COMMIT, 1);
+  Action action;
+  action.verb = "commit_wait";
+  setup.release.action(action, 9600);
+  setup.release.finish();
+  expect(name, before, should_fail);
+}
+
 }  // namespace
 
 int main() {
@@ -178,6 +198,10 @@ int main() {
   commit_case("commit-port-early", 5, "", true);
   commit_case("commit-port-late-allowed", 9, "1", false);
   commit_case("commit-port-two-late", 10, "1", true);
-  std::printf("%d of 12 release check cases as expected\n", 12 - cases_failed);
+  wait_case("commit-wait-good", 1, 9600 + 3000, false);
+  wait_case("commit-wait-hung", 1, INT64_MAX, true);
+  wait_case("commit-wait-late", 1, 9600 + COMPLETION_BOUND + 400, true);
+  wait_case("commit-wait-refused", 3, 9600 + 3000, true);
+  std::printf("%d of %d release check cases as expected\n", cases_run - cases_failed, cases_run);
   return cases_failed == 0 ? 0 : 1;
 }
