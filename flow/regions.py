@@ -16,12 +16,13 @@ from collections import Counter, defaultdict
 PORTS       = 32
 PORT_NAME   = re.compile(r"u_core\.gen_port\[(\d+)\]\.u_egress\.")
 PORT_PREFIX = "u_core.gen_port[%d].u_egress."
+COMMIT_PORT = re.compile(r"u_core\.u_registers\.commit\.g_port\[(\d+)\]\.")
 HISTORY     = PORT_PREFIX + "history.block"
 RTL_FILE    = re.compile(r"\brtl/(\w+)\.sv:")
 PORT_FILES  = {"egress_port", "ebr_simple_dual"}
 
 TILE_CELLS     = 8
-FILL           = float(os.environ.get("REGION_FILL", "0.60"))
+FILL           = float(os.environ.get("REGION_FILL", "0.75"))
 WIDTHS         = range(4, 14)
 REACH          = int(os.environ.get("REGION_REACH", "36"))
 CROWD_DISTANCE = 12
@@ -162,6 +163,7 @@ def passes_through(group, port):
 
 
 port_cells = defaultdict(list)
+host_cells = defaultdict(list)
 passed = []
 for group_root, group in sorted(members.items()):
     port = owner[group_root]
@@ -173,6 +175,50 @@ for group_root, group in sorted(members.items()):
     for name in group:
         if cells[name].type in PLACED_TYPES:
             port_cells[port].append(name)
+
+# The register file's flip-flops that drive a port's settings and injection
+# arms carry the port's net names, and the commit's logic of each port is in
+# its own generate block. Both go with the port, so that the settings reach
+# the port's rules over local routing. The counters of the port's events stay
+# with the register file's counter store, and logic whose output also feeds
+# another unit (the link state that the read multiplexer takes) stays free.
+host_groups = {}
+for group_root, group in sorted(members.items()):
+    found = owner[group_root]
+    if not isinstance(found, str) or not ("register_file" in found or "commit_control" in found):
+        continue
+    ports = set()
+    for name in group:
+        match = PORT_NAME.match(name) or COMMIT_PORT.match(name)
+        if match and not name.startswith(PORT_PREFIX % int(match.group(1)) + "ev_"):
+            ports.add(int(match.group(1)))
+    if len(ports) == 1:
+        host_groups[group_root] = ports.pop()
+
+
+def feeds_elsewhere(group_root, port):
+    for name in members[group_root]:
+        if cells[name].type != "TRELLIS_COMB":
+            continue
+        for net in driven_nets[name]:
+            for sink in net_cells[net]:
+                sink_root = root(sink)
+                if sink_root != group_root and owner[sink_root] != port and host_groups.get(sink_root) != port:
+                    return True
+    return False
+
+
+while True:
+    leaving = [r for r, port in host_groups.items() if feeds_elsewhere(r, port)]
+    if not leaving:
+        break
+    for group_root in leaving:
+        del host_groups[group_root]
+
+for group_root, port in sorted(host_groups.items()):
+    placed = [name for name in members[group_root] if cells[name].type in PLACED_TYPES]
+    host_cells[port] += placed
+    port_cells[port] += placed
 
 bel_location = {}
 plc_tiles = set()
@@ -212,9 +258,10 @@ if errors:
 # than twice as long as it is wide, within REACH of the site that the
 # floorplan gives its history RAM next to its pins. With the raw stage of
 # the port, the last ports of the right side found no rectangle within 30
-# tiles, and 34 is the least reach at which every port finds one (run 10). From half full upwards
-# the HeAP legaliser gave up on some seeds, while the static placer legalises
-# these ports at 60 % (run 09). Ports with the most RAMs of other ports nearby
+# tiles, and 34 is the least reach at which every port finds one (run 10).
+# With other logic held outside the rectangles, the static placer legalises
+# them at 75 %, which leaves the register file's read and counter trees
+# shorter paths between them than 60 % did (run 15). Ports with the most RAMs of other ports nearby
 # choose first. The rectangle with the shortest reach from the RAM to its far
 # corner plus its own span is taken, then the nearest, then the first by
 # position.
@@ -386,6 +433,7 @@ lines = ["%d split clusters, %d placed cells without owner, %d passing cells lef
          (split_clusters, sum(1 for n in cells if owner[root(n)] is None and cells[n].type in PLACED_TYPES),
           len(passed)),
          "%d write strobe cells in (%d,%d)-(%d,%d)" % ((len(strobe_cells),) + STROBE_REGION),
+         "%d register file and commit cells with their ports" % sum(len(v) for v in host_cells.values()),
          "%d and %d writer cells in (%d,%d)-(%d,%d) and (%d,%d)-(%d,%d)" %
          ((len(writer_cells[0]), len(writer_cells[1])) + WRITER_REGIONS[0] + WRITER_REGIONS[1]),
          "%4s %9s %19s %5s %5s %5s %5s %5s" % ("port", "RAM", "region", "comb", "ff", "tiles", "need", "reach")]
@@ -398,6 +446,38 @@ for p in range(PORTS):
     lines.append("%4d %9s %19s %5d %5d %5d %5d %5d" %
                  (p, "(%d,%d)" % ram_site[p], "(%d,%d)-(%d,%d)" % (x0, y0, x1, y1), comb, ff,
                   count(plc_sums, x0, y0, x1, y1), need, reach))
+
+# ----------------------------------------------------------------------------
+# Other logic
+# ----------------------------------------------------------------------------
+# The static placer spreads every cell without regard to regions and then
+# legalises slices and chains before single cells. Left free, the register
+# file's slices of release 1.2 took the rectangles' sites first, and a port
+# cell that then found no legal site in its rectangle stopped the legaliser
+# for good (run 14). Every other logic cell is therefore held outside the
+# rectangles of the ports and the writers. The write strobes fill a small part
+# of their rectangle, which other logic shares.
+boxes = [WRITER_REGIONS[0], WRITER_REGIONS[1]] + [regions[p][:4] for p in range(PORTS)]
+boxed_tiles = set()
+for x0, y0, x1, y1 in boxes:
+    boxed_tiles.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
+ctx.createRectangularRegion("outside", 0, 0, -1, -1)
+outside_bels = 0
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) in PLACED_TYPES:
+        loc = ctx.getBelLocation(bel)
+        if (loc.x, loc.y) not in boxed_tiles:
+            ctx.addBelToRegion("outside", bel)
+            outside_bels += 1
+constrained = set(writer_cells[0]) | set(writer_cells[1])
+for p in range(PORTS):
+    constrained.update(port_cells[p])
+outside_cells = [n for n in sorted(cells)
+                 if cells[n].type in PLACED_TYPES and n not in constrained and n not in strobe_cells]
+for cell in outside_cells:
+    ctx.constrainCellToRegion(cell, "outside")
+lines.insert(1, "%d other logic cells on %d sites outside %d rectangle tiles" %
+             (len(outside_cells), outside_bels, len(boxed_tiles)))
 
 # The rectangle of every constrained cell goes beside the report, so that the
 # placement can be checked against it after routing.

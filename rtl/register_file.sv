@@ -833,8 +833,8 @@ module register_file #(
   logic [4:1]                          zero;
   logic [4:1]                          forward;
   logic [4:1]                          forward_high;
-  logic [GROUPS-1:0]                   sweep_group;
-  logic [7:0]                          sweep_low;
+  logic [GROUPS-1:0]                   sweep_group, sweep_group_next;
+  logic [7:0]                          sweep_low, sweep_low_next;
   logic [GROUPS-1:0][PENDING_BITS-1:0] snap_group;
   logic [3:0][PENDING_BITS-1:0]        snap_quarter;
   logic [PENDING_BITS-1:0]             snap_4;
@@ -867,6 +867,13 @@ module register_file #(
   // The sweep's index is decoded in two halves, group of eight and place in
   // the group, and a pending count clears where both are set. A host read
   // clears nothing.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      sweep_group_next[g] = sweep[7:3] == 5'(g);
+    for (int k = 0; k < 8; k++)
+      sweep_low_next[k] = sweep[2:0] == 3'(k) && !host_counter;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep       <= '0;
@@ -880,10 +887,8 @@ module register_file #(
         if (sweep == 8'(COUNTERS - 1))
           first_pass <= 1'b0;
       end
-      for (int g = 0; g < GROUPS; g++)
-        sweep_group[g] <= sweep[7:3] == 5'(g);
-      for (int k = 0; k < 8; k++)
-        sweep_low[k] <= sweep[2:0] == 3'(k) && !host_counter;
+      sweep_group <= sweep_group_next;
+      sweep_low   <= sweep_low_next;
       valid <= {valid[7:1], 1'b1};
     end
 
@@ -925,24 +930,26 @@ module register_file #(
       logic [WIDTH-1:0] count, held;
       logic             visit, split;
 
-      assign visit = sweep_group[i / 8] && sweep_low[i % 8];
-
+      // The visit is decoded a cycle ahead into a flop of its own, and the
+      // copy clears through its data input, because a clear through the
+      // flops' reset put two LUTs and two crossings of the die in front of
+      // the reset pin at speed grade 7 (run 15)
       always_ff @(posedge clk)
         if (rst) begin
           count <= '0;
           split <= 1'b0;
+          visit <= 1'b0;
         end else begin
           count <= visit ? WIDTH'(amounts[i]) : count + WIDTH'(amounts[i]);
           split <= group_latch[GROUP] || (split && !visit);
+          visit <= sweep_group_next[i / 8] && sweep_low_next[i % 8];
         end
 
-      // The clear at a visit uses the flop's reset, so the copy needs no
-      // logic per bit
       always_ff @(posedge clk)
-        if (rst || (group_latch[GROUP] && visit))
+        if (rst)
           held <= '0;
         else if (group_latch[GROUP])
-          held <= count;
+          held <= count & {WIDTH{!visit}};
 
       assign pending[i] = PENDING_BITS'(count);
       assign frozen[i]  = {split, PENDING_BITS'(held)};
