@@ -118,6 +118,9 @@ struct Engine {
   void config_write(int port, int64_t commit, uint32_t value);
   void commit_take(int64_t slot);
   void commit_apply(Port& port, int64_t n);
+  void schedule_enable(Port& port);
+  void cancel_enable(Port& port);
+  void enable_after_start(Port& port, int64_t n, int64_t end);
   void notify_ports(int f, const StreamFrame& frame);
   void port_step(Port& port, int64_t slot);
   bool offset_set(Port& port, int64_t slot);

@@ -36,6 +36,10 @@ inline constexpr int64_t READ_SLOT_LAG = p::READ_SLOT_LAG;
 inline constexpr int64_t EPOCH_LEAD = p::EPOCH_LEAD;
 inline constexpr int64_t COMPLETE_LAG = p::COMPLETE_LAG;
 inline constexpr int64_t COMMIT_APPLY_LAG = p::COMMIT_APPLY_LAG;
+// Slots from the first idle pin slot after a frame to the first slot that is
+// ready for a delayed commit enable, whose rules then see it after
+// GAP_SLOTS idle pin slots
+inline constexpr int64_t QUIET_SLOTS = p::GAP_SLOTS - COMMIT_APPLY_LAG;
 
 // A launch error is counted, and STATUS bit 3 set, when the port has read
 // the second tag symbol and its event has reached the register file
@@ -374,12 +378,17 @@ struct Port {
   bool resync = false;
 
   // CONFIG and STAGE (bit 31 the staged flag) by slot, and the enable that
-  // a committed fall writes later, pending from enable_from to enable_at
+  // a committed remap or fall writes later, pending from enable_from to
+  // enable_at. It is set after enable_left more ready slots from
+  // enable_ready, a slot being ready when the port sent nothing in the two
+  // pin slots before it.
   std::vector<RegisterEntry> config_log{{NEVER, 0, false}};
   std::vector<RegisterEntry> stage_log{{NEVER, 0, false}};
   int64_t enable_from = NEVER;
   int64_t enable_at = NEVER;
   uint32_t enable_value = 0;
+  int64_t enable_ready = NEVER;
+  int64_t enable_left = 0;
 
   int64_t next = 0;
   int64_t next_event = 0;

@@ -729,20 +729,23 @@ void Engine::remove_input(Port& port, int64_t slot, uint32_t value) {
   port.inputs.erase(same);
 }
 
-// A direct write from the slot after a committed fall's first write to the
-// slot of its enable cancels the enable and takes effect itself.
+// A direct write or the take of the next COMMIT, taking effect from the
+// slot after a committed enable's first write to the slot of its enable,
+// cancels the enable.
+void Engine::cancel_enable(Port& port) {
+  remove_input(port, port.enable_at + p::CONFIG_SEEN_LAG, port.enable_value);
+  port.config_log.erase(std::find_if(port.config_log.begin(), port.config_log.end(), [&](const RegisterEntry& entry) {
+    return entry.slot == port.enable_at && entry.committed;
+  }));
+  config_changes.erase(std::find_if(config_changes.begin(), config_changes.end(), [&](const ConfigChange& change) {
+    return change.port == port.index && change.slot == port.enable_at;
+  }));
+  port.enable_at = NEVER;
+}
+
 void Engine::config_write(int index, int64_t commit, uint32_t value) {
   Port& port = port_list[index];
-  if (port.enable_at != NEVER && commit >= port.enable_from && commit <= port.enable_at) {
-    remove_input(port, port.enable_at + p::CONFIG_SEEN_LAG, port.enable_value);
-    port.config_log.erase(std::find_if(port.config_log.begin(), port.config_log.end(), [&](const RegisterEntry& entry) {
-      return entry.slot == port.enable_at && entry.committed;
-    }));
-    config_changes.erase(std::find_if(config_changes.begin(), config_changes.end(), [&](const ConfigChange& change) {
-      return change.port == index && change.slot == port.enable_at;
-    }));
-    port.enable_at = NEVER;
-  }
+  if (port.enable_at != NEVER && commit >= port.enable_from && commit <= port.enable_at) cancel_enable(port);
   log_value(port.config_log, commit, value, false);
   port_input(index, commit + p::CONFIG_SEEN_LAG, IN_CONFIG, value);
 }
@@ -753,6 +756,7 @@ void Engine::commit_take(int64_t slot) {
   const uint32_t members = requests[COMMIT].back().members;
   for (Port& port : port_list) {
     if (!((members >> port.index) & 1)) continue;
+    if (port.enable_at != NEVER && slot >= port.enable_from && slot <= port.enable_at) cancel_enable(port);
     const uint32_t value = (value_at(port.config_log, slot - 1) & 1) | (static_cast<uint32_t>(port.active_feed) << 1) |
                            (static_cast<uint32_t>(port.active_comp) << 8);
     log_value(port.config_log, slot, value, true);
@@ -764,19 +768,21 @@ void Engine::commit_take(int64_t slot) {
 // The commit event of a committing port in pin slot n writes the staged
 // value into CONFIG from slot n + 1, so that the rules see it from
 // n + COMMIT_APPLY_LAG, and clears the staged flag unless a STAGE write
-// takes effect in that slot. An enable or remap with a fall of D, judged
-// against CONFIG in slot n, is written with enable clear, and enable
-// follows from slot n + 1 + D.
+// takes effect in that slot. Judged against CONFIG in slot n, a remap, or an
+// enable with a fall of D, is written with enable clear. Enable follows in
+// the slot after the (D + 1)th ready slot from n, or from n +
+// COMMIT_APPLY_LAG for a remap.
 void Engine::commit_apply(Port& port, int64_t n) {
   const int64_t slot = n + COMMIT_APPLY_LAG - p::CONFIG_SEEN_LAG;
   const uint32_t stage = value_at(port.stage_log, n);
   const uint32_t old = value_at(port.config_log, n);
   const bool enable = stage & 1;
+  const bool old_enable = old & 1;
   const int feed = (stage >> 1) & 1;
   const int comp = (stage >> 8) & 0xFF;
   const int old_comp = (old >> 8) & 0xFF;
-  const bool opening = enable && (!(old & 1) || feed != static_cast<int>((old >> 1) & 1));
-  const bool delay = opening && comp < old_comp;
+  const bool remap = old_enable && feed != static_cast<int>((old >> 1) & 1);
+  const bool delay = enable && (remap || (!old_enable && comp < old_comp));
   const uint32_t value = (stage & 0xFF03) & ~(delay ? 1u : 0u);
   log_value(port.config_log, slot, value, true);
   port_input(port.index, slot + p::CONFIG_SEEN_LAG, IN_CONFIG, value);
@@ -787,17 +793,37 @@ void Engine::commit_apply(Port& port, int64_t n) {
   if (!restaged) log_value(port.stage_log, slot, stage & 0xFF03, true);
 
   if (!delay) return;
-  const int64_t at = slot + old_comp - comp;
-  const bool written = std::any_of(port.config_log.begin(), port.config_log.end(), [&](const RegisterEntry& entry) {
-    return !entry.committed && entry.slot > slot && entry.slot <= at;
-  });
-  if (written) return;
   port.enable_from = slot + 1;
-  port.enable_at = at;
   port.enable_value = value | 1;
+  port.enable_ready = std::max(remap ? n + COMMIT_APPLY_LAG : n, port.busy_end + QUIET_SLOTS);
+  port.enable_left = std::max(0, old_comp - comp);
+  schedule_enable(port);
+}
+
+void Engine::schedule_enable(Port& port) {
+  const int64_t at = port.enable_ready + port.enable_left + 1;
+  const bool written = std::any_of(port.config_log.begin(), port.config_log.end(), [&](const RegisterEntry& entry) {
+    return !entry.committed && entry.slot >= port.enable_from && entry.slot <= at;
+  });
+  if (written) {
+    port.enable_at = NEVER;
+    return;
+  }
+  port.enable_at = at;
   log_value(port.config_log, at, port.enable_value, true);
   port_input(port.index, at + p::CONFIG_SEEN_LAG, IN_CONFIG, port.enable_value);
   config_changes.push_back({at, port.index, port.enable_value});
+}
+
+// A frame that a committing port starts in pin slot n, before its enable is
+// decided, takes the ready slots up to n and makes the next one the third
+// slot after its last byte.
+void Engine::enable_after_start(Port& port, int64_t n, int64_t end) {
+  if (port.enable_at == NEVER || n >= port.enable_at - 1) return;
+  port.enable_left -= std::max<int64_t>(0, n - port.enable_ready + 1);
+  port.enable_ready = end + QUIET_SLOTS;
+  cancel_enable(port);
+  schedule_enable(port);
 }
 
 void Engine::request_flip(int kind, int feed, int64_t slot) {

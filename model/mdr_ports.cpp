@@ -358,6 +358,7 @@ const HistoryFlip* Engine::history_flip(const Port& port, int64_t x) const {
 Launch Engine::launch_frame(Port& port, int64_t n, const StreamFrame& frame) {
   port.busy_start = n;
   port.busy_end = n + frame.symbols;
+  enable_after_start(port, n, port.busy_end);
   ++port.sent;
   port.octets_sent += static_cast<uint64_t>(frame.symbols - p::PREAMBLE_SLOTS);
   if (port.offset && port.offset_return == FOREVER) port.offset_return = n + OFFSET_RETURN_LAG;

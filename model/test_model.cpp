@@ -2150,7 +2150,9 @@ void case_port_commit_fall() {
 // A STAGE write that takes effect in the slot of the event's CONFIG write
 // stays staged, and the event applies the value staged before it. A second
 // commit applies the new value. Port 9 is staged enabled at c = 0 and then
-// remapped to feed 1 at c = 50 in n + 1.
+// remapped to feed 1 at c = 50 in n + 1. The second commit writes the remap
+// with enable clear, and enable follows from n2 + APPLY + 1, because the
+// port has sent nothing.
 void case_port_commit_restage() {
   Harness harness(24, per_slot_engine);
   const int64_t take = 1000;
@@ -2163,12 +2165,14 @@ void case_port_commit_restage() {
   harness.write_at(second, p::REG_COMMIT, 1);
 
   std::map<int64_t, uint32_t> config, stage, commit;
-  probe_register(harness, config, port_reg(9, p::PORT_CONFIG), {n + 1, second + 1, n2, n2 + 1});
+  probe_register(harness, config, port_reg(9, p::PORT_CONFIG), {n + 1, second + 1, n2, n2 + 1, n2 + APPLY, n2 + APPLY + 1});
   probe_register(harness, stage, stage_reg(9), {n, n + 1, n2, n2 + 1});
   probe_register(harness, commit, p::REG_COMMIT, {n2 + DONE_LAG - 1, n2 + DONE_LAG});
   harness.run(n2 + 100);
 
-  check_values(config, {{n + 1, 0x0001}, {second + 1, 0x0001}, {n2, 0x0001}, {n2 + 1, 0x3203}}, "CONFIG 9");
+  check_values(config, {{n + 1, 0x0001}, {second + 1, 0x0001}, {n2, 0x0001}, {n2 + 1, 0x3202}, {n2 + APPLY, 0x3202},
+                        {n2 + APPLY + 1, 0x3203}},
+               "CONFIG 9");
   check_values(stage, {{n, 0x80000001u}, {n + 1, 0x80003203u}, {n2, 0x80003203u}, {n2 + 1, 0x3203}}, "STAGE 9");
   check_values(commit, {{n2 + DONE_LAG - 1, 1}, {n2 + DONE_LAG, 0}}, "COMMIT");
 }
@@ -2244,6 +2248,121 @@ void case_port_commit_enable() {
   check(slots.size() > 10 && slots.size() < starts.size(), "the commit point falls in the burst");
   harness.run(starts.back() + 600);
   for (int port = 0; port < 3; ++port) check_launches(harness, port, slots, wires, "committed enable");
+}
+
+// First slot of a committed enable that opens a port at c when its tap
+// reads stream slot y
+int64_t enable_slot(int64_t y, int c) { return y + p::TAP_SPAN + K - c - APPLY + 1; }
+
+// Launches of a port remapped from feed 1 to feed 0: feed 1's frames up to
+// `last` at c, then feed 0's frames from stream slot `from` on at c2
+void remap_launches(const std::vector<int64_t>& starts1, const Burst& burst1, size_t last, int c,
+                    const std::vector<int64_t>& starts0, const Burst& burst0, int64_t from, int c2,
+                    std::vector<int64_t>& slots, std::vector<std::vector<uint8_t>>& wires) {
+  for (size_t i = 0; i <= last; ++i) {
+    slots.push_back(starts1[i] + p::TAP_SPAN + K - c);
+    wires.push_back(burst1.wire[i]);
+  }
+  for (size_t i = 0; i < starts0.size(); ++i)
+    if (starts0[i] >= from) {
+      slots.push_back(starts0[i] + p::TAP_SPAN + K - c2);
+      wires.push_back(burst0.wire[i]);
+    }
+}
+
+// Ports 0, 1 and 2, open on feed 1 at c = 184, 24 and 0, are remapped by
+// one commit to feed 0 at c = 91 (a fall of 93), 24 and 50 (a rise of 50).
+// Feed 1 sends 1,522-byte frames and feed 0 64-byte frames, both at line
+// rate. Feed 1 advances 4 slots before the sof of its frame 2, so each port
+// starts frame 2 before its point and still sends it there. Each is written
+// its new value with enable clear and opens when its new tap reaches
+// y = e + 13, e being the stream slot of frame 2's last byte, or y + 50 for
+// the rise. Ports 0 and 1 start the first feed 0 frame at or after y.
+void case_port_commit_remap() {
+  Harness harness(24, per_slot_engine);
+  Line line0(0, PHASE, TX_PERIOD), line1(1, PHASE, TX_PERIOD);
+  const Burst burst0 = line_rate(line0, 80);
+  const Burst burst1 = line_rate(line1, 4, {}, 1522);
+  harness.lines = {&line0, &line1};
+  const int old_comps[] = {184, 24, 0};
+  const int new_comps[] = {91, 24, 50};
+  for (int port = 0; port < 3; ++port) {
+    harness.enable_port(20 + 2 * port, port, 1, old_comps[port]);
+    harness.write_at(40 + port, stage_reg(port), config_value(true, 0, broken() && port == 1 ? 23 : new_comps[port]));
+  }
+  std::vector<int64_t> starts0, starts1;
+  for (int64_t last : burst0.last) starts0.push_back(stream_x(line0, last));
+  for (int64_t last : burst1.last) starts1.push_back(stream_x(line1, last));
+  const int64_t symbols = p::PREAMBLE_SLOTS + 1522;
+  const int64_t take = starts1[2] - 4 - LEAD;
+  harness.write_at(take, p::REG_COMMIT, 1);
+  const int64_t flip = first_idle(take + LEAD, starts1, symbols);
+  check(flip == starts1[2] - 4, "feed 1 advances 4 slots before frame 2");
+  const int64_t y = starts1[2] + symbols - 1 + p::GAP_SLOTS + 1;
+
+  std::vector<std::map<int64_t, uint32_t>> config(3);
+  for (int port = 0; port < 3; ++port) {
+    const int64_t n = met_at(flip, old_comps[port]);
+    const int64_t at = enable_slot(y + std::max(0, new_comps[port] - old_comps[port]), new_comps[port]);
+    probe_register(harness, config[port], port_reg(port, p::PORT_CONFIG), {n + 1, at - 1, at});
+  }
+  harness.run(starts0.back() + 600);
+
+  for (int port = 0; port < 3; ++port) {
+    std::vector<int64_t> slots;
+    std::vector<std::vector<uint8_t>> wires;
+    const int rise = std::max(0, new_comps[port] - old_comps[port]);
+    remap_launches(starts1, burst1, 2, old_comps[port], starts0, burst0, y + rise, new_comps[port], slots, wires);
+    check_launches(harness, port, slots, wires, "remap after a frame at the point");
+    const int64_t n = met_at(flip, old_comps[port]);
+    const int64_t at = enable_slot(y + std::max(0, new_comps[port] - old_comps[port]), new_comps[port]);
+    const uint32_t value = config_value(false, 0, new_comps[port]);
+    check_values(config[port], {{n + 1, value}, {at - 1, value}, {at, value | 1}}, "CONFIG " + std::to_string(port));
+  }
+}
+
+// Ports 0 and 1, open on feed 1 at c = 184 and 24, are remapped to feed 0
+// at c = 91 and 24 while feed 1 is idle and feed 0 runs at line rate. The
+// ports send nothing at their point x, so each opens when its new tap
+// reaches y = x + APPLY. The commit is timed so that a feed 0 sof falls 5
+// slots after x: neither port starts that frame, and both start the next.
+void case_port_commit_remap_idle() {
+  Harness harness(24, per_slot_engine);
+  Line line0(0, PHASE, TX_PERIOD);
+  const Burst burst0 = line_rate(line0, 60);
+  harness.lines = {&line0};
+  const int old_comps[] = {184, 24};
+  const int new_comps[] = {91, 24};
+  for (int port = 0; port < 2; ++port) {
+    harness.enable_port(20 + 2 * port, port, 1, old_comps[port]);
+    harness.write_at(40 + port, stage_reg(port), config_value(true, 0, new_comps[port]));
+  }
+  std::vector<int64_t> starts0;
+  for (int64_t last : burst0.last) starts0.push_back(stream_x(line0, last));
+  const int64_t flip = starts0[20] - 5 - APPLY;
+  const int64_t take = flip - LEAD;
+  harness.write_at(broken() ? take - 6 : take, p::REG_COMMIT, 1);
+  const int64_t y = flip + 2 * APPLY;
+
+  std::vector<std::map<int64_t, uint32_t>> config(2);
+  for (int port = 0; port < 2; ++port) {
+    const int64_t at = enable_slot(y, new_comps[port]);
+    probe_register(harness, config[port], port_reg(port, p::PORT_CONFIG), {at - 1, at});
+  }
+  harness.run(starts0.back() + 600);
+
+  for (int port = 0; port < 2; ++port) {
+    std::vector<int64_t> slots;
+    std::vector<std::vector<uint8_t>> wires;
+    for (size_t i = 21; i < starts0.size(); ++i) {
+      slots.push_back(starts0[i] + p::TAP_SPAN + K - new_comps[port]);
+      wires.push_back(burst0.wire[i]);
+    }
+    check_launches(harness, port, slots, wires, "remap with nothing at the point");
+    const int64_t at = enable_slot(y, new_comps[port]);
+    const uint32_t value = config_value(false, 0, new_comps[port]);
+    check_values(config[port], {{at - 1, value}, {at, value | 1}}, "CONFIG " + std::to_string(port));
+  }
 }
 
 // ----------------------------------------------------------------------------
@@ -2442,6 +2561,8 @@ const Case CASES[] = {
     {"port-commit-restage", case_port_commit_restage},
     {"port-commit-enable", case_port_commit_enable},
     {"port-commit-rise", case_port_commit_rise},
+    {"port-commit-remap", case_port_commit_remap},
+    {"port-commit-remap-idle", case_port_commit_remap_idle},
     {"cross-port", case_cross_port},
     {"engines", case_engines},
     {"registers", case_registers},

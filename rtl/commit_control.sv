@@ -19,6 +19,7 @@ module commit_control (
   input  logic [31:0][7:0] port_comp,
   input  logic [31:0]      st_feed,
   input  logic [31:0][7:0] st_comp,
+  input  logic [31:0]      st_sending,
   output logic [31:0]      members,
   output logic [31:0]      commit_write,
   output logic [31:0]      commit_enable,
@@ -37,6 +38,17 @@ module commit_control (
     $error("commit_control writes CONFIG one slot after the event reaches it");
   end
 
+  // A delayed enable waits QUIET_SLOTS slots after the port's last byte, so
+  // that the rules see it after GAP_SLOTS idle pin slots. A remap also waits
+  // REMAP_HOLD slots after its event, until the sending bit of its last pin
+  // slot with the old settings is in.
+  localparam int QUIET_SLOTS = GAP_SLOTS - COMMIT_APPLY_LAG;
+  localparam int REMAP_HOLD  = COMMIT_APPLY_LAG - 1;
+
+  if (QUIET_SLOTS < 1 || REMAP_HOLD > 15) begin : g_hold_check
+    $error("commit_control hold counter does not fit the lags");
+  end
+
   // Take of a COMMIT, one copy per group of four ports
   // The take writes CONFIG one slot after it, so that the wide fan-out
   // starts from flops placed beside the ports.
@@ -53,11 +65,20 @@ module commit_control (
 
   for (genvar p = 0; p < 32; p++) begin : g_port
     logic       apply;
-    logic       opening;
+    logic       remap;
+    logic       fall;
     logic       delay;
+    logic       cancel;
     logic       waiting;
+    logic       sending;
+    logic [3:0] hold;
+    logic       ready;
+    logic       ready_next;
+    logic       early;
+    logic       early_q;
     logic [8:0] difference;
     logic [7:0] remaining;
+    logic       counted;
     logic       due;
 
     // Staged value
@@ -80,27 +101,54 @@ module commit_control (
     always_ff @(posedge clk)
       apply <= ev_commit[p] && members[p] && !done[p] && !rst;
 
-    // An enable or remap with a fall of D is written with enable clear, and
-    // enable follows D slots later. A direct write in between cancels it.
-    // The enable is decided a cycle ahead, so that it starts from a flop:
-    // at the event for D = 1, and otherwise when the count, loaded with D,
-    // reaches 2.
-    assign opening    = stage_enable[p] && (!port_enable[p] || stage_feed[p] != port_feed[p]);
-    assign delay      = opening && stage_comp[p] < port_comp[p];
+    // Delayed enable
+    // A remap, or an enable with a fall of D, is written with enable clear,
+    // and enable is set in the (D + 1)th ready slot from the event, a slot
+    // being ready when the port sent nothing in the two pin slots before it.
+    // The count ends at 1 instead of 0 when the event's own slot was ready.
+    // due is decided a slot ahead, so that enable_set starts from a flop.
+    assign remap      = port_enable[p] && stage_feed[p] != port_feed[p];
+    assign fall       = stage_comp[p] < port_comp[p];
+    assign delay      = stage_enable[p] && (remap || (!port_enable[p] && fall));
+    assign cancel     = config_write[p] || (take_q[p / 4] && members[p]);
+    assign ready_next = !(apply && remap) && !sending && hold <= 4'd1;
+    assign early      = ready && !remap;
     assign difference = {1'b0, port_comp[p]} - {1'b0, stage_comp[p]};
+    assign counted    = remaining == {6'd0, early_q && ready, early_q != ready};
+
+    // Pin slot of this slot, and hold == 0
+    always_ff @(posedge clk)
+      if (rst) begin
+        sending <= 1'b0;
+        hold    <= '0;
+        ready   <= 1'b1;
+      end else begin
+        sending <= st_sending[p];
+        ready   <= ready_next;
+        if (apply && remap)
+          hold <= 4'(REMAP_HOLD);
+        else if (sending)
+          hold <= 4'(QUIET_SLOTS);
+        else if (!ready)
+          hold <= hold - 4'd1;
+      end
 
     always_ff @(posedge clk) begin
-      remaining <= apply ? difference[7:0] : remaining - 8'd1;
+      remaining <= apply ? (fall ? difference[7:0] : 8'd0) : remaining - {7'd0, ready};
+      if (apply)
+        early_q <= early;
       if (rst) begin
         waiting <= 1'b0;
         due     <= 1'b0;
       end else begin
         if (apply)
           waiting <= delay;
-        else if (config_write[p] || due)
+        else if (cancel || due)
           waiting <= 1'b0;
-        due <= apply ? opening && difference == 9'd1
-                     : waiting && !config_write[p] && !due && remaining == 8'd2;
+        // At the event only an enable with D = 1 can be due, and then the
+        // port is closed and the slot ready
+        due <= apply ? stage_enable[p] && !port_enable[p] && ready && !sending && difference == 9'd1
+                     : waiting && !cancel && !due && !sending && hold <= 4'd1 && counted;
       end
     end
 

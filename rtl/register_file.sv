@@ -576,6 +576,7 @@ module register_file #(
     .port_comp     (port_comp),
     .st_feed       (st_feed),
     .st_comp       (st_comp),
+    .st_sending    (st_sending),
     .members       (members[1]),
     .commit_write  (commit_write),
     .commit_enable (commit_enable),

@@ -395,7 +395,9 @@ module host_tb;
   logic [31:0]      sh_staged, sh_stage_enable, sh_stage_feed;
   logic [7:0]       sh_stage_comp [32];
   logic [31:0]      sh_members, sh_done, sh_apply, sh_waiting;
-  int               sh_remaining [32];
+  logic [31:0]      sh_sent [3];
+  int               sh_left [32];
+  longint           sh_ready_from [32];
   bit               sh_take_q, sh_busy;
   logic [1:0]       sh_flipped;
   int               sh_ready_in;
@@ -434,6 +436,7 @@ module host_tb;
     sh_done         = '0;
     sh_apply        = '0;
     sh_waiting      = '0;
+    sh_sent         = '{default: '0};
     sh_take_q       = 1'b0;
     sh_busy         = 1'b0;
     sh_flipped      = '0;
@@ -451,7 +454,8 @@ module host_tb;
       sh_comp[p]       = '0;
       sh_force[p]      = '0;
       sh_stage_comp[p] = '0;
-      sh_remaining[p]  = 0;
+      sh_left[p]       = 0;
+      sh_ready_from[p] = 0;
     end
     for (int e = 0; e < COUNTS; e++)
       count_main[e] = 0;
@@ -750,10 +754,14 @@ module host_tb;
   end
 
   // Synchronized commit, from the specification: the event of a committing
-  // port in slot t writes CONFIG from slot t + 2, an enable or remap with a
-  // fall of D opens D slots after that unless a direct write comes first or
-  // in that slot, and a COMMIT sets CONFIG of its ports to the active feed
-  // and c one slot after it is taken.
+  // port in slot t writes CONFIG from slot t + 2, and a COMMIT sets CONFIG
+  // of its ports to the active feed and c one slot after it is taken. A
+  // remap, or an enable with a fall of D, is written with enable clear, and
+  // enable is set in the slot after D more ready slots, counted from the
+  // event's slot, or from 10 slots after it for a remap. A slot is ready
+  // when the port sent nothing in the two pin slots before it, st_sending
+  // of slot t describing pin slot t + 1. A direct CONFIG write or the take
+  // of the next COMMIT cancels the enable, also in its slot.
   logic [31:0]      before_enable, before_feed, before_staged;
   logic [7:0]       before_comp [32];
   logic [31:0]      before_stage_enable, before_stage_feed;
@@ -776,31 +784,43 @@ module host_tb;
 
   function automatic void commit_step_after();
     logic [31:0] next_apply;
-    bit          opening;
+    bit          remap;
+    bit          fall;
     bit          delay;
+    bit          ready;
     for (int p = 0; p < 32; p++) begin
+      ready = !sh_sent[1][p] && !sh_sent[2][p];
       if (sh_take_q && sh_members[p]) begin
         sh_feed[p] = st_feed[p];
         sh_comp[p] = st_comp[p];
       end
       if (sh_apply[p]) begin
-        opening = before_stage_enable[p] && (!before_enable[p] || before_stage_feed[p] != before_feed[p]);
-        delay   = opening && before_stage_comp[p] < before_comp[p];
-        sh_enable[p]    = before_stage_enable[p] && !delay;
-        sh_feed[p]      = before_stage_feed[p];
-        sh_comp[p]      = before_stage_comp[p];
-        sh_staged[p]    = wrote_stage[p];
-        sh_waiting[p]   = delay;
-        sh_remaining[p] = int'(before_comp[p]) - int'(before_stage_comp[p]) - 1;
-      end else if (sh_waiting[p] && wrote_config[p]) begin
+        remap = before_enable[p] && before_stage_feed[p] != before_feed[p];
+        fall  = before_stage_comp[p] < before_comp[p];
+        delay = before_stage_enable[p] && (remap || (!before_enable[p] && fall));
+        sh_enable[p]     = before_stage_enable[p] && !delay;
+        sh_feed[p]       = before_stage_feed[p];
+        sh_comp[p]       = before_stage_comp[p];
+        sh_staged[p]     = wrote_stage[p];
+        sh_waiting[p]    = delay;
+        sh_left[p]       = fall ? int'(before_comp[p]) - int'(before_stage_comp[p]) : 0;
+        sh_ready_from[p] = remap ? cycle + 10 : cycle;
+        if (ready && !remap)
+          sh_left[p]--;
+      end else if (sh_waiting[p] && (wrote_config[p] || (sh_take_q && sh_members[p]))) begin
         sh_waiting[p] = 1'b0;
-      end else if (sh_waiting[p] && sh_remaining[p] == 0) begin
-        sh_enable[p]  = 1'b1;
-        sh_waiting[p] = 1'b0;
-      end else if (sh_waiting[p]) begin
-        sh_remaining[p]--;
+      end else if (sh_waiting[p] && ready && cycle >= sh_ready_from[p]) begin
+        if (sh_left[p] == 0) begin
+          sh_enable[p]  = 1'b1;
+          sh_waiting[p] = 1'b0;
+        end else begin
+          sh_left[p]--;
+        end
       end
     end
+    sh_sent[2] = sh_sent[1];
+    sh_sent[1] = sh_sent[0];
+    sh_sent[0] = st_sending;
 
     // Events of this cycle, one per port and commit
     next_apply = ev_commit_tb & sh_members & ~sh_done;
@@ -1427,8 +1447,9 @@ module host_tb;
   endtask
 
   // STAGE, COMMIT and the commit events, with a direct CONFIG write and a
-  // STAGE write in the slot in which an event writes CONFIG. The outputs
-  // are compared with the reference every cycle.
+  // STAGE write in the slot in which an event writes CONFIG, and the port
+  // sending around its event. The outputs are compared with the reference
+  // every cycle.
   function automatic logic [31:0] config_word(input bit enable, input bit feed, input int comp);
     return {16'd0, 8'(comp), 6'd0, feed, enable};
   endfunction
@@ -1439,22 +1460,35 @@ module host_tb;
     $display("%0t test: STAGE and the synchronized commit", $time);
     levels_on = 1'b0;
     @(negedge clk);
-    st_feed = '0;
+    st_sending = '0;
+    st_feed    = '0;
     for (int p = 0; p < 32; p++)
       st_comp[p] = 8'(p);
-    st_comp[0] = 8'd100;
-    st_comp[1] = 8'd50;
-    st_comp[3] = 8'd20;
-    st_comp[5] = 8'd50;
-    st_comp[6] = 8'd25;
+    st_comp[0]  = 8'd100;
+    st_comp[1]  = 8'd50;
+    st_comp[3]  = 8'd20;
+    st_comp[5]  = 8'd50;
+    st_comp[6]  = 8'd25;
+    st_comp[8]  = 8'd60;
+    st_comp[9]  = 8'd30;
+    st_comp[11] = 8'd40;
 
     // Port 0 enabled with a fall of 60, port 1 remapped with a rise, port 2
     // disabled, port 3 enabled as it stands and written directly in the slot
     // of its event, port 4 restaged in that slot, ports 5 and 6 enabled with
     // falls of 30 and 5 and written directly while the enable waits and in
-    // its slot, port 7 not staged
+    // its slot, port 7 not staged. Port 8 is remapped with a fall of 40 and
+    // starts a frame 3 slots after its event, port 9 is remapped at its own
+    // c, ports 10 and 12 are enabled with a fall of 3 one slot after they
+    // sent a frame and with a fall of 4 long after, and port 11 is remapped
+    // while it sends until the next COMMIT is taken.
     spi_write(16'h0208, config_word(1, 0, 50));
     spi_write(16'h0210, config_word(1, 0, 64));
+    spi_write(16'h0240, config_word(1, 0, 60));
+    spi_write(16'h0248, config_word(1, 0, 30));
+    spi_write(16'h0250, config_word(0, 0, 10));
+    spi_write(16'h0258, config_word(1, 0, 40));
+    spi_write(16'h0260, config_word(0, 0, 12));
     stage[0] = config_word(1, 0, 40);
     stage[1] = config_word(1, 1, 80);
     stage[2] = config_word(0, 0, 2);
@@ -1465,6 +1499,11 @@ module host_tb;
     stage[7] = 32'd0;
     for (int p = 0; p < 7; p++)
       spi_write(16'h0300 + 16'(4*p), stage[p] | 32'hFFFF_00FC);
+    spi_write(16'h0320, config_word(1, 1, 20));
+    spi_write(16'h0324, config_word(1, 1, 30));
+    spi_write(16'h0328, config_word(1, 0, 7));
+    spi_write(16'h032C, config_word(1, 1, 40));
+    spi_write(16'h0330, config_word(1, 0, 8));
     for (int p = 0; p < 8; p++) begin
       spi_read(16'h0300 + 16'(4*p), got, "commit");
       check("commit", got == (p < 7 ? stage[p] | 32'h8000_0000 : 32'd0),
@@ -1481,6 +1520,20 @@ module host_tb;
     pulse("commit", 2);
     pulse("commit", 2);
     pulse("commit", 7);
+    pulse("commit", 9);
+    pulse("commit", 12);
+    pulse("commit", 8);
+    @(negedge clk);
+    @(negedge clk) st_sending[8] = 1'b1;
+    st_sending[10] = 1'b1;
+    repeat (20) @(negedge clk);
+    st_sending[10] = 1'b0;
+    drive_line("commit", 10, 1'b1);
+    @(negedge clk) drive_line("commit", 10, 1'b0);
+    repeat (60) @(negedge clk);
+    st_sending[8] = 1'b0;
+    pulse("commit", 11);
+    @(negedge clk) st_sending[11] = 1'b1;
     pulse_at_commit(16'h0218, -1, "commit", 3);
     spi_write(16'h0218, config_word(0, 1, 99));
     pulse_at_commit(16'h0310, -1, "commit", 4);
@@ -1495,7 +1548,11 @@ module host_tb;
           $sformatf("reference commit outcome: port 0 %b %b %0d, 3 %0d, 5 %b %b %0d %b, 6 %b %b %0d",
                     sh_enable[0], sh_feed[0], sh_comp[0], sh_comp[3], sh_enable[5], sh_feed[5],
                     sh_comp[5], sh_waiting[5], sh_enable[6], sh_feed[6], sh_comp[6]));
-    for (int p = 0; p < 8; p++)
+    check("commit", sh_enable[8] && sh_enable[9] && sh_enable[10] && sh_waiting[11] && !sh_enable[11] &&
+                    sh_enable[12],
+          $sformatf("reference commit outcome: ports 8 to 12 enable %b waiting %b", sh_enable[12:8],
+                    sh_waiting[12:8]));
+    for (int p = 0; p < 13; p++)
       spi_read(16'h0300 + 16'(4*p), got, "commit");
     pulse("flip", 0);
     pulse("flip", 1);
@@ -1503,11 +1560,18 @@ module host_tb;
     spi_read(16'h0012, got, "commit");
     check("commit", got == 32'h0, "COMMIT still in progress after both flips and every event");
 
-    // The value staged in the slot of port 4's event goes with the next commit
+    // The value staged in the slot of port 4's event goes with the next
+    // commit, whose take cancels the enable that port 11 still waits for
+    spi_write(16'h032C, config_word(0, 1, 40));
     spi_write(16'h0012, 32'h1);
+    wait_cycles(4);
+    st_sending[11] = 1'b0;
     pulse("commit", 4);
     pulse("flip", 0);
     pulse("flip", 1);
+    wait_cycles(30);
+    check("commit", !sh_waiting[11] && !sh_enable[11], "port 11 still waits for its enable after the next take");
+    pulse("commit", 11);
     wait_cycles(8);
     spi_read(16'h0220, got, "commit");
     check("commit", got == config_word(1, 0, 9), "restaged port 4 not committed by the next commit");

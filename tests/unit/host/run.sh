@@ -138,7 +138,11 @@ commit_wins%register_file.sv%        if (commit_write[p]) begin%        if (comm
 take_write%commit_control.sv%commit_write[p]  = apply || (take_q[p / 4] && members[p]);%commit_write[p]  = apply;
 restage%commit_control.sv%end else if (stage_write[p]) begin%end else if (stage_write[p] && !apply) begin
 fall_delay%commit_control.sv%commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];%commit_enable[p] = apply ? stage_enable[p] : port_enable[p];
-cancel%commit_control.sv%else if (config_write[p] || due)%else if (due)
+cancel%commit_control.sv%else if (cancel || due)%else if (due)
+take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q[p / 4] && members[p]);%assign cancel     = config_write[p];
+remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
+quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
+early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
 EOF
   exit $status
 fi

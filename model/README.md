@@ -71,7 +71,7 @@ The interface specification leaves the rules below to the implementation. The mo
 | Snapshot latch | The ingress and writer counters of both feeds are taken as of slot S, the release counters of feed f, the lateness sum and LATENESS_MAX as of F(f) − 1, and the counters of a port as of its done slot less one. |
 | Snapshot window | 0x1000 + A reads the low word and 0x2000 + A the high word of the snapshot of counter A in the last snapshot complete in the read slot, and 0 before the first. 0x1000 + A of LATENESS_MAX reads its snapshot and 0x2000 + A reads 0. Every other address of the window reads 0. A read of 0x1000 + A of a counter, the lateness sum included, sets COUNTER_HIGH to the snapshot's high word. |
 | Commit take | A COMMIT taken in S commits the ports whose STAGE bit 31 is set in S − 1. CONFIG of each holds, from S + 1, its enable and the active feed and c of pin slot S + 1, seen by its rules from S + 1 + CONFIG_SEEN_LAG. |
-| Commit event | The first commit event of a committing port in pin slot n writes CONFIG from n + 1 (seen from n + COMMIT_APPLY_LAG) with STAGE as of n, and STAGE bit 31 reads 0 from n + 1 unless a STAGE write takes effect in n + 1. A change of feed before the event ends the port's part and leaves it staged. Against CONFIG as of n, an enable or remap with a lower c (by D) is written with enable clear, and enable follows from n + 1 + D unless a direct CONFIG write takes effect in n + 2 to n + 1 + D. In one slot a committed value is applied after a direct write. |
+| Commit event | The first commit event of a committing port in pin slot n writes CONFIG from n + 1 (seen from n + COMMIT_APPLY_LAG) with STAGE as of n, and STAGE bit 31 reads 0 from n + 1 unless a STAGE write takes effect in n + 1. A change of feed before the event ends the port's part and leaves it staged. Against CONFIG as of n, a remap, or an enable with a lower c (by D), is written with enable clear, and enable follows from F + 1, F being the (D + 1)th ready slot from n for an enable and from n + COMMIT_APPLY_LAG for a remap (D is 0 for a remap without a fall). Slot t is ready when the port is not busy in pin slots t − 2 and t − 1, so a frame that the port starts before F holds the count until two slots after its busy_end. A direct CONFIG write, or the take of the next COMMIT, that takes effect in n + 2 to F + 1 cancels the enable. In one slot a committed value is applied after a direct write. |
 | STATUS | Bit 0 is 1. Bit 1 + f is 1 in every slot in which receive clock f is not lost by the clock-loss rule, so it falls in the slot in which `ingress_reset` rises for a loss and rises in the slot after the first active counted slot. Bit 3 is set in the slot of a launch error on any port, and a write with bit 3 set clears it in its commit slot unless an error falls in that same slot. |
 | TAP_INJECT offset | The tap reads n − PIPE_K − 255 + c − o. The arm sets o = 1 by a load of the active settings at the first load point (pin slot above busy_end, settled, no jump in the slot) at least CONFIG_SEEN_LAG slots after the commit in which o is 0 and the seen feed and c equal the active ones, so that no other load or rise is due. Once a frame has started with o = 1 in pin slot n, o is removed as a pending rise with D = 1, pending in every settled slot from n + 6 on in which the seen feed and c equal the active ones, whether the port is open or not. The tap then jumps one slot forward onto the first sof with at least 13 idle stream symbols before it that reaches the port input no earlier than 7 slots before the run began, so a line-rate feed keeps o until a longer gap. STATE.pending does not show this run. Both moves restart the settle slots, real loads and jumps keep o, and jumps are scheduled with o included. |
 | Closed stretch | When the port closes, the stretch starts at the frontier. When it opens, the stretch ends at the first symbol its tap reads. A feed change while closed clears the frontier and starts a new stretch at the new tap, and one while open clears both. A tap symbol is suppressed when it lies before the frontier and outside the stretch. Positions are unbounded, so the ageing of the stretch and the frontier in the RTL's 10-bit positions must give the same answers. |
@@ -124,7 +124,7 @@ Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit
 
 The five `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, and six snapshots through the 2-bit wrap. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `ca9dcef`, `model-test` passes 43 cases with 41,210 checks, and `model-test-breaks` detects all 43 broken inputs.
 
-The five `port-commit-*` cases compute theirs the same way: STAGE, CONFIG, STATE and COMMIT around a commit on idle feeds with a port that leaves by a change of feed, falls of 70 with direct writes while the enable waits, in its slot and in the slot of the event's write, a STAGE write in that slot carried to a second commit, three ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate traffic, all starting with the same frame, and a rise pending at the COMMIT that is dropped, so that two ports disabled by it end with the same frame.
+The seven `port-commit-*` cases compute theirs the same way: STAGE, CONFIG, STATE and COMMIT around a commit on idle feeds with a port that leaves by a change of feed, falls of 70 with direct writes while the enable waits, in its slot and in the slot of the event's write, a STAGE write in that slot carried to a second commit, three ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate traffic, all starting with the same frame, and a rise pending at the COMMIT that is dropped, so that two ports disabled by it end with the same frame. In `port-commit-remap` three ports leave feed 1, which sends 1,522-byte frames, for feed 0 with a fall of 93, at their own c and with a rise of 50, and each starts a feed 1 frame after its event, so the first two start the first feed 0 frame 13 slots or more after that frame's last byte. In `port-commit-remap-idle` two ports leave an idle feed 1 with a feed 0 sof 5 slots after their point, and both start the frame after it.
 
 ## 6 Limits
 
