@@ -1421,42 +1421,64 @@ from slot n + 1. The value applied is STAGE as of slot n, and the change is
 classified against CONFIG as of slot n, which holds the active feed and c
 unless a direct write changed it after the COMMIT. Let x be the stream
 position that the port's old tap reads in pin slot n +
-``COMMIT_APPLY_LAG``. Every committed change is placed at x:
+``COMMIT_APPLY_LAG``, and e the pin slot of the last byte that the port
+sends with its old settings. An open port can still start a frame of its
+old feed in pin slots n + 1 to n + 9, when its feed starts one in the nine
+stream slots after the advance, and e then lies after its point. Every
+committed change is placed at x or later:
 
-* A port enabled or remapped with no change of c, or with a rise, is written
-  its staged value at once.
-* A port enabled or remapped with a fall of D slots is first written its new
-  feed and c with enable clear, which rule 3a loads at once, so that its tap
-  re-reads the D slots before x while the port is closed. The register file
-  then sets enable D slots later, from slot n + 1 + D, and the port opens
-  when its new tap reaches x. A direct CONFIG write that takes effect from
-  slot n + 2 to n + 1 + D takes effect as in release 1.1 and cancels the
-  enable.
-* A port disabled, or left enabled on its feed with a fall, is written its
-  staged value at once.
+* A port disabled, enabled with no change of c or with a rise, or left
+  enabled on its feed with a fall, is written its staged value at once.
+* A port remapped, or enabled with a fall of D slots, is first written its
+  new feed and c with enable clear, which rule 3a loads once the port is
+  idle, so that its new tap reads the new stream (or re-reads the D slots)
+  while the port is closed. The register file then sets enable from slot
+  F + 1, and the port's rules see it from pin slot F +
+  ``COMMIT_APPLY_LAG``. F is the (D + 1)th ready slot from slot n for an
+  enable and from slot n + ``COMMIT_APPLY_LAG`` for a remap, D being 0 for
+  a remap without a fall. Slot t is ready when the port sent nothing in pin
+  slots t − 2 and t − 1, which the register file learns from its sending
+  bit. For a port that sends nothing after e, F is max(n, e + 3) + D for an
+  enable and max(n + 10, e + 3) + D for a remap, so the port opens after at
+  least 12 idle pin slots. A direct CONFIG write, or the take of the next
+  COMMIT, that takes effect from slot n + 2 to F + 1 cancels the enable, and
+  the direct write takes effect as in release 1.1.
 
-Ports that were in the same state therefore make a committed change at the
-same point of their feed's stream, whatever their compensation:
+A remap counts from slot n + ``COMMIT_APPLY_LAG`` because the register
+file sees the sending bit of pin slot n + 9, the last one with the old
+settings, only in slot n + 9. Let y be the stream position that the old tap reads
+in pin slot max(n + 10, e + 13) for a port that the commit enables, and in
+max(n + 20, e + 13) for one that it remaps. For a remap, y lies 10 slots
+after x when the port is idle at x, and 13 slots after the last byte of the
+frame that it is still sending there otherwise. Ports of one feed send the
+same frames, so ports that were in the same state have the same y, and they
+make a committed change at the same point of their feed's stream, whatever
+their compensation:
 
 * ports enabled by one commit start with the same frame, the first sof at or
-  after x that rule 1 allows;
+  after y;
 * ports disabled by one commit end with the same frame, the last one started
   before x, which each finishes;
 * ports remapped from one feed to the other end the old feed after the same
-  frame and start the new feed at the same frame.
+  frame, the last one started before x, and start the new feed with the same
+  frame, the first sof at or after y.
 
 The exceptions are these:
 
-* A port enabled or remapped with a rise of D starts with the first sof more
-  than D slots after x, because the launch slots of the frames in between
-  have passed at its new compensation. A rise of a port that stays enabled
-  on its feed waits under rule 3d for a gap of 12 + D idle slots, so ports
-  rise at the same frame only if their D is equal.
-* A change held back by the settle rule, because the port made another change
+* A port enabled or remapped with a rise of D starts with the first sof at
+  or after y + D, because the launch slots of the frames in between have
+  passed at its new compensation. A rise of a port that stays enabled on its
+  feed waits under rule 3d for a gap of 12 + D idle slots, so ports rise at
+  the same frame only if their D is equal.
+* A port that is closed at its point and enabled onto the other feed is
+  enabled, not remapped. It starts with the first sof at or after its own
+  y, so it can start a frame that ports remapped from the same feed do not.
+* A load held back by the settle rule, because the port made another change
   in the four slots before its point, or by an uncorrectable history entry
-  (section 13.5), is taken up to 4 or 2 slots later. The port ends its old
-  feed with its peers unless a sof falls in those slots, and can start its
-  new feed one frame after them, the first frame counted as PASSED.
+  (section 13.5), is taken up to 4 or 2 slots later. A port enabled at once
+  can then start one frame after its peers, the first frame counted as
+  PASSED. A remapped port is closed until long after its load, so it keeps
+  to its peers.
 * A port that returns from its tap offset (section 13.6) while committing can
   jump over the advance like a rise; TAP_INJECT is a test function.
 * A port whose link is down at its point is closed there, and rule 3a loads
