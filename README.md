@@ -570,19 +570,9 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     PHY's first poll fails it. It was seen with `commit_basic`'s first
     commit moved from 175 to 170 us (LINK_STATUS0 read 0x1FFF, PHYs answered
     0x3FFF); the committed scenarios do not meet it.
-25. Two release 1.2 scenarios fail and stay in as listed misses
+25. One release 1.2 scenario fails and stays in as a listed miss
     (`tests/cases/known_misses.tsv`, reported as MISS by `make tb-short`).
-    `commit_enable` fails the pin-level commit check: ports 2 and 4 are
-    remapped from feed 1 to feed 0 by one commit, port 2 with a fall of c
-    from 200 to 0 and port 4 at c = 100, and they start frames 85 and 86. At
-    the point, both ports are inside the same frame of feed 1. Port 4
-    finishes it and then misses the feed 0 sof that passed meanwhile, while
-    port 2, closed for its fall, opens at the point with no frame in
-    progress and starts that sof. The RTL and the model agree; section 14.5
-    of the specification promises the same first frame. A fix would open a
-    fall port D slots after its old frame ends instead of D slots after its
-    event, which the register file can see from the port's sending bit; it
-    is not built. `commit_settle` (R33) fails where the model does not hold
+    `commit_settle` (R33) fails where the model does not hold
     a load after an uncorrectable history entry (known issue 17), giving
     launches and counters that the model does not predict, and it also fails
     the pin-level commit check in at least two of its rounds (ports 0 to 2
