@@ -380,6 +380,7 @@ int64_t Engine::load_slot(const Port& port, int64_t n) const {
 Launch Engine::launch_frame(Port& port, int64_t n, const StreamFrame& frame) {
   port.busy_start = n;
   port.busy_end = n + frame.symbols;
+  enable_after_start(port, n, port.busy_end);
   ++port.sent;
   port.octets_sent += static_cast<uint64_t>(frame.symbols - p::PREAMBLE_SLOTS);
   if (port.offset && port.offset_return == FOREVER) port.offset_return = n + OFFSET_RETURN_LAG;

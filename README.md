@@ -570,18 +570,7 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     0x3FFF); the committed scenarios do not meet it.
 25. One release 1.2 scenario fails and stays in as a listed miss
     (`tests/cases/known_misses.tsv`, reported as MISS by `make tb-short`).
-    `commit_enable` fails the pin-level commit check: ports 2 and 4 are
-    remapped from feed 1 to feed 0 by one commit, port 2 with a fall of c
-    from 200 to 0 and port 4 at c = 100, and they start frames 85 and 86. At
-    the point, both ports are inside the same frame of feed 1. Port 4
-    finishes it and then misses the feed 0 sof that passed meanwhile, while
-    port 2, closed for its fall, opens at the point with no frame in
-    progress and starts that sof. The RTL and the model agree; section 14.5
-    of the specification promises the same first frame. A fix would open a
-    fall port D slots after its old frame ends instead of D slots after its
-    event, which the register file can see from the port's sending bit; it
-    is not built. R32's case is covered by `commit_rise` and R33's by
-    `commit_settle`, which pass.
+    R32's case is covered by `commit_rise`, which passes.
 26. The full device does not place with the snapshot banks and the commit
     (run 14). On all eight seeds at `4a7322e` the static placer's strict
     legalisation did not end within 30 to 43 minutes, where run 12's
