@@ -98,6 +98,7 @@ struct Engine {
   void advance_epochs(int f, int64_t slot);
   int epoch_at(int f, int kind, int64_t x) const;
   void take_epochs(Port& port, int64_t n, int64_t x);
+  void epoch_event(Port& port, int kind, int64_t n);
   bool busy(int kind) const;
   bool refused(int kind) const;
   int64_t complete_slot(int kind, const Request& request) const;

@@ -255,11 +255,17 @@ void Engine::port_step(Port& port, int64_t n) {
     }
   }
 
-  // Epochs. A change of feed counts as the port's event for both requests.
+  // Epochs. A change of feed counts as the port's event for both requests,
+  // ahead of any event in its slot.
   if (landed) {
     request_done(SNAPSHOT, port.index, n);
     request_done(COMMIT, port.index, n);
     port.resync = true;
+  }
+  for (int kind = 0; kind < 2; ++kind) {
+    if (port.again[kind] != n) continue;
+    port.again[kind] = NEVER;
+    epoch_event(port, kind, n);
   }
   const HistoryFlip* word = history_flip(port, x);
   const bool unreadable = word && word->outcome == Outcome::UNCORRECTABLE;
@@ -313,19 +319,24 @@ void Engine::port_step(Port& port, int64_t n) {
 // ----------------------------------------------------------------------------
 // An idle or sof tap symbol that is not uncorrectable is an epoch symbol.
 // Each epoch is taken only when one more than the port's own, with an event
-// in pin slot n. The first epoch symbol after a change of feed is taken
-// without events.
+// in pin slot n. The first epoch symbol after a change of feed is also
+// taken when two more, with events in pin slots n and n + 1.
 void Engine::take_epochs(Port& port, int64_t n, int64_t x) {
   for (int kind = 0; kind < 2; ++kind) {
-    const int value = epoch_at(port.active_feed, kind, x);
-    if (port.resync) {
-      port.epoch[kind] = value;
-    } else if (value == ((port.epoch[kind] + 1) & 3)) {
-      port.epoch[kind] = value;
-      if (request_done(kind, port.index, n) && kind == COMMIT) commit_apply(port, n);
-    }
+    const int step = (epoch_at(port.active_feed, kind, x) - port.epoch[kind]) & 3;
+    if (step == 1 || (step == 2 && port.resync)) epoch_event(port, kind, n);
+    if (step == 2 && port.resync) port.again[kind] = n + 1;
   }
   port.resync = false;
+}
+
+// The register file counts each port's events against the requests taken,
+// modulo 4, and an event meets the request in progress only when it brings
+// the port's count level with them
+void Engine::epoch_event(Port& port, int kind, int64_t n) {
+  port.epoch[kind] = (port.epoch[kind] + 1) & 3;
+  if (port.epoch[kind] != static_cast<int>(requests[kind].size() & 3)) return;
+  if (request_done(kind, port.index, n) && kind == COMMIT) commit_apply(port, n);
 }
 
 // ----------------------------------------------------------------------------
@@ -455,6 +466,9 @@ int64_t Engine::port_next_event(const Port& port) const {
       event = std::min(event, target + offset);
     }
   }
+
+  for (int kind = 0; kind < 2; ++kind)
+    if (port.again[kind] >= port.next) event = std::min(event, port.again[kind]);
 
   // Tap reads of flipped history words
   for (const HistoryFlip& flip : port.flips) {

@@ -2209,6 +2209,125 @@ void case_port_commit_rise() {
   for (int port = 0; port < 2; ++port) check_launches(harness, port, slots, wires, "rise dropped at the commit");
 }
 
+// ----------------------------------------------------------------------------
+// Requests around a change of feed
+// ----------------------------------------------------------------------------
+// A change of feed before the request. Feed 1 sends one 1,522-byte frame and
+// feed 0 nothing. Port 22, idle on feed 0 at c = 230 and staged with its own
+// setting, moves to feed 1 while the frame plays, so that its new tap lands
+// inside it. A SNAPSHOT and a COMMIT follow while the frame plays, and feed 1
+// advances both at the idle symbol after it, the first epoch symbol that
+// port 22 reads on feed 1. Both epochs there are one ahead of the port's
+// own, so it gives both events, applies its staged value, and both requests
+// complete.
+void case_port_epochs_move_first() {
+  Harness harness(24, per_slot_engine);
+  Line line(1, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 1, {}, 1522);
+  harness.lines = {&line};
+  const int comp = 230;
+  const uint32_t own = config_value(true, 0, comp);
+  harness.write_at(20, port_reg(22, p::PORT_CONFIG), own);
+  harness.write_at(40, stage_reg(22), own);
+
+  const int64_t x1 = stream_x(line, burst.last[0]);
+  const int64_t flip1 = x1 + p::PREAMBLE_SLOTS + 1522;
+  const int64_t moved = x1 + 100;
+  const int64_t snap = moved + 290, commit = snap + 290;
+  harness.write_at(moved - p::CONFIG_SEEN_LAG, port_reg(22, p::PORT_CONFIG),
+                   config_value(true, 1, broken() ? comp - 1 : comp));
+  harness.write_at(snap, p::REG_SNAPSHOT, 1);
+  harness.write_at(commit, p::REG_COMMIT, 1);
+  const int64_t tap = moved - met_at(0, comp);
+  check(tap > x1 && commit + LEAD < flip1, "the new tap lands inside the frame, which plays past both takes");
+
+  const int64_t n = met_at(flip1, comp);
+  const int64_t complete = std::max(n, met_at(snap + LEAD, 0)) + SNAP_LAG;
+  std::map<int64_t, uint32_t> snapshot, commit_reg, stage;
+  probe_register(harness, snapshot, p::REG_SNAPSHOT, {complete - 1, complete});
+  probe_register(harness, commit_reg, p::REG_COMMIT, {n + DONE_LAG - 1, n + DONE_LAG});
+  probe_register(harness, stage, stage_reg(22), {n, n + 1});
+  harness.run(complete + 100);
+
+  check_values(snapshot, {{complete - 1, 1}, {complete, 4}}, "SNAPSHOT");
+  check_values(commit_reg, {{n + DONE_LAG - 1, 1}, {n + DONE_LAG, 0}}, "COMMIT");
+  check_values(stage, {{n, 0x80000000u | own}, {n + 1, own}}, "STAGE 22");
+}
+
+// A port two advances behind after a change of feed. Feeds 0 and 1 each
+// send one 1,522-byte frame, feed 1's starting 100 slots after the first
+// SNAPSHOT, which feed 0 meets inside its frame. Port 5, closed on feed 0 at
+// c = 0, moves to feed 1 at c = 255 before it meets feed 0's advance, so the
+// move is its event for the first snapshot, and its new tap lands inside
+// feed 1's frame, past feed 1's first advance. The second SNAPSHOT is taken
+// while that frame plays and advances feed 1 at its end, where port 5's
+// first epoch symbol on feed 1 is two ahead of its own. The port gives two
+// events, in that pin slot and the next, and the second meets the second
+// snapshot.
+void case_port_epochs_two_ahead() {
+  Harness harness(24, per_slot_engine);
+  Line line0(0, PHASE, TX_PERIOD), line1(1, PHASE, TX_PERIOD);
+  const Burst burst0 = line_rate(line0, 1, {}, 1522, 400);
+  const Burst burst1 = line_rate(line1, 1, {}, 1522, 1500);
+  harness.lines = {&line0, &line1};
+
+  const int64_t x0 = stream_x(line0, burst0.last[0]), x1 = stream_x(line1, burst1.last[0]);
+  const int64_t flip0 = x0 + p::PREAMBLE_SLOTS + 1522, end1 = x1 + p::PREAMBLE_SLOTS + 1522;
+  const int64_t first = x1 - 100;
+  const int64_t moved = first + 290 + p::CONFIG_SEEN_LAG;
+  const int64_t complete1 = met_at(flip0, 0) + SNAP_LAG;
+  const int64_t second = complete1 + 10;
+  harness.write_at(first, p::REG_SNAPSHOT, 1);
+  harness.write_at(moved - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG),
+                   config_value(false, 1, broken() ? 254 : 255));
+  harness.write_at(second, p::REG_SNAPSHOT, 1);
+  check(x0 < first + LEAD && met_at(flip0, 0) > moved, "feed 0 advances inside its frame, after port 5 moves");
+  check(x1 < moved - K && second >= first + 580 && second + LEAD < end1,
+        "port 5's new tap lands inside feed 1's frame, which plays past the second take");
+
+  const int64_t complete2 = std::max(met_at(end1, 255) + 1, met_at(second + LEAD, 0)) + SNAP_LAG;
+  std::map<int64_t, uint32_t> snapshot;
+  probe_register(harness, snapshot, p::REG_SNAPSHOT, {complete1 - 1, complete1, complete2 - 1, complete2});
+  harness.run(complete2 + 100);
+  check_values(snapshot, {{complete1 - 1, 1}, {complete1, 4}, {complete2 - 1, 5}, {complete2, 8}}, "SNAPSHOT");
+}
+
+// A late event of a port that was not committing. Feed 1 sends one
+// 1,522-byte frame and feed 0 nothing. Port 5 is open on feed 1 at c = 0. A
+// COMMIT with nothing staged is taken while the frame plays and completes
+// three slots after feed 1's advance at its end. Port 5 is then staged at
+// c = 10, and a second COMMIT is taken before port 5 meets the first advance.
+// That event meets nothing, and port 5 applies its value at its event for
+// the second advance.
+void case_port_commit_lagging() {
+  Harness harness(24, per_slot_engine);
+  Line line(1, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 1, {}, 1522);
+  harness.lines = {&line};
+  harness.write_at(20, port_reg(5, p::PORT_CONFIG), config_value(true, 1, 0));
+
+  const int64_t x1 = stream_x(line, burst.last[0]);
+  const int64_t flip = x1 + p::PREAMBLE_SLOTS + 1522;
+  const int64_t first = x1 + 100, second = flip + 100;
+  const uint32_t staged = config_value(true, 1, 10);
+  harness.write_at(first, p::REG_COMMIT, 1);
+  harness.write_at(first + 290, stage_reg(5), staged);
+  harness.write_at(broken() ? second + 1 : second, p::REG_COMMIT, 1);
+  check(second >= first + 580 && met_at(flip, 0) > second + 1, "port 5 meets the first advance after the second take");
+
+  const int64_t n = met_at(second + LEAD, 0);
+  std::map<int64_t, uint32_t> commit, stage, config;
+  probe_register(harness, commit, p::REG_COMMIT, {flip + DONE_LAG - 1, flip + DONE_LAG, n + DONE_LAG - 1, n + DONE_LAG});
+  probe_register(harness, stage, stage_reg(5), {n, n + 1});
+  probe_register(harness, config, port_reg(5, p::PORT_CONFIG), {second + 1, n + 1});
+  harness.run(n + 100);
+
+  check_values(commit, {{flip + DONE_LAG - 1, 1}, {flip + DONE_LAG, 0}, {n + DONE_LAG - 1, 1}, {n + DONE_LAG, 0}},
+               "COMMIT");
+  check_values(stage, {{n, 0x80000000u | staged}, {n + 1, staged}}, "STAGE 5");
+  check_values(config, {{second + 1, config_value(true, 1, 0)}, {n + 1, staged}}, "CONFIG 5");
+}
+
 // Ports 0, 1 and 2 disabled on feed 0 at c = 0, 255 and 100, with link, and
 // enabled at c = 0 by one commit while feed 0 runs at line rate. Each old
 // tap reads F + APPLY in pin slot n + APPLY, so all three open at that
@@ -2442,6 +2561,9 @@ const Case CASES[] = {
     {"port-commit-restage", case_port_commit_restage},
     {"port-commit-enable", case_port_commit_enable},
     {"port-commit-rise", case_port_commit_rise},
+    {"port-epochs-move-first", case_port_epochs_move_first},
+    {"port-epochs-two-ahead", case_port_epochs_two_ahead},
+    {"port-commit-lagging", case_port_commit_lagging},
     {"cross-port", case_cross_port},
     {"engines", case_engines},
     {"registers", case_registers},

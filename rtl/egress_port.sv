@@ -848,26 +848,36 @@ module egress_port (
   // An idle or sof entry that is not uncorrectable is an epoch symbol. Each
   // epoch is taken only when it is one more than the port's own, with an
   // event, so that stream read again after a fall gives none. The first
-  // epoch symbol after a change of feed is taken without events.
+  // epoch symbol after a change of feed may also be two more, because the
+  // port may have missed an advance of the old feed, and is then taken with
+  // two events, the second in the next slot. The events keep the register
+  // file's count of them equal to the port's epochs.
   logic [1:0] snapshot_epoch, commit_epoch;
   logic       epoch_symbol, resync, resync_now, snapshot_next, commit_next;
+  logic       snapshot_skip, commit_skip, snapshot_again, commit_again;
 
   assign epoch_symbol  = tap_trusted & !tap_bad & (!tap.sym.en | tap.sym.sof);
   assign resync_now    = resync | rule_fresh;
   assign snapshot_next = tap.sym.data[1:0] == snapshot_epoch + 2'd1;
   assign commit_next   = tap.sym.data[3:2] == commit_epoch + 2'd1;
+  assign snapshot_skip = resync_now & (tap.sym.data[1:0] == snapshot_epoch + 2'd2);
+  assign commit_skip   = resync_now & (tap.sym.data[3:2] == commit_epoch + 2'd2);
 
   always_ff @(posedge clk)
     if (rst) begin
       snapshot_epoch <= '0;
       commit_epoch   <= '0;
       resync         <= 1'b0;
+      snapshot_again <= 1'b0;
+      commit_again   <= 1'b0;
     end else begin
-      if (epoch_symbol && (resync_now || snapshot_next))
+      if (epoch_symbol && (snapshot_next || snapshot_skip))
         snapshot_epoch <= tap.sym.data[1:0];
-      if (epoch_symbol && (resync_now || commit_next))
+      if (epoch_symbol && (commit_next || commit_skip))
         commit_epoch <= tap.sym.data[3:2];
-      resync <= resync_now & !epoch_symbol;
+      resync         <= resync_now & !epoch_symbol;
+      snapshot_again <= epoch_symbol & snapshot_skip;
+      commit_again   <= epoch_symbol & commit_skip;
     end
 
   // --------------------------------------------------------------------------
@@ -903,8 +913,8 @@ module egress_port (
       ev_launch_error  <= launch_error;
       ev_history_fixed <= rule_fixed;
       ev_history_fatal <= rule_fatal;
-      ev_snapshot      <= epoch_symbol & !resync_now & snapshot_next;
-      ev_commit        <= epoch_symbol & !resync_now & commit_next;
+      ev_snapshot      <= epoch_symbol & (snapshot_next | snapshot_skip) | snapshot_again;
+      ev_commit        <= epoch_symbol & (commit_next | commit_skip) | commit_again;
     end
 
 endmodule

@@ -522,10 +522,18 @@ module register_file #(
   // Kind 0 is the snapshot and kind 1 the commit. A request is taken when
   // none of its kind is in progress, or in the slot in which the one in
   // progress completes. It asks both playouts to advance their epoch and
-  // clears the flip and done flags. A port's done flag is set by its event,
-  // or by a change of its active feed, which may never meet the advance of
-  // either feed. st_feed and the events both describe the pin slot after
-  // the one in which they arrive.
+  // clears the flip and done flags. A port's done flag is set by the event
+  // that meets the request, or by a change of its active feed, which may
+  // never meet the advance of either feed. st_feed and the events both
+  // describe the pin slot after the one in which they arrive.
+  //
+  // Each port meets the advances in order, but it can meet one after the
+  // next request of its kind has been taken, when it was not committing or
+  // when a change of feed stood in for its event. So each port counts the
+  // requests taken that it has not met, modulo 4, and only the event that
+  // takes that count from 1 to 0 meets the request in progress. An event in
+  // the slot of a change of feed meets nothing, so that the change decides
+  // whether a committing port leaves.
   //
   // A snapshot also waits for the sweep to write every latched word into
   // the write bank. Once the flips and done flags are in, the sweep makes
@@ -541,7 +549,7 @@ module register_file #(
   logic [1:0]       kind_target, kind_write;
   logic [1:0]       busy, refused, ready, take, refuse;
   logic [1:0][1:0]  flipped;
-  logic [1:0][31:0] done, members, port_event;
+  logic [1:0][31:0] done, members, port_event, expected, meets;
   logic [1:0][7:0]  done_group;
   logic [31:0]      feed_last, feed_change;
   logic [1:0]       read_bank;
@@ -570,7 +578,7 @@ module register_file #(
     .write_comp    (wdata_q[15:8]),
     .take          (take[1]),
     .done          (done[1]),
-    .ev_commit     (ev_commit),
+    .ev_commit     (meets[1]),
     .port_enable   (port_enable),
     .port_feed     (port_feed),
     .port_comp     (port_comp),
@@ -599,6 +607,24 @@ module register_file #(
   for (genvar k = 0; k < 2; k++) begin : g_request
     logic [1:0] feed_flip;
 
+    // Requests not yet met
+    for (genvar p = 0; p < 32; p++) begin : g_unmet
+      logic [1:0] unmet, unmet_next;
+
+      assign unmet_next = unmet + 2'(take[k]) - 2'(port_event[k][p]);
+
+      always_ff @(posedge clk)
+        if (rst) begin
+          unmet          <= '0;
+          expected[k][p] <= 1'b0;
+        end else begin
+          unmet          <= unmet_next;
+          expected[k][p] <= unmet_next == 2'd1;
+        end
+    end
+
+    assign meets[k] = port_event[k] & expected[k] & ~feed_change;
+
     assign feed_flip   = k == 0 ? snapshot_flip : commit_flip;
     assign take[k]     = kind_write[k] & wdata_q[0] & (!busy[k] | ready[k]);
     assign refuse[k]   = kind_write[k] & wdata_q[0] & busy[k] & !ready[k];
@@ -616,7 +642,7 @@ module register_file #(
         busy[k]    <= take[k] | (busy[k] & !ready[k]);
         refused[k] <= refuse[k] | (refused[k] & !(kind_write[k] & wdata_q[1]));
         flipped[k] <= take[k] ? '0 : flipped[k] | feed_flip;
-        done[k]    <= take[k] ? '0 : done[k] | port_event[k] | feed_change;
+        done[k]    <= take[k] ? '0 : done[k] | meets[k] | feed_change;
         for (int g = 0; g < 8; g++)
           done_group[k][g] <= &(done[k][4*g +: 4] | ~members[k][4*g +: 4]);
         if (k == 0)
@@ -671,12 +697,12 @@ module register_file #(
     end else begin
       take_delay <= {take_delay[1:0], take[0]};
       feed_armed <= {2{take[0]}} | (feed_armed & ~snapshot_flip);
-      port_armed <= {32{take[0]}} | (port_armed & ~(ev_snapshot | feed_change));
+      port_armed <= {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));
     end
 
   assign group_latch[0]    = take_delay[2];
   assign group_latch[2:1]  = feed_armed & snapshot_flip;
-  assign group_latch[34:3] = port_armed & (ev_snapshot | feed_change);
+  assign group_latch[34:3] = port_armed & (meets[0] | feed_change);
 
   // ==========================================================================
   // Lateness sum and maximum

@@ -67,6 +67,8 @@ faults=(
 "busy_ahead_ignored|egress_port.sv|sends_3 = rule_entry.ahead[3] & (sends_2@@return sends_3 \| (!rule_entry.ahead[3] & ok[4]);|sends_3 = 1'b1 & (sends_2@@return sends_3;|BUSY"
 "epoch_any_value|egress_port.sv|assign snapshot_next = tap.sym.data[1:0] == snapshot_epoch + 2'd1;|assign snapshot_next = tap.sym.data[1:0] != snapshot_epoch;|REF EPOCH_ONCE"
 "epoch_resync_ignored|egress_port.sv|assign resync_now    = resync \| rule_fresh;|assign resync_now    = 1'b0;|REF EPOCH_FEED"
+"epoch_resync_older|egress_port.sv|if (epoch_symbol && (snapshot_next \|\| snapshot_skip))|if (epoch_symbol && (snapshot_next \|\| snapshot_skip \|\| resync_now))|REF EPOCH_FEED"
+"epoch_second_lost|egress_port.sv|commit_again   <= epoch_symbol & commit_skip;|commit_again   <= 1'b0;|REF EPOCH_FEED"
 "epoch_uncorrectable|egress_port.sv|assign epoch_symbol  = tap_trusted & !tap_bad &|assign epoch_symbol  = tap_trusted &|REF EPOCH_EVENTS"
 "epoch_commit_bits|egress_port.sv|assign commit_next   = tap.sym.data[3:2] == commit_epoch + 2'd1;|assign commit_next   = tap.sym.data[1:0] == commit_epoch + 2'd1;|REF EPOCH_ONCE"
 "audit_tag_early|egress_port.sv|audit_armed   <= audit_started & !tap_bad;|audit_armed   <= start & !tap_bad;|REF AUDIT_QUIET"

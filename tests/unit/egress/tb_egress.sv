@@ -638,9 +638,10 @@ module tb_egress;
 
     // Epoch advances. Feed 0's snapshot epoch wraps, one advance lies in the
     // stretch that port 12 rereads after its fall by 100, and one in the
-    // gap that port 10 jumps over. Port 13 moves to feed 1 when feed 1 has
-    // advanced once more than feed 0, so its first epoch symbol there is
-    // one more than its own and must be taken without an event. A commit
+    // gap that port 10 jumps over. Port 13 moves into a frame of feed 1,
+    // and the idle symbol after it is one snapshot advance and two commit
+    // advances ahead of the port's own, the second of them at that symbol.
+    // Port 23 moves to feed 1 one snapshot advance behind its own. A commit
     // advance falls on port 4's uncorrectable idle entry, and one snapshot
     // and commit pair on each feed advance at the same idle symbol.
     for (int f = 0; f < 2; f++)
@@ -663,6 +664,7 @@ module tb_egress;
     add_advance(1, 0, 11000);
     add_advance(1, 0, 13000);
     add_advance(1, 1, 13000);
+    add_advance(1, 1, 14000);
     add_advance(1, 1, 22000);
     add_advance(1, 0, 27000);
     fill_epochs();
@@ -854,6 +856,8 @@ module tb_egress;
     bit [1:0] snapshot_epoch;
     bit [1:0] commit_epoch;
     bit       resync;
+    bit       snapshot_again;
+    bit       commit_again;
   } model_t;
 
   typedef struct {
@@ -897,7 +901,7 @@ module tb_egress;
                    frontier: NONE, was_open: 0, episode: 0, episode_view: '0, was_pending: 0,
                    prev_tap: '0, bad_before: '0, sent_count: 0, poisoned: 0, frame_pin: 0,
                    audit_started: 0, audit_armed: 0, audit_low_ok: 0, audit_high: 0,
-                   snapshot_epoch: 0, commit_epoch: 0, resync: 0};
+                   snapshot_epoch: 0, commit_epoch: 0, resync: 0, snapshot_again: 0, commit_again: 0};
       busy_history[p] = '0;
       poisoned_pin[p].delete();
       late_pin[p].delete();
@@ -1088,21 +1092,34 @@ module tb_egress;
     model[p].audit_high    = ((n - 1 + model[p].comp) % TAG_SPAN) / 256;
 
     // Epochs: an idle or sof entry that is not uncorrectable is taken when
-    // one more than the port's own, with an event, and silently as the first
-    // one after a change of feed
+    // one more than the port's own, with an event. The first one after a
+    // change of feed is also taken when two more, with a second event in
+    // the next pin slot.
     begin
-      bit epoch_symbol, resync_now;
-      epoch_symbol = n >= READY && !bad && (!sym.en || sym.sof);
-      resync_now   = model[p].resync || fresh;
-      e.snapshot   = epoch_symbol && !resync_now && sym.data[1:0] == model[p].snapshot_epoch + 2'd1;
-      e.commit     = epoch_symbol && !resync_now && sym.data[3:2] == model[p].commit_epoch + 2'd1;
-      if (epoch_symbol && (resync_now || e.snapshot)) model[p].snapshot_epoch = sym.data[1:0];
-      if (epoch_symbol && (resync_now || e.commit))   model[p].commit_epoch   = sym.data[3:2];
+      bit       epoch_symbol, resync_now, snapshot_take, commit_take, snapshot_skip, commit_skip;
+      bit [1:0] snapshot_step, commit_step;
+      epoch_symbol  = n >= READY && !bad && (!sym.en || sym.sof);
+      resync_now    = model[p].resync || fresh;
+      snapshot_step = sym.data[1:0] - model[p].snapshot_epoch;
+      commit_step   = sym.data[3:2] - model[p].commit_epoch;
+      snapshot_skip = epoch_symbol && resync_now && snapshot_step == 2;
+      commit_skip   = epoch_symbol && resync_now && commit_step == 2;
+      snapshot_take = epoch_symbol && snapshot_step == 1 || snapshot_skip;
+      commit_take   = epoch_symbol && commit_step == 1 || commit_skip;
+      e.snapshot    = snapshot_take || model[p].snapshot_again;
+      e.commit      = commit_take || model[p].commit_again;
+      if (snapshot_take) model[p].snapshot_epoch = sym.data[1:0];
+      if (commit_take)   model[p].commit_epoch   = sym.data[3:2];
+      model[p].snapshot_again = snapshot_skip;
+      model[p].commit_again   = commit_skip;
       model[p].resync = resync_now && !epoch_symbol;
-      note("epoch taken after a change of feed", epoch_symbol && resync_now);
+      note("epoch one ahead after a change of feed", epoch_symbol && resync_now
+                                                     && (snapshot_step == 1 || commit_step == 1));
+      note("epoch two ahead after a change of feed", snapshot_skip || commit_skip);
+      note("epoch behind after a change of feed", epoch_symbol && resync_now
+                                                  && (snapshot_step == 3 || commit_step == 3));
       note("epoch event", e.snapshot || e.commit);
-      note("epoch reread", epoch_symbol && !resync_now
-                           && sym.data[1:0] != model[p].snapshot_epoch && !e.snapshot);
+      note("epoch reread", epoch_symbol && !resync_now && snapshot_step != 0 && snapshot_step != 1);
     end
     if (start) begin
       model[p].frame_pin = n;
@@ -1677,20 +1694,46 @@ module tb_egress;
         end
       end
     end
+    // Ports 13 and 23 change feed once, each at one c before and one after.
+    // At the first epoch symbol on the new feed, an epoch one or two ahead
+    // of the port's own gives one or two events, in its pin slot and the
+    // next, and an older one is kept, so that the new feed's next advance,
+    // which brings it level, gives none.
     begin
-      int change_pin = -1, tap_new;
-      for (int w = 0; w < SLOTS && change_pin < 0; w++) if (feed_at[FEED_PORT][w]) change_pin = w + 1;
-      tap_new = change_pin - K - SPAN + 128;
-      for (int k = 0; k < 2; k++) begin
-        int count = 0, expected = 0;
-        for (int w = 0; w < SLOTS; w++) count += k == 0 ? snapshot_at[FEED_PORT][w] : commit_at[FEED_PORT][w];
-        foreach (advance_at[0][k][i]) expected += advance_at[0][k][i] + K + SPAN - 128 < change_pin;
-        foreach (advance_at[1][k][i]) expected += advance_at[1][k][i] >= tap_new;
-        check("EPOCH_FEED", change_pin > 0 && count == expected
-                            && advances_by(1, k, tap_new) % 4 == (advances_by(0, k, tap_new) + 1) % 4,
-              $sformatf("port %0d: %0d events of kind %0d, %0d expected, feed change in pin slot %0d",
-                        FEED_PORT, count, k, expected, change_pin));
+      int movers [2] = '{FEED_PORT, GAPRULE_PORT};
+      int steps_seen [4] = '{0, 0, 0, 0};
+      foreach (movers[i]) begin
+        int p = movers[i], change_pin = -1, old_c, new_c, old_x, first_x;
+        for (int w = 0; w < SLOTS && change_pin < 0; w++) if (feed_at[p][w]) change_pin = w + 1;
+        old_c   = setting_at[p][0].comp;
+        new_c   = setting_at[p][change_pin - LAG].comp;
+        old_x   = change_pin - 1 - K - SPAN + old_c;
+        first_x = change_pin - K - SPAN + new_c;
+        while (stream_at[1][first_x].en && !stream_at[1][first_x].sof) first_x++;
+        for (int k = 0; k < 2; k++) begin
+          int count = 0, old_count, new_count = 0, step, expected, pin;
+          bit [1:0] own;
+          for (int w = 0; w < SLOTS; w++) count += k == 0 ? snapshot_at[p][w] : commit_at[p][w];
+          old_count = advances_by(0, k, old_x);
+          own    = 2'(old_count);
+          step   = int'(2'(advances_by(1, k, first_x)) - own) & 3;
+          foreach (advance_at[1][k][j]) new_count += advance_at[1][k][j] > first_x;
+          expected = old_count + (step == 1 || step == 2 ? step : 0) + new_count - (step == 3 && new_count > 0 ? 1 : 0);
+          steps_seen[step]++;
+          check("EPOCH_FEED", change_pin > 0 && count == expected,
+                $sformatf("port %0d: %0d events of kind %0d, %0d expected (step %0d), feed change in pin slot %0d",
+                          p, count, k, expected, step, change_pin));
+          pin = first_x + K + SPAN - new_c;
+          for (int j = 0; j < step && step < 3; j++)
+            check("EPOCH_FEED", (k == 0 ? snapshot_at[p][pin - 1 + j] : commit_at[p][pin - 1 + j]) == 1,
+                  $sformatf("port %0d: no event of kind %0d in pin slot %0d after the change of feed", p, k, pin + j));
+          $display("epoch feed port %0d kind %0d change %0d old_x %0d first_x %0d old_count %0d step %0d new_count %0d count %0d",
+                   p, k, change_pin, old_x, first_x, old_count, step, new_count, count);
+        end
       end
+      check("EPOCH_FEED", steps_seen[1] > 0 && steps_seen[2] > 0 && steps_seen[3] > 0,
+            $sformatf("changes of feed one, two and three ahead: %0d, %0d, %0d", steps_seen[1], steps_seen[2],
+                      steps_seen[3]));
     end
 
     // Link down and disable mid-frame: frame completes, silence, resume

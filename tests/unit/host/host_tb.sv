@@ -402,6 +402,7 @@ module host_tb;
   logic [31:0]      wrote_config, wrote_stage;
   bit               wrote_take;
   logic [31:0]      commit_feed_last;
+  logic [1:0]       sh_unmet [32];
   logic [63:0]      count_main [COUNTS];
   logic [63:0]      count_direct [COUNTS];
   logic [63:0]      sum_ref [2];
@@ -433,6 +434,7 @@ module host_tb;
     sh_members      = '0;
     sh_done         = '0;
     sh_apply        = '0;
+    sh_unmet        = '{default: '0};
     sh_waiting      = '0;
     sh_take_q       = 1'b0;
     sh_busy         = 1'b0;
@@ -775,7 +777,7 @@ module host_tb;
   endfunction
 
   function automatic void commit_step_after();
-    logic [31:0] next_apply;
+    logic [31:0] next_apply, meets;
     bit          opening;
     bit          delay;
     for (int p = 0; p < 32; p++) begin
@@ -802,14 +804,20 @@ module host_tb;
       end
     end
 
-    // Events of this cycle, one per port and commit
-    next_apply = ev_commit_tb & sh_members & ~sh_done;
+    // Events of this cycle. An event meets the commit only when its port
+    // has exactly one commit taken and not yet met, and not in the slot of
+    // a change of feed.
+    for (int p = 0; p < 32; p++) begin
+      meets[p]    = ev_commit_tb[p] && sh_unmet[p] == 2'd1 && st_feed[p] == commit_feed_last[p];
+      sh_unmet[p] = sh_unmet[p] + 2'(wrote_take) - 2'(ev_commit_tb[p]);
+    end
+    next_apply = meets & sh_members & ~sh_done;
     if (wrote_take) begin
       sh_members = before_staged;
       sh_done    = '0;
       sh_flipped = '0;
     end else begin
-      sh_done    = sh_done | ev_commit_tb | (st_feed ^ commit_feed_last);
+      sh_done    = sh_done | meets | (st_feed ^ commit_feed_last);
       sh_flipped = sh_flipped | commit_flip_tb;
     end
     commit_feed_last = st_feed;
@@ -1452,7 +1460,8 @@ module host_tb;
     // disabled, port 3 enabled as it stands and written directly in the slot
     // of its event, port 4 restaged in that slot, ports 5 and 6 enabled with
     // falls of 30 and 5 and written directly while the enable waits and in
-    // its slot, port 7 not staged
+    // its slot, port 7 not staged, and port 8 changing feed in the slot of
+    // its event, which leaves it staged
     spi_write(16'h0208, config_word(1, 0, 50));
     spi_write(16'h0210, config_word(1, 0, 64));
     stage[0] = config_word(1, 0, 40);
@@ -1465,6 +1474,7 @@ module host_tb;
     stage[7] = 32'd0;
     for (int p = 0; p < 7; p++)
       spi_write(16'h0300 + 16'(4*p), stage[p] | 32'hFFFF_00FC);
+    spi_write(16'h0320, config_word(1, 1, 8));
     for (int p = 0; p < 8; p++) begin
       spi_read(16'h0300 + 16'(4*p), got, "commit");
       check("commit", got == (p < 7 ? stage[p] | 32'h8000_0000 : 32'd0),
@@ -1489,6 +1499,11 @@ module host_tb;
     spi_write(16'h0228, config_word(0, 1, 77));
     pulse_at_commit(16'h0230, -6, "commit", 6);
     spi_write(16'h0230, config_word(0, 1, 66));
+    @(negedge clk);
+    st_feed[8]      = 1'b1;
+    ev_commit_tb[8] = 1'b1;
+    @(negedge clk);
+    ev_commit_tb[8] = 1'b0;
     wait_cycles(20);
     check("commit", !sh_enable[6] && sh_feed[6] && sh_comp[6] == 8'd66 && !sh_waiting[5] &&
                     sh_feed[5] && sh_comp[5] == 8'd77 && sh_comp[3] == 8'd20 && sh_enable[0],
@@ -1502,6 +1517,8 @@ module host_tb;
     wait_cycles(8);
     spi_read(16'h0012, got, "commit");
     check("commit", got == 32'h0, "COMMIT still in progress after both flips and every event");
+    spi_read(16'h0320, got, "commit");
+    check("commit", got == (config_word(1, 1, 8) | 32'h8000_0000), $sformatf("STAGE 8 after its change of feed: %h", got));
 
     // The value staged in the slot of port 4's event goes with the next commit
     spi_write(16'h0012, 32'h1);
@@ -2313,11 +2330,17 @@ module host_tb;
   // round. Variant 0 reads SNAPSHOT three slots and a word one slot before
   // the completion, variant 1 a word in the completion slot, and variant 2
   // takes the next SNAPSHOT write in the completion slot.
+  //
+  // A port that changed feed meets the advance on its new feed later. Here
+  // that event comes in the next round, from its take cycle on and before
+  // the port's own event, and must meet nothing.
   int snapshots_done = 0;
+  bit owed [32];
 
   task automatic snapshot_round(input int variant, input bit written, inout longint take);
     longint flip [2];
     longint event_at [32];
+    longint late_at [32];
     bit     by_feed [32];
     longint base, gathered, complete, next_take;
     logic [15:0] word;
@@ -2339,14 +2362,19 @@ module host_tb;
       gathered           = event_at[p] + 2 > gathered ? event_at[p] + 2 : gathered;
     end
 
-    // Events cycle by cycle. Events in the take cycle and after a port's
-    // own are ignored.
+    for (int p = 0; p < 32; p++) begin
+      late_at[p] = owed[p] ? (take + p % 5 > cycle ? take + p % 5 : cycle + 1) : -1;
+      check("snapshot", late_at[p] < event_at[p], $sformatf("port %0d late event in %0d, own in %0d", p,
+                                                            late_at[p], event_at[p]));
+      owed[p] = by_feed[p];
+    end
+
+    // Events cycle by cycle
     while (cycle <= base + 16) begin
       @(negedge clk);
       direct_flip = {flip[1] == cycle, flip[0] == cycle};
       for (int p = 0; p < 32; p++) begin
-        direct_event[p] = (!by_feed[p] && event_at[p] == cycle) || (p % 5 == 0 && event_at[p] + 2 == cycle) ||
-                          (p % 7 == 3 && cycle == take);
+        direct_event[p] = (!by_feed[p] && event_at[p] == cycle) || late_at[p] == cycle;
         if (by_feed[p] && event_at[p] == cycle)
           st_feed[p] = !st_feed[p];
       end
@@ -2415,6 +2443,7 @@ module host_tb;
     after_edge();
     rst_direct = 1'b0;
     snapshots_done = 0;
+    owed = '{default: 1'b0};
     wait_cycles(10);
     window_read(16'h1101);
     window_read(16'h2302);
@@ -2435,6 +2464,7 @@ module host_tb;
     after_edge();
     rst_direct = 1'b0;
     snapshots_done = 0;
+    owed = '{default: 1'b0};
     wait_cycles(300);
     read_window_all();
     snapshot_round(0, 1'b0, take);

@@ -139,6 +139,8 @@ take_write%commit_control.sv%commit_write[p]  = apply || (take_q[p / 4] && membe
 restage%commit_control.sv%end else if (stage_write[p]) begin%end else if (stage_write[p] && !apply) begin
 fall_delay%commit_control.sv%commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];%commit_enable[p] = apply ? stage_enable[p] : port_enable[p];
 cancel%commit_control.sv%else if (config_write[p] || due)%else if (due)
+meets_counted%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & ~feed_change;
+change_wins%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & expected[k];
 EOF
   exit $status
 fi
