@@ -1165,12 +1165,11 @@ epoch symbol. When an epoch symbol's snapshot epoch is one more (modulo 4)
 than the port's, the port takes it and gives a snapshot event in the pin slot
 of that symbol, and likewise a commit event for the commit epoch. Any other
 value is ignored, so a tap that re-reads older stream after a fall takes
-nothing back and gives no second event. In the first epoch symbol after a
-change of feed the port takes both values without an event. Every port reads
-its tap in every slot, open or closed, so every port meets each advance.
-Host writes are at least 290 slots apart and a second request waits for the
-first to complete, so any 256 slots of stream hold at most two advances of
-one kind, and a re-read never shows a value one above the port's own.
+nothing back and gives no second event. Every port reads its tap in every
+slot, open or closed, so every port meets each advance. Host writes are at
+least 290 slots apart and a second request waits for the first to complete,
+so any 256 slots of stream hold at most two advances of one kind, and a
+re-read never shows a value one above the port's own.
 
 An event belongs to the stream before its symbol: a frame whose sof carries
 the new epoch counts after the event, and every frame before it, sent or
@@ -1185,15 +1184,42 @@ falls between the same two frames. A load that moves the tap forward past
 the advance, into a frame, gives the event at the gap after that frame; the
 port's state changed, and the exceptions of section 14.4 cover it.
 
+A port that changes feed keeps its epochs and reads the new feed by the same
+rule, with one addition. Its first epoch symbol on the new feed may carry an
+epoch two more than its own, when the port had not yet met an advance on
+its old feed and its new tap has passed that advance and the next one. The
+port then takes that value and gives two events of that kind, in the pin
+slot of that symbol and in the next. An epoch one less than its own means
+that the new tap has not yet reached an advance that the port met on its old
+feed, and it is ignored like a re-read. A port therefore gives one event
+per advance, on whichever feed it meets it. Each request's advances of both
+feeds fall between its take and the next take of its kind, the two taps of
+a port lie at most 256 slots of stream apart, and host writes are at least
+290 slots apart, so the new feed's epoch lies between one less and two more
+than the port's own. Two cases fall outside that range. A commit epoch can
+be two less after a load that waited for the end of a frame that the port
+was sending (rule 3 of section 6.2), and is then taken as two more, so that
+a later event of the port can meet the next commit early. A port that
+changes feed again before it reads an epoch symbol after its last change
+can fall three behind, and its requests then wait for its next change of
+feed.
+
 The register file keeps a done flag per port for the snapshot and for the
-commit in progress, set by the port's event and cleared by the next request,
-and ignores an event of a port whose flag is set. A request that takes
-effect in slot S counts the events of pin slot S + 1 and later, and the
-port's done slot is the pin slot of the first of them. A port that changes feed
-while its flag is clear has its event at that change, in the pin slot in
-which STATE first shows the new feed, because it may never meet the advance
-of either feed. A feed change therefore never leaves a snapshot or a commit
-waiting and never gives a port two events.
+commit in progress, cleared by the next request. It also counts, per port
+and kind, the requests taken that the port has not yet met, modulo 4: a take
+adds one and an event of the port takes one off. An event meets the request
+in progress only when it takes that count from one to zero, and then sets
+the flag. The events of earlier advances, which a port that was not
+committing or that changed feed can give after the next take, meet nothing.
+A request that takes effect in slot S counts only events of pin slot S + 1
+and later, and the port's done slot is the pin slot of the event that meets
+it. A port that changes feed while its flag is clear has its event at
+that change, in the pin slot in which STATE first shows the new feed,
+because further changes could keep its tap inside frames so that it reads
+no epoch symbol. An event in that same pin slot meets nothing, so a
+committing port leaves the commit. Outside the two cases above, a change of
+feed therefore never leaves a snapshot or a commit waiting, and no event of a
+port counts for a request other than the one whose advance it met.
 
 14.3 Counters
 -------------
@@ -1363,8 +1389,9 @@ The completion bound is the sum of these terms, from S:
 * ``EPOCH_LEAD`` and at most 1,530 slots to the later flip slot;
 * at most 256 + K slots until a port's tap reads the advance (255 for the
   compensation, one more with the tap offset of section 13.6, and K from the
-  playout to the pins), or, if a load carried the tap past it into a frame,
-  at most 1,530 slots more to the gap after that frame;
+  playout to the pins), one more when a change of feed makes the port's event
+  the second of two (section 14.2), or, if a load carried the tap past it
+  into a frame, at most 1,530 slots more to the gap after that frame;
 * one slot to the gathered slot G;
 * 255 slots from G to the sweep's 256th visit W, and one more for each live
   counter read among them, at most 17 because reads reach the register file

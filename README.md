@@ -553,17 +553,19 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     after the last flip or committing port's event, one more than the bound
     first allowed, and a snapshot waits a round of the counter store's sweep
     more, 263 slots after its last flip or done slot when no live counter is
-    read meanwhile, so the completion bound is 3,612 slots. A port that
-    changes feed while its done flag is clear is done at the change; when it
-    meets the same request's advance on its new feed only after the next
-    request of that kind has been taken, that meeting counts as its event
-    for the new request, which host writes 290 slots apart do not rule out.
-    The model follows the RTL here, and the specification does not yet say
-    it. The register file grows from 6,042 to 11,268 LUT4 and from 5,302 to
-    9,043 FF in the unit report of `make synth` (`2c67d5e` and `4a7322e`):
-    the frozen counts and split flags of the snapshot add 1,658 flip-flops,
-    and the commit's per-port staged values, fall counts and CONFIG
-    multiplexer about 3,000 LUT4. No attempt has been made to share them.
+    read meanwhile, so the completion bound is 3,612 slots. Two cases of a
+    change of feed fall outside the epoch rule (specification, section
+    14.2): a commit epoch two behind after a load that waited for the port's
+    frame to end is taken as two ahead, so that a later event of the port
+    can meet the next commit early, and a second change before the port
+    reads an epoch symbol after the first can leave it three behind, so that
+    its requests wait for its next change. Both follow from the slot
+    arithmetic of that section and are not tested. The register file grows
+    from 6,042 to 11,268 LUT4 and from 5,302 to 9,043 FF in the unit report
+    of `make synth` (`2c67d5e` and `4a7322e`): the frozen counts and split
+    flags of the snapshot add 1,658 flip-flops, and the commit's per-port
+    staged values, fall counts and CONFIG multiplexer about 3,000 LUT4. No
+    attempt has been made to share them.
 24. The closing dump's model-free LINK_STATUS check takes a PHY's answer as
     the register's value at once, but link_up follows ``MDIO_LINK_LAG``
     (925) slots after the answer, so a dump read within that time of a

@@ -66,12 +66,12 @@ The interface specification leaves the rules below to the implementation. The mo
 | Uncorrectable entry | Rebuilt from the entry of slot n − 1, which gives en and sof exactly. In the slot of a load (the offset set included) it is taken as idle. In the slot of a jump (the offset removal included) it is the sof the jump lands on. A port whose frame bytes include an uncorrectable entry sends the raw byte there and flips its last byte once, by 0x07 when the last byte's own entry is uncorrectable and by 0x01 otherwise. |
 | Launch audit | A frame started in pin slot n at active c counts LAUNCH_ERRORS in slot n + 2 when (n + c) mod 1024 differs from (x + 255 + PIPE_K) mod 1024, x being its sof's stream slot, unless the entry of stream slot x + 1 or x + 2, which hold the tag, is uncorrectable. |
 | Stream epochs | A SNAPSHOT or COMMIT write with bit 0 set, committing in slot S, is taken when no request of its kind is in progress in S (one that completes in S is not), and is otherwise refused. A taken request advances each feed at its first idle stream slot at or after S + EPOCH_LEAD, the flip slot F(f). Every idle symbol and sof carries the number of advances of each kind at or before its slot, modulo 4. |
-| Port epochs | From pin slot 272, a tap symbol that is idle or a sof and not uncorrectable gives an event of a kind in its pin slot when its epoch is one more, modulo 4, than the port's, which then takes it. The first such symbol after a load that changes the feed is taken without events, and that load is the port's event for both kinds. |
-| Completion | A port's done slot for a request taken in S is the pin slot of its first event of that kind, or change of feed, at S + 1 or later. A commit reads complete from max(F(0), F(1), every committing port's done slot) + COMPLETE_LAG. A snapshot's gathered slot is G = max(F(0), F(1), every port's done slot) + 1, and it reads complete from W + 7, W being the slot of the 256th slot from G on that is not a sweep stall. The slot r − 1 of every read of a live store counter (any counter but the lateness sum) is a stall. SNAPSHOT bits 3:2 count completed snapshots. The refused bit is set in the slot of a refusal and cleared by a write with bit 1 set, which a refusal in the same slot overrides. |
+| Port epochs | From pin slot 272, a tap symbol that is idle or a sof and not uncorrectable gives an event of a kind in its pin slot when its epoch is one more, modulo 4, than the port's, which then takes it. The first such symbol after a load that changes the feed is also taken when its epoch is two more, with a second event in the next pin slot, and that load is the port's event for both kinds. Every event adds one to the port's epoch, which is therefore its count of events. |
+| Completion | An event meets the latest request of its kind when it brings the port's count of events level with the number of requests taken, modulo 4, and not in the pin slot of the port's change of feed. A port's done slot for a request taken in S is the pin slot of the event that meets it, or of its change of feed, at S + 1 or later, whichever is first. A commit reads complete from max(F(0), F(1), every committing port's done slot) + COMPLETE_LAG. A snapshot's gathered slot is G = max(F(0), F(1), every port's done slot) + 1, and it reads complete from W + 7, W being the slot of the 256th slot from G on that is not a sweep stall. The slot r − 1 of every read of a live store counter (any counter but the lateness sum) is a stall. SNAPSHOT bits 3:2 count completed snapshots. The refused bit is set in the slot of a refusal and cleared by a write with bit 1 set, which a refusal in the same slot overrides. |
 | Snapshot latch | The ingress and writer counters of both feeds are taken as of slot S, the release counters of feed f, the lateness sum and LATENESS_MAX as of F(f) − 1, and the counters of a port as of its done slot less one. |
 | Snapshot window | 0x1000 + A reads the low word and 0x2000 + A the high word of the snapshot of counter A in the last snapshot complete in the read slot, and 0 before the first. 0x1000 + A of LATENESS_MAX reads its snapshot and 0x2000 + A reads 0. Every other address of the window reads 0. A read of 0x1000 + A of a counter, the lateness sum included, sets COUNTER_HIGH to the snapshot's high word. |
 | Commit take | A COMMIT taken in S commits the ports whose STAGE bit 31 is set in S − 1. CONFIG of each holds, from S + 1, its enable and the active feed and c of pin slot S + 1, seen by its rules from S + 1 + CONFIG_SEEN_LAG. |
-| Commit event | The first commit event of a committing port in pin slot n writes CONFIG from n + 1 (seen from n + COMMIT_APPLY_LAG) with STAGE as of n, and STAGE bit 31 reads 0 from n + 1 unless a STAGE write takes effect in n + 1. A change of feed before the event ends the port's part and leaves it staged. Against CONFIG as of n, an enable or remap with a lower c (by D) is written with enable clear, and enable follows from n + 1 + D unless a direct CONFIG write takes effect in n + 2 to n + 1 + D. In one slot a committed value is applied after a direct write. |
+| Commit event | The event of a committing port that meets the commit, in pin slot n, writes CONFIG from n + 1 (seen from n + COMMIT_APPLY_LAG) with STAGE as of n, and STAGE bit 31 reads 0 from n + 1 unless a STAGE write takes effect in n + 1. A change of feed before the event ends the port's part and leaves it staged. Against CONFIG as of n, an enable or remap with a lower c (by D) is written with enable clear, and enable follows from n + 1 + D unless a direct CONFIG write takes effect in n + 2 to n + 1 + D. In one slot a committed value is applied after a direct write. |
 | STATUS | Bit 0 is 1. Bit 1 + f is 1 in every slot in which receive clock f is not lost by the clock-loss rule, so it falls in the slot in which `ingress_reset` rises for a loss and rises in the slot after the first active counted slot. Bit 3 is set in the slot of a launch error on any port, and a write with bit 3 set clears it in its commit slot unless an error falls in that same slot. |
 | TAP_INJECT offset | The tap reads n − PIPE_K − 255 + c − o. The arm sets o = 1 by a load of the active settings at the first load point (pin slot above busy_end, settled, no jump in the slot) at least CONFIG_SEEN_LAG slots after the commit in which o is 0 and the seen feed and c equal the active ones, so that no other load or rise is due. Once a frame has started with o = 1 in pin slot n, o is removed as a pending rise with D = 1, pending in every settled slot from n + 6 on in which the seen feed and c equal the active ones, whether the port is open or not. The tap then jumps one slot forward onto the first sof with at least 13 idle stream symbols before it that reaches the port input no earlier than 7 slots before the run began, so a line-rate feed keeps o until a longer gap. STATE.pending does not show this run. Both moves restart the settle slots, real loads and jumps keep o, and jumps are scheduled with o included. |
 | Closed stretch | When the port closes, the stretch starts at the frontier. When it opens, the stretch ends at the first symbol its tap reads. A feed change while closed clears the frontier and starts a new stretch at the new tap, and one while open clears both. A tap symbol is suppressed when it lies before the frontier and outside the stretch. Positions are unbounded, so the ageing of the stretch and the frontier in the RTL's 10-bit positions must give the same answers. |
@@ -122,9 +122,9 @@ The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +
 
 Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit rules, so the load and not the model sets these times. With three other jobs it took 19.2 s at `f5c37d8`, 19.6 s at `820ee12`, before the stream epochs, and 19.0 s at `db795b9`, before the upset, audit and window rules. The bench takes no snapshot, so it times the epoch search of the port engine only where no advance exists.
 
-The five `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, and six snapshots through the 2-bit wrap. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `ca9dcef`, `model-test` passes 43 cases with 41,210 checks, and `model-test-breaks` detects all 43 broken inputs.
+The seven `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed is two ahead, so that its second event meets the next snapshot. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `ca9dcef`, `model-test` passes 43 cases with 41,210 checks, and `model-test-breaks` detects all 43 broken inputs.
 
-The five `port-commit-*` cases compute theirs the same way: STAGE, CONFIG, STATE and COMMIT around a commit on idle feeds with a port that leaves by a change of feed, falls of 70 with direct writes while the enable waits, in its slot and in the slot of the event's write, a STAGE write in that slot carried to a second commit, three ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate traffic, all starting with the same frame, and a rise pending at the COMMIT that is dropped, so that two ports disabled by it end with the same frame.
+The six `port-commit-*` cases compute theirs the same way: STAGE, CONFIG, STATE and COMMIT around a commit on idle feeds with a port that leaves by a change of feed, falls of 70 with direct writes while the enable waits, in its slot and in the slot of the event's write, a STAGE write in that slot carried to a second commit, three ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate traffic, all starting with the same frame, a rise pending at the COMMIT that is dropped, so that two ports disabled by it end with the same frame, and a port that was not committing and meets an advance only after the next COMMIT, whose event meets nothing, so that it applies its staged value at its next event.
 
 ## 6 Limits
 

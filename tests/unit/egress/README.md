@@ -109,7 +109,8 @@ The model evaluates pin slot n of each port in this order.
 10. From pin slot 272, an idle or sof entry that is not uncorrectable is an
     epoch symbol. Each of its two epochs that is one more, modulo 4, than
     the port's own is taken with an event. The first epoch symbol after a
-    feed change is taken without events, and every other value is ignored.
+    feed change also takes an epoch two more than the port's own, with two
+    events, in its pin slot and the next. Every other value is ignored.
 11. STATE during slot s and the ev_sent, ev_passed, ev_history_fixed,
     ev_history_fatal, ev_snapshot and ev_commit pulses describe pin slot
     s + 1, beside tx_en and tx_data. ev_launch_error follows the frame's
@@ -172,7 +173,7 @@ Table 1 lists the checks. Each was seen failing on a planted fault
 | BUSY | busy_after against the model's output of the pin slot it predicts (section 4) |
 | EPOCH_EVENTS | every static port gives each advance's event in the pin slot of the first epoch symbol at or after the advance, also where port 4's entry of the advance is uncorrectable |
 | EPOCH_ONCE | every port that stays on one feed gives exactly one event per advance of its feed, across falls that reread an advance (port 12), jumps over one (port 10) and the 2-bit wrap |
-| EPOCH_FEED | port 13 moves to feed 1 when feed 1's epochs are one more than its own: no event at the move, feed 0's advances before it and feed 1's after it |
+| EPOCH_FEED | ports 13 and 23 move to feed 1, whose first epoch symbol is one snapshot and two commit advances ahead of port 13's own and one snapshot advance behind port 23's: one and two events in that symbol's pin slot and the next, none when feed 1 reaches port 23's own, feed 0's advances before the move and feed 1's after it |
 | X_OUTPUT | Icarus: no unknown port output from the first slot after reset |
 
 ## 6 Planted Faults
@@ -226,7 +227,9 @@ faults rather than RTL edits.
 | tb_couple | port 24 link also follows port 14 link |
 | tb_noresume | links and enables never come back |
 | epoch_any_value | any snapshot epoch other than the port's is taken with an event |
-| epoch_resync_ignored | the first epoch symbol after a feed change gives events |
+| epoch_resync_ignored | the first epoch symbol after a feed change is not taken when two ahead |
+| epoch_resync_older | the first epoch symbol after a feed change is taken when behind |
+| epoch_second_lost | no second commit event after an epoch two ahead |
 | epoch_uncorrectable | uncorrectable entries count as epoch symbols |
 | epoch_commit_bits | the commit epoch is read from data bits 1:0 |
 | audit_tag_early | the audit reads the tag from the sof and preamble symbol 1 |
