@@ -1715,8 +1715,8 @@ module tb_egress;
           bit [1:0] own;
           for (int w = 0; w < SLOTS; w++) count += k == 0 ? snapshot_at[p][w] : commit_at[p][w];
           old_count = advances_by(0, k, old_x);
-          own    = 2'(old_count);
-          step   = int'(2'(advances_by(1, k, first_x)) - own) & 3;
+          own       = 2'(old_count);
+          step      = int'(2'(advances_by(1, k, first_x)) - own) & 3;
           foreach (advance_at[1][k][j]) new_count += advance_at[1][k][j] > first_x;
           expected = old_count + (step == 1 || step == 2 ? step : 0) + new_count - (step == 3 && new_count > 0 ? 1 : 0);
           steps_seen[step]++;
@@ -1727,12 +1727,10 @@ module tb_egress;
           for (int j = 0; j < step && step < 3; j++)
             check("EPOCH_FEED", (k == 0 ? snapshot_at[p][pin - 1 + j] : commit_at[p][pin - 1 + j]) == 1,
                   $sformatf("port %0d: no event of kind %0d in pin slot %0d after the change of feed", p, k, pin + j));
-          $display("epoch feed port %0d kind %0d change %0d old_x %0d first_x %0d old_count %0d step %0d new_count %0d count %0d",
-                   p, k, change_pin, old_x, first_x, old_count, step, new_count, count);
         end
       end
       check("EPOCH_FEED", steps_seen[1] > 0 && steps_seen[2] > 0 && steps_seen[3] > 0,
-            $sformatf("changes of feed one, two and three ahead: %0d, %0d, %0d", steps_seen[1], steps_seen[2],
+            $sformatf("epochs one ahead, two ahead and one behind at a change of feed: %0d, %0d, %0d", steps_seen[1], steps_seen[2],
                       steps_seen[3]));
     end
 
