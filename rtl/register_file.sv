@@ -683,26 +683,43 @@ module register_file #(
   // S. A feed's release group latches in the cycle of its flip, and a
   // port's group with the event or feed change that sets its done flag.
   // Each feed and port has an armed flop, set by the take and cleared by
-  // its latch, so that a latch passes one gate from its event.
+  // its latch, so that a latch passes one gate from its event. An event
+  // that meets nothing latches the port's group too but leaves it armed, and
+  // the later latch replaces that copy before the snapshot completes.
+  //
+  // A port is also armed for each value that st_feed can change to, so that
+  // its latch is two three-input gates and a multiplexer on st_feed. Written
+  // as one gate on the change and the event, it was mapped with a second
+  // level of logic ahead of the counter store's clear.
   logic [2:0]  take_delay;
   logic [1:0]  feed_armed;
-  logic [31:0] port_armed;
+  logic [31:0] port_armed, port_armed_next, armed_to_one, armed_to_zero;
   logic [34:0] group_latch;
+
+  assign port_armed_next = {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));
 
   always_ff @(posedge clk)
     if (rst) begin
-      take_delay <= '0;
-      feed_armed <= '0;
-      port_armed <= '0;
+      take_delay    <= '0;
+      feed_armed    <= '0;
+      port_armed    <= '0;
+      armed_to_one  <= '0;
+      armed_to_zero <= '0;
     end else begin
-      take_delay <= {take_delay[1:0], take[0]};
-      feed_armed <= {2{take[0]}} | (feed_armed & ~snapshot_flip);
-      port_armed <= {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));
+      take_delay    <= {take_delay[1:0], take[0]};
+      feed_armed    <= {2{take[0]}} | (feed_armed & ~snapshot_flip);
+      port_armed    <= port_armed_next;
+      armed_to_one  <= port_armed_next & ~st_feed;
+      armed_to_zero <= port_armed_next & st_feed;
     end
 
-  assign group_latch[0]    = take_delay[2];
-  assign group_latch[2:1]  = feed_armed & snapshot_flip;
-  assign group_latch[34:3] = port_armed & (meets[0] | feed_change);
+  assign group_latch[0]   = take_delay[2];
+  assign group_latch[2:1] = feed_armed & snapshot_flip;
+
+  for (genvar p = 0; p < 32; p++) begin : g_port_latch
+    assign group_latch[3 + p] = st_feed[p] ? (port_armed[p] & ev_snapshot[p]) | armed_to_one[p]
+                                           : (port_armed[p] & ev_snapshot[p]) | armed_to_zero[p];
+  end
 
   // ==========================================================================
   // Lateness sum and maximum

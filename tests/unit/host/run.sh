@@ -141,6 +141,7 @@ fall_delay%commit_control.sv%commit_enable[p] = apply ? stage_enable[p] && !dela
 cancel%commit_control.sv%else if (config_write[p] || due)%else if (due)
 meets_counted%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & ~feed_change;
 change_wins%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & expected[k];
+latch_kept%register_file.sv%assign port_armed_next = {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));%assign port_armed_next = {32{take[0]}} | (port_armed & ~(ev_snapshot | feed_change));
 EOF
   exit $status
 fi
