@@ -143,6 +143,9 @@ take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q[p /
 remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
 quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
+meets_counted%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & ~feed_change;
+change_wins%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & expected[k];
+latch_kept%register_file.sv%assign port_armed_next = {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));%assign port_armed_next = {32{take[0]}} | (port_armed & ~(ev_snapshot | feed_change));
 EOF
   exit $status
 fi
