@@ -313,16 +313,48 @@ module register_file #(
     end
   end
 
+  // Injection writes held
+  // An injection write is applied again in the HOLD slots after its first,
+  // because a done pulse in those slots belongs to an arm taken before the
+  // write and must not clear the new one. Each HOLD is the lag from the
+  // unit's look at the arm to its done pulse. wdata_q holds between writes.
+  localparam int ECC_HOLD     = 1;  // first DATA at the writer
+  localparam int INGRESS_HOLD = 2;  // first word read from the FIFO
+  localparam int DESC_HOLD    = 1;  // descriptor push
+  localparam int HISTORY_HOLD = 1;  // sof at the port input
+  localparam int TAP_HOLD     = 4;  // two slots before the offset load
+
+  logic [ECC_HOLD-1:0]     ecc_held;
+  logic [INGRESS_HOLD-1:0] ingress_held;
+  logic [DESC_HOLD-1:0]    desc_held;
+  logic [HISTORY_HOLD-1:0] history_held;
+  logic [TAP_HOLD-1:0]     tap_held;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ecc_held     <= '0;
+      ingress_held <= '0;
+      desc_held    <= '0;
+      history_held <= '0;
+      tap_held     <= '0;
+    end else begin
+      ecc_held     <= (ecc_held << 1)     | ECC_HOLD'(reg_wr && ecc_target);
+      ingress_held <= (ingress_held << 1) | INGRESS_HOLD'(reg_wr && ingress_target);
+      desc_held    <= (desc_held << 1)    | DESC_HOLD'(reg_wr && desc_target);
+      history_held <= (history_held << 1) | HISTORY_HOLD'(reg_wr && history_target);
+      tap_held     <= (tap_held << 1)     | TAP_HOLD'(reg_wr && tap_target);
+    end
+
   // Write enables
   always_ff @(posedge clk) begin
     scratch_write <= reg_wr && scratch_target;
-    ecc_write     <= reg_wr && ecc_target;
+    ecc_write     <= reg_wr && ecc_target || ecc_held != '0;
     phy_write     <= reg_wr && phy_target;
     status_write  <= reg_wr && status_target;
-    history_write <= reg_wr && history_target;
-    ingress_write <= reg_wr && ingress_target;
-    desc_write    <= reg_wr && desc_target;
-    tap_write     <= reg_wr && tap_target;
+    history_write <= reg_wr && history_target || history_held != '0;
+    ingress_write <= reg_wr && ingress_target || ingress_held != '0;
+    desc_write    <= reg_wr && desc_target || desc_held != '0;
+    tap_write     <= reg_wr && tap_target || tap_held != '0;
     cmd_write     <= {2{reg_wr}} & cmd_target;
     hold_write    <= {2{reg_wr}} & hold_target;
     max_clear     <= {2{reg_wr}} & max_target;
@@ -350,7 +382,8 @@ module register_file #(
       port_comp      <= '0;
       link_force     <= '0;
     end else begin
-      // Feed injection arms, cleared by their unit when used
+      // Feed injection arms, cleared by their unit when used unless a held
+      // write wins
       if (inject_done[ecc_inject[1]])
         ecc_inject[0] <= 1'b0;
       if (ingress_inject_done[ingress_inject[1]])
@@ -406,7 +439,7 @@ module register_file #(
   // Port injection arms
   // Each port has its own arm flop, which a write sets only for the port it
   // names and clears for every other, and which the port's done pulse clears.
-  // A write in the cycle of a done pulse wins, so it arms again.
+  // A held write in the cycle of a done pulse wins, so it arms again.
   always_ff @(posedge clk)
     for (int p = 0; p < 32; p++)
       if (rst) begin

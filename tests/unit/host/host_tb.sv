@@ -384,6 +384,7 @@ module host_tb;
   logic [14:0]      sh_desc;
   logic [28:0]      sh_history;
   logic [5:0]       sh_tap;
+  longint           sh_armed_at [5];
   logic             sh_launch;
   logic [15:0]      sh_phy_reset;
   logic [31:0]      sh_mdio_cmd [2];
@@ -410,6 +411,15 @@ module host_tb;
   logic [63:0]      low_read_sum [2];
   logic [31:0]      counter_high_ref;
 
+  // Injection registers ECC, INGRESS, DESC, HISTORY and TAP, and the slots
+  // from each unit's look at its arm to its done pulse
+  localparam logic [15:0] INJECT_ADDR [5] = '{16'h0004, 16'h000D, 16'h000E, 16'h000C, 16'h000F};
+  localparam int          INJECT_HOLD [5] = '{1, 2, 1, 1, 4};
+
+  function automatic bit held_past(input int k);
+    return cycle - sh_armed_at[k] >= longint'(INJECT_HOLD[k]);
+  endfunction
+
   function automatic logic [15:0] clamp(input logic [31:0] value);
     if (value < 500)   return 16'd500;
     if (value > 50000) return 16'd50000;
@@ -424,6 +434,7 @@ module host_tb;
     sh_history   = '0;
     sh_tap       = '0;
     sh_launch    = 1'b0;
+    sh_armed_at  = '{default: -100};
     sh_phy_reset = '0;
     sh_enable    = '0;
     sh_feed      = '0;
@@ -672,16 +683,17 @@ module host_tb;
     if (rst) begin
       reset_model();
     end else begin
-      // Arm and done flags
-      if (inject_done[sh_ecc[1]])
+      // Arm and done flags. A done pulse clears an arm only when the arm
+      // took effect at least the unit's hold before it.
+      if (inject_done[sh_ecc[1]] && held_past(0))
         sh_ecc[0] = 1'b0;
-      if (ingress_done[sh_ingress[1]])
+      if (ingress_done[sh_ingress[1]] && held_past(1))
         sh_ingress[0] = 1'b0;
-      if (desc_done[sh_desc[1]])
+      if (desc_done[sh_desc[1]] && held_past(2))
         sh_desc[0] = 1'b0;
-      if (history_done[sh_history[5:1]])
+      if (history_done[sh_history[5:1]] && held_past(3))
         sh_history[0] = 1'b0;
-      if (tap_done[sh_tap[5:1]])
+      if (tap_done[sh_tap[5:1]] && held_past(4))
         sh_tap[0] = 1'b0;
       for (int b = 0; b < 2; b++)
         if (dut.cmd_done[b])
@@ -850,6 +862,9 @@ module host_tb;
     if (a == 16'h000D) sh_ingress   = d[25:0];
     if (a == 16'h000E) sh_desc      = d[14:0];
     if (a == 16'h000F) sh_tap       = d[5:0];
+    foreach (INJECT_ADDR[k])
+      if (a == INJECT_ADDR[k])
+        sh_armed_at[k] = cycle + 1;
     if (a == 16'h0005) sh_phy_reset = d[15:0];
     if (a == 16'h0008 || a == 16'h000A) begin
       sh_mdio_cmd[a[1]]  = d & 32'h9F1F_FFFF;
@@ -1398,6 +1413,7 @@ module host_tb;
       "ingress": ingress_done[n] = level;
       "desc":    desc_done[n]    = level;
       "history": history_done[n] = level;
+      "ecc":     inject_done[n]  = level;
       "commit":  ev_commit_tb[n]   = level;
       "flip":    commit_flip_tb[n] = level;
       default:   tap_done[n]     = level;
@@ -1714,6 +1730,30 @@ module host_tb;
       check("port_arm", got == 32'd1 << 21, $sformatf("register %h: moved arm %h", a, got));
       pulse(r == 0 ? "history" : "tap", 21);
     end
+
+    // A done pulse within the unit's hold after a write belongs to the arm
+    // taken before the write and leaves the new arm set, one slot later it
+    // clears the new arm
+    foreach (INJECT_ADDR[k])
+      for (int offset = 1; offset <= INJECT_HOLD[k] + 1; offset++) begin
+        string line;
+        int    n;
+        line = k == 0 ? "ecc" : k == 1 ? "ingress" : k == 2 ? "desc" : k == 3 ? "history" : "tap";
+        n    = k < 3 ? 1 : 7;
+        a    = INJECT_ADDR[k];
+        d    = k < 3 ? 32'h0000_0003 : {26'd0, 5'd7, 1'b1};
+        spi_write(a, d);
+        wait_cycles(LAG + 4);
+        pulse_at_commit(a, offset, line, n);
+        spi_write(a, d);
+        wait_cycles(LAG + 8);
+        spi_read(a, got, "rearm");
+        check("rearm", got[0] == (offset <= INJECT_HOLD[k]),
+              $sformatf("register %h: done pulse %0d slots after the write's commit slot leaves arm bit %0d",
+                        a, offset - 1, got[0]));
+        spi_write(a, 32'd0);
+        wait_cycles(LAG + 4);
+      end
 
     // Random writes and done pulses, against the model every cycle
     done_random = 1'b1;
