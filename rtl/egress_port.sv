@@ -142,8 +142,10 @@ module egress_port (
   // that frame is written k + 3 slots later, and that write carries the
   // flips. The count runs out two slots before that write, so inject_write
   // is a flip-flop. A second arm is taken only once the first has been
-  // written and the arm has been seen low, so one pending flip is enough.
-  logic        inject_idle, inject_busy, inject_feed, inject_take, inject_last, inject_now, inject_write;
+  // written, so one pending flip is enough. The register file clears the arm
+  // in the slot after the take, while the port is still busy, and an arm
+  // still set after that was written again and is taken at the next sof.
+  logic        inject_busy, inject_feed, inject_take, inject_last, inject_now, inject_write;
   logic [10:0] inject_count;
   code_t       inject_mask, inject_pattern;
 
@@ -153,13 +155,12 @@ module egress_port (
 
   assign inject_pattern = bit_mask(history_inject_bit_a)
                         ^ (history_inject_bit_b_en ? bit_mask(history_inject_bit_b) : '0);
-  assign inject_take    = history_inject_arm & inject_idle & !inject_busy & !inject_now & !inject_write
+  assign inject_take    = history_inject_arm & !inject_busy & !inject_now & !inject_write
                         & feed_stream[history_inject_feed].sof;
   assign inject_last    = inject_busy & (inject_count == '0);
 
   always_ff @(posedge clk)
     if (rst) begin
-      inject_idle         <= 1'b0;
       inject_busy         <= 1'b0;
       inject_now          <= 1'b0;
       inject_write        <= 1'b0;
@@ -168,7 +169,6 @@ module egress_port (
       inject_mask         <= '0;
       history_inject_done <= 1'b0;
     end else begin
-      inject_idle         <= !history_inject_arm | (inject_idle & !inject_take);
       history_inject_done <= inject_take;
       inject_now          <= inject_last;
       inject_write        <= inject_now;

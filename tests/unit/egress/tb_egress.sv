@@ -252,13 +252,15 @@ module tb_egress;
     return mask;
   endfunction
 
-  // Arms port p five slots before the sof of frame id reaches it
+  // Arms port p five slots before the sof of frame id reaches it, or in
+  // slot arm_at when given
   function automatic void plan_history(int p, int id, int index, int bit_a, int bit_b, bit b_en,
-                                       bit body, string what, int comp = 41);
+                                       bit body, string what, int comp = 41, int arm_at = -1);
     history_plan_t h;
     int busy_until = -1;
     h = '{port: p, feed: frame_feed[id][0], index: index, bit_a: bit_a, bit_b: bit_b, b_en: b_en,
-          arm_slot: frame_x[id] + F - 5, take_x: -1, id: id, body: body, what: what, comp: comp};
+          arm_slot: arm_at >= 0 ? arm_at : frame_x[id] + F - 5, take_x: -1, id: id, body: body,
+          what: what, comp: comp};
     // The port takes another arm from the slot after the flipped word is written
     foreach (history_plans[i])
       if (history_plans[i].port == p)
@@ -597,6 +599,10 @@ module tb_egress;
       plan_history(0, id, 0, 14, 0, 0, 0, "sof single");
       id = first_frame(0, 3000);
       plan_history(0, id, 0, 13, 14, 1, 0, "sof double (en, sof)");
+      // Armed again in the slot in which the done pulse would clear the arm,
+      // so the arm never falls and the next sof takes it
+      plan_history(0, first_frame(0, frame_x[id] + 1), 0, 14, 0, 0, 0, "sof single, armed through the done",
+                   41, history_plans[$].take_x + F + 2);
       id = first_frame(0, 4000);
       plan_history(1, id, 3, 5, 0, 0, 0, "preamble single");
       id = first_frame(0, 5000);

@@ -158,7 +158,7 @@ Table 1 lists the checks. Each was seen failing on a planted fault
 | FC_COMPLETE, FC_PASSED, FC_FEED | feed change seen mid-frame: the frame completes, one PASSED, then the new feed |
 | STOP_COMPLETE, STOP_SILENT, STOP_RESUME | link down, and disable with a lower c, mid-frame: the frame completes, nothing is sent, sending resumes |
 | INJECT_DONE | history_inject_done pulses exactly in the slot after the sof that takes each arm |
-| HIST_SINGLE, HIST_DOUBLE, HIST_NONE | single and double flips in a sof, a preamble symbol, a body byte, an FCS byte, the last byte (also data bit 0 with check bit 1), an idle symbol and a sof at a raise jump; flips of the other feed, of bits 18 and up and of bit B equal to bit A: one corrected or uncorrectable event at the word's read, the frame sent once in its slot, intact unless a frame byte was uncorrectable, and intact on the other ports |
+| HIST_SINGLE, HIST_DOUBLE, HIST_NONE | single and double flips in a sof, a preamble symbol, a body byte, an FCS byte, the last byte (also data bit 0 with check bit 1), an idle symbol and a sof at a raise jump, and a sof flip whose arm is written again in the slot in which the previous done pulse would clear it; flips of the other feed, of bits 18 and up and of bit B equal to bit A: one corrected or uncorrectable event at the word's read, the frame sent once in its slot, intact unless a frame byte was uncorrectable, and intact on the other ports |
 | FCS_BAD | a frame the model expects corrupted leaves with its length, its preamble and a bad FCS |
 | AUDIT_QUIET | no launch error on any port without TAP_INJECT, across falls, raises, feed changes and link changes |
 | AUDIT_FIRES | one launch error per frame started with the offset set, each frame one slot late |
