@@ -956,6 +956,28 @@ port of the feed sees the same stream. Outcomes on a port's own history stay
 on that port and never move its tap. Each RAM kind has an injection register
 (interface document, section 3.1) that flips one or two bits of one word.
 
+Each unit looks at its injection register in the slot given in Table 14a and
+registers its done pulse, which clears the arm in the register file one to
+four slots later. An injection write is therefore applied again in each of
+those slots, so that the done pulse of an arm taken before the write cannot
+clear the new one.
+
+.. table:: Table 14a. Injection takes
+
+   ============== ================================================== ===============
+   Register       Unit looks at the arm in                           Done pulse,
+                                                                     slots after
+   ============== ================================================== ===============
+   ECC_INJECT     the slot in which the frame's first DATA symbol    1
+                  is presented to the writer
+   INGRESS_INJECT the slot in which the frame's first ingress FIFO   2
+                  word is read, 3 slots before its presentation
+   DESC_INJECT    the push, 2 slots after the END GOOD is presented  1
+   HISTORY_INJECT the slot in which the sof reaches the port input   1
+   TAP_INJECT     slot n − ``CONFIG_SEEN_LAG`` for the offset load   4
+                  in pin slot n
+   ============== ================================================== ===============
+
 13.2 Extended Hamming code
 --------------------------
 
