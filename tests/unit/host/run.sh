@@ -125,6 +125,8 @@ rearm%register_file.sv%if (history_write)               history_arm[p]%if (histo
 ingress_done%register_file.sv%if (ingress_inject_done[ingress_inject[1]])%if (ingress_inject_done[0])
 copy%register_file.sv%history_copy[p] <= wdata_q[28:6];%history_copy[p] <= wdata_q[27:5];
 arm_read%register_file.sv%history_armed && (history_write_q || history_taken == '0);%history_armed && (history_write_q || !history_taken[0]);
+tap_hold%register_file.sv%localparam int TAP_HOLD     = 4;  // two slots before the offset load%localparam int TAP_HOLD     = 3;  // two slots before the offset load
+ingress_hold%register_file.sv%ingress_write <= reg_wr && ingress_target || ingress_held != '0;%ingress_write <= reg_wr && ingress_target || ingress_held[0];
 clear_zero%register_file.sv%assign launch_clear = status_write && wdata_q[3];%assign launch_clear = status_write;
 clear_wins%register_file.sv%<= (launch_seen[g] && !launch_clear) || |ev_launch_error[4*g +: 4];%<= !launch_clear && (launch_seen[g] || |ev_launch_error[4*g +: 4]);
 launch_group%register_file.sv%|ev_launch_error[4*g +: 4];%|ev_launch_error[4*g +: 3];
