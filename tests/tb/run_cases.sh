@@ -5,6 +5,13 @@
 # ============================================================================
 set -u
 
+# With --fail-fast no scenario is started after one has failed
+fail_fast=0
+if [ "${1:-}" = --fail-fast ]; then
+  fail_fast=1
+  shift
+fi
+
 mode=$1
 build=$2
 variant=$3
@@ -13,6 +20,8 @@ shift 4
 
 logs=$build/logs
 mkdir -p "$logs"
+stop=$logs/stop
+rm -f "$stop"
 
 # ----------------------------------------------------------------------------
 # Selection
@@ -48,16 +57,28 @@ run_one() {
   log=$logs/$name$tag.log
   local coverage=""
   [ "$variant" = cov ] && coverage="--coverage=$logs/$name$tag.dat"
+  if [ "$fail_fast" = 1 ] && [ -e "$stop" ]; then
+    echo "not started after an earlier failure" > "$log"
+    echo skipped > "$log.rc"
+    return
+  fi
   if [ ! -x "$binary" ]; then
     echo "missing testbench binary $binary" > "$log"
     echo 2 > "$log.rc"
-    return
+  else
+    "$binary" "$scenario" $extra $coverage > "$log" 2>&1
+    echo $? > "$log.rc"
   fi
-  "$binary" "$scenario" $extra $coverage > "$log" 2>&1
-  echo $? > "$log.rc"
+
+  # A listed miss fails by design and never stops the run. The tally still
+  # judges its check groups.
+  if [ "$fail_fast" = 1 ] && [ "$(cat "$log.rc")" != 0 ] && ! grep -q "^$name"$'\t' "$misses_file"; then
+    touch "$stop"
+  fi
 }
+misses_file=$(dirname "$0")/../cases/known_misses.tsv
 export -f run_one binary_for
-export build variant logs
+export build variant logs fail_fast stop misses_file
 
 jobs_file=$(mktemp)
 if [ "$mode" = selftest ]; then
@@ -77,7 +98,6 @@ tr '\n' '\0' < "$jobs_file" | xargs -0 -P "$parallel" -I{} bash -c 'IFS=$'"'"'\t
 # listed scenario that fails only in those groups is reported as a miss. One
 # that fails elsewhere, or passes, fails the tally, so the list follows the
 # design.
-misses_file=$(dirname "$0")/../cases/known_misses.tsv
 declare -A miss_groups miss_reason
 if [ -f "$misses_file" ]; then
   while IFS=$'\t' read -r name groups reason; do
@@ -98,10 +118,15 @@ failed_groups() {
 passed=0
 failed=0
 missed=0
+skipped=0
 while IFS=$'\t' read -r scenario extra tag; do
   name=$(basename "$scenario" .scn)
   log=$logs/$name$tag.log
   code=$(cat "$log.rc" 2>/dev/null || echo 2)
+  if [ "$code" = skipped ]; then
+    skipped=$((skipped + 1))
+    continue
+  fi
   closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
   speed=$(grep -E '^simulated ' "$log" | tail -n 1 | sed 's/.*: //')
   if [ "$mode" = selftest ]; then
@@ -143,5 +168,6 @@ done < "$jobs_file"
 rm -f "$jobs_file"
 
 [ "$missed" -gt 0 ] && echo "$missed listed misses (tests/cases/known_misses.tsv)"
+[ "$skipped" -gt 0 ] && echo "$skipped not started after the first failure"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$skipped" -eq 0 ]

@@ -13,6 +13,7 @@ TB_FULL_PARALLEL ?= 2
 TB_THREADS   ?= 1
 TB_COVERAGE  ?= 0
 TB_TRACE     ?= 0
+TB_FAIL_FAST ?= 0
 TB_RTL       ?= rtl/mdr_pkg.sv rtl/hamming.sv $(filter-out rtl/mdr_pkg.sv rtl/hamming.sv,$(sort $(wildcard rtl/*.sv)))
 TB_PKG       ?= rtl/mdr_pkg.sv
 TB_SIM       := tests/sim/ecp5_sim.sv
@@ -106,7 +107,7 @@ tb-release-selftest: $(TB_BUILD)/release_selftest
 # Runs
 # ----------------------------------------------------------------------------
 tb-short: tb-build tb-prims tb-release-selftest
-	bash tests/tb/run_cases.sh short $(TB_BUILD) $(TB_VARIANT) $(TB_PARALLEL) $(TB_CASES)
+	bash tests/tb/run_cases.sh $(if $(filter 1,$(TB_FAIL_FAST)),--fail-fast) short $(TB_BUILD) $(TB_VARIANT) $(TB_PARALLEL) $(TB_CASES)
 
 tb-full: tb-build
 	bash tests/tb/run_cases.sh full $(TB_BUILD) $(TB_VARIANT) $(TB_FULL_PARALLEL) $(TB_CASES)
