@@ -26,6 +26,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -61,7 +62,7 @@ CONSTRAINT_OPERATORS = [
 ]
 
 CHECKS = {
-    "rtl": "the owning unit test, tb-short and lint",
+    "rtl": "the owning unit test, lint and tb-short",
     "constraints": "pinout-check and pack check",
 }
 
@@ -225,37 +226,43 @@ def plant(row, tree):
     return index + 1
 
 
+# Listed longest first. A buffer fault runs only the testbenches that read
+# its file.
 UNIT_TESTS = {
-    "ingress": ["make", "-C", "tests/unit/ingress", "test"],
-    "async_fifo": ["make", "-C", "tests/unit/ingress", "test"],
-    "gray_sync": ["make", "-C", "tests/unit/ingress", "test"],
-    "buffer_writer": ["tests/unit/buffer/run.sh"],
-    "secded": ["tests/unit/buffer/run.sh"],
-    "hamming": ["tests/unit/buffer/run.sh", "hamming"],
-    "ring_buffer": ["tests/unit/buffer/run.sh"],
-    "release_calendar": ["tests/unit/scheduler/run.sh"],
-    "feed_playout": ["tests/unit/scheduler/run.sh"],
-    "feed_scheduler": ["tests/unit/scheduler/run.sh"],
-    "descriptor_fifo": ["tests/unit/scheduler/run.sh"],
-    "egress_port": ["tests/unit/egress/run.sh"],
-    "stream_fanout": ["tests/unit/egress/run.sh"],
     "spi_slave": ["tests/unit/host/run.sh", "tb"],
     "register_file": ["tests/unit/host/run.sh", "tb"],
     "commit_control": ["tests/unit/host/run.sh", "tb"],
     "mdio_master": ["tests/unit/host/run.sh", "tb"],
+    "egress_port": ["tests/unit/egress/run.sh"],
+    "stream_fanout": ["tests/unit/egress/run.sh"],
+    "release_calendar": ["tests/unit/scheduler/run.sh"],
+    "feed_playout": ["tests/unit/scheduler/run.sh"],
+    "feed_scheduler": ["tests/unit/scheduler/run.sh"],
+    "descriptor_fifo": ["tests/unit/scheduler/run.sh"],
+    "ingress": ["make", "-C", "tests/unit/ingress", "test"],
+    "async_fifo": ["make", "-C", "tests/unit/ingress", "test"],
+    "gray_sync": ["make", "-C", "tests/unit/ingress", "test"],
+    "buffer_writer": ["tests/unit/buffer/run.sh", "buffer_writer"],
+    "secded": ["tests/unit/buffer/run.sh", "secded", "buffer_writer"],
+    "hamming": ["tests/unit/buffer/run.sh", "hamming"],
+    "ring_buffer": ["tests/unit/buffer/run.sh", "ring_buffer", "buffer_writer"],
 }
+
+
+def unit_of(row):
+    stem = Path(row["file"]).stem
+    return next((k for k in UNIT_TESTS if stem.startswith(k)), None)
 
 
 def checks_for(row):
     if row["check"] == "constraints":
         return [["make", "pinout-check"], ["make", "pack"]]
-    stem = Path(row["file"]).stem
-    unit = next((v for k, v in UNIT_TESTS.items() if stem.startswith(k)), None)
-    # Lint comes last, so that a fault with a visible effect is credited to
-    # the test that sees it
+    unit = UNIT_TESTS.get(unit_of(row))
+    # The unit testbench goes first, so that a fault it sees is credited to
+    # it. Lint takes seconds, so it runs before the minutes of tb-short.
     checks = [unit] if unit else []
-    checks.append(["make", "tb-short", "TB_PARALLEL=6", "TB_JOBS=6"])
     checks.append(["make", "lint"])
+    checks.append(["make", "-j2", "tb-short", "TB_PARALLEL=6", "TB_JOBS=6", "TB_FAIL_FAST=1"])
     return checks
 
 
@@ -267,8 +274,10 @@ def run_row(row):
     except LookupError as error:
         return False, f"mutant {row['id']}: {error}; mark the row gone"
     caught = None
+    start = time.monotonic()
     for command in checks_for(row):
-        log = tree / "build" / ("check-" + "-".join(Path(c).name for c in command[:2]) + ".log")
+        words = [word for word in command if not word.startswith("-")]
+        log = tree / "build" / ("check-" + "-".join(Path(word).name for word in words[:2]) + ".log")
         with log.open("w") as out:
             result = subprocess.run(command, cwd=tree, stdout=out, stderr=subprocess.STDOUT,
                                     env=dict(os.environ, TMPDIR="/tmp"))
@@ -276,10 +285,11 @@ def run_row(row):
             caught = " ".join(command)
             break
     where = f"{row['file']}:{line} {row['operator']}"
+    seconds = round(time.monotonic() - start)
     if caught:
         shutil.rmtree(tree, ignore_errors=True)
-        return True, f"mutant {row['id']} caught by '{caught}': {where}"
-    return False, f"mutant {row['id']} SURVIVED: {where}: {row['planted']}"
+        return True, f"mutant {row['id']} caught by '{caught}' in {seconds} s: {where}"
+    return False, f"mutant {row['id']} SURVIVED after {seconds} s: {where}: {row['planted']}"
 
 
 def run(only, jobs):
@@ -288,10 +298,23 @@ def run(only, jobs):
         sys.exit("mutants: the table needs live RTL rows and a constraints row")
     if only:
         rows = [r for r in rows if r["id"] in only]
+
+    # Longest first: a fault with no unit testbench may need tb-short, and a
+    # constraints fault needs only the pinout check
+    units = list(UNIT_TESTS)
+
+    def expected_length(row):
+        if row["check"] == "constraints":
+            return len(units) + 1
+        unit = unit_of(row)
+        return units.index(unit) + 1 if unit else 0
+
+    ordered = sorted(rows, key=expected_length)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(run_row, rows))
+        results = dict(zip((r["id"] for r in ordered), pool.map(run_row, ordered)))
     survived = 0
-    for caught, message in results:
+    for row in rows:
+        caught, message = results[row["id"]]
         print(message)
         survived += not caught
     print(f"{len(rows) - survived} passed, {survived} failed")
