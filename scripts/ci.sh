@@ -16,13 +16,18 @@ STAGES=(synth pack floorplan pinout report-selftest lint unit-ingress unit-buffe
         unit-host model tb-short xcheck mutants coverage netlist-smoke)
 
 # ----------------------------------------------------------------------------
-# Synthesis and packing in the background
+# Synthesis, packing and the netlist smoke test in the background
 # ----------------------------------------------------------------------------
-# The netlist smoke test follows synthesis there, so that it overlaps the
-# checks. It runs only on a finished synthesis, and a stage that is not run
-# counts as failed.
-( stage synth make synth && stage pack make pack && stage floorplan make floorplan-check &&
-  stage netlist-smoke make netlist-smoke NETLIST_JOBS=4 ) &
+# The two yosys runs of make synth, the whole design and its units, share no
+# output, so they run side by side. Packing and the smoke test need only the
+# netlist and run beside each other. A stage whose synthesis failed is not run
+# and counts as failed.
+(
+  stage synth make -j2 synth || exit 1
+  stage pack make pack && stage floorplan make floorplan-check &
+  stage netlist-smoke make netlist-smoke NETLIST_JOBS=8
+  wait
+) &
 implementation=$!
 
 # ----------------------------------------------------------------------------
@@ -32,26 +37,26 @@ stage pinout make pinout-check
 stage report-selftest python3 scripts/report_selftest.py
 stage lint make lint
 
-# The unit testbenches run one simulation each, so the model self-test and
-# the short scenarios share the machine with them
-units=()
-stage unit-ingress make -C tests/unit/ingress & units+=($!)
-stage unit-buffer tests/unit/buffer/run.sh & units+=($!)
-stage unit-scheduler tests/unit/scheduler/run.sh & units+=($!)
-stage unit-egress tests/unit/egress/run.sh & units+=($!)
-stage unit-host tests/unit/host/run.sh & units+=($!)
+# The planted faults build their own copies and start first, because theirs is
+# the longest run apart from the implementation. The unit testbenches and the
+# four-state run take one simulation each.
+checks=()
+stage mutants python3 scripts/mutants.py run --jobs 4 & checks+=($!)
+stage unit-ingress make -C tests/unit/ingress & checks+=($!)
+stage unit-buffer tests/unit/buffer/run.sh & checks+=($!)
+stage unit-scheduler tests/unit/scheduler/run.sh & checks+=($!)
+stage unit-egress tests/unit/egress/run.sh & checks+=($!)
+stage unit-host tests/unit/host/run.sh & checks+=($!)
+stage xcheck make xcheck & checks+=($!)
 
+# The coverage run follows the short scenarios, so that no more than one set of
+# eight scenarios runs at a time and the instrumented overflow scenario stays
+# well inside its 300 s wall-clock limit
 stage model make model-test
-stage tb-short make tb-short TB_PARALLEL=8 TB_JOBS=8
-wait "${units[@]}"
+stage tb-short make -j2 tb-short TB_PARALLEL=8 TB_JOBS=8
+stage coverage make -j2 coverage COV_PARALLEL=8 COV_JOBS=8
 
-stage xcheck make xcheck
-# The coverage run follows the planted faults, because its instrumented
-# scenarios reach their wall-clock limit when the two share the machine
-stage mutants python3 scripts/mutants.py run
-stage coverage make coverage COV_PARALLEL=8 COV_JOBS=8
-
-wait "$implementation"
+wait "${checks[@]}" "$implementation"
 
 # ----------------------------------------------------------------------------
 # Tally
