@@ -13,7 +13,7 @@ rm -f "$LOGS"/*.log "$LOGS"/*.status
 source scripts/stages.sh
 
 STAGES=(synth pack floorplan pinout report-selftest lint unit-ingress unit-buffer unit-scheduler unit-egress
-        unit-host model tb-short xcheck mutants coverage netlist-smoke)
+        unit-host model tb-short xcheck mutants coverage-build coverage netlist-smoke)
 
 # ----------------------------------------------------------------------------
 # Synthesis, packing and the netlist smoke test in the background
@@ -51,10 +51,13 @@ stage xcheck make xcheck & checks+=($!)
 
 # The coverage run follows the short scenarios, so that no more than one set of
 # eight scenarios runs at a time and the instrumented overflow scenario stays
-# well inside its 300 s wall-clock limit
+# well inside its 300 s wall-clock limit. Its binaries are built beside them.
 stage model make model-test
+stage coverage-build make -j2 coverage-build COV_JOBS=8 &
+coverage_build=$!
 stage tb-short make -j2 tb-short TB_PARALLEL=8 TB_JOBS=8
-stage coverage make -j2 coverage COV_PARALLEL=8 COV_JOBS=8
+wait "$coverage_build"
+stage coverage make coverage COV_PARALLEL=8 COV_JOBS=8
 
 wait "${checks[@]}" "$implementation"
 
