@@ -46,15 +46,12 @@ of them listed misses, known issue 25), a self-test of the release checks,
 a four-state Icarus run of the whole design, the planted faults, line coverage
 of the short scenarios (at least 90 % of the RTL's lines) and a smoke
 scenario on the synthesized netlist. It closes with one `N passed, N failed`
-line. From a clean clone it passed all 16 stages at `eb792a2` in 7 min 57 s
-all 17 at `8afbaa4` (release 1.1) in 15 min 26 s on 15 cores, the latter
-beside the release run's full-length simulations on 3 of them, and all 17 at
-`6e61770` in 14 min 42 s. All 17 passed at `591e179` in 32 min 42 s and
-at `9a391b6` in 35 min 42 s, each beside other simulations and
-place-and-route runs; the planted faults and the netlist smoke test take
-longest. At `7726055` the planted faults ran beside the coverage run, whose
-instrumented `overflow` scenario then reached its wall-clock limit of
-300 s, so the two run one after the other again (known issue 27).
+line after a table of each stage's wall and CPU seconds. A planted fault is
+judged by its unit testbench, then lint, then the short scenarios, which
+stop at the first failing scenario (`TB_FAIL_FAST=1`). From a clean clone
+all 18 stages passed at `a9e2b42` in 10 min 32 s and all 17 at `84bdc6d`
+in 20 min 9 s, both beside other simulations and place-and-route runs on
+the same 15 cores (known issue 27).
 
 Other targets:
 
@@ -602,14 +599,12 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     bitstream exists for the merged design, and the register file misses
     its out-of-context goal at grade 7 (165.81 MHz alone, 138.87 MHz with
     the SPI slave). Release 1.2 cannot close until this is solved.
-27. CI takes longer than the 20 minutes aimed at: 32 min 42 s and 35 min
-    42 s on clean clones of `591e179` and `9a391b6`, each beside other runs
-    on the same machine, against 14 min 42 s at `6e61770` before release
-    1.2's 15 scenarios and its longer host unit test. The short scenarios
-    now run beside the unit testbenches and the netlist smoke test beside
-    the checks, and a planted fault in the host interface is judged by its
-    two-state testbench alone. The planted faults (about 10 to 20 minutes,
-    two rows of which run every short scenario before lint catches them,
-    known issue 13) and the coverage run (about 7 minutes) remain the
-    longest stages. No clean-clone run of the final structure alone was
-    made.
+27. CI has been timed only on a shared machine. From clean clones it took
+    20 min 9 s at `84bdc6d` and 10 min 32 s at `a9e2b42`, at a mean
+    one-minute load of 18 and 16 (the run's own processes included), and
+    14 min 34 s at `e21897d` at a mean load of 26. No run on an otherwise
+    idle machine was made. The longest chain is synthesis (252 s) followed
+    by the netlist smoke test (380 s, of which 266 s is its Verilator
+    build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
+    174 s at `e21897d` against its wall-clock limit of 300 s, which counts
+    wall time, so heavy outside load can still make the coverage run fail.
