@@ -189,11 +189,12 @@ the faults found. The proposal was corrected before the RTL was written.
                  stored the second frame without its first    kind; the writer starts a frame only at a    ``tests/unit/buffer``
                  byte, counted it good and sent it with a     flagged DATA and counts a frame whose first
                  wrong FCS on every port.                     DATA was lost.
-   R20  moderate The new registers had no read slots and no   Read slots and five colliding-request        every new register compared with the
-                 outcome for colliding requests (a STATUS     outcomes added to the interface document.    model at its read slot;
-                 clear in the slot of a launch error, a                                                    ``tests/unit/host`` (status,
-                 second injection before the first applies,                                                port_arm)
-                 TAP_INJECT while its offset is set).
+   R20  moderate The new registers had no read slots and no   Read slots and five colliding-request        every new register compared with the model
+                 outcome for colliding requests (a STATUS     outcomes added to the interface document.    at its read slot, ``tests/unit/host``
+                 clear in the slot of a launch error, a                                                    (status, port_arm, rearm),
+                 second injection before the first applies,                                                ``inject_rearm`` (each injection register
+                 TAP_INJECT while its offset is set).                                                      written again 1 or 2 slots after its unit
+                                                                                                           took the arm before)
    R21  moderate No pipeline stage was stated for the history The decode has stages of its own, a raw      out of context and full-device runs at
                  decode, whose depth could miss timing at     stage for the syndrome and correction and a  both grades (runs 08 and 09, before the
                  grade 7 or, if registered, move every launch check stage for the rebuild: PORT_LATENCY    raw stage), in which the port missed the
@@ -245,111 +246,146 @@ another commit and a snapshot, a commit changing feed and c together with
 ports at c = 0 and c = 255, a feed idle for 100 ms, the epoch arithmetic, the
 read rules and the completion bound. Table 4 lists the faults found, the
 serious ones first. The specification and the interface document were
-corrected for every finding before any RTL was written, and the Fix column
-gives what they now say. The stream epochs, the port events, the requests,
-the counter latch, the two snapshot banks, STAGE and the committed change
-are built, and their coverage differs from the table where noted. R29 is covered by the egress unit test
-(EPOCH_ONCE, with port 12 rereading an advance after a fall, and the planted
-fault epoch_any_value). The model self-test case ``port-epochs-fall`` no
-longer rereads an older snapshot advance, because a snapshot now completes
-at least 263 slots after both flips, so two snapshot advances of one feed
-lie farther apart than the 256 slots that a fall can reread (specification,
-section 14.4). R30 is covered by EPOCH_FEED and the case
-``port-epochs-remap``, R34 by the case ``port-epochs-refused`` and the
-``epochs`` scenario, and R39 by the ``epochs`` scenario, whose launches are
-audited with non-zero epochs in every sof, and the scheduler and egress unit
-tests. R38's constants ``EPOCH_LEAD``,
-``COMMIT_APPLY_LAG`` and ``COMPLETE_LAG`` come from ``mdr_pkg``.
+corrected for every finding before any RTL was written. Scenarios run on the
+RTL later showed cases that the fixes of R30, R31 and R33 left open.
+Sections 14.2, 14.4 and 14.5 of the specification were completed for them,
+which also changed R29's rule at a change of feed, and the reference model
+was made to follow the held load of section 13.5. The Fix column gives what
+the documents now say. The stream epochs, the port epoch events, the
+requests, the counter latch, the two snapshot banks, STAGE and the committed
+change are built, and their coverage goes beyond the table where noted.
+
+The second case of R29 cannot be reached at the top level, so
+``snapshot_fall`` covers the first case only. The last frame before the
+advance starts before S + 2, and the tap of a port at c = 0 reads its sof by
+pin slot S + 270, while the write that lowers c takes effect at least 290
+slots after the SNAPSHOT write. In the egress unit test, EPOCH_ONCE (port 12
+re-reading an advance after a fall) is run against the planted fault
+epoch_any_value. The model self-test case ``port-epochs-fall`` re-reads no
+older snapshot advance, because a snapshot completes at least 263 slots after
+both flips, so two snapshot advances of one feed lie farther apart than the
+256 slots that a fall can re-read (specification, section 14.4).
+
+For R30, EPOCH_FEED of the egress unit test moves ports 13 and 23 to a feed
+whose first epoch symbol is one and two advances ahead of the port's own and
+one behind, and the planted faults epoch_resync_ignored, epoch_resync_older
+and epoch_second_lost break that rule. The model self-test cases
+``port-epochs-remap``, ``port-epochs-move-first``, ``port-epochs-two-ahead``
+and ``port-commit-lagging`` run the same rule with the count of unmet
+requests, the last of them with a late event from a port that was not
+committing. In the host unit test every snapshot round delivers a late event
+from each port that changed feed in the round before, port 13 changes feed
+in the slot of its commit event, and the planted faults meets_counted and
+change_wins break the count. Two cases fall outside the rule of section 14.2
+and are not tested: a commit epoch two behind after a load that waited for
+the end of the port's frame, and a second change of feed before the port
+reads an epoch symbol after the first. R34 is also covered by the case
+``port-epochs-refused`` and the ``epochs`` scenario, and R39 by the
+``epochs`` scenario, whose launches are audited with non-zero epochs in
+every sof, and the scheduler and egress unit tests. R38's constants
+``EPOCH_LEAD``, ``COMMIT_APPLY_LAG`` and ``COMPLETE_LAG`` come from
+``mdr_pkg``.
 
 R35 is covered by ``tests/unit/host``: six snapshots latch the 206 release
 and port counters of the store, both lateness sums and both maxima within
 15 slots, some ports by a change of feed, and every counter has an event in
-the slot before and the slot of its latch. The 9-bit
-counters count in every slot, while the frame counters keep the frame
-spacing that their 3-bit pending counts rely on (specification, section
-14.3).
-Live counter reads stall the sweep during each round, the testbench derives
-the completion slot from the sweep rule, and every snapshot word is read
-from the slot after completion, 2,927 checks. The same test covers R40's
-SNAPSHOT write and snapshot read in the completion slot and R41's window
-reads (COUNTER_HIGH after a low-word read, LATENESS_SUM_HI and LATENESS_MAX
-in the window, addresses without a snapshot). R36 is covered there in part:
-the banks read 0 after a reset that leaves old words in the block RAMs, and
-a snapshot is taken in the sweep's first round. The model case
-``snapshot-words`` checks every group's latch slot, the completion with one
-stall and COUNTER_HIGH, and the ``epochs`` scenario compares snapshot words
-read after completions and in its closing dump with the model. R42's latch
-rule is in the RTL and the model.
-The scenarios ``snapshot_fall``, ``snapshot_remap``,
-``snapshot_desc``, ``commit_enable``, ``commit_rise``, ``commit_settle`` and
-``commit_twice``, the full-length ``snapshot_bound`` and
-``reset_power_on_release`` for R36 are written. The testbench reads each
-completed snapshot through its window and compares every steady port's
-deltas with its feed's and the release counters with the pins
-(``snapshot_check``), and it compares the frames at which committed ports
-end and start their feeds (``commit_check``). The second case of R29 cannot be
-reached at the top level, so ``snapshot_fall`` covers the first case only.
-The last frame before the advance starts before S + 2, and the tap of a
-port at c = 0 reads its sof by pin slot S + 270, while the write that
-lowers c takes effect at least 290 slots after the SNAPSHOT write.
-``commit_settle`` sets the TAP_INJECT offset 2 slots before the point only
-in rounds whose request falls inside a 1,522-byte frame, because a write
-must take effect at least 290 slots after the COMMIT.
+the slot before and the slot of its latch. The 9-bit counters count in every
+slot, while the frame counters keep the frame spacing that their 3-bit
+pending counts rely on (specification, section 14.3). Live counter reads
+stall the sweep during each round, the testbench derives the completion slot
+from the sweep rule, and every snapshot word is read from the slot after
+completion, 2,927 checks. The same test covers R40's SNAPSHOT write and
+snapshot read in the completion slot and R41's window reads (COUNTER_HIGH
+after a low-word read, LATENESS_SUM_HI and LATENESS_MAX in the window,
+addresses without a snapshot). R36 is covered there in part: the banks read
+0 after a reset that leaves old words in the block RAMs, and a snapshot is
+taken in the sweep's first round. The model case ``snapshot-words`` checks
+every group's latch slot, the completion with one stall and COUNTER_HIGH,
+and the ``epochs`` scenario compares snapshot words read after completions
+and in its closing dump with the model. R42's latch rule is in the RTL and
+the model.
 
-R31 is covered by the model self-test case ``port-commit-enable``
-(ports at c = 0, 255 and 100 enabled at c = 0 by one commit in line-rate
-traffic, each starting with the same frame and sending every later one)
-and the ``commit_basic`` scenario (four ports enabled at c = 0 from c = 0,
-255, 100 and 40, remaps with a fall of 150 and a rise of 110, every launch
-compared with the model). The host unit test checks in every cycle that a
-COMMIT sets the CONFIG of each committing port to its active feed and c,
-and the case ``port-commit-rise`` runs R32's failing case in the model,
-two ports disabled by one commit ending with the same frame although one
-had a rise of 200 pending. R34 is covered by the cases ``port-commit-stage``
-and ``port-commit-restage`` and the host unit test, in which a commit
-completes three slots after the later of its flips and its committing
-ports' events, the ports of the cases having no link. The CONFIG and STAGE
-rows of R40 are covered by the host unit test and the cases
+R31 is also covered by the ``commit_basic`` scenario (four ports enabled at
+c = 0 from c = 0, 255, 100 and 40, remaps with a fall of 150 and a rise of
+110, every launch compared with the model) and by the model self-test cases
+``port-commit-enable`` (ports at c = 0, 255 and 100 enabled at c = 0 in
+line-rate traffic), ``port-commit-remap`` (remaps with a fall, an unchanged c
+and a rise while the ports still send a 1,522-byte frame at their point) and
+``port-commit-remap-idle`` (ports idle at their point, with a sof 5 slots
+after it that neither starts). The host unit test drives the ports' sending
+bits around the events of enables and remaps with and without a fall, a
+direct CONFIG write while an enable waits and in its slot, and the take of a
+second COMMIT while port 11 waits. Its planted faults fall_delay, remap_hold,
+quiet, early, cancel and take_cancel break the delayed enable. The same test
+checks in every cycle that a COMMIT sets the CONFIG of each committing port
+to its active feed and c, and the case ``port-commit-rise`` runs R32's
+failing case in the model, two ports disabled by one commit ending with the
+same frame although one had a rise of 200 pending. R34 is covered by the
+cases ``port-commit-stage`` and ``port-commit-restage`` and the host unit
+test, in which a commit completes three slots after the later of its flips
+and its committing ports' events, the ports of the cases having no link. The
+CONFIG and STAGE rows of R40 are covered by the host unit test and the cases
 ``port-commit-fall`` and ``port-commit-restage``, and the STAGE reset of R36
 by the host unit test.
 
-Of the scenarios written from this review and the requirements, every one
-passes against the model and the pin-level checks except two, which stay
-in as listed misses (README, known issue 25). ``commit_enable`` shows that
-R31's fix leaves one case open: a port remapped with a fall opens at the
-point with no frame in progress, while a peer remapped at its old c still
-finishes the old feed's frame and misses the first sof of the new feed.
-``commit_settle`` (R33) meets the model's missing hold after an
-uncorrectable entry. ``commit_rise`` covers R32 against the RTL,
-``commit_twice`` R34, ``snapshot_desc`` R42 (descriptor errors just before
-a flip), ``reset_power_on_release`` R36's reset rows, and the full-length
-``snapshot_bound`` R38's completion bound, with every snapshot complete by
-2,101 slots after its request against the bound of 3,612. R37's
-``inject_history`` deltas are not written.
+For R33, the model takes no load in pin slots n + 4 and n + 5 after an
+uncorrectable entry read in pin slot n, as the egress port does
+(specification, section 13.5), and its case ``port-history-hold`` checks the
+held falls by hand. The commit check lets a port named as late end its old
+feed or start its new one a frame after its peers. A late port that sent one
+more frame of its old feed must start the first frame of the new feed whose
+sof leaves 13 slots or more after that frame's last byte, and the release
+self-test cases ``commit-after-extra-frame``,
+``commit-after-extra-frame-skips``, ``commit-after-extra-frame-early`` and
+``commit-late-without-extra-frame`` cover that judgement. ``commit_settle``
+sets the TAP_INJECT offset 2 slots before the point only in rounds whose
+request falls inside a 1,522-byte frame, because a write must take effect at
+least 290 slots after the COMMIT.
+
+The scenarios ``snapshot_fall``, ``snapshot_remap``, ``snapshot_feed_change``,
+``snapshot_committed_remap``, ``snapshot_desc``, ``commit_enable``,
+``commit_fall_peer``, ``commit_feed_change``, ``commit_rise``,
+``commit_settle`` and ``commit_twice``, the full-length ``snapshot_bound``
+and ``reset_power_on_release`` for R36 are written from this review and the
+requirements. The testbench reads each completed snapshot through its window
+and compares every steady port's deltas with its feed's and the release
+counters with the pins (``snapshot_check``), compares the frames at which
+committed ports end and start their feeds (``commit_check``), and reads
+COMMIT until it completes, failing a read that still shows it in progress
+from the completion bound on (``commit_wait``). With the RTL of ``b36730d``,
+every short scenario passes against the model and the pin-level checks in
+``make tb-short`` (52 of 52), and ``tests/cases/known_misses.tsv`` lists
+none. ``commit_rise`` covers
+R32 against the RTL, ``commit_twice`` R34, ``snapshot_desc`` R42 (descriptor
+errors just before a flip), ``reset_power_on_release`` R36's reset rows, and
+the full-length ``snapshot_bound`` R38's completion bound, with every
+snapshot complete by 2,101 slots after its request against the bound of
+3,612. R37's ``inject_history`` deltas are not written.
 
 No fault was shown at +100 ppm lateness, with a feed idle for 100 ms or in a
 receive clock loss. The 2-bit epochs suffice once R29 is fixed. A second
 advance of one kind needs the first to complete and host writes are at least
-290 slots apart, so any 255 slots of stream hold at most two advances and a
-fall re-reads no value that is one above the port's own. The proposal gives
-no resource figures, so the limit of a tenth per unit was not checked.
+290 slots apart, so any 256 slots of stream hold at most two advances of one
+kind and a fall re-reads no value that is one above the port's own. The
+proposal gives no resource figures, so the limit of a tenth per unit was not
+checked.
 
 .. table:: Table 4. Findings on the release 1.2 change
 
    ==== ======== ============================================ ============================================ ==========================================
    #    Severity Failing case                                 Fix                                          Coverage
    ==== ======== ============================================ ============================================ ==========================================
-   R29  serious  A fall takes an older epoch back. Feed 0 at  A port takes an epoch symbol's value only    ``snapshot_fall`` scenario (the first case,
-                 line rate with 64-byte frames advances at    when it is one more than its own, with an    each port's deltas checked against its
-                 stream slot x, the last idle symbol of a     event, or at its first epoch symbol after a  feed's); the egress unit test
-                 gap. Port p at c = 100 gives its event at    change of feed. Any other value is ignored,  (EPOCH_REREAD), failing on the rule as
-                 pin slot x + 169, sends the next frame, and  so re-read stream gives no event. Section    written
-                 a write of c = 0 loads at x + 243. The tap   14.4 adds the exception that a port
-                 re-reads from x − 26 and takes e − 1 from    re-reading its closed stretch after a fall
-                 the idle symbols before x, because any value sends that stretch's frames released before
-                 other than one more is taken, so p gives a   the advance after its event, and its next
-                 second event at x + 269, after a frame       interval shows them.
-                 released after F(0). Section 14.2 says a
+   R29  serious  A fall takes an older epoch back. Feed 0 at  A port takes an epoch symbol's value only    ``snapshot_fall`` scenario (the first
+                 line rate with 64-byte frames advances at    when it is one more than its own, with an    case, each port's deltas checked against
+                 stream slot x, the last idle symbol of a     event, or two more at its first epoch symbol its feed's), ``epochs`` (port 12 lowered
+                 gap. Port p at c = 100 gives its event at    after a change of feed, with two events      by 200 after an advance has passed its
+                 pin slot x + 169, sends the next frame, and  (R30). Any other value is ignored, so        tap), the egress unit test (EPOCH_ONCE)
+                 a write of c = 0 loads at x + 243. The tap   re-read stream gives no event. Section 14.4
+                 re-reads from x − 26 and takes e − 1 from    adds the exception that a port re-reading
+                 the idle symbols before x, because any value its closed stretch after a fall sends that
+                 other than one more is taken, so p gives a   stretch's frames released before the advance
+                 second event at x + 269, after a frame       after its event, and its next interval shows
+                 released after F(0). Section 14.2 says a     them.
                  re-read gives none. A port at c = 200 whose
                  link is down at its event, lowered to c = 0
                  and reopened before its tap reaches the sof
@@ -358,40 +394,40 @@ no resource figures, so the limit of a tenth per unit was not checked.
                  so a frame released before x leaves after
                  the event and its next interval shows one
                  frame more, not fewer.
-   R30  serious  A change of feed skips or repeats an event.  The register file keeps a done flag per port ``snapshot_remap`` scenario (a closed port
-                 Feed 1 is idle and flips at                  for the snapshot and for the commit in       moved to the feed that has flipped, and
-                 F(1) = S + EPOCH_LEAD, while feed 0 has just progress. A load that changes the feed of a  one moved back); the model self-test case
-                 started a 1,522-byte frame and flips at      port whose flag is clear gives its events at ``epochs`` (two feeds, two ports, one
-                 F(1) + 1,529. Port p at c = 255 is disabled  the load, where its counters are latched and snapshot and one commit, feed changes and
-                 on feed 0, and a CONFIG write moving it to   a committing port leaves the commit with its falls), checking completion and one event
-                 feed 1 takes effect at F(1) + 300. Rule 3a   value still staged. An event from a port     per port and advance
-                 loads it at once, the tap enters feed 1      whose flag is set is ignored. Section 14.4
-                 after F(1) and takes the new epoch without   names the load as the latch point of a port
-                 an event, and p never reads F(0). The        that changed feed.
-                 snapshot never completes and every later
-                 SNAPSHOT write is refused until a power-on
-                 reset. A committing port remapped by a
-                 direct write hangs the commit the same way,
-                 against Table 9 of the interface. A port
-                 moved from the feed that has flipped to the
+   R30  serious  A change of feed skips or repeats an event.  A port keeps its epochs across a change of   ``snapshot_remap``,
+                 Feed 1 is idle and flips at                  feed and reads the new feed by the same      ``snapshot_feed_change``,
+                 F(1) = S + EPOCH_LEAD, while feed 0 has just rule, except that its first epoch symbol     ``commit_feed_change`` and
+                 started a 1,522-byte frame and flips at      there may be two more than its own, which    ``snapshot_committed_remap`` scenarios (a
+                 F(1) + 1,529. Port p at c = 255 is disabled  gives two events, in that pin slot and the   port moved to the other feed before or
+                 on feed 0, and a CONFIG write moving it to   next. One less is ignored. The register file during a request, its new tap inside a
+                 feed 1 takes effect at F(1) + 300. Rule 3a   keeps a done flag per port for the request   1,522-byte frame in the last three),
+                 loads it at once, the tap enters feed 1      in progress and counts, per port and kind,   completion checked against the bound, and
+                 after F(1) and takes the new epoch without   the requests taken that the port has not     ``epochs`` and ``commit_basic`` against
+                 an event, and p never reads F(0). The        met, modulo 4. An event meets the request    the model
+                 snapshot never completes and every later     only when it takes that count from 1 to 0. A
+                 SNAPSHOT write is refused until a power-on   port that changes feed while its flag is
+                 reset. A committing port remapped by a       clear has its event at the change, and an
+                 direct write hangs the commit the same way,  event in that pin slot meets nothing, so a
+                 against Table 9 of the interface. A port     committing port leaves the commit with its
+                 moved from the feed that has flipped to the  value still staged (sections 14.2 and 14.5).
                  one that has not, as by a commit during a
                  snapshot, gives a second event.
-   R31  serious  Ports enabled or remapped by one commit with A committed enable or remap with a fall of D ``commit_enable`` scenario (c = 0 and
-                 a change of c start different frames. Ports  is written its new feed and c with enable    c = 255 enabled at c = 0 by one commit,
-                 A at c = 0 and B at c = 255 are disabled on  clear, which rule 3a loads at once, and the  remaps with a fall and a rise of 200), the
-                 feed 0 at line rate with 64-byte frames, and register file writes enable D slots later,   first frame of every port checked
-                 one commit enables both at c = 0. At the     so the port opens when its new tap reaches
-                 point x, B is closed, rule 3a loads the fall the point x and every enabled or remapped
-                 at once and its tap re-reads from x − 255.   port starts with the first sof at or after x
-                 That stream is B's last closed stretch,      that rule 1 allows. Section 14.5 states that
-                 which the window does not suppress (R1), so  a port enabled or remapped with a rise of D
-                 B sends the three or four frames whose sof   starts with the first sof more than D slots
-                 lies in that stretch and A sends none of     after x.
-                 them. A remap with a fall re-reads the new
-                 feed unsuppressed, because the window starts
-                 afresh at the new tap, and an enable or
-                 remap with a rise of D skips every sof in
-                 (x, x + D]. Section 14.5 says a fall
+   R31  serious  Ports enabled or remapped by one commit with A committed remap, or an enable with a fall  ``commit_enable`` scenario (ports at c =
+                 a change of c start different frames. Ports  of D, is written its new feed and c with     0, 255 and 128 enabled at c = 0, 0 and
+                 A at c = 0 and B at c = 255 are disabled on  enable clear, which rule 3a loads once the   200, remaps with a fall of 200, at their
+                 feed 0 at line rate with 64-byte frames, and port is idle. The register file sets enable  own c and with a rise of 200) and
+                 one commit enables both at c = 0. At the     from slot F + 1, F being the (D + 1)th ready ``commit_fall_peer`` (three rounds of a
+                 point x, B is closed, rule 3a loads the fall slot from the event's slot n for an enable   remap with a fall beside one at its own c,
+                 at once and its tap re-reads from x − 255.   and from n + ``COMMIT_APPLY_LAG`` for a      both inside a 1,522-byte frame at their
+                 That stream is B's last closed stretch,      remap, a slot being ready when the port sent point), each port's first and last frame
+                 which the window does not suppress (R1), so  nothing in the two pin slots before it.      compared with its peers'
+                 B sends the three or four frames whose sof   Ports enabled or remapped from the same
+                 lies in that stretch and A sends none of     state then start with the first sof at or
+                 them. A remap with a fall re-reads the new   after the same stream position y, and one
+                 feed unsuppressed, because the window starts with a rise of D with the first at or after
+                 afresh at the new tap, and an enable or      y + D (section 14.5). A direct CONFIG write,
+                 remap with a rise of D skips every sof in    or the take of a later COMMIT for which the
+                 (x, x + D]. Section 14.5 says a fall         port is staged, cancels a waiting enable.
                  re-reads suppressed stream.
    R32  moderate A pending rise jumps over a commit's         A COMMIT sets the CONFIG of every committing ``commit_rise`` scenario (the case above,
                  advance. Ports A and B are open on feed 0 at port to its active feed and c, so a pending  the last frame of every port checked)
@@ -408,22 +444,22 @@ no resource figures, so the limit of a tenth per unit was not checked.
                  and B also sends N + 1. A remap fails the
                  same way, and the removal of a tap offset is
                  a jump of one slot.
-   R33  moderate A committed load held by the settle rule or  Section 14.5 states that a committed change  ``commit_settle`` scenario (HISTORY_INJECT
-                 by an uncorrectable entry moves a remap. The held by the settle rule, up to 4 slots, or   on the idle symbol 4 slots before the
-                 advance falls in a long gap, so that the     by an uncorrectable entry, up to 2, ends the point, TAP_INJECT taking effect 2 slots
-                 point of a commit that moves ports A and B   old feed with the port's peers unless a sof  before it)
-                 from feed 0 to feed 1 lies one slot before a falls in those slots, and can start the new
-                 sof. A loads feed 1 at its point. B, at the  feed one frame after them, with the first
-                 same c, read an uncorrectable idle entry 4   frame counted as PASSED.
-                 slots before its point, so section 13.5 bars
-                 its load for two slots. B is still open on
-                 feed 0 at the sof, starts that frame and
-                 moves only after it, so A and B end feed 0
-                 and start feed 1 at different frames. A
-                 change of B in the four slots before its
-                 point, such as a direct write or a
-                 TAP_INJECT offset, holds the load in the
-                 same way. Section 14.5 names neither delay.
+   R33  moderate A committed load held by the settle rule or  Section 14.5 names both holds. The settle    ``commit_settle`` scenario (ports 0 to 2
+                 by an uncorrectable entry moves a remap. The rule holds a committed load for up to 4      moved from feed 0 to feed 1 in eight
+                 advance falls in a long gap, so that the     slots, and an uncorrectable entry read in    rounds, port 1 reading an uncorrectable
+                 point of a commit that moves ports A and B   pin slot m bars a load in m + 4 and m + 5    idle entry 4 slots before its point, port
+                 from feed 0 to feed 1 lies one slot before a (section 13.5). If no sof falls in the held  2 taking its TAP_INJECT offset 2 slots
+                 sof. A loads feed 1 at its point. B, at the  slots, the port ends its old feed with its   before it in the four rounds of 1,522-byte
+                 same c, read an uncorrectable idle entry 4   peers. A remapped port, closed until y, then frames), the late ports judged by section
+                 slots before its point, so section 13.5 bars also starts the new feed with them, and a    14.5 and every launch compared with the
+                 its load for two slots. B is still open on   port enabled at once can start it one frame  model
+                 feed 0 at the sof, starts that frame and     later, the first frame counted as PASSED. If
+                 moves only after it, so A and B end feed 0   a sof falls there, the port sends that frame
+                 and start feed 1 at different frames. A      of its old feed too, takes the change two
+                 change of B in the four slots before its     slots after the frame's last byte in pin
+                 point, such as a direct write or a           slot e, and starts the first frame of the
+                 TAP_INJECT offset, holds the load in the     new feed whose sof leaves in slot e + 13 or
+                 same way. Section 14.5 names neither delay.  later.
    R34  moderate A commit completes before both feeds have    A commit completes, like a snapshot, only    ``commit_twice`` scenario (the case above,
                  flipped. COMMIT 1 stages only port q on feed when both feeds have flipped and every       and an empty COMMIT during a 1,522-byte
                  1, which is idle, so q applies its value     committing port has applied its value, so a  frame)
