@@ -466,14 +466,21 @@ resource.
    Counter read while its snapshot is latched            the live read and the snapshot are independent; the snapshot
                                                          read bank changes only at completion
    STAGE written for a committing port before its event  the commit applies the newer staged value
-   CONFIG written for a committing port before its       the write takes effect as in release 1.1 and is replaced by the
-   event                                                 staged value at the port's commit event
-   CONFIG written in the slot in which a commit event    the committed value wins, as over a write before the event
-   writes CONFIG (slot n + 1 for an event in pin slot n)
+   CONFIG written for a committing port before its event the write takes effect as in release 1.1 and is replaced by the
+                                                         staged value at the port's commit event, unless the port's
+                                                         active feed changes before or in the pin slot of its event. The
+                                                         port then leaves the commit at that change and its value stays
+                                                         staged
+   CONFIG written in the slot in which a commit event    the committed value wins, as over a write before the event, and
+   writes CONFIG (slot n + 1 for an event in pin slot n) a delayed enable that the event starts is not cancelled
    STAGE written in the slot in which its port's commit  the new value stays staged for the next commit; the event
    event writes CONFIG                                   applies the value staged before it
-   CONFIG written while a committed fall waits for its   the write takes effect and cancels the enable, also in the
-   enable                                                slot of the enable
+   CONFIG written, or a COMMIT taken with the port       the delayed enable is cancelled when the write to CONFIG takes
+   staged, while a committed remap or enable with a fall effect from slot n + 2 to F + 1 (specification, section 14.5).
+   waits for its enable                                  A direct write takes effect as in release 1.1. A take writes
+                                                         the port's active feed and c with enable clear from the slot
+                                                         after the COMMIT takes effect, and the port stays closed at
+                                                         least until its event in that commit
    SNAPSHOT or COMMIT written in the slot in which the   the write is taken as a new request
    previous one completes
    Snapshot read whose read slot is the completion slot  the read returns the new bank
