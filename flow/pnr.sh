@@ -14,7 +14,9 @@ if [ "${REGIONS:-0}" = 1 ]; then
   rm -f "$REGION_REPORT"
 fi
 
-nextpnr-ecp5 --85k --package CABGA554 --speed "$SPEED" --seed "$SEED" \
+# A placement that cannot legalise loops for good, so a run that outlasts
+# PNR_TIMEOUT seconds fails
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$SPEED" --seed "$SEED" \
   --json "$NETLIST" --lpf constraints/mdr_top.lpf \
   --placer "$PLACER" $PRE_PLACE ${EXTRA:-} \
   --write "$OUT/mdr_top.routed.json" --textcfg "$OUT/mdr_top.config" \

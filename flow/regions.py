@@ -22,7 +22,7 @@ RTL_FILE    = re.compile(r"\brtl/(\w+)\.sv:")
 PORT_FILES  = {"egress_port", "ebr_simple_dual"}
 
 TILE_CELLS     = 8
-FILL           = float(os.environ.get("REGION_FILL", "0.75"))
+FILL           = float(os.environ.get("REGION_FILL", "0.65"))
 WIDTHS         = range(4, 14)
 REACH          = int(os.environ.get("REGION_REACH", "36"))
 CROWD_DISTANCE = 12
@@ -178,7 +178,9 @@ for group_root, group in sorted(members.items()):
 
 # The register file's flip-flops that drive a port's settings and injection
 # arms carry the port's net names, and the commit's logic of each port is in
-# its own generate block. Both go with the port, so that the settings reach
+# its own generate block. A group is judged by its flip-flops' names alone,
+# because synthesis names a shared LUT after any one of the nets it feeds
+# (run 16). Both go with the port, so that the settings reach
 # the port's rules over local routing. The counters of the port's events stay
 # with the register file's counter store, and logic whose output also feeds
 # another unit (the link state that the read multiplexer takes) stays free.
@@ -189,11 +191,38 @@ for group_root, group in sorted(members.items()):
         continue
     ports = set()
     for name in group:
+        if cells[name].type != "TRELLIS_FF":
+            continue
         match = PORT_NAME.match(name) or COMMIT_PORT.match(name)
         if match and not name.startswith(PORT_PREFIX % int(match.group(1)) + "ev_"):
             ports.add(int(match.group(1)))
     if len(ports) == 1:
         host_groups[group_root] = ports.pop()
+
+
+# Logic without flip-flops goes with a port when everything it drives is
+# that port's
+changed = True
+while changed:
+    changed = False
+    for group_root, group in sorted(members.items()):
+        found = owner[group_root]
+        if group_root in host_groups or not isinstance(found, str) or \
+                not ("register_file" in found or "commit_control" in found):
+            continue
+        if any(cells[name].type != "TRELLIS_COMB" for name in group):
+            continue
+        ports = set()
+        for name in group:
+            for net in driven_nets[name]:
+                for sink in net_cells[net]:
+                    sink_root = root(sink)
+                    if sink_root == group_root:
+                        continue
+                    ports.add(owner[sink_root] if isinstance(owner[sink_root], int) else host_groups.get(sink_root))
+        if len(ports) == 1 and None not in ports:
+            host_groups[group_root] = ports.pop()
+            changed = True
 
 
 def feeds_elsewhere(group_root, port):

@@ -49,16 +49,9 @@ module commit_control (
     $error("commit_control hold counter does not fit the lags");
   end
 
-  // Take of a COMMIT, one copy per group of four ports
-  // The take writes CONFIG one slot after it, so that the wide fan-out
-  // starts from flops placed beside the ports.
-  logic [7:0] take_q;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    for (int g = 0; g < 8; g++)
-      take_q[g] <= take && !rst;
-
+  // The take writes CONFIG one slot after it, from a copy of the take in
+  // each port's block, so that the wide fan-out starts from flops placed
+  // beside the ports.
   always_ff @(posedge clk)
     if (rst)       members <= '0;
     else if (take) members <= staged;
@@ -97,6 +90,15 @@ module commit_control (
         staged[p] <= 1'b0;
       end
 
+    logic       take_q;
+
+    // No reset term, which would let synthesis merge the 32 copies into
+    // one. take is low from the second cycle of a reset on, and whatever
+    // the copy gates is held in reset meanwhile.
+    (* keep *)
+    always_ff @(posedge clk)
+      take_q <= take;
+
     // Event of a committing port, registered once
     always_ff @(posedge clk)
       apply <= ev_commit[p] && members[p] && !done[p] && !rst;
@@ -110,7 +112,7 @@ module commit_control (
     assign remap      = port_enable[p] && stage_feed[p] != port_feed[p];
     assign fall       = stage_comp[p] < port_comp[p];
     assign delay      = stage_enable[p] && (remap || (!port_enable[p] && fall));
-    assign cancel     = config_write[p] || (take_q[p / 4] && members[p]);
+    assign cancel     = config_write[p] || (take_q && members[p]);
     assign ready_next = !(apply && remap) && !sending && hold <= 4'd1;
     assign early      = ready && !remap;
     assign difference = {1'b0, port_comp[p]} - {1'b0, stage_comp[p]};
@@ -154,7 +156,7 @@ module commit_control (
 
     // CONFIG writes. The delayed enable changes only the enable bit.
     always_comb begin
-      commit_write[p]  = apply || (take_q[p / 4] && members[p]);
+      commit_write[p]  = apply || (take_q && members[p]);
       commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];
       commit_feed[p]   = apply ? stage_feed[p] : st_feed[p];
       commit_comp[p]   = apply ? stage_comp[p] : st_comp[p];

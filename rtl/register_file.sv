@@ -721,38 +721,43 @@ module register_file #(
   // that meets nothing latches the port's group too but leaves it armed, and
   // the later latch replaces that copy before the snapshot completes.
   //
-  // A port is also armed for each value that st_feed can change to, so that
-  // its latch is two three-input gates and a multiplexer on st_feed. Written
-  // as one gate on the change and the event, it was mapped with a second
-  // level of logic ahead of the counter store's clear.
+  // The latch gate of a port takes a copy of feed_last of its own, so that
+  // synthesis keeps the gate one LUT from the port's event and feed. With
+  // the shared feed_change it put a second level in front of the counter
+  // store's clear.
   logic [2:0]  take_delay;
   logic [1:0]  feed_armed;
-  logic [31:0] port_armed, port_armed_next, armed_to_one, armed_to_zero;
   logic [34:0] group_latch;
-
-  assign port_armed_next = {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));
 
   always_ff @(posedge clk)
     if (rst) begin
-      take_delay    <= '0;
-      feed_armed    <= '0;
-      port_armed    <= '0;
-      armed_to_one  <= '0;
-      armed_to_zero <= '0;
+      take_delay <= '0;
+      feed_armed <= '0;
     end else begin
-      take_delay    <= {take_delay[1:0], take[0]};
-      feed_armed    <= {2{take[0]}} | (feed_armed & ~snapshot_flip);
-      port_armed    <= port_armed_next;
-      armed_to_one  <= port_armed_next & ~st_feed;
-      armed_to_zero <= port_armed_next & st_feed;
+      take_delay <= {take_delay[1:0], take[0]};
+      feed_armed <= {2{take[0]}} | (feed_armed & ~snapshot_flip);
     end
 
   assign group_latch[0]   = take_delay[2];
   assign group_latch[2:1] = feed_armed & snapshot_flip;
 
   for (genvar p = 0; p < 32; p++) begin : g_port_latch
-    assign group_latch[3 + p] = st_feed[p] ? (port_armed[p] & ev_snapshot[p]) | armed_to_one[p]
-                                           : (port_armed[p] & ev_snapshot[p]) | armed_to_zero[p];
+    logic armed, armed_next, feed_seen;
+
+    assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));
+
+    always_ff @(posedge clk)
+      if (rst) armed <= 1'b0;
+      else     armed <= armed_next;
+
+    // No reset term, which would let synthesis merge the copy into
+    // feed_last. The ports are held in reset at least as long, with st_feed
+    // low.
+    (* keep *)
+    always_ff @(posedge clk)
+      feed_seen <= st_feed[p];
+
+    assign group_latch[3 + p] = armed & (ev_snapshot[p] | (st_feed[p] ^ feed_seen));
   end
 
   // ==========================================================================
@@ -852,6 +857,7 @@ module register_file #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
   logic [COUNTERS-1:0][PENDING_BITS:0]   frozen;
+  logic [COUNTERS-1:0]                   visiting;
 
   always_comb begin
     events  = '0;
@@ -911,7 +917,7 @@ module register_file #(
   logic [4:1]                          forward;
   logic [4:1]                          forward_high;
   logic [GROUPS-1:0]                   sweep_group, sweep_group_next;
-  logic [7:0]                          sweep_low, sweep_low_next;
+  logic [7:0]                          sweep_low_next;
   logic [GROUPS-1:0][PENDING_BITS-1:0] snap_group;
   logic [3:0][PENDING_BITS-1:0]        snap_quarter;
   logic [PENDING_BITS-1:0]             snap_4;
@@ -957,7 +963,6 @@ module register_file #(
       first_pass  <= 1'b1;
       valid       <= '0;
       sweep_group <= '0;
-      sweep_low   <= '0;
     end else begin
       if (!host_counter) begin
         sweep <= sweep + 8'd1;
@@ -965,7 +970,6 @@ module register_file #(
           first_pass <= 1'b0;
       end
       sweep_group <= sweep_group_next;
-      sweep_low   <= sweep_low_next;
       valid <= {valid[7:1], 1'b1};
     end
 
@@ -1028,11 +1032,13 @@ module register_file #(
         else if (group_latch[GROUP])
           held <= count & {WIDTH{!visit}};
 
-      assign pending[i] = PENDING_BITS'(count);
-      assign frozen[i]  = {split, PENDING_BITS'(held)};
+      assign pending[i]  = PENDING_BITS'(count);
+      assign frozen[i]   = {split, PENDING_BITS'(held)};
+      assign visiting[i] = visit;
     end else begin : g_unused
-      assign pending[i] = '0;
-      assign frozen[i]  = '0;
+      assign pending[i]  = '0;
+      assign frozen[i]   = '0;
+      assign visiting[i] = 1'b0;
     end
   end
 
@@ -1053,13 +1059,15 @@ module register_file #(
   end
 
   // Only sweep visits use the frozen count, so its tree ORs one-hot picks
-  // by the sweep's decoded index, whose place bits read 0 for a host read
+  // by each count's own visit flop, which reads 0 for a host read. The
+  // flops sit beside their counts, so the first stage takes no select from
+  // the middle of the die.
   always_comb begin
     frozen_pick  = '0;
     quarter_pick = '0;
     for (int g = 0; g < GROUPS; g++)
       for (int k = 0; k < 8; k++)
-        frozen_pick[g] |= {(PENDING_BITS + 1){sweep_low[k]}} & frozen[8 * g + k];
+        frozen_pick[g] |= {(PENDING_BITS + 1){visiting[8 * g + k]}} & frozen[8 * g + k];
     for (int g = 0; g < GROUPS; g++)
       quarter_pick[g / 8] |= {(PENDING_BITS + 1){sweep_group_2[g]}} & frozen_group[g];
   end

@@ -103,7 +103,7 @@ forward_high%register_file.sv%else if (forward_high[2]) host_high_base <= high[7
 high_carry%register_file.sv%high      <= {high[8:6], high_hold + 32'(carry[5])};%high      <= {high[8:6], high_hold};
 host_carry%register_file.sv%host_high  <= host_high_base + 32'(host_carry);%host_high  <= host_high_base;
 high_latch%register_file.sv%counter_f <= read_e && counter_e && !rst;%counter_f <= read_e && !rst;
-sweep_slot%register_file.sv%sweep_low[k] <= sweep[2:0] == 3'(k) && !host_counter;%sweep_low[k] <= sweep[2:0] == 3'(k);
+sweep_slot%register_file.sv%sweep_low_next[k] = sweep[2:0] == 3'(k) && !host_counter;%sweep_low_next[k] = sweep[2:0] == 3'(k);
 octet_event%register_file.sv%= ev_octet[p];%= ev_sent[p];
 octet_length%register_file.sv%= ev_good[f] ? good_length[f] : '0;%= good_length[f];
 first_pass%register_file.sv%assign zero_0  = first_pass && (!host_counter || host_index >= sweep);%assign zero_0  = first_pass && !host_counter;
@@ -137,17 +137,17 @@ ingress_latch%register_file.sv%assign group_latch[0]    = take_delay[2];%assign 
 split_clear%register_file.sv%split <= group_latch[GROUP] || (split && !visit);%split <= group_latch[GROUP] || split;
 window_high%register_file.sv%snap_latch_b <= (snap_store_a || snap_sum_a) && !snap_high_a;%snap_latch_b <= snap_store_a || snap_sum_a;
 commit_wins%register_file.sv%        if (commit_write[p]) begin%        if (commit_write[p] && !config_write[p]) begin
-take_write%commit_control.sv%commit_write[p]  = apply || (take_q[p / 4] && members[p]);%commit_write[p]  = apply;
+take_write%commit_control.sv%commit_write[p]  = apply || (take_q && members[p]);%commit_write[p]  = apply;
 restage%commit_control.sv%end else if (stage_write[p]) begin%end else if (stage_write[p] && !apply) begin
 fall_delay%commit_control.sv%commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];%commit_enable[p] = apply ? stage_enable[p] : port_enable[p];
 cancel%commit_control.sv%else if (cancel || due)%else if (due)
-take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q[p / 4] && members[p]);%assign cancel     = config_write[p];
+take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q && members[p]);%assign cancel     = config_write[p];
 remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
 quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
 meets_counted%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & ~feed_change;
 change_wins%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & expected[k];
-latch_kept%register_file.sv%assign port_armed_next = {32{take[0]}} | (port_armed & ~(meets[0] | feed_change));%assign port_armed_next = {32{take[0]}} | (port_armed & ~(ev_snapshot | feed_change));
+latch_kept%register_file.sv%assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));%assign armed_next = take[0] | (armed & ~(ev_snapshot[p] | feed_change[p]));
 EOF
   exit $status
 fi
