@@ -933,7 +933,7 @@ module host_tb;
     if (direct.group_latch != '0)
       for (int g = 0; g < 32; g++)
         for (int k = 0; k < 8; k++)
-          if (direct.sweep_group[g] && direct.sweep_low[k] && counter_addr(8 * g + k) != 16'h0000 &&
+          if (direct.visiting[8 * g + k] && counter_addr(8 * g + k) != 16'h0000 &&
               direct.group_latch[latch_group_of(counter_addr(8 * g + k))])
             reached["latch in its word's visit"]++;
     if (dut.registers.history_write && history_done != 0)        reached["done pulse in a write's commit cycle"]++;
