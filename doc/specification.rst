@@ -724,8 +724,9 @@ falls in no row, when a row finds no path, when no cell matches a row's name
 (a renamed cell), when a bound is missed, or when the worst path between two
 clocks differs from nextpnr's own figure for them. The figures in Table 10 are
 from the runs of the netlist of commit ``eb792a2`` at seed 1, speed grade 8
-(A8) and speed grade 7 (A7), with the bounds of ``ff56f96``. The two-bit
-activity count is newer than those runs and has no routed figure.
+(A8) and speed grade 7 (A7), with the bounds of ``ff56f96``, except the
+two-bit activity count, whose figures are from seed 1 of commit
+``1442ec0``.
 
 Every cycle count of a bound is read from the report offsets of ``mdr_pkg``:
 ``SLOT_NS``, ``SCK_PERIOD_NS``, ``HOST_RESET_GAP_NS``, ``POR_RELEASE_EDGES``
@@ -759,7 +760,7 @@ its path to the clears of the SCK flops has 68 ns.
    ========================= ============================================== ================================= ================== ==================
    rx_clk[f] to tx_clk       async FIFO, Gray pointers, two flops           FIFO word until read              8.00               1.17 / 1.31
    tx_clk to rx_clk[f]       slot counter in Gray code, two flops           one bit changes per slot          8.00               1.42 / 1.36
-   rx_clk[f] activity        two-bit Gray count, two flops                  one bit changes per rx edge       8.00               not routed
+   rx_clk[f] activity        two-bit Gray count, two flops                  one bit changes per rx edge       8.00               0.94 / 1.06
    tx_clk to rx_clk[f] reset asynchronous assert, two-flop release          n/a                               8.00               1.15 / 1.36
    spi_sck to tx_clk         request toggle, two flops, 8-cycle commit wait ≥ 24 SCK periods                  toggles 8.00       1.06 / 1.17
                                                                                                               write addr 32.00   1.21 / 1.44

@@ -41,8 +41,8 @@ make ci
 It runs synthesis, packing for LFE5U-85F CABGA554 and a floorplan
 determinism check, the pinout check, a self-test of the pin, crossing and
 region reports and of the RTL edges they count, lint, the five unit testbenches, the
-model self-test, the 46 short testbench scenarios against the model (two
-of them listed misses, known issue 25), a self-test of the release checks,
+model self-test, the 52 short testbench scenarios against the model, a
+self-test of the release checks,
 a four-state Icarus run of the whole design, the planted faults, line coverage
 of the short scenarios (at least 90 % of the RTL's lines) and a smoke
 scenario on the synthesized netlist. It closes with one `N passed, N failed`
@@ -209,8 +209,10 @@ STAGE and the synchronized commit (specification, section 14.5) sit in
 request block. A COMMIT takes the staged ports as its members and one slot
 later sets their CONFIG to the active feed and c. Each member's commit
 event writes its staged value, which the port's rules see
-`COMMIT_APPLY_LAG` (10) slots later, and an enable or remap with a fall of
-D is written with enable clear and opened D slots later. The model makes
+`COMMIT_APPLY_LAG` (10) slots later. Every remap, and every enable with a
+fall of D, is written with enable clear and opened from the port's sending
+bit, so that its new tap starts at the point y of specification section
+14.5, after any frame of the old feed that it still sends. The model makes
 the same writes, the `stage` scenario verb writes STAGE, and the
 `commit_basic` scenario runs two commits in traffic. The table gives the
 figures of `94fd029` (RTL) to `bd1e947` (model cases) against `2c67d5e`, on
@@ -241,28 +243,35 @@ file's slowest path is now the committed fall's test of STAGE's c against
 CONFIG's, through the enable bit of the committed value (5.88 ns, five
 levels).
 
-All four parts of release 1.2 are now merged: the stream epochs and
-requests, the 64-bit counters, the counter latch with the two snapshot
-banks (run 13) and STAGE with the synchronized commit. The scenarios of the
-release 1.2 review and of the requirements were written from the
-specification apart from the RTL, with pin-level checks that need no model:
-each completed snapshot is read through its window, every steady port's
-FRAMES_SENT and OCTETS_SENT deltas are compared with its feed's released
-deltas, and the ports of one commit must end and start their feeds at the
-same frames. The full device does not yet place with the snapshot banks
-(run 14, known issue 26), so the full-device figures above stay those of
-run 12. The table gives the figures of the merged design.
+All four parts of release 1.2 are merged: the stream epochs and requests,
+the 64-bit counters, the counter latch with the two snapshot banks (run 13)
+and STAGE with the synchronized commit. The scenarios of the release 1.2
+review and of the requirements were written from the specification apart
+from the RTL, with pin-level checks that need no model: each completed
+snapshot is read through its window, every steady port's FRAMES_SENT and
+OCTETS_SENT deltas are compared with its feed's released deltas, the ports
+of one commit must end and start their feeds at the same frames, and a
+request must complete within its bound. Four faults found in the merged
+design are mended, each with a scenario that fails before the mend: a
+request taken after a port's change of feed (`commit_feed_change`,
+`snapshot_feed_change`, `snapshot_committed_remap`), the first frame of
+committed remaps (`commit_fall_peer`, `commit_enable`), an injection written
+again just after its take (`inject_rearm`) and a running receive clock with
+cycle-to-cycle jitter (`rx_jitter`). The model now holds a load after an
+uncorrectable history entry (specification, section 13.5), and no scenario
+is a listed miss. The table gives the figures of the merged design.
 
 | Target | Figure | Run |
 |---|---|---|
-| Short scenarios against the model | 44 of 46 pass; `commit_enable` and `commit_settle` fail and are listed misses (known issue 25) | `b9a6c3e` |
-| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | RTL of `4a7322e` |
-| Model self-test | 48 cases, 41,812 checks, 48 of 48 broken inputs detected | `b9a6c3e` |
+| nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
+| Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
+| Short scenarios against the model | 52 of 52 pass, no listed miss | `d0bb1c1` |
+| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612; not rerun since the mends | RTL of `4a7322e` |
+| Model self-test | 42,527 checks, 55 of 55 broken inputs detected | `d0bb1c1` |
 | Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests | `b9a6c3e` |
-| Register file out of context, goal 166.6 MHz | grade 7 165.81 MHz, not met; grade 8 179.69 MHz; 10,855 LUT4, 9,043 FF, 4 DP16KD | RTL of `4a7322e`, seed 1 |
-| Host interface out of context (`tests/unit/host/ooc.sh`) | grade 7 138.87 MHz against 167 MHz, not met, on the snapshot latch's fan-out from the feed flags to the frozen counts | RTL of `4a7322e`, seed 1 |
-| Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 11,268; feed scheduler 1,467 to 1,528; egress port 671 to 627; buffer writer 588 to 563; ingress port 911; others unchanged | `4a7322e` synthesis |
-| Place and route of the merged design | not finished: strict legalisation does not end with the regions | `4a7322e`, run 14 |
+| Register file out of context, goal 166.6 MHz | grade 7 160.80 MHz, not met, on the commit's fall count | RTL of `0eafc27`, seed 1 |
+| Egress port out of context, goal 166.6 MHz | grade 7 167.22 MHz, met; 608 LUT4 | RTL of `0eafc27`, seed 1 |
+| Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 13,265; feed scheduler 1,467 to 1,528; egress port 671 to 632; buffer writer 588 to 563; ingress port 911; flat netlist 38,118 | `1442ec0` synthesis |
 
 ## 5 Release 1.1
 
@@ -414,7 +423,11 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
    defines them. The model clears the arm bit of TAP_INJECT in the pin slot
    of the load that sets the offset, two slots after the design (interface
    document, section 3.1), so a read whose read slot falls in those two slots
-   would differ.
+   would differ. The register file clears the arm bits of ECC_INJECT and
+   DESC_INJECT with its unit's done pulse one slot after the take, and that
+   of INGRESS_INJECT two slots after it, while the interface document and
+   the model have them read 0 from the take. No scenario reads in those
+   slots, so the difference is not checked either way.
 7. The counters are carried past 2^32 and wrap past 2^64 only in the host
    unit test, on live words preloaded in the counter store's block RAMs and
    on a preloaded lateness sum, and in the model self-test with preset
@@ -446,8 +459,12 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     compared with nothing.
 13. Planted-fault rows 8 and 10 change no behaviour (an out-of-range select
     and a widened cast that truncation removes) and are caught only by lint.
-14. The host interface is 11,369 LUT4 (register file 11,268, SPI slave 101)
-    in the unit report at `4a7322e`, against the requirements' 1,500. The
+14. The host interface is 13,366 LUT4 (register file 13,265, SPI slave 101)
+    in the unit report at `1442ec0` (11,369 at `4a7322e`), against the
+    requirements' 1,500. Out of context at grade 7 seed 1 the register file
+    of `0eafc27`, with the mends of section 4, reaches 160.80 MHz against
+    the goal of 166.6 MHz, on the commit's fall count (eight levels); the
+    host interface with the SPI slave was not timed again. The
     live counter words and the snapshot banks sit in four block RAMs, but
     the pending counts (1,430 flip-flops), their frozen copies (1,430
     flip-flops and 228 split flags), the forwarding of the store's read
@@ -485,7 +502,8 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     puts a register stage between the history RAM and the check stage and
     carries the en bits of three symbols ahead in each entry, which moved
     PORT_LATENCY to 11, CONFIG_SEEN_LAG to 9 and the settle rule to four
-    slots. The port is 592 LUT4 out of context (579 before the grade 7 work
+    slots. With the mends of release 1.2 (`0eafc27`) it reaches 167.22
+    MHz at grade 7 seed 1 with 608 LUT4. The port is 592 LUT4 out of context (579 before the grade 7 work
     at `23bb2ad`) and 618 to 635 in the full netlist (651 to 656). Two path
     classes of 5.9 to 6.1 ns remain: the load sum behind the compare of c
     with the active value, which sets the tap offset's carry, and the check
@@ -529,7 +547,11 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     first run in a clean build synthesizes the whole design for the
     floorplan. Every out-of-context run stops and fails after 600 s.
 22. At grade 7, the aim of 5 % above 125 MHz (131.25 MHz) on every seed,
-    for the margin that later logic will take back, is not met. At
+    for the margin that later logic will take back, is not met. With
+    release 1.2 and its mends at `1442ec0` (run 16) seeds 1 to 4 reach
+    128.06, 130.31, 128.57 and 126.69 MHz. The slowest paths are the
+    commit's per-port take copy into the port's CONFIG enable (7.81 and
+    7.89 ns, 6.3 ns of it routing) and the egress load sum. At
     `9edc25a` (run 12) seeds 1 to 4 reach 126.18, 127.86, 136.07 and
     135.21 MHz. The egress load sum (known issue 16) is the slowest path on
     seeds 1, 3 and 4, and the buffer writer's decision chain of feed 0 on
@@ -538,9 +560,9 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     `8a5fd32`). At `c17454e` (run 10) the worst seed reached 130.72 MHz, and
     moving both writer rectangles four rows nearer the ingress FIFOs gave
     129.62 and 134.77 MHz on seeds 2 and 3 and was not kept.
-23. Release 1.2 is built, with the exceptions of known issue 25. The stream
+23. Release 1.2 is built, with the limits of known issue 25. The stream
     epochs, the port epoch events, SNAPSHOT, SNAPSHOT_SLOT and COMMIT with
-    their refusal, the done flags, the completion, STAGE and the committed
+    their refusal, the count of requests each port has not met, the completion, STAGE and the committed
     change (specification, sections 14.1, 14.2, 14.4 and 14.5), the 64-bit
     counters, the three octet counters, COUNTER_HIGH, the live counter store
     in block RAM, the counter latch and the two snapshot banks (sections
@@ -556,8 +578,8 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     reads an epoch symbol after the first can leave it three behind, so that
     its requests wait for its next change. Both follow from the slot
     arithmetic of that section and are not tested. The register file grows
-    from 6,042 to 11,268 LUT4 and from 5,302 to 9,043 FF in the unit report
-    of `make synth` (`2c67d5e` and `4a7322e`): the frozen counts and split
+    from 6,042 to 13,265 LUT4 and from 5,302 to 9,717 FF in the unit report
+    of `make synth` (`2c67d5e` and `1442ec0`): the frozen counts and split
     flags of the snapshot add 1,658 flip-flops, and the commit's per-port
     staged values, fall counts and CONFIG multiplexer about 3,000 LUT4. No
     attempt has been made to share them.
@@ -567,23 +589,29 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     PHY's first poll fails it. It was seen with `commit_basic`'s first
     commit moved from 175 to 170 us (LINK_STATUS0 read 0x1FFF, PHYs answered
     0x3FFF); the committed scenarios do not meet it.
-25. One release 1.2 scenario fails and stays in as a listed miss
-    (`tests/cases/known_misses.tsv`, reported as MISS by `make tb-short`).
-    R32's case is covered by `commit_rise`, which passes.
-26. The full device does not place with the snapshot banks and the commit
-    (run 14). On all eight seeds at `4a7322e` the static placer's strict
-    legalisation did not end within 30 to 43 minutes, where run 12's
-    netlist took one run of 12 minutes. Without the rectangles of
-    `flow/regions.py` the design places and routes (grade 8 seed 1,
-    135.14 MHz), but any one kind of rectangle, even the two writer
-    rectangles alone, stops it, and the heap placer with the rectangles
-    finds no legal site for a flip-flop of egress port 2 in its own
-    rectangle. Fixing the register file's block RAMs beside the host pins,
-    holding its logic clear of the rectangles and enlarging the rectangles
-    did not help, so the cause is not found. No sweep, pin timing, crossing report or
-    bitstream exists for the merged design, and the register file misses
-    its out-of-context goal at grade 7 (165.81 MHz alone, 138.87 MHz with
-    the SPI slave). Release 1.2 cannot close until this is solved.
+25. No scenario is a listed miss (`tests/cases/known_misses.tsv` is empty).
+    The commit's coverage has these limits. The held load after an
+    uncorrectable entry is checked against the RTL only four slots after
+    the read (`commit_settle`); the case five slots after it and a held
+    TAP_INJECT offset load are checked only by the model self-test. The
+    start of the new feed after an extra old-feed frame can be one slot off
+    in `commit_check` if the port's tap offset is removed between two of its
+    frames, which no scenario reaches. A port that is closed at its point and
+    enabled onto the other feed starts with the first sof at or after its
+    own y and can start a frame that the ports remapped from that feed skip
+    (specification, section 14.5). A direct write that disables a port in
+    the 9 slots before its commit event, after which the port starts a
+    frame, is handled alike by the RTL and the model but is not exercised.
+26. The static placer's strict legalisation can stall for good. With the
+    region constraints of `flow/regions.py` it places slices and chains
+    before single cells and never rips up a clustered cell, and a cell that
+    finds no legal site in its rectangle searches without end. Holding all
+    other logic outside the rectangles ended the stall of run 14 (run 15),
+    but with the rectangles filled to 75 % three of the four grade 7 seeds
+    stalled again in run 16, so they are filled to
+    65 %, at which none of the eight runs stalled. Which cell stalls was not
+    found, since nextpnr names none. `flow/pnr.sh` fails a run that outlasts
+    `PNR_TIMEOUT` (5,400 s) so that a stall is a failure, not a hang.
 27. CI has been timed only on a shared machine. From clean clones it took
     20 min 9 s at `84bdc6d` and 10 min 32 s at `a9e2b42`, at a mean
     one-minute load of 18 and 16 (the run's own processes included), and
