@@ -49,9 +49,10 @@ scenario on the synthesized netlist. It closes with one `N passed, N failed`
 line after a table of each stage's wall and CPU seconds. A planted fault is
 judged by its unit testbench, then lint, then the short scenarios, which
 stop at the first failing scenario (`TB_FAIL_FAST=1`). From a clean clone
-all 18 stages passed at `a9e2b42` in 10 min 32 s and all 17 at `84bdc6d`
-in 20 min 9 s, both beside other simulations and place-and-route runs on
-the same 15 cores (known issue 27).
+with no other job on the machine all 18 stages passed at `2909d27` in
+8 min 53 s. They passed at `a9e2b42` in 10 min 32 s and all 17 at
+`84bdc6d` in 20 min 9 s, both beside other simulations and place-and-route
+runs on the same 15 cores (known issue 27).
 
 Other targets:
 
@@ -612,12 +613,12 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     65 %, at which none of the eight runs stalled. Which cell stalls was not
     found, since nextpnr names none. `flow/pnr.sh` fails a run that outlasts
     `PNR_TIMEOUT` (5,400 s) so that a stall is a failure, not a hang.
-27. CI has been timed only on a shared machine. From clean clones it took
+27. CI time depends on the load of the machine. From clean clones it took
     20 min 9 s at `84bdc6d` and 10 min 32 s at `a9e2b42`, at a mean
-    one-minute load of 18 and 16 (the run's own processes included), and
-    14 min 34 s at `e21897d` at a mean load of 26. No run on an otherwise
-    idle machine was made. The longest chain is synthesis (252 s) followed
-    by the netlist smoke test (380 s, of which 266 s is its Verilator
-    build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
+    one-minute load of 18 and 16 (the run's own processes included),
+    14 min 34 s at `e21897d` at a mean load of 26, and 8 min 53 s at
+    `2909d27` with no other job running. The longest chain is synthesis
+    (148 s at `2909d27`) followed by the netlist smoke test (384 s, most of
+    it its Verilator build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
     174 s at `e21897d` against its wall-clock limit of 300 s, which counts
     wall time, so heavy outside load can still make the coverage run fail.
