@@ -85,8 +85,15 @@ rx_clk[f] activity                 Gray count                   4     1.06     8
 Crossings met
 ```
 
+## Simulation
+
+The short scenarios (52 of 52), the host unit test and the model self-test
+pass at the RTL of `1442ec0`. At `e06f763` (the same RTL) the full-length
+`full_snapshots` checks 171 snapshots, 10,876 pairwise deltas and 8,388,608
+launches with zero spread, and `snapshot_bound` completes every snapshot by
+2,101 slots after its request against the bound of 3,612.
+
 ## Not run
 
-The full-length scenarios were not run on this netlist. The short
-scenarios (52 of 52), the host unit test and the model self-test pass at
-the RTL of `1442ec0`. Seeds 2 to 4 have no pin, crossing or bitstream run.
+The other four full-length scenarios were not run on this RTL. Seeds 2 to
+4 have no pin, crossing or bitstream run.
