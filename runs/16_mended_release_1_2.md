@@ -93,7 +93,8 @@ pass at the RTL of `1442ec0`. At `e06f763` (the same RTL) the full-length
 launches with zero spread, and `snapshot_bound` completes every snapshot by
 2,101 slots after its request against the bound of 3,612.
 
-`full_idle_gap` and `full_mixed` pass on the same RTL. `full_reads` fails
+`full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches
+each, zero spread), `full_idle_gap` and `full_mixed` pass on the same RTL. `full_reads` fails
 10 register checks in six reads (RING_USED and OCTETS_GOOD one event short
 of the model); it passes at `9edc25a` and `3282699` and fails at `97174a3`
 and `84bdc6d`, so the fault came with STAGE and the synchronized commit
@@ -101,6 +102,5 @@ and `84bdc6d`, so the fault came with STAGE and the synchronized commit
 
 ## Not run
 
-`full_min_frames`, `full_min_frames_one_feed` and `full_overflow` did not
-finish within this session. Seeds 2 to 4 have no pin, crossing or bitstream
+`full_overflow` did not finish within this session. Seeds 2 to 4 have no pin, crossing or bitstream
 run.
