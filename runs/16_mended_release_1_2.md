@@ -94,7 +94,8 @@ launches with zero spread, and `snapshot_bound` completes every snapshot by
 2,101 slots after its request against the bound of 3,612.
 
 `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches
-each, zero spread), `full_idle_gap` and `full_mixed` pass on the same RTL. `full_reads` fails
+each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass on
+the same RTL. `full_reads` fails
 10 register checks in six reads (RING_USED and OCTETS_GOOD one event short
 of the model); it passes at `9edc25a` and `3282699` and fails at `97174a3`
 and `84bdc6d`, so the fault came with STAGE and the synchronized commit
@@ -102,5 +103,5 @@ and `84bdc6d`, so the fault came with STAGE and the synchronized commit
 
 ## Not run
 
-`full_overflow` did not finish within this session. Seeds 2 to 4 have no pin, crossing or bitstream
+Seeds 2 to 4 have no pin, crossing or bitstream
 run.
