@@ -168,10 +168,11 @@ in which its unit presents it (the reference model's event slot):
 * LAUNCH_ERRORS, HISTORY_CORRECTED, HISTORY_UNCORRECTABLE and STATUS bit 3
   include the port's events up to slot r. STATUS bits 0 to 2 and MDIO_DATA are
   the values in slot r.
-* The arm bit of an injection register reads 0 from the slot in which the
-  arm is taken. HISTORY_INJECT reads 1 in the slot in which the start of
-  frame reaches the port and 0 from the next slot. TAP_INJECT reads 0 from
-  two slots before the pin slot of the load that sets the offset.
+* The arm bit of an injection register reads 0 from the second slot after
+  its take (section 3.1) for ECC_INJECT and DESC_INJECT, and from the third
+  for INGRESS_INJECT and HISTORY_INJECT. HISTORY_INJECT is taken in the slot
+  in which the start of frame reaches the port. TAP_INJECT reads 0 from
+  three slots before the pin slot of the load that sets the offset.
 * OCTETS_GOOD reads with the writer counters, OCTETS_RELEASED with the
   release counters and OCTETS_SENT with the port's counters. SNAPSHOT, COMMIT,
   STAGE and the snapshot window are the values in slot r.
@@ -283,8 +284,9 @@ other bits of STATUS are ignored.
 
 ECC_INJECT flips bit A, and bit B when enabled, of codeword ``word`` (0 for the
 first) of the next frame of the chosen feed whose first byte reaches the
-writer after the write. The arm bit clears when that frame starts, also when
-the frame is shorter or is rejected. A bit number of 72 or more flips nothing,
+writer after the write. The arm is taken when that frame starts, also when
+the frame is shorter or is rejected, and the arm bit reads 0 from the second
+slot after the take. A bit number of 72 or more flips nothing,
 and bit B equal to bit A cancels.
 
 INGRESS_INJECT flips bit A, and bit B when enabled, of the 36-bit ingress FIFO
@@ -294,24 +296,26 @@ effect. The symbol is read from the FIFO 3 slots before it is presented, in
 the slot in which the unit takes the arm. Symbol 0 is the first DATA
 symbol, or the END of a frame without data, and the END of a frame of L bytes
 is symbol L. The bits are flipped in the word as read, ahead of its check, so
-the FIFO content is not changed. The arm bit clears when that first symbol is
-read, so a write that takes effect within a frame targets the next one. A bit
+the FIFO content is not changed. The arm is taken when that first symbol is
+read, so a write that takes effect within a frame targets the next one, and
+the arm bit reads 0 from the third slot after the take. A bit
 number of 36 or more flips nothing, an index beyond the END flips nothing, and
 bit B equal to bit A cancels.
 
 DESC_INJECT flips bit A, and bit B when enabled, of the 55-bit codeword written
 to the descriptor queue for the next descriptor of the chosen feed pushed in
 or after the slot in which the write takes effect. A descriptor is pushed 2
-slots after its END GOOD is presented to the writer. The arm bit clears with
-that push. A bit number of 55 or
-more flips nothing, and bit B equal to bit A cancels.
+slots after its END GOOD is presented to the writer. The arm is taken with
+that push, and the arm bit reads 0 from the second slot after it. A bit
+number of 55 or more flips nothing, and bit B equal to bit A cancels.
 
 HISTORY_INJECT flips bit A, and bit B when enabled, of the chosen feed's
 18-bit codeword in port ``port``'s history, in the word that holds symbol
 ``index`` of the next frame of that feed whose start of frame reaches the port
-at or after the write. Symbol 0 is the start of frame. The arm bit clears in
-the slot after that start of frame reaches the port. An index beyond the frame's last symbol falls in
-the idle gap after it and still flips that word. A bit number of 18 or more
+at or after the write. Symbol 0 is the start of frame. The arm bit reads 1
+until two slots after the slot in which that start of frame reaches the port,
+and 0 from the third. An index beyond the frame's last symbol falls in the
+idle gap after it and still flips that word. A bit number of 18 or more
 flips nothing, and bit B equal to bit A cancels.
 
 TAP_INJECT makes port ``port`` read its history one slot older, from the
@@ -319,10 +323,10 @@ first slot at least ``CONFIG_SEEN_LAG`` slots after the write in which the
 port could take a load of its settings. A frame that the port starts while it
 reads one slot older leaves one slot late and counts a launch error. After the
 first such frame, the port returns to its own tap at the first slot in which a
-load could be taken and its last 12 pin slots were idle. The arm bit clears
-two slots before the pin slot of the load that sets the offset, so after a
-frame ending in slot e it reads 0 from e when the older read begins in
-e + 2. A write that arms TAP_INJECT while the port still
+load could be taken and its last 12 pin slots were idle. The arm bit reads
+0 from three slots before the pin slot of the load that sets the offset, so
+after a frame ending in slot e it reads 0 from e − 1 when the older read
+begins in e + 2. A write that arms TAP_INJECT while the port still
 reads one slot older waits until the port has returned.
 
 The five injection registers share these rules. The fields are taken when the

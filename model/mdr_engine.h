@@ -39,9 +39,9 @@ struct Engine {
   std::array<Feed, 2> feeds;
   std::array<Port, 32> port_list;
   std::vector<std::pair<int64_t, uint32_t>> inject_writes;
-  ArmRegister history_arm{{}, 1};
-  ArmRegister ingress_arm;
-  ArmRegister desc_arm;
+  ArmRegister history_arm{{}, HISTORY_ARM_CLEAR};
+  ArmRegister ingress_arm{{}, INGRESS_ARM_CLEAR};
+  ArmRegister desc_arm{{}, DESC_ARM_CLEAR};
   ArmRegister tap_arm;
   std::vector<int64_t> status_clears;
   std::set<int64_t> launch_error_slots;

@@ -47,6 +47,13 @@ inline constexpr int64_t QUIET_SLOTS = p::GAP_SLOTS - COMMIT_APPLY_LAG;
 inline constexpr int64_t FIFO_READ_LEAD = 3;
 inline constexpr int64_t DESC_PUSH_LAG = 2;
 
+// Slots from a take to the first read of arm bit 0, through the unit's done
+// pulse and the register file (TAP_INJECT keeps the take slot)
+inline constexpr int64_t ECC_ARM_CLEAR = 2;
+inline constexpr int64_t INGRESS_ARM_CLEAR = 3;
+inline constexpr int64_t DESC_ARM_CLEAR = 2;
+inline constexpr int64_t HISTORY_ARM_CLEAR = 3;
+
 // A launch error is counted, and STATUS bit 3 set, when the port has read
 // the second tag symbol and its event has reached the register file
 inline constexpr int64_t LAUNCH_ERROR_LAG = 2;
@@ -266,6 +273,7 @@ struct Feed {
   // Injection register, as far as this feed is concerned
   size_t inject_write = 0;     // writes applied, by index + 1
   size_t consumed_write = 0;   // write whose arm this feed used, by index + 1
+  int64_t consumed_slot = 0;
 
   // Ingress FIFO check on the read side
   bool reader_in_frame = false;

@@ -407,7 +407,10 @@ void Engine::writer_symbol(int f, const Symbol& symbol, bool lost) {
       advance_calendar(f, symbol.slot - 1);
       apply_frees(feed, symbol.slot);
       const bool armed = inject_armed(feed, f, symbol.slot);
-      if (armed) feed.consumed_write = feed.inject_write;
+      if (armed) {
+        feed.consumed_write = feed.inject_write;
+        feed.consumed_slot = symbol.slot;
+      }
       const int64_t used = feed.write_words - feed.freed_words;
       const uint64_t depth = feed.pushed - feed.started;
       if (used <= p::RING_ADMIT && depth < static_cast<uint64_t>(p::DESC_DEPTH)) {
@@ -1325,7 +1328,8 @@ uint32_t Engine::read_register(uint16_t addr) {
         if (index == 0) return 0;
         uint32_t value = inject_writes[index - 1].second;
         const int named = (value >> 1) & 1;
-        if (feeds[named].consumed_write == index) value &= ~1u;
+        if (feeds[named].consumed_write == index && feeds[named].consumed_slot + ECC_ARM_CLEAR <= processed)
+          value &= ~1u;
         return value;
       }
       default: return 0;

@@ -1540,6 +1540,7 @@ uint32_t desc_inject(int feed, int bit_a, int bit_b = -1) {
 // D + DESC_NEXT_LAG). Frame 1's 8 words stay in the ring until frame 2's
 // free, in P(2) + 72.
 void case_desc_inject() {
+  using mdr::DESC_ARM_CLEAR;
   using mdr::DESC_HEAD_LAG;
   using mdr::DESC_NEXT_LAG;
   Harness harness(24, per_slot_engine);
@@ -1559,7 +1560,8 @@ void case_desc_inject() {
     harness.probe(slot, [&seen, name, addr](Model& model) { seen[name] = model.read_register(addr); });
   };
   sample(557 + X + Y, "arm before push", p::REG_DESC_INJECT);
-  sample(558 + X + Y, "arm at push", p::REG_DESC_INJECT);
+  sample(558 + X + Y + DESC_ARM_CLEAR - 1, "arm before clear", p::REG_DESC_INJECT);
+  sample(558 + X + Y + DESC_ARM_CLEAR, "arm clear", p::REG_DESC_INJECT);
   sample(drop - 1, "lost before", feed_reg(0, p::FEED_DESC_LOST));
   sample(drop, "lost at", feed_reg(0, p::FEED_DESC_LOST));
   sample(drop - 1, "depth before", feed_reg(0, p::FEED_QUEUE));
@@ -1571,7 +1573,8 @@ void case_desc_inject() {
   harness.run(2000);
 
   check_equal(seen["arm before push"], desc_inject(0, 0, 54), "DESC_INJECT before the push");
-  check_equal(seen["arm at push"], desc_inject(0, 0, 54) & ~1u, "DESC_INJECT from the push");
+  check_equal(seen["arm before clear"], desc_inject(0, 0, 54), "DESC_INJECT until the done pulse lands");
+  check_equal(seen["arm clear"], desc_inject(0, 0, 54) & ~1u, "DESC_INJECT from DESC_ARM_CLEAR after the push");
   check_equal(seen["lost before"], 0u, "FRAMES_DESC_ERROR before the drop slot");
   check_equal(seen["lost at"], 1u, "FRAMES_DESC_ERROR in the drop slot");
   check_equal(seen["depth before"], 2u, "QUEUE_DEPTH before the drop slot");

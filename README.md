@@ -423,13 +423,12 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
 6. The interface document gives the slots up to which each register group
    includes its events, but not each event's own slot; the reference model
    defines them. The model clears the arm bit of TAP_INJECT in the pin slot
-   of the load that sets the offset, two slots after the design (interface
-   document, section 3.1), so a read whose read slot falls in those two slots
-   would differ. The register file clears the arm bits of ECC_INJECT and
-   DESC_INJECT with its unit's done pulse one slot after the take, and that
-   of INGRESS_INJECT two slots after it, while the interface document and
-   the model have them read 0 from the take. No scenario reads in those
-   slots, so the difference is not checked either way.
+   of the load that sets the offset, three slots after the design (interface
+   document, section 3.1), since it takes the arm at that load, so a read in
+   those three slots would differ. No scenario
+   reads an injection register within three slots of a take, so the arm-bit
+   slots of section 2.1 are not checked by the testbench for any of the five
+   registers.
 7. The counters are carried past 2^32 and wrap past 2^64 only in the host
    unit test, on live words preloaded in the counter store's block RAMs and
    on a preloaded lateness sum, and in the model self-test with preset

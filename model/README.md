@@ -54,7 +54,7 @@ The interface specification leaves the rules below to the implementation. The mo
 | Oversize | RX_ER on the edge of byte 1,523 still makes the status RX_ERROR. |
 | Overflow | A dropped frame counts OVERFLOW once. Its END and a reset during it count nothing more. |
 | ECC injection | A bit index above 71 flips nothing, and bit_b equal to bit_a cancels. The arm is used by the first DATA symbol presented in or after the commit slot. |
-| Injection arms | HISTORY_, INGRESS_, DESC_ and TAP_INJECT hold one value each. An arm is taken only from the latest write committed by the slot in which a unit looks, with the fields of that write, so a write committed in the take slot replaces the pending arm, which never acts. The arm bit reads 0 from the slot in which the arm is taken, HISTORY_INJECT's from the slot after. A write before the take slot replaces the pending arm, and a later one arms again. |
+| Injection arms | HISTORY_, INGRESS_, DESC_ and TAP_INJECT hold one value each. An arm is taken only from the latest write committed by the slot in which a unit looks, with the fields of that write, so a write committed in the take slot replaces the pending arm, which never acts. The arm bit reads 0 from the second slot after the take for ECC_ and DESC_INJECT and from the third for INGRESS_ and HISTORY_INJECT, as the unit's done pulse reaches the register file. TAP_INJECT's reads 0 from the pin slot of the load that sets the offset, three slots later than the design's. A write before the take slot replaces the pending arm, and a later one arms again. |
 | Ingress symbol marks | DATA carries the parity of the ENDs that the MAC has written since its rx side reset in value bit 8 and the first-byte flag in bit 9; END carries that parity in kind bit 0. |
 | INGRESS_INJECT | Taken 3 slots before the presentation of the first symbol of a frame presented 3 or more slots after the commit slot, when that symbol is read from the FIFO: a DATA with the first flag, or an END presented between frames. That symbol is index 0, and the read word of index k is flipped. |
 | FIFO word outcome | Counted in the presentation slot of the word. A corrected word is used. An uncorrectable one is dropped and starts discard mode as the amended proposal states, the discard parity being the writer's expected parity, which is the parity of the frame in progress inside a frame and of the next frame between frames. |
