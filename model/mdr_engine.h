@@ -54,7 +54,15 @@ struct Engine {
   std::deque<RegisterWrite> register_writes;
   std::vector<uint32_t> registers;
   std::vector<Launch> launches;
-  std::deque<RegisterRead> read_queue;
+  // A read samples its register from slot r - 3 to r + 1, each as the run
+  // passes it, so the result does not depend on where a run stops
+  struct PendingRead {
+    RegisterRead read;
+    int next_delta = -3;
+    int64_t added = 0;
+    uint64_t whole = 0;
+  };
+  std::deque<PendingRead> read_queue;
   std::array<MdioBus, 2> mdio;
   std::vector<std::pair<int64_t, uint32_t>> phy_reset_writes{{NEVER, 0}};
   std::vector<LinkChange> link_changes;

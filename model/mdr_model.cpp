@@ -1034,11 +1034,12 @@ void Engine::host_read(int64_t t, uint16_t addr) {
   check_time(t, "host_read");
   const int64_t slot = slot_of(t) + READ_SLOT_LAG;
   auto position = read_queue.end();
-  while (position != read_queue.begin() && (position - 1)->slot > slot) --position;
+  while (position != read_queue.begin() && (position - 1)->read.slot > slot) --position;
   const bool polled = addr == p::REG_LINK_STATUS0 || addr == p::REG_LINK_STATUS1 || addr == p::REG_MDIO_DATA0 ||
                       addr == p::REG_MDIO_DATA1;
   const bool known = Model::predictable(addr) && (config.poll_phys || !polled);
-  read_queue.insert(position, RegisterRead{slot, addr, known, 0, {0, 0, 0, 0}});
+  if (processed >= slot - 3) throw ModelError("host_read: the run is already past the read's first sample");
+  read_queue.insert(position, PendingRead{RegisterRead{slot, addr, known, 0, {0, 0, 0, 0}}});
 
   // A live store counter takes the sweep's slot. The lateness sum sits in
   // flip-flops and takes nothing.
@@ -1067,39 +1068,40 @@ int Engine::read_lag(uint16_t addr) {
 
 void Engine::run_until(int64_t slot) {
   if (!origin_set) throw ModelError("run_until: tx_origin() must come first");
-  while (!read_queue.empty() && read_queue.front().slot + 1 <= slot) {
-    RegisterRead read = read_queue.front();
-    read_queue.pop_front();
+  while (!read_queue.empty() && read_queue.front().read.slot - 3 <= slot) {
+    PendingRead& pending = read_queue.front();
+    RegisterRead& read = pending.read;
     const bool feed = read.addr >= p::FEED_BASE && read.addr < p::FEED_BASE + p::FEEDS * p::FEED_STRIDE;
     const int offset = feed ? (read.addr - p::FEED_BASE) % p::FEED_STRIDE : -1;
     Feed* owner = feed ? &feeds[(read.addr - p::FEED_BASE) / p::FEED_STRIDE] : nullptr;
-    int64_t added = 0;
-    uint64_t whole = 0;
-    for (int delta = -3; delta <= 1; ++delta) {
+    for (int& delta = pending.next_delta; delta <= 1 && read.slot + delta <= slot; ++delta) {
       advance(read.slot + delta);
       if (delta >= -2) read.around[delta + 2] = read.known ? read_register(read.addr) : REGISTER_UNKNOWN;
-      if (delta == -read_lag(read.addr) && counter(read.addr)) whole = counter_value(read.addr);
-      if (delta == 0 && snapshot_low(read.addr)) whole = snapshot_value(read.addr & 0x0FFF);
-      if (delta == -3 && offset == p::FEED_QUEUE) added = static_cast<int64_t>(owner->pushed);
-      if (delta == -2 && offset == p::FEED_RING_USED) added = writer_words(*owner);
+      if (delta == -read_lag(read.addr) && counter(read.addr)) pending.whole = counter_value(read.addr);
+      if (delta == 0 && snapshot_low(read.addr)) pending.whole = snapshot_value(read.addr & 0x0FFF);
+      if (delta == -3 && offset == p::FEED_QUEUE) pending.added = static_cast<int64_t>(owner->pushed);
+      if (delta == -2 && offset == p::FEED_RING_USED) pending.added = writer_words(*owner);
       if (delta == -1 && offset == p::FEED_QUEUE)
-        read.value = static_cast<uint32_t>(added - static_cast<int64_t>(owner->started)) & 0x7FF;
+        read.value = static_cast<uint32_t>(pending.added - static_cast<int64_t>(owner->started)) & 0x7FF;
       if (delta == -1 && offset == p::FEED_RING_USED) {
         apply_frees(*owner, processed);
-        read.value = static_cast<uint32_t>(added - owner->freed_words) & 0x3FFF;
+        read.value = static_cast<uint32_t>(pending.added - owner->freed_words) & 0x3FFF;
       }
     }
+    if (pending.next_delta <= 1) break;
+
     if (offset != p::FEED_QUEUE && offset != p::FEED_RING_USED) read.value = read.around[2 - read_lag(read.addr)];
     if (!read.known) read.value = REGISTER_UNKNOWN;
 
     // A counter read latches its high word, a LATENESS_SUM_LO read also for
     // LATENESS_SUM_HI
     if (counter(read.addr)) {
-      counter_high = static_cast<uint32_t>(whole >> 32);
+      counter_high = static_cast<uint32_t>(pending.whole >> 32);
       if (offset == p::FEED_LATE_SUM_LO) owner->sum_high_latch = counter_high;
     }
-    if (snapshot_low(read.addr)) counter_high = static_cast<uint32_t>(whole >> 32);
+    if (snapshot_low(read.addr)) counter_high = static_cast<uint32_t>(pending.whole >> 32);
     reads_done.push_back(read);
+    read_queue.pop_front();
   }
   advance(slot);
 }

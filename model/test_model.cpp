@@ -1380,6 +1380,37 @@ void case_counters() {
   check_equal(reg(harness.model, p::REG_COUNTER_HIGH), 0u, "COUNTER_HIGH after the last read");
 }
 
+// Reads every 41 slots of the writer's and the calendar's counters under
+// 64-byte frames at line rate, so that events fall in every slot around the
+// read slots. The harness stops the run at each rx edge, which lies within
+// the window of a pending read, and a read must still give the register as
+// it stood in its sample slot: r - 2 for the writer's counts and r - 1 for
+// the release counts.
+void case_read_stops() {
+  Harness harness(24, per_slot_engine);
+  Line line(0, PHASE, TX_PERIOD);
+  line_rate(line, 200);
+  harness.lines = {&line};
+  harness.enable_port(20, 0, 0, 0);
+  const std::vector<std::pair<uint16_t, int64_t>> order = {{feed_reg(0, p::FEED_GOOD), 2},
+                                                           {feed_reg(0, p::FEED_OCTETS_GOOD), 2},
+                                                           {feed_reg(0, p::FEED_RELEASED), 1}};
+  std::vector<uint32_t> want(300);
+  for (size_t i = 0; i < want.size(); ++i) {
+    const int64_t slot = 500 + 41 * static_cast<int64_t>(i);
+    const auto [addr, lag] = order[i % order.size()];
+    const int64_t sample = slot + 1 + p::READ_SLOT_LAG - lag + (broken() ? 1 : 0);
+    harness.probe(slot, [slot, addr = addr](Model& model) { model.host_read(T0 + (slot + 1) * TX_PERIOD + 1, addr); });
+    harness.probe(sample, [&want, i, addr = addr](Model& model) { want[i] = model.read_register(addr); });
+  }
+  harness.run(500 + 41 * static_cast<int64_t>(want.size()) + 40);
+
+  const std::vector<mdr::RegisterRead> reads = harness.model.take_reads();
+  if (!check_equal(reads.size(), want.size(), "reads")) return;
+  for (size_t i = 0; i < want.size(); ++i)
+    check_equal(reads[i].value, want[i], "read " + std::to_string(i) + " in slot " + std::to_string(reads[i].slot));
+}
+
 // ----------------------------------------------------------------------------
 // Extended Hamming code
 // ----------------------------------------------------------------------------
@@ -2795,6 +2826,7 @@ const Case CASES[] = {
     {"engines", case_engines},
     {"registers", case_registers},
     {"counters", case_counters},
+    {"read-stops", case_read_stops},
     {"status-mdio", case_status_mdio},
 };
 
