@@ -112,17 +112,19 @@ The make fragment `model/model.mk` provides the targets below.
 | `model-test-breaks` | runs every case with its input broken, and fails unless each case fails |
 | `model-bench` | full-length run of the model alone |
 
-The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +100 ppm and feed 1 at −100 ppm, hold 50,000 slots, all 32 ports subscribed across compensations of 0 to 255. It checks every launch against a release slot worked out from the edge times. The results of commit `bd1e947` on the build machine, with every core busy, are these, the bench run at `5782df1`, whose model is the same.
+The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +100 ppm and feed 1 at −100 ppm, hold 50,000 slots, all 32 ports subscribed across compensations of 0 to 255. It checks every launch against a release slot worked out from the edge times. The results of commit `34fe454` on the build machine, with eleven other jobs running, are these.
 
 | Run | Time | Result |
 |---|---|---|
-| `model-test` | 1.6 to 2.6 s | 47 cases pass, 41,758 checks, the 24 port cases in both engines |
-| `model-test-breaks` | about 4 s | 47 of 47 breaks detected |
-| `model-bench` | 26.8 s (152 ns per rx edge) | 33,554,432 launches, no cross-port difference, maximum lateness 8,809 slots on feed 0 |
+| `model-test` | 1.3 to 1.5 s | 56 cases pass, 42,829 checks, the port cases in both engines |
+| `model-test-breaks` | about 5 s | 56 of 56 breaks detected |
+| `model-bench` | 18.6 s (106 ns per rx edge) | 33,554,432 launches, no cross-port difference, maximum lateness 8,809 slots on feed 0 |
 
 Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit rules, so the load and not the model sets these times. With three other jobs it took 19.2 s at `f5c37d8`, 19.6 s at `820ee12`, before the stream epochs, and 19.0 s at `db795b9`, before the upset, audit and window rules. The bench takes no snapshot, so it times the epoch search of the port engine only where no advance exists.
 
 The seven `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed is two ahead, so that its second event meets the next snapshot. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `ca9dcef`, `model-test` passes 43 cases with 41,210 checks, and `model-test-breaks` detects all 43 broken inputs.
+
+The case `read-stops` reads the writer's and the calendar's counters every 41 slots under line-rate traffic while the harness stops the run at every rx edge, and compares each read with the register in its sample slot, so a read's value does not depend on where `run_until` stops.
 
 The case `port-history-hold` reads one uncorrectable idle entry on each of four ports and then sees a fall 3, 4, 5 and 6 slots later. The falls seen 4 and 5 slots after the read are taken 6 slots after it, the others at once.
 

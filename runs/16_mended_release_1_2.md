@@ -98,8 +98,8 @@ each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass on
 the same RTL. `full_reads` fails
 10 register checks in six reads (RING_USED and OCTETS_GOOD one event short
 of the model); it passes at `9edc25a` and `3282699` and fails at `97174a3`
-and `84bdc6d`, so the fault came with STAGE and the synchronized commit
-(README known issue 28).
+and `84bdc6d`. Run 17 traced it to the model's sampling of reads, not to
+the RTL.
 
 ## Not run
 
