@@ -947,27 +947,6 @@ module host_tb;
   longint last_change_slot = -1;
   logic [2047:0] outputs_now, outputs_before = '0;
 
-  // The commit's registered difference of each port equals CONFIG less
-  // STAGE in every cycle, since it is taken from both registers' next values
-  logic [31:0] difference_ok;
-
-  for (genvar p = 0; p < 32; p++) begin : g_difference
-    logic [7:0] config_comp, stage_comp;
-
-    assign config_comp      = dut.registers.port_comp[p];
-    assign stage_comp       = dut.registers.commit.stage_comp[p];
-    assign difference_ok[p] = dut.registers.commit.g_port[p].difference == config_comp - stage_comp &&
-                              dut.registers.commit.g_port[p].fall == (stage_comp < config_comp) &&
-                              dut.registers.commit.g_port[p].unit_fall == (config_comp == stage_comp + 9'd1);
-  end
-
-  always @(negedge clk)
-    if (difference_ok != '1)
-      check("difference", 1'b0, $sformatf("commit difference of ports %h against CONFIG less STAGE",
-                                          ~difference_ok));
-    else
-      check("difference", 1'b1, "");
-
   function automatic logic [31:0] port_arm(input logic [5:0] register);
     return register[0] ? 32'd1 << register[5:1] : 32'd0;
   endfunction

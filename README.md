@@ -267,9 +267,8 @@ is a listed miss. The table gives the figures of the merged design.
 | nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
 | Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
 | Short scenarios against the model | 52 of 52 pass, no listed miss | `34fe454` |
-| Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass | `e06f763` |
-| Full-length register reads | `full_reads`: 2,701,394 checks pass, every read equal to the model in its read slot (run 17) | `34fe454` |
-| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `e06f763` |
+| Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `34fe454` |
+| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `34fe454` |
 | Model self-test | 42,829 checks, 56 of 56 broken inputs detected | `34fe454` |
 | Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests | `b9a6c3e` |
 | Register file out of context, goal 166.6 MHz | grade 7 160.80 MHz, not met, on the commit's fall count | RTL of `0eafc27`, seed 1 |

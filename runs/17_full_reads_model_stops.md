@@ -48,4 +48,9 @@ Table 1 gives the bisection and the fix.
 | `34fe454` | reads sampled as the run passes each slot | pass, 2,701,394 checks |
 
 The short scenarios (52 of 52), `model-test` (42,829 checks) and
-`model-test-breaks` (56 of 56) pass at `34fe454`.
+`model-test-breaks` (56 of 56) pass at `34fe454`, and so do all eight
+full-length scenarios (`make tb-full`): `full_min_frames` and
+`full_min_frames_one_feed` with 33,554,432 launches each and zero spread,
+`full_snapshots` (171 snapshots, 8,388,608 launches), `snapshot_bound`
+(every snapshot complete by 2,101 slots), `full_idle_gap`, `full_mixed`,
+`full_overflow` and `full_reads`.
