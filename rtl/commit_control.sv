@@ -16,7 +16,7 @@ module commit_control (
   input  logic [31:0]      ev_commit,
   input  logic [31:0]      port_enable,
   input  logic [31:0]      port_feed,
-  input  logic [31:0][7:0] port_comp_next,
+  input  logic [31:0][7:0] port_comp,
   input  logic [31:0]      st_feed,
   input  logic [31:0][7:0] st_comp,
   input  logic [31:0]      st_sending,
@@ -49,9 +49,9 @@ module commit_control (
     $error("commit_control hold counter does not fit the lags");
   end
 
-  // The take writes CONFIG one slot after it, from a flop in each port's
-  // block that registers the take with the port's staged bit, so that the
-  // wide fan-out starts from flops placed beside the ports.
+  // The take writes CONFIG one slot after it, from a copy of the take in
+  // each port's block, so that the wide fan-out starts from flops placed
+  // beside the ports.
   always_ff @(posedge clk)
     if (rst)       members <= '0;
     else if (take) members <= staged;
@@ -60,8 +60,6 @@ module commit_control (
     logic       apply;
     logic       remap;
     logic       fall;
-    logic       unit_fall;
-    logic [7:0] stage_comp_next;
     logic       delay;
     logic       cancel;
     logic       waiting;
@@ -71,8 +69,7 @@ module commit_control (
     logic       ready_next;
     logic       early;
     logic       early_q;
-    logic [7:0] difference;
-    logic [8:0] difference_next;
+    logic [8:0] difference;
     logic [7:0] remaining;
     logic       counted;
     logic       due;
@@ -93,13 +90,14 @@ module commit_control (
         staged[p] <= 1'b0;
       end
 
-    // Equal to the take of the last cycle and the port's bit of members.
-    // Its own LUT keeps the take's driver from sharing a slice with one
-    // port's flop.
-    logic taken;
+    logic       take_q;
 
+    // No reset term, which would let synthesis merge the 32 copies into
+    // one. take is low from the second cycle of a reset on, and whatever
+    // the copy gates is held in reset meanwhile.
+    (* keep *)
     always_ff @(posedge clk)
-      taken <= take && staged[p] && !rst;
+      take_q <= take;
 
     // Event of a committing port, registered once
     always_ff @(posedge clk)
@@ -112,29 +110,13 @@ module commit_control (
     // The count ends at 1 instead of 0 when the event's own slot was ready.
     // due is decided a slot ahead, so that enable_set starts from a flop.
     assign remap      = port_enable[p] && stage_feed[p] != port_feed[p];
+    assign fall       = stage_comp[p] < port_comp[p];
     assign delay      = stage_enable[p] && (remap || (!port_enable[p] && fall));
-    assign cancel     = config_write[p] || taken;
+    assign cancel     = config_write[p] || (take_q && members[p]);
     assign ready_next = !(apply && remap) && !sending && hold <= 4'd1;
     assign early      = ready && !remap;
+    assign difference = {1'b0, port_comp[p]} - {1'b0, stage_comp[p]};
     assign counted    = remaining == {6'd0, early_q && ready, early_q != ready};
-
-    // Compensation difference of CONFIG and STAGE
-    // It is registered from the values that both registers take at this
-    // edge, so it always equals CONFIG less STAGE and the event's
-    // decisions start from flops.
-    assign stage_comp_next = stage_write[p] ? write_comp : stage_comp[p];
-    assign difference_next = {1'b0, port_comp_next[p]} - {1'b0, stage_comp_next};
-
-    always_ff @(posedge clk)
-      if (rst) begin
-        difference <= '0;
-        fall       <= 1'b0;
-        unit_fall  <= 1'b0;
-      end else begin
-        difference <= difference_next[7:0];
-        fall       <= stage_comp_next < port_comp_next[p];
-        unit_fall  <= difference_next == 9'd1;
-      end
 
     // Pin slot of this slot, and hold == 0
     always_ff @(posedge clk)
@@ -154,7 +136,7 @@ module commit_control (
       end
 
     always_ff @(posedge clk) begin
-      remaining <= apply ? (fall ? difference : 8'd0) : remaining - {7'd0, ready};
+      remaining <= apply ? (fall ? difference[7:0] : 8'd0) : remaining - {7'd0, ready};
       if (apply)
         early_q <= early;
       if (rst) begin
@@ -167,14 +149,14 @@ module commit_control (
           waiting <= 1'b0;
         // At the event only an enable with D = 1 can be due, and then the
         // port is closed and the slot ready
-        due <= apply ? stage_enable[p] && !port_enable[p] && ready && !sending && unit_fall
+        due <= apply ? stage_enable[p] && !port_enable[p] && ready && !sending && difference == 9'd1
                      : waiting && !cancel && !due && !sending && hold <= 4'd1 && counted;
       end
     end
 
     // CONFIG writes. The delayed enable changes only the enable bit.
     always_comb begin
-      commit_write[p]  = apply || taken;
+      commit_write[p]  = apply || (take_q && members[p]);
       commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];
       commit_feed[p]   = apply ? stage_feed[p] : st_feed[p];
       commit_comp[p]   = apply ? stage_comp[p] : st_comp[p];

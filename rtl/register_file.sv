@@ -269,7 +269,7 @@ module register_file #(
   logic [31:0]       force_write;
   logic [31:0]       stage_write;
   logic [31:0]       commit_write, commit_enable, commit_feed, enable_set;
-  logic [31:0][7:0]  commit_comp, port_comp_next;
+  logic [31:0][7:0]  commit_comp;
   logic [31:0]       staged, stage_enable, stage_feed;
   logic [31:0][7:0]  stage_comp;
 
@@ -363,12 +363,6 @@ module register_file #(
     stage_write   <= {32{reg_wr}} & stage_target;
   end
 
-  // Next compensation of each port, which the commit's difference tracks
-  always_comb
-    for (int p = 0; p < 32; p++)
-      port_comp_next[p] = commit_write[p] ? commit_comp[p] :
-                          config_write[p] ? wdata_q[15:8]  : port_comp[p];
-
   always_ff @(posedge clk) begin
     mdio_cmd_start <= '0;
 
@@ -425,13 +419,14 @@ module register_file #(
 
       // Per port, a committed value winning over a direct write
       for (int p = 0; p < 32; p++) begin
-        port_comp[p] <= port_comp_next[p];
         if (commit_write[p]) begin
           port_enable[p] <= commit_enable[p];
           port_feed[p]   <= commit_feed[p];
+          port_comp[p]   <= commit_comp[p];
         end else if (config_write[p]) begin
           port_enable[p] <= wdata_q[0];
           port_feed[p]   <= wdata_q[1];
+          port_comp[p]   <= wdata_q[15:8];
         end else if (enable_set[p]) begin
           port_enable[p] <= 1'b1;
         end
@@ -619,7 +614,7 @@ module register_file #(
     .ev_commit     (meets[1]),
     .port_enable   (port_enable),
     .port_feed     (port_feed),
-    .port_comp_next(port_comp_next),
+    .port_comp     (port_comp),
     .st_feed       (st_feed),
     .st_comp       (st_comp),
     .st_sending    (st_sending),

@@ -137,13 +137,11 @@ ingress_latch%register_file.sv%assign group_latch[0]    = take_delay[2];%assign 
 split_clear%register_file.sv%split <= group_latch[GROUP] || (split && !visit);%split <= group_latch[GROUP] || split;
 window_high%register_file.sv%snap_latch_b <= (snap_store_a || snap_sum_a) && !snap_high_a;%snap_latch_b <= snap_store_a || snap_sum_a;
 commit_wins%register_file.sv%        if (commit_write[p]) begin%        if (commit_write[p] && !config_write[p]) begin
-take_write%commit_control.sv%commit_write[p]  = apply || taken;%commit_write[p]  = apply;
+take_write%commit_control.sv%commit_write[p]  = apply || (take_q && members[p]);%commit_write[p]  = apply;
 restage%commit_control.sv%end else if (stage_write[p]) begin%end else if (stage_write[p] && !apply) begin
 fall_delay%commit_control.sv%commit_enable[p] = apply ? stage_enable[p] && !delay : port_enable[p];%commit_enable[p] = apply ? stage_enable[p] : port_enable[p];
 cancel%commit_control.sv%else if (cancel || due)%else if (due)
-take_cancel%commit_control.sv%assign cancel     = config_write[p] || taken;%assign cancel     = config_write[p];
-stage_next%commit_control.sv%assign stage_comp_next = stage_write[p] ? write_comp : stage_comp[p];%assign stage_comp_next = stage_comp[p];
-taken_member%commit_control.sv%taken <= take && staged[p] && !rst;%taken <= take && !rst;
+take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q && members[p]);%assign cancel     = config_write[p];
 remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
 quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;

@@ -464,7 +464,12 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     in the unit report at `1442ec0` (11,369 at `4a7322e`), against the
     requirements' 1,500. Out of context at grade 7 seed 1 the register file
     of `0eafc27`, with the mends of section 4, reaches 160.80 MHz against
-    the goal of 166.6 MHz, on the commit's fall count (eight levels); the
+    the goal of 166.6 MHz, on the commit's fall count (eight levels), and
+    that of `1442ec0` 157.13 MHz, from STAGE's compensation through the fall
+    compare into the CONFIG enable (run 18). Registering the fall and the
+    difference from the next values of CONFIG and STAGE gave 138.70 MHz,
+    because the write data then reached every port's subtraction in one
+    cycle (run 18, not kept). The
     host interface with the SPI slave was not timed again. The
     live counter words and the snapshot banks sit in four block RAMs, but
     the pending counts (1,430 flip-flops), their frozen copies (1,430
@@ -552,7 +557,14 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     release 1.2 and its mends at `1442ec0` (run 16) seeds 1 to 4 reach
     128.06, 130.31, 128.57 and 126.69 MHz. The slowest paths are the
     commit's per-port take copy into the port's CONFIG enable (7.81 and
-    7.89 ns, 6.3 ns of it routing) and the egress load sum. At
+    7.89 ns, 6.3 ns of it routing) and the egress load sum. The take copy
+    of port 6 shares a slice with the take's LUT, which feeds it through
+    the slice's DI input, so the regions leave it in the middle of the
+    die. Registering the take with each port's staged bit from a LUT of its
+    own (run 18) raised grade 7 seed 1 to 132.70 MHz, but grade 8 seed 1
+    (122.12 MHz) and grade 7 seed 4 (119.40 MHz) then failed 125 MHz on the
+    port read tree's first-stage LUTs, which no region holds, so it was not
+    kept. At
     `9edc25a` (run 12) seeds 1 to 4 reach 126.18, 127.86, 136.07 and
     135.21 MHz. The egress load sum (known issue 16) is the slowest path on
     seeds 1, 3 and 4, and the buffer writer's decision chain of feed 0 on
