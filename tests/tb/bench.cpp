@@ -695,9 +695,12 @@ void Bench::spi_start() {
   spi_times_.push_back(avoid_tx_edge(t + static_cast<int64_t>(bits) * spi_period_ + half));
   spi_step_ = 0;
 
-  if (spi_current_.plan >= 0 && spi_current_.write) {
+  // A placed write's commit slot, or a placed read's read slot (index 47 is
+  // the 24th SCK rise), sets the slot of the take that the frame must give
+  if (spi_current_.plan >= 0) {
     TakePlan& plan = take_plans_[static_cast<size_t>(spi_current_.plan)];
-    plan.commit = slot_of(spi_times_[static_cast<size_t>(2 * bits - 1)]) + WRITE_COMMIT_LAG;
+    plan.commit = spi_current_.write ? slot_of(spi_times_[static_cast<size_t>(2 * bits - 1)]) + WRITE_COMMIT_LAG
+                                     : slot_of(spi_times_[47]) + READ_SLOT_LAG;
     if (plan.frame >= 0) hold_frame(spi_current_.plan);
   }
   spi_read_ = 0;
@@ -1536,6 +1539,8 @@ void Bench::action_run(const Action& action) {
     if (colon == std::string::npos) throw std::runtime_error(action.where() + ": after_link=PORT:OFFSET");
     read_placements_.push_back({std::stoi(field.substr(0, colon)), std::stoi(field.substr(colon + 1)),
                                 static_cast<uint16_t>(action.word_int(0)), 0, action.line, slot_of(now_), false});
+  } else if (verb == "read" && action.has("after_take")) {
+    read_after_take(action);
   } else if (verb == "read") {
     SpiTransaction read;
     read.address = static_cast<uint16_t>(action.word_int(0));
@@ -1760,6 +1765,70 @@ void Bench::inject_write(const Action& action, uint16_t address, uint32_t data) 
   held_plan_[plan.feed] = index;
   host_write(action, address, data);
   spi_queue_.back().plan = index;
+}
+
+// Reads an injection register with its read slot D slots after the slot in
+// which its unit takes the arm. ECC_, INGRESS_ and DESC_INJECT hold the next
+// frame of the armed feed so that its take falls D slots before the read
+// slot. HISTORY_INJECT places the read against the sof of the last frame of
+// the feed that has ended at the pins, as place_after_take does.
+void Bench::read_after_take(const Action& action) {
+  const uint16_t address = static_cast<uint16_t>(action.word_int(0));
+  if (address != reg::ECC_INJECT && address != reg::INGRESS_INJECT && address != reg::DESC_INJECT &&
+      address != reg::HISTORY_INJECT)
+    throw std::runtime_error(action.where() + ": after_take reads ECC_, INGRESS_, DESC_ or HISTORY_INJECT");
+  const auto armed = arm_writes_.find(address);
+  if (armed == arm_writes_.end() || !(armed->second.second & 1)) {
+    checks.fail("placement", "line " + std::to_string(action.line) + ": no arm to read against");
+    return;
+  }
+  TakePlan plan;
+  plan.address = address;
+  plan.value = armed->second.second;
+  plan.offset = action.get_int("after_take", 0);
+  plan.line = action.line;
+  plan.feed = static_cast<int>(address == reg::HISTORY_INJECT ? (plan.value >> 6) & 1 : (plan.value >> 1) & 1);
+  if (plan.offset < 0 || plan.offset > 8) throw std::runtime_error(action.where() + ": after_take must be 0 to 8");
+  const int index = static_cast<int>(take_plans_.size());
+  take_plans_.push_back(plan);
+
+  SpiTransaction read;
+  read.address = address;
+  read.line = action.line;
+  if (action.has("expect")) {
+    read.has_expect = true;
+    read.expect = static_cast<uint32_t>(action.get_int("expect", 0));
+  }
+
+  if (address == reg::HISTORY_INJECT) {
+    int frame = -1;
+    for (int n = board_.frame_count(plan.feed) - 1; n >= 0 && frame < 0; n--)
+      if (board_.frame(plan.feed, n).t_stamp >= 0) frame = n;
+    if (frame < 0) {
+      checks.fail("placement", "line " + std::to_string(plan.line) + ": no ended frame to read against");
+      return;
+    }
+    const FrameRecord& record = board_.frame(plan.feed, frame);
+    const int64_t take = board_.stamp_slot(record.t_stamp) + board_.hold_now(plan.feed) - TB_TAP_SPAN -
+                         TB_PORT_LATENCY;
+    const int64_t edge = slot_start(take + plan.offset - READ_SLOT_LAG) + TX_PERIOD / 2;
+    read.not_before = edge - spi_period_ / 2 - 23 * spi_period_;
+    read.exact = true;
+    if (read.not_before <= now_ || spi_active_ || !spi_queue_.empty()) {
+      checks.fail("placement", "line " + std::to_string(plan.line) + ": read cannot be placed for slot " +
+                                   std::to_string(take + plan.offset));
+      return;
+    }
+    spi_queue(std::move(read));
+    return;
+  }
+
+  if (held_plan_[plan.feed] >= 0)
+    throw std::runtime_error(action.where() + ": the feed already waits for a frame to hold");
+  held_plan_[plan.feed] = index;
+  read.not_before = now_;
+  read.plan = index;
+  spi_queue(std::move(read));
 }
 
 int64_t Bench::rx_event_time(const RxSource& source, int64_t quarter) const {

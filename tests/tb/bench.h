@@ -236,6 +236,7 @@ class Bench {
   int64_t ingress_take(uint16_t address, const RxSource& source, const FrameRecord& record, int64_t first) const;
   void hold_frame(int plan_index);
   void place_after_take(int plan_index);
+  void read_after_take(const Action& action);
   int64_t link_change_after(int port, int64_t from) const;
   void finish();
 

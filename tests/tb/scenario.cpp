@@ -34,7 +34,7 @@
 //                                     from SCK rising edge BIT (1..56);
 //                                     force=1 lets CS_N fall while RESET_N
 //                                     is low or less than 100 ns high
-//   read ADDR [expect=VALUE] [count=N] [after_link=PORT:K]
+//   read ADDR [expect=VALUE] [count=N] [after_link=PORT:K] [after_take=D]
 //                                     N reads back to back; every read is
 //                                     also compared with the
 //                                     model for its read slot, which
@@ -72,8 +72,11 @@
 //   inject_tap PORT                   launch the port's next frame one slot late
 //   after_take=D                      on ecc and inject_*: the write takes
 //                                     effect D (1 or more) slots after its
-//                                     unit takes the arm written before it
-//                                     (see below)
+//                                     unit takes the arm written before it;
+//                                     on a read of ECC_, INGRESS_, DESC_ or
+//                                     HISTORY_INJECT: the read slot is D
+//                                     (0 to 8) slots after the take of the
+//                                     armed value (see below)
 //   clear_launch_error                write 1 to STATUS bit 3
 //   snapshot [clear|only_clear]       SNAPSHOT write: 1 takes a snapshot,
 //                                     clear also sets bit 1, only_clear
@@ -120,12 +123,13 @@
 //
 // The writer, the ingress FIFO and the descriptor queue take an ECC_INJECT,
 // INGRESS_INJECT or DESC_INJECT arm from a frame. With after_take, the next
-// frame queued on the feed is held until the write's commit slot is known,
+// frame queued on the feed is held until the write's commit slot (or the
+// read's read slot) is known,
 // and then started in the receive cycle that makes its unit take the earlier
 // arm D slots before. HISTORY_INJECT and TAP_INJECT are taken from the
 // release of the feed's last frame ended at the pins, when its sof reaches
 // the port input or by the port's first load after sending it, so the write
-// is placed against that release, which must not be late. The load of a
+// (or read) is placed against that release, which must not be late. The load of a
 // TAP_INJECT sees the register as it was CONFIG_SEEN_LAG slots earlier, and
 // that slot counts as the take.
 //

@@ -41,7 +41,7 @@ make ci
 It runs synthesis, packing for LFE5U-85F CABGA554 and a floorplan
 determinism check, the pinout check, a self-test of the pin, crossing and
 region reports and of the RTL edges they count, lint, the five unit testbenches, the
-model self-test, the 52 short testbench scenarios against the model, a
+model self-test, the 53 short testbench scenarios against the model, a
 self-test of the release checks,
 a four-state Icarus run of the whole design, the planted faults, line coverage
 of the short scenarios (at least 90 % of the RTL's lines) and a smoke
@@ -425,10 +425,10 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
    defines them. The model clears the arm bit of TAP_INJECT in the pin slot
    of the load that sets the offset, three slots after the design (interface
    document, section 3.1), since it takes the arm at that load, so a read in
-   those three slots would differ. No scenario
-   reads an injection register within three slots of a take, so the arm-bit
-   slots of section 2.1 are not checked by the testbench for any of the five
-   registers.
+   those three slots would differ, and no scenario reads TAP_INJECT there.
+   `inject_arm_reads` reads the other four injection registers in the last
+   slot in which the arm bit reads 1 and the first in which it reads 0
+   (section 2.1), against both the model and the stated values.
 7. The counters are carried past 2^32 and wrap past 2^64 only in the host
    unit test, on live words preloaded in the counter store's block RAMs and
    on a preloaded lateness sum, and in the model self-test with preset
