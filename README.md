@@ -49,8 +49,8 @@ scenario on the synthesized netlist. It closes with one `N passed, N failed`
 line after a table of each stage's wall and CPU seconds. A planted fault is
 judged by its unit testbench, then lint, then the short scenarios, which
 stop at the first failing scenario (`TB_FAIL_FAST=1`). From a clean clone
-with no other job on the machine all 18 stages passed at `2909d27` in
-8 min 53 s. They passed at `a9e2b42` in 10 min 32 s and all 17 at
+with no other job on the machine all 18 stages passed at `a4126b7` in
+10 min 31 s (8 min 53 s at `2909d27`). They passed at `a9e2b42` in 10 min 32 s and all 17 at
 `84bdc6d` in 20 min 9 s, both beside other simulations and place-and-route
 runs on the same 15 cores (known issue 27).
 
@@ -266,7 +266,7 @@ is a listed miss. The table gives the figures of the merged design.
 |---|---|---|
 | nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
 | Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
-| Short scenarios against the model | 52 of 52 pass, no listed miss | `34fe454` |
+| Short scenarios against the model | 53 of 53 pass, no listed miss | `a4126b7` |
 | Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `34fe454` |
 | Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `34fe454` |
 | Model self-test | 42,829 checks, 56 of 56 broken inputs detected | `34fe454` |
@@ -628,9 +628,10 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
 27. CI time depends on the load of the machine. From clean clones it took
     20 min 9 s at `84bdc6d` and 10 min 32 s at `a9e2b42`, at a mean
     one-minute load of 18 and 16 (the run's own processes included),
-    14 min 34 s at `e21897d` at a mean load of 26, and 8 min 53 s at
-    `2909d27` with no other job running. The longest chain is synthesis
-    (148 s at `2909d27`) followed by the netlist smoke test (384 s, most of
-    it its Verilator build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
+    14 min 34 s at `e21897d` at a mean load of 26, 8 min 53 s at
+    `2909d27` and 10 min 31 s at `a4126b7` with no other job running. The
+    longest chain is synthesis (148 s at `2909d27`, 167 s at `a4126b7`)
+    followed by the netlist smoke test (384 s and 463 s, most of it its
+    Verilator build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
     174 s at `e21897d` against its wall-clock limit of 300 s, which counts
     wall time, so heavy outside load can still make the coverage run fail.
