@@ -819,6 +819,8 @@ Table 11 gives them.
    COMPLETE_LAG         3     slots from the last flip slot or done slot that a commit
                               waits for to the first slot in which it reads complete;
                               a snapshot also waits for the sweep (section 14.4)
+   EVENT_HOLD           5     slots after a take in which the register file ignores port
+                              events: FANOUT_STAGES + 2 (section 14.2)
    ==================== ===== ============================================================
 
 11 Resources
@@ -1204,17 +1206,38 @@ advance is its flip slot F(f).
 14.2 Port epoch events
 ----------------------
 
-Each port keeps the two epochs it last took at its tap. In the rule stage, a
-tap symbol that is idle or a sof, and whose entry is not uncorrectable, is an
-epoch symbol. When an epoch symbol's snapshot epoch is one more (modulo 4)
-than the port's, the port takes it and gives a snapshot event in the pin slot
-of that symbol, and likewise a commit event for the commit epoch. Any other
-value is ignored, so a tap that re-reads older stream after a fall takes
-nothing back and gives no second event. Every port reads its tap in every
-slot, open or closed, so every port meets each advance. Host writes are at
-least 290 slots apart and a second request waits for the first to complete,
-so any 256 slots of stream hold at most two advances of one kind, and a
-re-read never shows a value one above the port's own.
+The register file counts the requests taken of each kind, modulo 4, and
+sends both counts to every port through the fan-out tree as its target
+epochs. In the rule stage, a tap symbol that is idle or a sof, and whose
+entry is not uncorrectable, is an epoch symbol. After each change of its
+snapshot target, a port gives a snapshot event in the pin slot of the first
+epoch symbol whose snapshot epoch equals the target, and likewise a commit
+event for the commit epoch. A port therefore gives at most one event of
+each kind per request, and a tap that re-reads older stream after a fall,
+or reads an advance again on another feed, gives none. Every port reads its
+tap in every slot, open or closed, so every port meets each advance.
+
+The compare is exact although it is made modulo 4. The symbol that a tap
+reads in pin slot n was emitted at most 256 + K slots earlier (255 for the
+compensation, one more with the tap offset of section 13.6). A feed's epoch
+at that symbol is the number of its advances up to it, which is at most the
+number of requests taken by then and at least one less, because a request
+is taken only after both advances of the one before. Host writes are at
+least 290 slots apart, so at most one further request is taken by slot n.
+The epoch at the tap therefore lies between the target less two and the
+target, on either feed and after any change of feed, compensation or tap
+offset, and it equals the target only once the tap has passed the advance
+of the last request.
+
+The target passes a register in the register file, ``FANOUT_STAGES``
+stages of the tree and a register in the port, so the ports compare with it
+from ``EVENT_HOLD`` (5) slots after the take. For a request that takes
+effect in slot S, the register file ignores the events of pin slots S + 2 to
+S + ``EVENT_HOLD`` + 1, which may still have been compared with the old
+target. No port can read the advance that early, since a playout advances
+at S + ``EPOCH_LEAD`` at the soonest and a tap is at least K slots behind
+its playout, so the earliest event that meets the request is that of pin
+slot S + ``EPOCH_LEAD`` + K.
 
 An event belongs to the stream before its symbol: a frame whose sof carries
 the new epoch counts after the event, and every frame before it, sent or
@@ -1227,44 +1250,21 @@ next epoch symbol, since every idle symbol and sof after the advance carries
 it. A jump of rule 3d lands on a sof, which carries it, so the event still
 falls between the same two frames. A load that moves the tap forward past
 the advance, into a frame, gives the event at the gap after that frame; the
-port's state changed, and the exceptions of section 14.4 cover it.
-
-A port that changes feed keeps its epochs and reads the new feed by the same
-rule, with one addition. Its first epoch symbol on the new feed may carry an
-epoch two more than its own, when the port had not yet met an advance on
-its old feed and its new tap has passed that advance and the next one. The
-port then takes that value and gives two events of that kind, in the pin
-slot of that symbol and in the next. An epoch one less than its own means
-that the new tap has not yet reached an advance that the port met on its old
-feed, and it is ignored like a re-read. A port therefore gives one event
-per advance, on whichever feed it meets it. Each request's advances of both
-feeds fall between its take and the next take of its kind, the two taps of
-a port lie at most 256 slots of stream apart, and host writes are at least
-290 slots apart, so the new feed's epoch lies between one less and two more
-than the port's own. Two cases fall outside that range. A commit epoch can
-be two less after a load that waited for the end of a frame that the port
-was sending (rule 3 of section 6.2), and is then taken as two more, so that
-a later event of the port can meet the next commit early. A port that
-changes feed again before it reads an epoch symbol after its last change
-can fall three behind, and its requests then wait for its next change of
-feed.
+port's state changed, and the exceptions of section 14.4 cover it. A port
+that changes feed reads the new feed by the same rule. If it met the
+advance on its old feed, it gives no second event on the new one.
 
 The register file keeps a done flag per port for the snapshot and for the
-commit in progress, cleared by the next request. It also counts, per port
-and kind, the requests taken that the port has not yet met, modulo 4: a take
-adds one and an event of the port takes one off. An event meets the request
-in progress only when it takes that count from one to zero, and then sets
-the flag. The events of earlier advances, which a port that was not
-committing or that changed feed can give after the next take, meet nothing.
-A request that takes effect in slot S counts only events of pin slot S + 1
-and later, and the port's done slot is the pin slot of the event that meets
-it. A port that changes feed while its flag is clear has its event at
-that change, in the pin slot in which STATE first shows the new feed,
-because further changes could keep its tap inside frames so that it reads
-no epoch symbol. An event in that same pin slot meets nothing, so a
-committing port leaves the commit. Outside the two cases above, a change of
-feed therefore never leaves a snapshot or a commit waiting, and no event of a
-port counts for a request other than the one whose advance it met.
+commit in progress, cleared by the next request. An event sets the flag and
+meets the request, and the port's done slot is the pin slot of that event.
+A port that changes feed while its flag is clear has its done slot at that
+change, in the pin slot in which STATE first shows the new feed, because
+further changes could keep its tap inside frames so that it reads no epoch
+symbol. A change counts from pin slot S + 2, as the take clears the flags in
+the slot in which the register file sees pin slot S + 1. An event in the pin
+slot of a change meets nothing, so a committing port leaves the commit. A
+change of feed therefore never leaves a snapshot or a commit waiting, and
+no event of a port meets a request whose advance it has not read.
 
 14.3 Counters
 -------------
@@ -1424,19 +1424,13 @@ counter read from G to W, C = max(F(0), F(1), d) + 263. A commit does not
 wait for the sweep and completes ``COMPLETE_LAG`` (3) slots after the same
 maximum (section 14.5).
 
-Because a snapshot completes at least 263 slots after both flips, the
-snapshot advances of one feed lie at least 265 slots of stream apart, more
-than the 256 that a fall of c and the tap offset can re-read, so no fall
-re-reads a snapshot advance older than the port's own.
-
 The completion bound is the sum of these terms, from S:
 
 * ``EPOCH_LEAD`` and at most 1,530 slots to the later flip slot;
 * at most 256 + K slots until a port's tap reads the advance (255 for the
   compensation, one more with the tap offset of section 13.6, and K from the
-  playout to the pins), one more when a change of feed makes the port's event
-  the second of two (section 14.2), or, if a load carried the tap past it
-  into a frame, at most 1,530 slots more to the gap after that frame;
+  playout to the pins), or, if a load carried the tap past it into a frame,
+  at most 1,530 slots more to the gap after that frame;
 * one slot to the gathered slot G;
 * 255 slots from G to the sweep's 256th visit W, and one more for each live
   counter read among them, at most 17 because reads reach the register file

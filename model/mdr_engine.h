@@ -104,7 +104,6 @@ struct Engine {
   bool request_done(int kind, int port, int64_t n);
   void request_flip(int kind, int feed, int64_t slot);
   void advance_epochs(int f, int64_t slot);
-  int epoch_at(int f, int kind, int64_t x) const;
   void take_epochs(Port& port, int64_t n, int64_t x);
   void epoch_event(Port& port, int kind, int64_t n);
   bool busy(int kind) const;

@@ -387,13 +387,9 @@ struct Port {
   std::array<uint64_t, 6> before{};
   std::vector<HistoryFlip> flips;
 
-  // Epochs last taken at the tap, snapshot and commit, whether the next
-  // epoch symbol follows a change of feed, and the slot of a second event
-  // owed by an epoch taken two ahead there. Every event adds one to the
-  // port's epoch, so the epoch is also its count of events.
-  std::array<int, 2> epoch{0, 0};
-  bool resync = false;
-  std::array<int64_t, 2> again{NEVER, NEVER};
+  // Requests of each kind, snapshot and commit, whose advance the port has
+  // read at its tap, counted as the register file counts its takes
+  std::array<size_t, 2> met{0, 0};
 
   // CONFIG and STAGE (bit 31 the staged flag) by slot, and the enable that
   // a committed remap or fall writes later, pending from enable_from to

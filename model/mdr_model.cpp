@@ -666,12 +666,6 @@ void Engine::advance_epochs(int f, int64_t slot) {
   }
 }
 
-// Epoch of a kind carried by an idle or sof symbol of the feed in stream slot x
-int Engine::epoch_at(int f, int kind, int64_t x) const {
-  const std::vector<int64_t>& advances = feeds[f].advances[kind];
-  return static_cast<int>(std::upper_bound(advances.begin(), advances.end(), x) - advances.begin()) & 3;
-}
-
 // A write with bit 0 set is taken when no request of its kind is in
 // progress, also in the slot in which the one in progress completes, and
 // refused otherwise. Bit 1 clears the refused bit unless a refusal falls in
@@ -703,10 +697,12 @@ void Engine::resolve_request(const RequestWrite& write) {
 // A snapshot waits for both flips and every port's done slot, a commit for
 // both flips and the done slots of its committing ports. Returns true for
 // a port's first event or change of feed.
+// The take clears the done flags in the slot in which the register file
+// sees pin slot S + 1, so a change of feed counts from pin slot S + 2.
 bool Engine::request_done(int kind, int port, int64_t n) {
   if (requests[kind].empty()) return false;
   Request& request = requests[kind].back();
-  if (n < request.take + 1 || request.done[port] != FOREVER) return false;
+  if (n < request.take + 2 || request.done[port] != FOREVER) return false;
   request.done[port] = n;
   if (kind == SNAPSHOT) latch_port(port_list[port]);
   request_flip(kind, -1, NEVER);

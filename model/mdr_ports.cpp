@@ -264,12 +264,6 @@ void Engine::port_step(Port& port, int64_t n) {
   if (landed) {
     request_done(SNAPSHOT, port.index, n);
     request_done(COMMIT, port.index, n);
-    port.resync = true;
-  }
-  for (int kind = 0; kind < 2; ++kind) {
-    if (port.again[kind] != n) continue;
-    port.again[kind] = NEVER;
-    epoch_event(port, kind, n);
   }
   const HistoryFlip* word = history_flip(port, x);
   const bool unreadable = word && word->outcome == Outcome::UNCORRECTABLE;
@@ -322,24 +316,26 @@ void Engine::port_step(Port& port, int64_t n) {
 // Epoch symbols
 // ----------------------------------------------------------------------------
 // An idle or sof tap symbol that is not uncorrectable is an epoch symbol.
-// Each epoch is taken only when one more than the port's own, with an event
-// in pin slot n. The first epoch symbol after a change of feed is also
-// taken when two more, with events in pin slots n and n + 1.
+// The first one that carries the epoch of the last request taken gives the
+// port's event in pin slot n. The ports compare modulo 4, which is exact
+// while the epoch at the tap lies between that request's less two and its
+// own.
 void Engine::take_epochs(Port& port, int64_t n, int64_t x) {
   for (int kind = 0; kind < 2; ++kind) {
-    const int step = (epoch_at(port.active_feed, kind, x) - port.epoch[kind]) & 3;
-    if (step == 1 || (step == 2 && port.resync)) epoch_event(port, kind, n);
-    if (step == 2 && port.resync) port.again[kind] = n + 1;
+    const std::vector<int64_t>& advances = feeds[port.active_feed].advances[kind];
+    const size_t epoch = static_cast<size_t>(std::upper_bound(advances.begin(), advances.end(), x) - advances.begin());
+    const size_t target = requests[kind].size();
+    if (epoch > target || epoch + 2 < target) throw ModelError("tap epoch outside the range of the target");
+    if (epoch != target || port.met[kind] == target) continue;
+    port.met[kind] = target;
+    epoch_event(port, kind, n);
   }
-  port.resync = false;
 }
 
-// The register file counts each port's events against the requests taken,
-// modulo 4, and an event meets the request in progress only when it brings
-// the port's count level with them
+// No port can read an advance in the slots in which the register file
+// ignores its events
 void Engine::epoch_event(Port& port, int kind, int64_t n) {
-  port.epoch[kind] = (port.epoch[kind] + 1) & 3;
-  if (port.epoch[kind] != static_cast<int>(requests[kind].size() & 3)) return;
+  if (n < requests[kind].back().take + p::EVENT_HOLD + 2) throw ModelError("port event inside the event hold");
   if (request_done(kind, port.index, n) && kind == COMMIT) commit_apply(port, n);
 }
 
@@ -460,28 +456,18 @@ int64_t Engine::port_next_event(const Port& port) const {
     }
   }
 
-  // The first epoch symbol that changes the port's epochs: at once after a
-  // change of feed, otherwise where the stream carries one more than the
-  // port's own, at the tap or at a later advance
+  // The first epoch symbol that carries the epoch of the last request, at
+  // the tap or at the feed's advance for that request
   {
     const int f = port.active_feed;
     const int64_t from = std::max(port.next, FIRST_RULE_SLOT);
     const int64_t offset = TAP_OFFSET - port.active_comp + port.offset;
-    int64_t target = port.resync ? from - offset : FOREVER;
-    for (int kind = 0; kind < 2 && !port.resync; ++kind) {
+    int64_t target = FOREVER;
+    for (int kind = 0; kind < 2; ++kind) {
       const std::vector<int64_t>& advances = feeds[f].advances[kind];
-      const int want = (port.epoch[kind] + 1) & 3;
-      size_t count = static_cast<size_t>(std::upper_bound(advances.begin(), advances.end(), from - offset) -
-                                         advances.begin());
-      if (static_cast<int>(count & 3) == want) {
-        target = std::min(target, from - offset);
-        continue;
-      }
-      for (; count < advances.size(); ++count)
-        if (static_cast<int>((count + 1) & 3) == want) {
-          target = std::min(target, advances[count]);
-          break;
-        }
+      const size_t count = requests[kind].size();
+      if (port.met[kind] == count || advances.size() < count) continue;
+      target = std::min(target, std::max(from - offset, advances[count - 1]));
     }
     if (target != FOREVER) {
       const StreamFrame* frame = nullptr;
@@ -489,9 +475,6 @@ int64_t Engine::port_next_event(const Port& port) const {
       event = std::min(event, target + offset);
     }
   }
-
-  for (int kind = 0; kind < 2; ++kind)
-    if (port.again[kind] >= port.next) event = std::min(event, port.again[kind]);
 
   // Tap reads of flipped history words
   for (const HistoryFlip& flip : port.flips) {

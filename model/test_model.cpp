@@ -2400,9 +2400,8 @@ void case_port_epochs_move_first() {
 // move is its event for the first snapshot, and its new tap lands inside
 // feed 1's frame, past feed 1's first advance. The second SNAPSHOT is taken
 // while that frame plays and advances feed 1 at its end, where port 5's
-// first epoch symbol on feed 1 is two ahead of its own. The port gives two
-// events, in that pin slot and the next, and the second meets the second
-// snapshot.
+// first epoch symbol on feed 1 carries the second snapshot's epoch. The
+// port gives one event in that pin slot, which meets the second snapshot.
 void case_port_epochs_two_ahead() {
   Harness harness(24, per_slot_engine);
   Line line0(0, PHASE, TX_PERIOD), line1(1, PHASE, TX_PERIOD);
@@ -2424,7 +2423,7 @@ void case_port_epochs_two_ahead() {
   check(x1 < moved - K && second >= first + 580 && second + LEAD < end1,
         "port 5's new tap lands inside feed 1's frame, which plays past the second take");
 
-  const int64_t complete2 = std::max(met_at(end1, 255) + 1, met_at(second + LEAD, 0)) + SNAP_LAG;
+  const int64_t complete2 = std::max(met_at(end1, 255), met_at(second + LEAD, 0)) + SNAP_LAG;
   std::map<int64_t, uint32_t> snapshot;
   probe_register(harness, snapshot, p::REG_SNAPSHOT, {complete1 - 1, complete1, complete2 - 1, complete2});
   harness.run(complete2 + 100);

@@ -14,6 +14,7 @@ module egress_port (
   output logic history_inject_done,
   input  logic tap_inject_arm,
   output logic tap_inject_done,
+  input  logic [3:0] epoch_target,
   output logic tx_en, output logic [7:0] tx_data,   // registered, to ODDRX1F in the top
   output logic st_sending, st_pending, st_feed, output logic [7:0] st_comp,
   output logic ev_sent, ev_octet, ev_passed,
@@ -845,39 +846,26 @@ module egress_port (
   // --------------------------------------------------------------------------
   // Epochs
   // --------------------------------------------------------------------------
-  // An idle or sof entry that is not uncorrectable is an epoch symbol. Each
-  // epoch is taken only when it is one more than the port's own, with an
-  // event, so that stream read again after a fall gives none. The first
-  // epoch symbol after a change of feed may also be two more, because the
-  // port may have missed an advance of the old feed, and is then taken with
-  // two events, the second in the next slot. The events keep the register
-  // file's count of them equal to the port's epochs.
-  logic [1:0] snapshot_epoch, commit_epoch;
-  logic       epoch_symbol, resync, resync_now, snapshot_next, commit_next;
-  logic       snapshot_skip, commit_skip, snapshot_again, commit_again;
+  // An idle or sof entry that is not uncorrectable is an epoch symbol. The
+  // first one after a change of the target that carries the target gives
+  // the event. The epoch at the tap lies between the target less two and
+  // the target, so a match modulo 4 is exact and a re-read gives nothing.
+  logic [3:0] target;
+  logic       epoch_symbol, snapshot_event, commit_event, snapshot_met, commit_met;
 
-  assign epoch_symbol  = tap_trusted & !tap_bad & (!tap.sym.en | tap.sym.sof);
-  assign resync_now    = resync | rule_fresh;
-  assign snapshot_next = tap.sym.data[1:0] == snapshot_epoch + 2'd1;
-  assign commit_next   = tap.sym.data[3:2] == commit_epoch + 2'd1;
-  assign snapshot_skip = resync_now & (tap.sym.data[1:0] == snapshot_epoch + 2'd2);
-  assign commit_skip   = resync_now & (tap.sym.data[3:2] == commit_epoch + 2'd2);
+  assign epoch_symbol   = tap_trusted & !tap_bad & (!tap.sym.en | tap.sym.sof);
+  assign snapshot_event = epoch_symbol & !snapshot_met & tap.sym.data[1:0] == target[1:0];
+  assign commit_event   = epoch_symbol & !commit_met & tap.sym.data[3:2] == target[3:2];
 
   always_ff @(posedge clk)
     if (rst) begin
-      snapshot_epoch <= '0;
-      commit_epoch   <= '0;
-      resync         <= 1'b0;
-      snapshot_again <= 1'b0;
-      commit_again   <= 1'b0;
+      target       <= '0;
+      snapshot_met <= 1'b1;
+      commit_met   <= 1'b1;
     end else begin
-      if (epoch_symbol && (snapshot_next || snapshot_skip))
-        snapshot_epoch <= tap.sym.data[1:0];
-      if (epoch_symbol && (commit_next || commit_skip))
-        commit_epoch <= tap.sym.data[3:2];
-      resync         <= resync_now & !epoch_symbol;
-      snapshot_again <= epoch_symbol & snapshot_skip;
-      commit_again   <= epoch_symbol & commit_skip;
+      target       <= epoch_target;
+      snapshot_met <= (snapshot_met | snapshot_event) & epoch_target[1:0] == target[1:0];
+      commit_met   <= (commit_met | commit_event) & epoch_target[3:2] == target[3:2];
     end
 
   // --------------------------------------------------------------------------
@@ -913,8 +901,8 @@ module egress_port (
       ev_launch_error  <= launch_error;
       ev_history_fixed <= rule_fixed;
       ev_history_fatal <= rule_fatal;
-      ev_snapshot      <= epoch_symbol & (snapshot_next | snapshot_skip) | snapshot_again;
-      ev_commit        <= epoch_symbol & (commit_next | commit_skip) | commit_again;
+      ev_snapshot      <= snapshot_event;
+      ev_commit        <= commit_event;
     end
 
 endmodule

@@ -98,6 +98,7 @@ module mdr_core #(
   logic [1:0] ev_fifo_fixed, ev_fifo_lost, ev_desc_fixed, ev_desc_lost;
   logic [1:0] snapshot_flip, commit_flip;
   logic       snapshot_request, commit_request;
+  logic [3:0] epoch_target;
 
   for (genvar f = 0; f < mdr_pkg::FEEDS; f++) begin : gen_feed
 
@@ -207,14 +208,17 @@ module mdr_core #(
   // Stream fan-out
   // --------------------------------------------------------------------------
   mdr_pkg::stream_sym_t [31:0][1:0] port_stream;
+  logic [31:0][3:0]                 port_target;
   logic [31:0]                      port_rst;
 
   stream_fanout u_fanout (
-    .clk         (clk),
-    .rst         (rst),
-    .stream      (stream),
-    .port_stream (port_stream),
-    .port_rst    (port_rst)
+    .clk          (clk),
+    .rst          (rst),
+    .stream       (stream),
+    .epoch_target (epoch_target),
+    .port_stream  (port_stream),
+    .port_target  (port_target),
+    .port_rst     (port_rst)
   );
 
   // --------------------------------------------------------------------------
@@ -275,6 +279,7 @@ module mdr_core #(
       .history_inject_done     (history_inject_done[p]),
       .tap_inject_arm          (tap_inject_arm[p]),
       .tap_inject_done         (tap_inject_done[p]),
+      .epoch_target            (port_target[p]),
       .ev_launch_error         (ev_launch_error[p]),
       .ev_history_fixed        (ev_history_fixed[p]),
       .ev_history_fatal        (ev_history_fatal[p]),
@@ -391,6 +396,7 @@ module mdr_core #(
     .commit_flip             (commit_flip),
     .snapshot_request        (snapshot_request),
     .commit_request          (commit_request),
+    .epoch_target            (epoch_target),
     .history_inject_arm      (history_inject_arm),
     .history_inject_feed     (history_inject_feed),
     .history_inject_index    (history_inject_index),

@@ -56,6 +56,7 @@ package mdr_pkg;
   //                    waits for to the first slot in which it reads complete
   // COMMIT_APPLY_LAG   pin slots from a port's commit event to the first pin
   //                    slot whose rules see the committed CONFIG
+  // EVENT_HOLD         slots after a take in which port events meet nothing
   //
   // CONFIG_SEEN_LAG is 9 because the egress port registers its settings
   // before it classifies them. The reference model, the top-level harness
@@ -80,6 +81,11 @@ package mdr_pkg;
   // n - 1 and is registered there once, so CONFIG holds the committed value
   // from slot n + 1 and the rules see it CONFIG_SEEN_LAG slots later.
   localparam int COMMIT_APPLY_LAG  = 1 + CONFIG_SEEN_LAG;
+
+  // The target epochs pass a register in the register file, the fan-out
+  // tree and a register in each port before the ports compare with them. No
+  // port can read an advance before pin slot S + EPOCH_LEAD + PIPE_K.
+  localparam int EVENT_HOLD        = FANOUT_STAGES + 2;
 
   // CLOCK_LOSS_CYCLES     quiet tx_clk cycles that declare a receive clock lost
   // RX_RELEASE_CYCLES     active tx_clk cycles before the rx side leaves reset

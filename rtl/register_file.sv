@@ -75,6 +75,7 @@ module register_file #(
   input  logic [1:0]            commit_flip,
   output logic                  snapshot_request,
   output logic                  commit_request,
+  output logic [3:0]            epoch_target,
   output logic [31:0]           history_inject_arm,
   output logic [31:0]           history_inject_feed,
   output logic [31:0][10:0]     history_inject_index,
@@ -560,13 +561,13 @@ module register_file #(
   // never meet the advance of either feed. st_feed and the events both
   // describe the pin slot after the one in which they arrive.
   //
-  // Each port meets the advances in order, but it can meet one after the
-  // next request of its kind has been taken, when it was not committing or
-  // when a change of feed stood in for its event. So each port counts the
-  // requests taken that it has not met, modulo 4, and only the event that
-  // takes that count from 1 to 0 meets the request in progress. An event in
-  // the slot of a change of feed meets nothing, so that the change decides
-  // whether a committing port leaves.
+  // Each port gives one event of a kind per request, at the first epoch
+  // symbol that carries the request's epoch. The register file sends the
+  // count of requests taken, modulo 4, to every port as its target, which
+  // reaches the ports' compare EVENT_HOLD slots after the take. Events of
+  // those slots may still compare with the old target, so they meet
+  // nothing. An event in the slot of a change of feed meets nothing either,
+  // so that the change decides whether a committing port leaves.
   //
   // A snapshot also waits for the sweep to write every latched word into
   // the write bank. Once the flips and done flags are in, the sweep makes
@@ -576,13 +577,18 @@ module register_file #(
   if (COMPLETE_LAG != 3) begin : g_complete_check
     $error("register_file: a request completes three slots after its last flip or event");
   end
+  if (EVENT_HOLD + 1 > EPOCH_LEAD + PIPE_K - 1) begin : g_hold_check
+    $error("register_file: EVENT_HOLD reaches the first event that can meet a request");
+  end
 
   logic             request_space;
   logic [1:0]       request_offset;
   logic [1:0]       kind_target, kind_write;
   logic [1:0]       busy, refused, ready, take, refuse;
   logic [1:0][1:0]  flipped;
-  logic [1:0][31:0] done, members, port_event, expected, meets;
+  logic [1:0][31:0] done, members, port_event, meets;
+  logic [1:0][1:0]  target;
+  logic [1:0][EVENT_HOLD-1:0] holding;
   logic [1:0][7:0]  done_group;
   logic [31:0]      feed_last, feed_change;
   logic [1:0]       read_bank;
@@ -630,7 +636,8 @@ module register_file #(
     .stage_comp    (stage_comp)
   );
 
-  assign members[0] = 32'hFFFF_FFFF;
+  assign members[0]   = 32'hFFFF_FFFF;
+  assign epoch_target = {target[1], target[0]};
   assign port_event = {ev_commit, ev_snapshot};
   assign feed_change = st_feed ^ feed_last;
 
@@ -641,23 +648,18 @@ module register_file #(
   for (genvar k = 0; k < 2; k++) begin : g_request
     logic [1:0] feed_flip;
 
-    // Requests not yet met
-    for (genvar p = 0; p < 32; p++) begin : g_unmet
-      logic [1:0] unmet, unmet_next;
+    // Target epoch, and the slots in which events still compare with the
+    // old one
+    always_ff @(posedge clk)
+      if (rst) begin
+        target[k]  <= '0;
+        holding[k] <= '0;
+      end else begin
+        target[k]  <= target[k] + 2'(take[k]);
+        holding[k] <= {holding[k][EVENT_HOLD-2:0], take[k]};
+      end
 
-      assign unmet_next = unmet + 2'(take[k]) - 2'(port_event[k][p]);
-
-      always_ff @(posedge clk)
-        if (rst) begin
-          unmet          <= '0;
-          expected[k][p] <= 1'b0;
-        end else begin
-          unmet          <= unmet_next;
-          expected[k][p] <= unmet_next == 2'd1;
-        end
-    end
-
-    assign meets[k] = port_event[k] & expected[k] & ~feed_change;
+    assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};
 
     assign feed_flip   = k == 0 ? snapshot_flip : commit_flip;
     assign take[k]     = kind_write[k] & wdata_q[0] & (!busy[k] | ready[k]);

@@ -6,7 +6,9 @@
 module stream_fanout (
   input  logic clk, rst,
   input  mdr_pkg::stream_sym_t [1:0] stream,
+  input  logic [3:0] epoch_target,
   output mdr_pkg::stream_sym_t [31:0][1:0] port_stream,
+  output logic [31:0][3:0] port_target,
   output logic [31:0] port_rst);
 
   import mdr_pkg::stream_sym_t, mdr_pkg::PORTS, mdr_pkg::FANOUT_STAGES;
@@ -40,7 +42,7 @@ module stream_fanout (
   // --------------------------------------------------------------------------
   // Register stages
   // --------------------------------------------------------------------------
-  // The copies carry identical values. keep on each process marks its flip
+  // The copies carry identical values. The epoch targets take the same tree. keep on each process marks its flip
   // flops, which stops opt_merge from folding them into one register with a
   // die-wide fanout (keep on the variables alone does not).
   // The power-on reset takes the same tree, so that no synchronous reset net
@@ -52,11 +54,15 @@ module stream_fanout (
   stream_sym_t [PORTS-1:0][1:0]   port_stage;
   logic        [REGIONS-1:0]      region_rst;
   logic        [GROUPS-1:0]       group_rst;
+  logic        [REGIONS-1:0][3:0] region_target;
+  logic        [GROUPS-1:0][3:0]  group_target;
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     (* keep *)
-    always_ff @(posedge clk)
-      region_stage[r] <= stream;
+    always_ff @(posedge clk) begin
+      region_stage[r]  <= stream;
+      region_target[r] <= epoch_target;
+    end
 
     (* keep *)
     always_ff @(posedge clk or posedge rst)
@@ -66,8 +72,10 @@ module stream_fanout (
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     (* keep *)
-    always_ff @(posedge clk)
-      group_stage[g] <= region_stage[region_of(g)];
+    always_ff @(posedge clk) begin
+      group_stage[g]  <= region_stage[region_of(g)];
+      group_target[g] <= region_target[region_of(g)];
+    end
 
     (* keep *)
     always_ff @(posedge clk or posedge rst)
@@ -78,8 +86,10 @@ module stream_fanout (
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int GROUP = group_of(p);
     (* keep *)
-    always_ff @(posedge clk)
-      port_stage[p] <= group_stage[GROUP];
+    always_ff @(posedge clk) begin
+      port_stage[p]  <= group_stage[GROUP];
+      port_target[p] <= group_target[GROUP];
+    end
 
     (* keep *)
     always_ff @(posedge clk or posedge rst)
