@@ -2466,6 +2466,301 @@ void case_port_commit_lagging() {
   check_values(config, {{second + 1, config_value(true, 1, 0)}, {n + 1, staged}}, "CONFIG 5");
 }
 
+// Stream slots of one frame
+struct Span {
+  int64_t x;
+  int64_t symbols;
+  int64_t end() const { return x + symbols; }
+};
+
+// A frame of `length` bytes whose preamble starts at rx edge `first`
+Span frame_at(Line& line, int64_t first, int length, uint32_t seed) {
+  line.idle_until(first);
+  const int64_t last = line.frame(make_frame(length, seed));
+  return {stream_x(line, last), p::PREAMBLE_SLOTS + length};
+}
+
+int64_t first_idle(int64_t from, const std::vector<Span>& frames) {
+  for (const Span& frame : frames)
+    if (from >= frame.x && from < frame.end()) return frame.end();
+  return from;
+}
+
+// Feed 0 sends a 300-byte frame A and a 1,522-byte frame B 1,600 slots
+// after it, feed 1 a 1,522-byte frame C that starts 250 slots after A
+struct WrapStreams {
+  Line zero{0, PHASE, TX_PERIOD};
+  Line one{1, PHASE, TX_PERIOD};
+  Span a{}, b{}, c{};
+
+  WrapStreams() {
+    c = frame_at(one, 400, 1522, 31);
+    a = frame_at(zero, 1372, 300, 32);
+    b = frame_at(zero, 1750, 1522, 33);
+    zero.idle(800);
+    one.idle(800);
+  }
+  std::vector<Span> feed(int f) const { return f == 0 ? std::vector<Span>{a, b} : std::vector<Span>{c}; }
+};
+
+// Port 5 moves twice inside frames while three commits advance both feeds,
+// the sequence in which a port that counted its own epochs took the fourth
+// advance for one behind and never met it. Port 5 is closed on feed 0 at
+// c = 0, and nothing is staged for the first three commits. COMMIT 1 is
+// taken inside A, so feed 0 flips at A's end and feed 1 at once. Port 5
+// moves to feed 1 before it reads feed 0's advance, its tap 30 slots into
+// C. COMMIT 2 flips feed 0 in the gap before B and feed 1 at C's end, and
+// port 5 moves back, after the completion, with its tap 90 slots into B and
+// before it reads C's end. COMMIT 3 is taken inside B and completes three
+// slots after B's end, before port 5 reads it. Port 5 is then staged
+// enabled, and COMMIT 4 is taken before port 5 reads B's end, whose epoch
+// is one behind the target, so port 5 gives its event at the fourth
+// advance, applies its value and completes the commit there. Each take
+// follows the last completion, and the last host write by 290 slots.
+void case_port_epochs_wrap_feeds() {
+  Harness harness(24, per_slot_engine);
+  WrapStreams streams;
+  harness.lines = {&streams.zero, &streams.one};
+  const std::vector<Span> zero = streams.feed(0), one = streams.feed(1);
+  const int64_t reach = met_at(0, 0);
+  auto flips = [&](int64_t take) { return std::max(first_idle(take + LEAD, zero), first_idle(take + LEAD, one)); };
+
+  const int64_t take1 = streams.a.x + 10;
+  const int64_t complete1 = flips(take1) + DONE_LAG;
+  const int64_t move1 = streams.c.x + 30 + reach;
+  const int64_t take2 = std::max(complete1, move1 - p::CONFIG_SEEN_LAG + 290);
+  const int64_t complete2 = flips(take2) + DONE_LAG;
+  const int64_t move2 = streams.b.x + 90 + reach;
+  const int64_t take3 = std::max(complete2, move2 - p::CONFIG_SEEN_LAG + 290);
+  const int64_t complete3 = flips(take3) + DONE_LAG;
+  const int64_t staged = take3 + 290;
+  const int64_t take4 = std::max(complete3, staged + 290) + 20;
+  const int64_t n = met_at(first_idle(take4 + LEAD, zero), 0);
+  const int64_t complete4 = std::max(flips(take4), n) + DONE_LAG;
+  check(first_idle(take1 + LEAD, zero) == streams.a.end() && move1 < met_at(streams.a.end(), 0),
+        "port 5 leaves feed 0 inside C before it reads A's end");
+  check(first_idle(take2 + LEAD, zero) < streams.b.x && first_idle(take2 + LEAD, one) == streams.c.end() &&
+            move2 > complete2 && move2 < met_at(streams.c.end(), 0),
+        "port 5 returns inside B before it reads C's end");
+  check(first_idle(take3 + LEAD, zero) == streams.b.end() && take4 + LEAD > streams.b.end() &&
+            take4 + p::EVENT_HOLD + 2 < met_at(streams.b.end(), 0),
+        "the third and fourth takes both precede port 5's read of B's end");
+
+  const uint32_t value = config_value(true, 0, 0);
+  harness.write_at(take1, p::REG_COMMIT, 1);
+  harness.write_at(move1 - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG), config_value(false, 1, 0));
+  harness.write_at(take2, p::REG_COMMIT, 1);
+  harness.write_at(move2 - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG), config_value(false, 0, broken() ? 1 : 0));
+  harness.write_at(take3, p::REG_COMMIT, 1);
+  harness.write_at(staged, stage_reg(5), value);
+  harness.write_at(take4, p::REG_COMMIT, 1);
+
+  std::map<int64_t, uint32_t> commit, state, config, stage, want_commit;
+  for (int64_t complete : {complete1, complete2, complete3, complete4}) {
+    want_commit[complete - 1] = 1;
+    want_commit[complete] = 0;
+    probe_register(harness, commit, p::REG_COMMIT, {complete - 1, complete});
+  }
+  probe_register(harness, state, port_reg(5, p::PORT_STATE), {move1 - 1, move1, move2 - 1, move2});
+  probe_register(harness, config, port_reg(5, p::PORT_CONFIG), {take4 + 1, n, n + 1});
+  probe_register(harness, stage, stage_reg(5), {n, n + 1});
+  harness.run(complete4 + 100);
+
+  check_values(commit, want_commit, "COMMIT");
+  const uint32_t on_one = state_value(false, false, false, 1, 0);
+  check_values(state, {{move1 - 1, 0}, {move1, on_one}, {move2 - 1, on_one}, {move2, 0}}, "STATE 5");
+  check_values(config, {{take4 + 1, 0}, {n, 0}, {n + 1, value}}, "CONFIG 5");
+  check_values(stage, {{n, 0x80000000u | value}, {n + 1, value}}, "STAGE 5");
+}
+
+// The same moves with snapshots. The other ports are closed on feed 0 at
+// c = 255, so port 5 sets every completion: its change of feed for the
+// first two snapshots, its event at B's end for the third, the first epoch
+// symbol that it reads after its first move, and its event at the fourth
+// advance for the fourth.
+void case_port_epochs_wrap_snapshot() {
+  Harness harness(24, per_slot_engine);
+  WrapStreams streams;
+  harness.lines = {&streams.zero, &streams.one};
+  for (int port = 0; port < 32; ++port)
+    if (port != 5) harness.write_at(20 + port, port_reg(port, p::PORT_CONFIG), config_value(false, 0, 255));
+  const std::vector<Span> zero = streams.feed(0), one = streams.feed(1);
+  const int64_t reach = met_at(0, 0);
+  std::vector<int64_t> dones;
+  auto complete = [&](int64_t take, int64_t done) {
+    const int64_t flip = first_idle(take + LEAD, zero);
+    dones.push_back(done);
+    return std::max({flip, first_idle(take + LEAD, one), met_at(flip, 255), done}) + SNAP_LAG;
+  };
+
+  const int64_t take1 = streams.a.x + 10;
+  const int64_t move1 = streams.c.x + 30 + reach;
+  const int64_t complete1 = complete(take1, move1);
+  const int64_t take2 = std::max(complete1, move1 - p::CONFIG_SEEN_LAG + 290);
+  const int64_t move2 = streams.b.x + 90 + reach;
+  const int64_t complete2 = complete(take2, move2);
+  const int64_t take3 = std::max(complete2, move2 - p::CONFIG_SEEN_LAG + 290);
+  const int64_t complete3 = complete(take3, met_at(streams.b.end(), 0));
+  const int64_t take4 = complete3 + 20;
+  const int64_t complete4 = complete(take4, met_at(first_idle(take4 + LEAD, zero), 0));
+  const std::vector<int64_t> completes = {complete1, complete2, complete3, complete4};
+  check(move1 >= take1 + 2 && move1 < met_at(streams.a.end(), 0) && move2 >= take2 + 2 &&
+            move2 < met_at(streams.c.end(), 0) && first_idle(take2 + LEAD, zero) < streams.b.x &&
+            first_idle(take3 + LEAD, zero) == streams.b.end(),
+        "port 5 moves inside C and B as in the commit case");
+  for (size_t k = 0; k < completes.size(); ++k)
+    check_equal(completes[k], dones[k] + SNAP_LAG, "port 5 sets completion " + std::to_string(k + 1));
+
+  harness.write_at(take1, p::REG_SNAPSHOT, 1);
+  harness.write_at(move1 - p::CONFIG_SEEN_LAG + (broken() ? 1 : 0), port_reg(5, p::PORT_CONFIG),
+                   config_value(false, 1, 0));
+  harness.write_at(take2, p::REG_SNAPSHOT, 1);
+  harness.write_at(move2 - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG), config_value(false, 0, 0));
+  harness.write_at(take3, p::REG_SNAPSHOT, 1);
+  harness.write_at(take4, p::REG_SNAPSHOT, 1);
+
+  std::map<int64_t, uint32_t> snapshot, want;
+  for (size_t k = 0; k < completes.size(); ++k) {
+    want[completes[k] - 1] = 1u | (static_cast<uint32_t>(k & 3) << 2);
+    want[completes[k]] = static_cast<uint32_t>((k + 1) & 3) << 2;
+    probe_register(harness, snapshot, p::REG_SNAPSHOT, {completes[k] - 1, completes[k]});
+  }
+  harness.run(complete4 + 100);
+  check_values(snapshot, want, "SNAPSHOT");
+}
+
+// A port that met a commit on its old feed moves to the other feed before
+// that feed's advance and gives no second event. Feed 1 sends one
+// 1,522-byte frame D and feed 0 nothing. Port 5, closed on feed 0 at c = 0,
+// is staged at c = 30. COMMIT 1 is taken 100 slots into D, so feed 0 flips
+// at once and feed 1 at D's end. Port 5 meets feed 0's advance and applies
+// c = 30, and a direct write then moves it to feed 1 at c = 0, its tap 30
+// slots past the take, inside D. Port 5 is staged enabled on feed 1, and
+// COMMIT 2 is taken after COMMIT 1 completes and before port 5 reads D's
+// end, which carries the first advance. That read gives no event, so the
+// second value is applied once, at port 5's event for the second advance.
+void case_port_epochs_met_before_move() {
+  Harness harness(24, per_slot_engine);
+  Line line(1, PHASE, TX_PERIOD);
+  const Burst burst = line_rate(line, 1, {}, 1522);
+  harness.lines = {&line};
+  const int64_t x1 = stream_x(line, burst.last[0]);
+  const int64_t end1 = x1 + p::PREAMBLE_SLOTS + 1522;
+  const uint32_t first = config_value(false, 0, 30);
+  const uint32_t moved = config_value(false, 1, 0);
+  const uint32_t second = config_value(true, 1, 0);
+
+  const int64_t take1 = x1 + 100;
+  const int64_t n1 = met_at(take1 + LEAD, 0);
+  const int64_t complete1 = std::max(n1, end1) + DONE_LAG;
+  const int64_t move = take1 + 290 + p::CONFIG_SEEN_LAG;
+  const int64_t restage = move - p::CONFIG_SEEN_LAG + 290;
+  const int64_t take2 = end1 + 100;
+  const int64_t reread = met_at(end1, 0);
+  const int64_t n2 = met_at(take2 + LEAD, 0);
+  check(n1 < move && move - met_at(0, 0) > x1 && end1 > take1 + LEAD,
+        "port 5 meets feed 0's advance, then lands inside D");
+  check(take2 >= complete1 && take2 >= restage + 290 && take2 + p::EVENT_HOLD + 2 <= reread,
+        "port 5 reads D's end while the second commit runs");
+
+  harness.write_at(take1 - 600, stage_reg(5), first);
+  harness.write_at(take1, p::REG_COMMIT, 1);
+  harness.write_at(broken() ? take1 - 290 : move - p::CONFIG_SEEN_LAG, port_reg(5, p::PORT_CONFIG), moved);
+  harness.write_at(restage, stage_reg(5), second);
+  harness.write_at(take2, p::REG_COMMIT, 1);
+
+  std::map<int64_t, uint32_t> commit, stage, config, state;
+  probe_register(harness, commit, p::REG_COMMIT,
+                 {complete1 - 1, complete1, reread + 1, n2 + DONE_LAG - 1, n2 + DONE_LAG});
+  probe_register(harness, stage, stage_reg(5), {n1, n1 + 1, restage, reread + 1, n2, n2 + 1});
+  probe_register(harness, config, port_reg(5, p::PORT_CONFIG), {take1 + 1, n1, n1 + 1, move, reread + 1, n2, n2 + 1});
+  probe_register(harness, state, port_reg(5, p::PORT_STATE), {move - 1, move});
+  harness.run(n2 + 100);
+
+  check_values(commit,
+               {{complete1 - 1, 1}, {complete1, 0}, {reread + 1, 1}, {n2 + DONE_LAG - 1, 1}, {n2 + DONE_LAG, 0}},
+               "COMMIT");
+  check_values(stage, {{n1, 0x80000000u | first}, {n1 + 1, first}, {restage, 0x80000000u | second},
+                       {reread + 1, 0x80000000u | second}, {n2, 0x80000000u | second}, {n2 + 1, second}},
+               "STAGE 5");
+  check_values(config, {{take1 + 1, 0}, {n1, 0}, {n1 + 1, first}, {move, moved}, {reread + 1, moved}, {n2, moved},
+                        {n2 + 1, second}},
+               "CONFIG 5");
+  check_values(state,
+               {{move - 1, state_value(false, false, false, 0, 30)}, {move, state_value(false, false, false, 1, 0)}},
+               "STATE 5");
+}
+
+// A change of feed in pin slot S + 1 of a snapshot taken in S is not the
+// port's done, and one in S + 2 is. Feed 0 sends one 1,522-byte frame G,
+// feed 1 one 1,522-byte frame E that starts 700 slots later. Ports 9 and 10
+// are open on feed 0 at c = 100 and 99 and send G, its last byte leaving
+// port 9 in S - 1 and port 10 in S. Each is moved to feed 1 while it sends
+// G, so the load waits for pin slot e + 2 after the last byte e: S + 1 for
+// port 9 and S + 2 for port 10. Both new taps land inside E and count it as
+// PASSED. Port 10's change is its done, so its counters are latched in
+// S + 1 without that PASSED. Port 9's done is its event at E's end, the
+// last of all, which latches its PASSED and sets the completion.
+void case_port_feed_change_take() {
+  Harness harness(24, per_slot_engine);
+  Line zero(0, PHASE, TX_PERIOD), one(1, PHASE, TX_PERIOD);
+  const Span g = frame_at(zero, 400, 1522, 41);
+  const Span e = frame_at(one, 1100, 1522, 42);
+  zero.idle(800);
+  one.idle(800);
+  harness.lines = {&zero, &one};
+  const int early = 9, late = 10, comp = 100;
+  const int late_comp = broken() ? comp : comp - 1;
+  harness.enable_port(20, early, 0, comp);
+  harness.enable_port(22, late, 0, late_comp);
+
+  const int64_t snap = met_at(g.end() - 1, comp) + 1;
+  const int64_t flip0 = first_idle(snap + LEAD, {g}), flip1 = first_idle(snap + LEAD, {e});
+  const int64_t done_early = met_at(flip1, comp), done_late = snap + 2;
+  const int64_t complete = std::max({flip0, flip1, done_early, done_late, met_at(flip0, 0)}) + SNAP_LAG;
+  check(met_at(g.x, comp - 1) < snap - 900 + p::CONFIG_SEEN_LAG && flip0 == snap + LEAD && flip1 == e.end() &&
+            snap + 1 - met_at(0, comp) > e.x,
+        "both moves are seen while G is sent, and land inside E");
+  check_equal(complete, done_early + SNAP_LAG, "port 9 sets the completion");
+
+  harness.write_at(snap - 900, port_reg(early, p::PORT_CONFIG), config_value(true, 1, comp));
+  harness.write_at(snap - 600, port_reg(late, p::PORT_CONFIG), config_value(true, 1, late_comp));
+  harness.write_at(snap, p::REG_SNAPSHOT, 1);
+
+  std::map<int64_t, uint32_t> snapshot, state_early, state_late;
+  probe_register(harness, snapshot, p::REG_SNAPSHOT, {snap - 1, snap, complete - 1, complete});
+  probe_register(harness, state_early, port_reg(early, p::PORT_STATE), {snap, snap + 1});
+  probe_register(harness, state_late, port_reg(late, p::PORT_STATE), {snap, snap + 1, snap + 2});
+  auto octets = [](int port) {
+    return static_cast<uint16_t>(p::OCTETS_BASE + p::OCTETS_STRIDE * port + p::PORT_OCTETS_SENT);
+  };
+  std::map<uint16_t, uint32_t> window, live;
+  harness.probe(complete, [&](Model& model) {
+    for (int port : {early, late})
+      for (uint16_t addr : {port_reg(port, p::PORT_SENT), port_reg(port, p::PORT_PASSED), octets(port)}) {
+        window[addr] = model.read_register(static_cast<uint16_t>(0x1000 + addr));
+        live[addr] = model.read_register(addr);
+      }
+  });
+  harness.run(complete + 100);
+
+  check_values(snapshot, {{snap - 1, 0}, {snap, 1}, {complete - 1, 1}, {complete, 4}}, "SNAPSHOT");
+  check_values(state_early,
+               {{snap, state_value(true, false, false, 0, comp)}, {snap + 1, state_value(true, false, false, 1, comp)}},
+               "STATE 9");
+  check_values(state_late, {{snap, state_value(true, true, false, 0, comp - 1)},
+                            {snap + 1, state_value(true, false, false, 0, comp - 1)},
+                            {snap + 2, state_value(true, false, false, 1, comp - 1)}},
+               "STATE 10");
+  for (int port : {early, late}) {
+    const std::string name = " of port " + std::to_string(port);
+    check_equal(window[port_reg(port, p::PORT_SENT)], 1u, "snapshot FRAMES_SENT" + name);
+    check_equal(window[octets(port)], 1522u, "snapshot OCTETS_SENT" + name);
+    check_equal(window[port_reg(port, p::PORT_PASSED)], port == early ? 1u : 0u, "snapshot FRAMES_PASSED" + name);
+    check_equal(live[port_reg(port, p::PORT_PASSED)], 1u, "FRAMES_PASSED" + name);
+  }
+}
+
 // Ports 0, 1 and 2 disabled on feed 0 at c = 0, 255 and 100, with link, and
 // enabled at c = 0 by one commit while feed 0 runs at line rate. Each old
 // tap reads F + APPLY in pin slot n + APPLY, so all three open at that
@@ -2821,6 +3116,10 @@ const Case CASES[] = {
     {"port-epochs-move-first", case_port_epochs_move_first},
     {"port-epochs-two-ahead", case_port_epochs_two_ahead},
     {"port-commit-lagging", case_port_commit_lagging},
+    {"port-epochs-wrap-feeds", case_port_epochs_wrap_feeds},
+    {"port-epochs-wrap-snapshot", case_port_epochs_wrap_snapshot},
+    {"port-epochs-met-before-move", case_port_epochs_met_before_move},
+    {"port-feed-change-take", case_port_feed_change_take},
     {"cross-port", case_cross_port},
     {"engines", case_engines},
     {"registers", case_registers},
