@@ -11,6 +11,7 @@ module commit_control (
   input  logic             write_enable,
   input  logic             write_feed,
   input  logic [7:0]       write_comp,
+  input  logic [7:0]       write_comp_early,
   input  logic             take,
   input  logic [31:0]      done,
   input  logic [31:0]      ev_commit,
@@ -60,6 +61,7 @@ module commit_control (
     logic       apply;
     logic       remap;
     logic       fall;
+    logic       unit;
     logic       delay;
     logic       cancel;
     logic       waiting;
@@ -69,7 +71,7 @@ module commit_control (
     logic       ready_next;
     logic       early;
     logic       early_q;
-    logic [8:0] difference;
+    logic [7:0] difference;
     logic [7:0] remaining;
     logic       counted;
     logic       due;
@@ -103,6 +105,47 @@ module commit_control (
     always_ff @(posedge clk)
       apply <= ev_commit[p] && members[p] && !done[p] && !rst;
 
+    // Compensation compare
+    // The event's decisions take the fall and the difference from flops.
+    // Between a take and a member's event only host writes change CONFIG or
+    // STAGE, so the flops register the compare of the values that this
+    // slot's host write leaves, and they equal the compare of CONFIG and
+    // STAGE in every slot of an event. The write data comes from a copy of
+    // its own, loaded with wdata_q.
+    logic [7:0] write_copy, stage_comp_next, port_comp_next, difference_next;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      write_copy <= write_comp_early;
+
+    assign stage_comp_next = stage_write[p]  ? write_copy : stage_comp[p];
+    assign port_comp_next  = config_write[p] ? write_copy : port_comp[p];
+    assign difference_next = port_comp_next - stage_comp_next;
+
+    always_ff @(posedge clk) begin
+      fall       <= stage_comp_next < port_comp_next;
+      difference <= difference_next;
+    end
+
+    assign unit = fall && difference == 8'd1;
+
+`ifndef SYNTHESIS
+    logic [8:0] difference_now;
+    logic       reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    assign difference_now = {1'b0, port_comp[p]} - {1'b0, stage_comp[p]};
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        reset_seen <= 1'b1;
+      if (reset_seen && !rst && apply && (fall != (stage_comp[p] < port_comp[p]) || difference != difference_now[7:0]
+                                          || unit != (difference_now == 9'd1)))
+        $fatal(1, "commit_control: port %0d compare flops differ from CONFIG and STAGE at its event", p);
+    end
+`endif
+
     // Delayed enable
     // A remap, or an enable with a fall of D, is written with enable clear,
     // and enable is set in the (D + 1)th ready slot from the event, a slot
@@ -110,12 +153,10 @@ module commit_control (
     // The count ends at 1 instead of 0 when the event's own slot was ready.
     // due is decided a slot ahead, so that enable_set starts from a flop.
     assign remap      = port_enable[p] && stage_feed[p] != port_feed[p];
-    assign fall       = stage_comp[p] < port_comp[p];
     assign delay      = stage_enable[p] && (remap || (!port_enable[p] && fall));
     assign cancel     = config_write[p] || (take_q && members[p]);
     assign ready_next = !(apply && remap) && !sending && hold <= 4'd1;
     assign early      = ready && !remap;
-    assign difference = {1'b0, port_comp[p]} - {1'b0, stage_comp[p]};
     assign counted    = remaining == {6'd0, early_q && ready, early_q != ready};
 
     // Pin slot of this slot, and hold == 0
@@ -136,7 +177,7 @@ module commit_control (
       end
 
     always_ff @(posedge clk) begin
-      remaining <= apply ? (fall ? difference[7:0] : 8'd0) : remaining - {7'd0, ready};
+      remaining <= apply ? (fall ? difference : 8'd0) : remaining - {7'd0, ready};
       if (apply)
         early_q <= early;
       if (rst) begin
@@ -149,7 +190,7 @@ module commit_control (
           waiting <= 1'b0;
         // At the event only an enable with D = 1 can be due, and then the
         // port is closed and the slot ready
-        due <= apply ? stage_enable[p] && !port_enable[p] && ready && !sending && difference == 9'd1
+        due <= apply ? stage_enable[p] && !port_enable[p] && ready && !sending && unit
                      : waiting && !cancel && !due && !sending && hold <= 4'd1 && counted;
       end
     end

@@ -247,9 +247,7 @@ module egress_port (
   logic       load_request, raise_request, rise_request, feed_request;
   logic       load_offset;
   logic [7:0] rise;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ADDR_BITS+1:0] load_sum;   // bit 0 only carries o in
-  /* verilator lint_on UNUSEDSIGNAL */
+  position_t  load_plain, load_older;
 
   logic comp_same;
   assign comp_same = ~|(view.comp ^ active_comp);
@@ -280,8 +278,10 @@ module egress_port (
       load_offset   <= offset_next;
       rise          <= unchanged ? 8'd1 : difference[7:0];
     end
-    // wr_addr + 256 + c - o, with o as the carry-in
-    load_sum <= {wr_addr, 1'b1} + {2'b11, view.comp, !offset_next};
+    // wr_addr + 256 + c - o for o = 0 and o = 1, so that the offset only
+    // selects in the tap stage
+    load_plain <= wr_addr + {2'b11, view.comp} + position_t'(1);
+    load_older <= wr_addr + {2'b11, view.comp};
   end
 
   // --------------------------------------------------------------------------
@@ -313,7 +313,7 @@ module egress_port (
 
   // The read address is wr_addr + 256 + c - o. Both candidates are ready
   // before retap settles, which is the slowest signal in the port.
-  assign load_addr = load_sum[ADDR_BITS+1:1];
+  assign load_addr = load_offset ? load_older : load_plain;
   assign rd_addr   = retap ? load_addr[ADDR_BITS-1:0] : after_read[ADDR_BITS-1:0];
 
   // read_next is the position after the one read. It resets to 256 with the

@@ -608,32 +608,33 @@ module register_file #(
   // Members: every port in a snapshot, the ports staged at the take in a
   // commit
   commit_control commit (
-    .clk           (clk),
-    .rst           (rst),
-    .stage_write   (stage_write),
-    .config_write  (config_write),
-    .write_enable  (wdata_q[0]),
-    .write_feed    (wdata_q[1]),
-    .write_comp    (wdata_q[15:8]),
-    .take          (take[1]),
-    .done          (done[1]),
-    .ev_commit     (meets[1]),
-    .port_enable   (port_enable),
-    .port_feed     (port_feed),
-    .port_comp     (port_comp),
-    .st_feed       (st_feed),
-    .st_comp       (st_comp),
-    .st_sending    (st_sending),
-    .members       (members[1]),
-    .commit_write  (commit_write),
-    .commit_enable (commit_enable),
-    .commit_feed   (commit_feed),
-    .commit_comp   (commit_comp),
-    .enable_set    (enable_set),
-    .staged        (staged),
-    .stage_enable  (stage_enable),
-    .stage_feed    (stage_feed),
-    .stage_comp    (stage_comp)
+    .clk              (clk),
+    .rst              (rst),
+    .stage_write      (stage_write),
+    .config_write     (config_write),
+    .write_enable     (wdata_q[0]),
+    .write_feed       (wdata_q[1]),
+    .write_comp       (wdata_q[15:8]),
+    .write_comp_early (reg_wdata[15:8]),
+    .take             (take[1]),
+    .done             (done[1]),
+    .ev_commit        (meets[1]),
+    .port_enable      (port_enable),
+    .port_feed        (port_feed),
+    .port_comp        (port_comp),
+    .st_feed          (st_feed),
+    .st_comp          (st_comp),
+    .st_sending       (st_sending),
+    .members          (members[1]),
+    .commit_write     (commit_write),
+    .commit_enable    (commit_enable),
+    .enable_set       (enable_set),
+    .commit_feed      (commit_feed),
+    .commit_comp      (commit_comp),
+    .staged           (staged),
+    .stage_enable     (stage_enable),
+    .stage_feed       (stage_feed),
+    .stage_comp       (stage_comp)
   );
 
   assign members[0]   = 32'hFFFF_FFFF;
@@ -907,7 +908,9 @@ module register_file #(
   // read forwards each half from the four sweep entries ahead of it, whose
   // write-back its RAM read can miss or meet on the same edge. Its high
   // half takes the forward in a stage of its own, because only COUNTER_HIGH
-  // uses it, and the sweep's carry then runs from flip-flops.
+  // uses it, and the sweep's carry then runs from flip-flops. The low half
+  // chooses among the three older entries and the RAM word a stage ahead,
+  // so that only the newest entry meets the add through one LUT.
   logic [7:0]                          sweep;
   logic                                first_pass;
   logic [7:0]                          index_0;
@@ -916,6 +919,8 @@ module register_file #(
   logic [8:1]                          valid;
   logic [8:1]                          host;
   logic [4:1]                          zero;
+  logic [4:1]                          matched;
+  logic [4:1]                          forward_next;
   logic [4:1]                          forward;
   logic [4:1]                          forward_high;
   logic [GROUPS-1:0]                   sweep_group, sweep_group_next;
@@ -925,8 +930,9 @@ module register_file #(
   logic [PENDING_BITS-1:0]             snap_4;
   logic [31:0]                         low_q, high_q;
   logic [31:0]                         low_hold, high_hold;
+  logic [31:0]                         low_rest;
   logic [31:0]                         low_base;
-  logic [8:5][31:0]                    low;
+  logic [7:5][31:0]                    low;
   logic [5:5]                          carry;
   logic [9:6][31:0]                    high;
   logic                                host_carry;
@@ -980,13 +986,18 @@ module register_file #(
     zero  <= {zero[3:1], zero_0};
 
     for (int j = 1; j <= 4; j++)
-      forward[j] <= host[3] && valid[3 + j] && !host[3 + j] && index[3 + j] == index[3];
+      matched[j] <= index[2 + j] == index[2];
+    forward      <= forward_next;
     forward_high <= forward;
+    low_rest     <= forward_next[2] ? low[5] :
+                    forward_next[3] ? low[6] :
+                    forward_next[4] ? low[7] :
+                    zero[3]         ? '0     : low_q;
 
     low_hold  <= zero[3] ? '0 : low_q;
     high_hold <= zero[4] ? '0 : high_q;
     {carry[5], low[5]} <= 33'(low_base) + 33'(snap_4);
-    low[8:6]  <= low[7:5];
+    low[7:6]  <= low[6:5];
     high      <= {high[8:6], high_hold + 32'(carry[5])};
 
     if (forward_high[1])      host_high_base <= high[6];
@@ -1075,11 +1086,10 @@ module register_file #(
   end
 
   always_comb
-    if (forward[1])      low_base = low[5];
-    else if (forward[2]) low_base = low[6];
-    else if (forward[3]) low_base = low[7];
-    else if (forward[4]) low_base = low[8];
-    else                 low_base = low_hold;
+    for (int j = 1; j <= 4; j++)
+      forward_next[j] = host[3] && valid[3 + j] && !host[3 + j] && matched[j];
+
+  assign low_base = forward[1] ? low[5] : low_rest;
 
   // Live words
   // One block RAM of 512 x 36 holds the low halves and one the high halves,
