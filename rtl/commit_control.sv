@@ -11,6 +11,7 @@ module commit_control (
   input  logic             write_enable,
   input  logic             write_feed,
   input  logic [7:0]       write_comp,
+  input  logic             write_early,
   input  logic [7:0]       write_comp_early,
   input  logic             take,
   input  logic [31:0]      done,
@@ -111,12 +112,16 @@ module commit_control (
     // STAGE, so the flops register the compare of the values that this
     // slot's host write leaves, and they equal the compare of CONFIG and
     // STAGE in every slot of an event. The write data comes from a copy of
-    // its own, loaded with wdata_q.
+    // its own, loaded with each host write, so that it equals wdata_q in
+    // the slot of the write. The load enable keeps synthesis from taking a
+    // copy for wdata_q itself, which would start every port's CONFIG write
+    // at one port's copy.
     logic [7:0] write_copy, stage_comp_next, port_comp_next, difference_next;
 
     (* keep *)
     always_ff @(posedge clk)
-      write_copy <= write_comp_early;
+      if (write_early)
+        write_copy <= write_comp_early;
 
     assign stage_comp_next = stage_write[p]  ? write_copy : stage_comp[p];
     assign port_comp_next  = config_write[p] ? write_copy : port_comp[p];

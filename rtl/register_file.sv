@@ -615,6 +615,7 @@ module register_file #(
     .write_enable     (wdata_q[0]),
     .write_feed       (wdata_q[1]),
     .write_comp       (wdata_q[15:8]),
+    .write_early      (reg_wr),
     .write_comp_early (reg_wdata[15:8]),
     .take             (take[1]),
     .done             (done[1]),
@@ -1253,7 +1254,7 @@ module register_file #(
     for (int p = 0; p < 32; p++)
       port_fields[p] = {staged[p], stage_comp[p], stage_feed[p], stage_enable[p],
                         link_force[p], comp_q[p], feed_q[p], pending_q[p], sending_q[p],
-                        port_link_up[p], port_comp[p], port_feed[p], port_enable[p]};
+                        mdio_link[p / 16][p % 16], port_comp[p], port_feed[p], port_enable[p]};
 
   // Port field tree
   // The fields are narrowed by registered 4:1, 4:1 and 2:1 stages. Each
@@ -1291,10 +1292,17 @@ module register_file #(
   assign port_fields_c = pair_fields[port_high_c];
 
   // CONFIG, STATE, LINK_FORCE and STAGE, one-hot and zero for any other
-  // address, so that the word is ORed with the other registers
+  // address, so that the word is ORed with the other registers. The tree
+  // carries the polled link and the force, and STATE's link bit is formed
+  // from them here, so that no LUT of the tree is shared with a port's
+  // link input at the die edge.
+  logic link_c;
+
+  assign link_c = port_fields_c[23:22] == 2'd2 || (port_fields_c[23:22] != 2'd1 && port_fields_c[10]);
+
   assign port_word_c =
     ({32{port_kind_c[0]}} & {16'd0, port_fields_c[9:2], 6'd0, port_fields_c[1:0]}) |
-    ({32{port_kind_c[1]}} & {16'd0, port_fields_c[21:14], 4'd0, port_fields_c[13:10]}) |
+    ({32{port_kind_c[1]}} & {16'd0, port_fields_c[21:14], 4'd0, port_fields_c[13:11], link_c}) |
     ({32{port_kind_c[2]}} & {30'd0, port_fields_c[23:22]}) |
     ({32{port_kind_c[3]}} & {port_fields_c[34], 15'd0, port_fields_c[33:26], 6'd0, port_fields_c[25:24]});
 
