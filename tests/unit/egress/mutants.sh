@@ -16,7 +16,7 @@ all_checks="FANOUT REF BYTES GAP GAP_PASS LAUNCH SPREAD COMPLETE R3_ONCE R3_LAUN
             R3_PENDING R2_LOAD R2_LAUNCH SETTLE_JUMP LOWER_ONCE CLOSED_ONCE OPEN_LOWER FC_COMPLETE FC_PASSED FC_FEED
             STOP_COMPLETE STOP_SILENT STOP_RESUME INJECT_DONE HIST_SINGLE HIST_DOUBLE HIST_NONE FCS_BAD
             AUDIT_QUIET AUDIT_FIRES OFFSET_RETURN EXACT_WINDOW EXACT_AGED FIFTH_SLOT REOPEN R3_LOOK_BACK
-            HIST_HOLD BUSY EPOCH_EVENTS EPOCH_ONCE EPOCH_FEED X_OUTPUT"
+            HIST_HOLD BUSY EPOCH_EVENTS EPOCH_ONCE EPOCH_HOLD EPOCH_MET EPOCH_UNMET EPOCH_TWICE X_OUTPUT"
 
 # ----------------------------------------------------------------------------
 # Faults: name | file | original text | replacement | checks that must fail
@@ -36,7 +36,7 @@ faults=(
 "apply_while_sending|egress_port.sv|assign apply    = may_load & !check_bad & !(check_later & busy_after);|assign apply    = may_load & !check_bad;|REF FC_COMPLETE STOP_COMPLETE SETTLE_JUMP"
 "link_cuts_frame|egress_port.sv|assign sending_next = (sending & tap.sym.en) \| start;|assign sending_next = ((sending & tap.sym.en) \| start) & open_rule;|REF STOP_COMPLETE"
 "no_closed_load|egress_port.sv|(feed_differs \| difference[8] \| (higher & closed))|(feed_differs \| difference[8])|REF R2_LOAD"
-"fanout_short|stream_fanout.sv|port_stage[p] <= group_stage[GROUP];|port_stage[p] <= (p == 5) ? region_stage[0] : group_stage[GROUP];|FANOUT LAUNCH SPREAD"
+"fanout_short|stream_fanout.sv|port_stage[p]  <= group_stage[GROUP];|port_stage[p]  <= (p == 5) ? region_stage[0] : group_stage[GROUP];|FANOUT LAUNCH SPREAD"
 "no_fresh_pass|egress_port.sv|\| (rule_fresh & open_rule & tap.sym.en & !tap.sym.sof);|\| (1'b0 & rule_fresh);|REF FC_PASSED"
 "gap_rule|egress_port.sv|(idle_next == 4'(GAP_SLOTS))|(idle_next >= 4'd2)|REF GAP GAP_PASS"
 "link_ignored|egress_port.sv|assign open_tap = seen.enable & seen.link;|assign open_tap = seen.enable;|REF STOP_SILENT"
@@ -65,17 +65,21 @@ faults=(
 "hold_short|egress_port.sv|assign may_load = load_request & (changed == '0) & !tap_bad;|assign may_load = load_request & (changed == '0);|REF HIST_HOLD"
 "busy_from_sending|egress_port.sv|busy_after <= busy_of(tap_in, sending_next, start_ok_ahead);|busy_after <= busy_of(tap_in, sending, start_ok_ahead);|BUSY"
 "busy_ahead_ignored|egress_port.sv|sends_3 = rule_entry.ahead[3] & (sends_2@@return sends_3 \| (!rule_entry.ahead[3] & ok[4]);|sends_3 = 1'b1 & (sends_2@@return sends_3;|BUSY"
-"epoch_any_value|egress_port.sv|assign snapshot_next = tap.sym.data[1:0] == snapshot_epoch + 2'd1;|assign snapshot_next = tap.sym.data[1:0] != snapshot_epoch;|REF EPOCH_ONCE"
-"epoch_resync_ignored|egress_port.sv|assign resync_now    = resync \| rule_fresh;|assign resync_now    = 1'b0;|REF EPOCH_FEED"
-"epoch_resync_older|egress_port.sv|if (epoch_symbol && (snapshot_next \|\| snapshot_skip))|if (epoch_symbol && (snapshot_next \|\| snapshot_skip \|\| resync_now))|REF EPOCH_FEED"
-"epoch_second_lost|egress_port.sv|commit_again   <= epoch_symbol & commit_skip;|commit_again   <= 1'b0;|REF EPOCH_FEED"
-"epoch_uncorrectable|egress_port.sv|assign epoch_symbol  = tap_trusted & !tap_bad &|assign epoch_symbol  = tap_trusted &|REF EPOCH_EVENTS"
-"epoch_commit_bits|egress_port.sv|assign commit_next   = tap.sym.data[3:2] == commit_epoch + 2'd1;|assign commit_next   = tap.sym.data[1:0] == commit_epoch + 2'd1;|REF EPOCH_ONCE"
+"epoch_uncorrectable|egress_port.sv|assign epoch_symbol   = tap_trusted & !tap_bad &|assign epoch_symbol   = tap_trusted &|REF EPOCH_EVENTS"
+"epoch_met_kept|egress_port.sv|snapshot_met <= (snapshot_met \| snapshot_event) & epoch_target[1:0] == target[1:0];|snapshot_met <= snapshot_met \| snapshot_event;|REF EPOCH_EVENTS EPOCH_ONCE EPOCH_MET"
+"epoch_while_met|egress_port.sv|assign commit_event   = epoch_symbol & !commit_met &|assign commit_event   = epoch_symbol &|REF EPOCH_ONCE EPOCH_MET"
+"epoch_commit_target|egress_port.sv|tap.sym.data[3:2] == target[3:2];|tap.sym.data[3:2] == target[1:0];|REF EPOCH_EVENTS EPOCH_ONCE"
+"epoch_commit_low_bits|egress_port.sv|tap.sym.data[3:2] == target[3:2];|tap.sym.data[1:0] == target[3:2];|REF EPOCH_EVENTS EPOCH_ONCE"
+"epoch_met_kind|egress_port.sv|commit_met   <= (commit_met \| commit_event) & epoch_target[3:2] == target[3:2];|commit_met   <= (commit_met \| commit_event) & epoch_target[1:0] == target[1:0];|REF EPOCH_EVENTS EPOCH_ONCE"
+"epoch_target_straight|egress_port.sv|tap.sym.data[1:0] == target[1:0];@@tap.sym.data[3:2] == target[3:2];|tap.sym.data[1:0] == epoch_target[1:0];@@tap.sym.data[3:2] == epoch_target[3:2];|REF EPOCH_HOLD"
+"epoch_reset_unmet|egress_port.sv|snapshot_met <= 1'b1;|snapshot_met <= 1'b0;|REF EPOCH_ONCE"
+"epoch_change_meets|egress_port.sv|commit_met   <= (commit_met \| commit_event) &|commit_met   <= (commit_met \| commit_event \| rule_fresh) &|REF EPOCH_UNMET EPOCH_TWICE"
+"fanout_target_short|stream_fanout.sv|group_target[g] <= region_target[region_of(g)];|group_target[g] <= epoch_target;|FANOUT REF EPOCH_HOLD"
 "audit_tag_early|egress_port.sv|audit_armed   <= audit_started & !tap_bad;|audit_armed   <= start & !tap_bad;|REF AUDIT_QUIET"
 "tb_couple|+fault_couple|||COMPLETE"
 "tb_noresume|+fault_noresume|||STOP_RESUME"
 "tb_no_tag|+fault_no_tag|||AUDIT_QUIET"
-"tb_no_epochs|+fault_no_epochs|||EPOCH_EVENTS EPOCH_ONCE"
+"tb_no_epochs|+fault_no_epochs|||EPOCH_EVENTS EPOCH_ONCE EPOCH_TWICE"
 )
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,12 @@ module tb_egress;
   localparam int BUSY_AHEAD = 6;  // slots from busy_after to the pin slot it is about
   localparam int WRITE_LAG  = 3;  // slots from the port input to the history write
 
+  // Epoch targets
+  localparam int RULE_LEAD     = 2;                       // rule stage slot to its pin slot
+  localparam int TARGET_LAG    = 1 + F + 1;               // register file, fan-out and port registers
+  localparam int TARGET_SEEN   = TARGET_LAG + RULE_LEAD;  // take to the first pin slot on the new target
+  localparam int WRITE_SPACING = 290;                     // least slots between host writes
+
   // Traffic segments (playout slots)
   localparam int B_FIRST = 9000;    // feed 0: 64-byte frames at line rate
   localparam int B_LAST  = 21000;
@@ -109,15 +115,51 @@ module tb_egress;
     return wire_byte(id, i);
   endfunction
 
-  // Epoch advances of each feed and kind (0 snapshot, 1 commit), at idle
-  // playout slots. Every idle symbol and sof carries the number of advances
-  // at or before it, modulo 4, snapshot in data bits 1:0, commit in 3:2.
-  int advance_at [2][2][$];
+  // SNAPSHOT and COMMIT takes (kind 0 and 1) in register file slots. Each
+  // take advances both feeds at their first idle symbol at or after
+  // take + EPOCH_LEAD, and every idle symbol and sof carries the number of
+  // advances at or before it, modulo 4, snapshot in data bits 1:0, commit
+  // in 3:2. Takes are at least WRITE_SPACING apart, and a take of a kind
+  // waits for both advances of the one before, as the register file's
+  // requests do.
+  int take_at [2][$];
+  int advance_at [2][2][$];      // [feed][kind], one per take
+  int taken_by [2][SLOTS];       // takes of each kind in slots up to s
   int fault_no_epochs;
 
-  function automatic void add_advance(int f, int kind, int x);
-    while (stream_at[f][x].en) x++;
-    advance_at[f][kind].push_back(x);
+  function automatic int first_idle(int f, int x);
+    while (x < SLOTS && stream_at[f][x].en) x++;
+    return x;
+  endfunction
+
+  function automatic int last_advance(int s);
+    int a0 = first_idle(0, s + EPOCH_LEAD), a1 = first_idle(1, s + EPOCH_LEAD);
+    return a0 > a1 ? a0 : a1;
+  endfunction
+
+  function automatic bit take_fits(int k, int s);
+    int previous = -1, next = SLOTS;
+    for (int j = 0; j < 2; j++)
+      foreach (take_at[j][i])
+        if (take_at[j][i] > s - WRITE_SPACING && take_at[j][i] < s + WRITE_SPACING) return 0;
+    foreach (take_at[k][i]) begin
+      if (take_at[k][i] < s && take_at[k][i] > previous) previous = take_at[k][i];
+      if (take_at[k][i] > s && take_at[k][i] < next)     next     = take_at[k][i];
+    end
+    if (previous >= 0 && s <= last_advance(previous)) return 0;
+    return last_advance(s) < next && last_advance(s) < SLOTS;
+  endfunction
+
+  // A take that a scenario needs in slot s
+  function automatic void add_take(int k, int s);
+    if (!take_fits(k, s)) $fatal(1, "take of kind %0d in slot %0d breaks the request spacing", k, s);
+    take_at[k].push_back(s);
+  endfunction
+
+  // Any other take, in the first slot from s on that fits
+  function automatic void place_take(int k, int s);
+    while (s < END_OF_TRAFFIC && !take_fits(k, s)) s++;
+    add_take(k, s);
   endfunction
 
   function automatic int advances_by(int f, int kind, int x);
@@ -131,6 +173,50 @@ module tb_egress;
       for (int x = 0; x < SLOTS; x++)
         if ((!stream_at[f][x].en || stream_at[f][x].sof) && !fault_no_epochs)
           stream_at[f][x].data = {4'd0, 2'(advances_by(f, 1, x)), 2'(advances_by(f, 0, x))};
+  endfunction
+
+  function automatic void finish_takes();
+    for (int k = 0; k < 2; k++) begin
+      int count = 0, i = 0;
+      take_at[k].sort();
+      for (int f = 0; f < 2; f++) begin
+        advance_at[f][k].delete();
+        foreach (take_at[k][j]) advance_at[f][k].push_back(first_idle(f, take_at[k][j] + EPOCH_LEAD));
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (i < take_at[k].size() && take_at[k][i] == s) begin
+          count++;
+          i++;
+        end
+        taken_by[k][s] = count;
+      end
+    end
+    fill_epochs();
+  endfunction
+
+  function automatic int taken_upto(int k, int s);
+    if (s < 0) return 0;
+    return taken_by[k][s < SLOTS ? s : SLOTS - 1];
+  endfunction
+
+  // The register file's target output in slot s, the fan-out input
+  function automatic logic [3:0] target_in(int s);
+    return {2'(taken_upto(1, s - 1)), 2'(taken_upto(0, s - 1))};
+  endfunction
+
+  function automatic int request_of(int k, int s);
+    foreach (take_at[k][i]) if (take_at[k][i] == s) return i;
+    $fatal(1, "no take of kind %0d in slot %0d", k, s);
+    return -1;
+  endfunction
+
+  // Pin slots whose events compare with the target of take i
+  function automatic int window_start(int k, int i);
+    return take_at[k][i] + TARGET_SEEN;
+  endfunction
+
+  function automatic int window_end(int k, int i);
+    return i + 1 < take_at[k].size() ? take_at[k][i + 1] + TARGET_SEEN - 1 : SLOTS;
   endfunction
 
   function automatic int frame_id_at(int f, int x);
@@ -184,6 +270,8 @@ module tb_egress;
   int reopen_pin [2];
   int look_id [2], look_jump_id [2], look_episode [2];
   int hold_bad_pin;
+  int reread_x, reread_take, met_take, unmet_take;
+  int twice_long, twice_take [4], twice_change [2], twice_comp;
 
   localparam int RAISE_PORT    = 10;
   localparam int REVIEW2_PORT  = 11;
@@ -279,6 +367,10 @@ module tb_egress;
   localparam int DATA_POSITION [12] = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17};
 
   int fault_couple, fault_noresume, churn_min, churn_span;
+
+  // Requested slots of the takes that no scenario places
+  int snapshot_slots [9] = '{1500, 4500, 7000, 11300, 15500, 19500, 23000, 29000, 32000};
+  int commit_slots   [5] = '{5500, 8000, 11800, 28200, 31000};
 
   task automatic build_stimulus(int seed);
     int id, churn_ports [$];
@@ -402,7 +494,45 @@ module tb_egress;
     ld_id    = first_frame(0, 15000);
     ld_write = frame_x[ld_id] + K + SPAN - 10 + 20 - LAG;
     set_port(LINK_PORT, ld_write, 1, 0, 0, 10);
-    if (!fault_noresume) set_port(LINK_PORT, ld_write + 3000, 1, 1, 0, 10);
+
+    // Meanwhile port 14 moves to feed 1 and back, each load landing inside
+    // a frame, while three commits are taken. The first lands two symbols
+    // into a long frame of feed 1 whose sof lies inside a frame of feed 0,
+    // and the first commit is taken so that feed 1 advances just before
+    // that sof and feed 0 after the frame the port leaves. The second
+    // commit advances feed 1 at the end of the long frame, and the third is
+    // taken in the slot after, so that feed 0 advances at the end of the
+    // frame the port returns into. The fourth is taken so that ports at
+    // c = 1 read the third one's advance on feed 0 in the last pin slot
+    // that compares with the old target.
+    twice_long = -1;
+    for (int id = ld_id; id < frame_x.size() && twice_long < 0; id++) begin
+      int x = frame_x[id], outer;
+      if (frame_feed[id] != 1 || frame_len[id] != 1522 || x < frame_x[ld_id] + 1000) continue;
+      outer = frame_id_at(0, x - 1);
+      if (outer >= 0 && frame_x[outer] < x - 1 && frame_id_at(0, x + 1) == outer) twice_long = id;
+    end
+    if (twice_long < 0) $fatal(1, "no long frame of feed 1 for port %0d", LINK_PORT);
+    begin
+      int long_end = frame_x[twice_long] + frame_len[twice_long] + WIRE, inner, inner_end;
+      twice_take[0]   = frame_x[twice_long] - 1 - EPOCH_LEAD;
+      twice_take[1]   = twice_take[0] + 2 * WRITE_SPACING + 20;
+      twice_take[2]   = long_end + 1;
+      twice_change[0] = frame_x[twice_long] + 2 + K + SPAN - 10;
+      twice_change[1] = long_end + K + SPAN - 10;
+      inner = frame_id_at(0, twice_take[2] + EPOCH_LEAD);
+      if (inner < 0 || frame_x[inner] >= twice_take[2] + EPOCH_LEAD)
+        $fatal(1, "feed 0 is idle where port %0d returns", LINK_PORT);
+      inner_end     = frame_x[inner] + frame_len[inner] + WIRE;
+      twice_comp    = frame_x[inner] + (frame_len[inner] + WIRE) / 2 - twice_change[1] + K + SPAN;
+      twice_take[3] = inner_end + K + SPAN - 1 - TARGET_SEEN + 1;
+      if (twice_comp < 0 || twice_comp > 255 || twice_change[0] - LAG <= ld_write
+          || twice_change[1] - LAG <= ld_write + 3000)
+        $fatal(1, "port %0d cannot move inside frames while its link is down", LINK_PORT);
+    end
+    set_port(LINK_PORT, twice_change[0] - LAG, 1, 0, 1, 10);
+    if (!fault_noresume) set_port(LINK_PORT, ld_write + 3000, 1, 1, 1, 10);
+    set_port(LINK_PORT, twice_change[1] - LAG, 1, !fault_noresume, 0, twice_comp);
 
     // Disabled with a lower c seen 20 slots into a frame, enabled later
     set_port(DISABLE_PORT, 0, 1, 1, 0, 60);
@@ -642,38 +772,45 @@ module tb_egress;
       set_port(FEED_PORT, hold_bad_pin + 4 - LAG, 1, 1, 1, HOLD_HIGH - 1);
     end
 
-    // Epoch advances. Feed 0's snapshot epoch wraps, one advance lies in the
-    // stretch that port 12 rereads after its fall by 100, and one in the
-    // gap that port 10 jumps over. Port 13 moves into a frame of feed 1,
-    // and the idle symbol after it is one snapshot advance and two commit
-    // advances ahead of the port's own, the second of them at that symbol.
-    // Port 23 moves to feed 1 one snapshot advance behind its own. A commit
-    // advance falls on port 4's uncorrectable idle entry, and one snapshot
-    // and commit pair on each feed advance at the same idle symbol.
-    for (int f = 0; f < 2; f++)
-      for (int k = 0; k < 2; k++) advance_at[f][k].delete();
+    // Epoch takes. A commit advances feed 0 at port 4's uncorrectable idle
+    // entry, a snapshot in the stretch that port 12 reads before its fall
+    // by 100 and again after it, and a commit in the gap that port 10
+    // jumps over, where ports 21 and 22 meet it before they move to feed 1.
+    // Port 13 meets a snapshot on feed 0 before its move and misses a
+    // commit there, and feed 1 advances both where port 13's new tap reads
+    // them. A snapshot and a commit are taken inside the long frame of
+    // feed 0 and advance it at one idle symbol. The rest are spread out,
+    // and feed 0's snapshot epoch wraps.
+    for (int k = 0; k < 2; k++) take_at[k].delete();
     foreach (history_plans[i])
       if (history_plans[i].what == "idle double" && history_plans[i].port == 4)
-        add_advance(0, 1, history_plans[i].take_x + history_plans[i].index);
-    add_advance(0, 0, 1500);
-    add_advance(0, 0, 4000);
-    add_advance(0, 0, 9990);
-    add_advance(0, 1, frame_x[gap20_id] - 1);
-    add_advance(0, 0, 15500);
-    add_advance(0, 0, 18000);
-    add_advance(0, 0, 23000);
-    add_advance(0, 1, 23000);
-    add_advance(0, 0, 29000);
-    add_advance(1, 0, 3000);
-    add_advance(1, 1, 5000);
-    add_advance(1, 0, 8000);
-    add_advance(1, 0, 11000);
-    add_advance(1, 0, 13000);
-    add_advance(1, 1, 13000);
-    add_advance(1, 1, 14000);
-    add_advance(1, 1, 22000);
-    add_advance(1, 0, 27000);
-    fill_epochs();
+        add_take(1, history_plans[i].take_x + history_plans[i].index - EPOCH_LEAD);
+
+    reread_x = 10000 + LAG - K - SPAN + 200 - 20;
+    while (sym_of(0, reread_x).en) reread_x--;
+    reread_take = reread_x - EPOCH_LEAD;
+    add_take(0, reread_take);
+
+    begin
+      int landing = frame_x[fc_id] + frame_len[fc_id] + WIRE + 1, outer = frame_id_at(1, landing);
+      unmet_take = landing - EPOCH_LEAD;
+      met_take   = unmet_take - WRITE_SPACING - 110;
+      if (sym_of(0, landing).en || outer < 0 || frame_x[outer] >= met_take + EPOCH_LEAD
+          || first_idle(0, met_take + EPOCH_LEAD) >= landing - 1)
+        $fatal(1, "no stream for port %0d to meet one request and miss another before its move", FEED_PORT);
+      add_take(0, met_take);
+      add_take(1, unmet_take);
+    end
+
+    foreach (twice_take[i]) add_take(1, twice_take[i]);
+    add_take(1, frame_x[gap20_id] - 1 - EPOCH_LEAD);
+    if (frame_feed[gap300_id + 1] != 0 || frame_len[gap300_id + 1] != 1522) $fatal(1, "no long frame of feed 0");
+    add_take(0, frame_x[gap300_id + 1] + 100);
+    add_take(1, frame_x[gap300_id + 1] + 100 + WRITE_SPACING + 10);
+
+    foreach (snapshot_slots[i]) place_take(0, snapshot_slots[i]);
+    foreach (commit_slots[i])   place_take(1, commit_slots[i]);
+    finish_takes();
 
     // TAP_INJECT: during 64-byte line rate, the offset returns only at the
     // 20-slot gap; on sparse traffic after one frame; again at line rate
@@ -706,9 +843,11 @@ module tb_egress;
   logic [PORTS-1:0][10:0]   history_index;
   logic [PORTS-1:0][4:0]    history_bit_a, history_bit_b;
   logic [PORTS-1:0]         tap_arm, tap_done;
+  logic [3:0]               epoch_target;
+  logic [31:0][3:0]         port_target;
 
   // The ports leave reset through the fan-out tree, as in the core
-  stream_fanout u_fanout (.clk, .rst, .stream, .port_stream, .port_rst);
+  stream_fanout u_fanout (.clk, .rst, .stream, .epoch_target, .port_stream, .port_target, .port_rst);
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic port_link;
@@ -730,6 +869,7 @@ module tb_egress;
       .history_inject_done     (history_done[p]),
       .tap_inject_arm          (tap_arm[p]),
       .tap_inject_done         (tap_done[p]),
+      .epoch_target            (port_target[p]),
       .ev_launch_error         (ev_launch_error[p]),
       .ev_history_fixed        (ev_history_fixed[p]),
       .ev_history_fatal        (ev_history_fatal[p]),
@@ -757,6 +897,7 @@ module tb_egress;
     slot   <= s;
     rst    <= s < 0;
     stream <= {sym_of(1, s), sym_of(0, s)};
+    epoch_target <= target_in(s);
     for (int p = 0; p < PORTS; p++) begin
       setting_t v;
       v = (s >= 0 && s < SLOTS) ? setting_at[p][s] : '0;
@@ -792,6 +933,7 @@ module tb_egress;
     history_bit_b    = '0;
     history_b_en     = '0;
     tap_arm          = '0;
+    epoch_target     = '0;
   end
 
   // --------------------------------------------------------------------------
@@ -859,11 +1001,7 @@ module tb_egress;
     bit       audit_armed;
     bit       audit_low_ok;
     int       audit_high;
-    bit [1:0] snapshot_epoch;
-    bit [1:0] commit_epoch;
-    bit       resync;
-    bit       snapshot_again;
-    bit       commit_again;
+    bit [1:0] met;              // snapshot and commit target met since it changed
   } model_t;
 
   typedef struct {
@@ -907,7 +1045,7 @@ module tb_egress;
                    frontier: NONE, was_open: 0, episode: 0, episode_view: '0, was_pending: 0,
                    prev_tap: '0, bad_before: '0, sent_count: 0, poisoned: 0, frame_pin: 0,
                    audit_started: 0, audit_armed: 0, audit_low_ok: 0, audit_high: 0,
-                   snapshot_epoch: 0, commit_epoch: 0, resync: 0, snapshot_again: 0, commit_again: 0};
+                   met: 2'b11};
       busy_history[p] = '0;
       poisoned_pin[p].delete();
       late_pin[p].delete();
@@ -1097,35 +1235,32 @@ module tb_egress;
     model[p].audit_low_ok  = int'(sym.data) == (n - 1 + model[p].comp) % 256;
     model[p].audit_high    = ((n - 1 + model[p].comp) % TAG_SPAN) / 256;
 
-    // Epochs: an idle or sof entry that is not uncorrectable is taken when
-    // one more than the port's own, with an event. The first one after a
-    // change of feed is also taken when two more, with a second event in
-    // the next pin slot.
+    // Epochs: an idle or sof entry that is not uncorrectable is an epoch
+    // symbol. After each change of the target that the port sees, the first
+    // one that carries the target gives the event.
     begin
-      bit       epoch_symbol, resync_now, snapshot_take, commit_take, snapshot_skip, commit_skip;
-      bit [1:0] snapshot_step, commit_step;
-      epoch_symbol  = n >= READY && !bad && (!sym.en || sym.sof);
-      resync_now    = model[p].resync || fresh;
-      snapshot_step = sym.data[1:0] - model[p].snapshot_epoch;
-      commit_step   = sym.data[3:2] - model[p].commit_epoch;
-      snapshot_skip = epoch_symbol && resync_now && snapshot_step == 2;
-      commit_skip   = epoch_symbol && resync_now && commit_step == 2;
-      snapshot_take = epoch_symbol && snapshot_step == 1 || snapshot_skip;
-      commit_take   = epoch_symbol && commit_step == 1 || commit_skip;
-      e.snapshot    = snapshot_take || model[p].snapshot_again;
-      e.commit      = commit_take || model[p].commit_again;
-      if (snapshot_take) model[p].snapshot_epoch = sym.data[1:0];
-      if (commit_take)   model[p].commit_epoch   = sym.data[3:2];
-      model[p].snapshot_again = snapshot_skip;
-      model[p].commit_again   = commit_skip;
-      model[p].resync = resync_now && !epoch_symbol;
-      note("epoch one ahead after a change of feed", epoch_symbol && resync_now
-                                                     && (snapshot_step == 1 || commit_step == 1));
-      note("epoch two ahead after a change of feed", snapshot_skip || commit_skip);
-      note("epoch behind after a change of feed", epoch_symbol && resync_now
-                                                  && (snapshot_step == 3 || commit_step == 3));
-      note("epoch event", e.snapshot || e.commit);
-      note("epoch reread", epoch_symbol && !resync_now && snapshot_step != 0 && snapshot_step != 1);
+      bit epoch_symbol;
+      bit [1:0] hit;
+      epoch_symbol = n >= READY && !bad && (!sym.en || sym.sof);
+      for (int k = 0; k < 2; k++) begin
+        int       seen_count = taken_upto(k, n - TARGET_SEEN);
+        int       tap_count  = advances_by(model[p].feed, k, source);
+        bit [1:0] epoch      = k == 0 ? sym.data[1:0] : sym.data[3:2];
+        if (2'(seen_count) != 2'(taken_upto(k, n - 1 - TARGET_SEEN))) model[p].met[k] = 0;
+        hit[k] = epoch_symbol && !model[p].met[k] && epoch == 2'(seen_count);
+        if (hit[k]) model[p].met[k] = 1;
+        // The takes must keep every tap within two advances of its target,
+        // or the compare modulo 4 would not be exact
+        if (n >= READY && (tap_count > seen_count || tap_count + 2 < seen_count))
+          $fatal(1, "stimulus: port %0d pin %0d reads epoch %0d of kind %0d against target %0d", p, n, tap_count, k,
+                 seen_count);
+        note("epoch event", hit[k]);
+        note("epoch event on the old target", hit[k] && taken_upto(k, n - RULE_LEAD) != seen_count);
+        note("epoch target met, read again", epoch_symbol && model[p].met[k] && !hit[k] && epoch == 2'(seen_count));
+        note("epoch two behind the target", n >= READY && tap_count + 2 == seen_count);
+      end
+      e.snapshot = hit[0];
+      e.commit   = hit[1];
     end
     if (start) begin
       model[p].frame_pin = n;
@@ -1241,11 +1376,15 @@ module tb_egress;
       int n;
       n = slot + 1;
 
-      // Fan-out: every port input is the playout output FANOUT_STAGES slots late
-      for (int p = 0; p < PORTS; p++)
+      // Fan-out: every port input is the playout output and the target
+      // FANOUT_STAGES slots late
+      for (int p = 0; p < PORTS; p++) begin
         for (int f = 0; f < 2; f++)
           check("FANOUT", port_stream[p][f] == sym_of(f, slot - F),
                 $sformatf("slot %0d port %0d feed %0d", slot, p, f));
+        check("FANOUT", port_target[p] == target_in(slot - F),
+              $sformatf("slot %0d port %0d target %h, expected %h", slot, p, port_target[p], target_in(slot - F)));
+      end
 
       for (int p = 0; p < PORTS; p++) begin
         expect_t e;
@@ -1333,6 +1472,37 @@ module tb_egress;
     launch_t none = '{pin: -1, id: -1, comp: -1, length: 0, bytes_ok: 0};
     foreach (launches[p][i]) if (launches[p][i].id == id) return launches[p][i];
     return none;
+  endfunction
+
+  function automatic bit event_at(int p, int k, int pin);
+    if (pin < 1 || pin > SLOTS) return 0;
+    return k == 0 ? snapshot_at[p][pin - 1] : commit_at[p][pin - 1];
+  endfunction
+
+  function automatic int events_in(int p, int k, int from, int to);
+    int count = 0;
+    for (int n = from > 1 ? from : 1; n <= to && n <= SLOTS; n++) count += event_at(p, k, n);
+    return count;
+  endfunction
+
+  function automatic bit epoch_symbol_of(int p, int f, int x);
+    stream_sym_t s = sym_of(f, x);
+    if (history_mask[p].exists(x) && history_feed[p][x] == f && decode_outcome(history_mask[p][x]) == 2) return 0;
+    return !s.en || s.sof;
+  endfunction
+
+  // Tap position of pin slot n from the reported c, for a port without
+  // TAP_INJECT
+  function automatic int tap_x(int p, int n);
+    return n - K - SPAN + comp_at[p][n - 1];
+  endfunction
+
+  // First pin slot from..to whose tap reads an epoch symbol of feed f at or
+  // after position x, -1 if none
+  function automatic int first_read(int p, int f, int x, int from, int to);
+    for (int n = from > READY ? from : READY; n <= to && n <= SLOTS; n++)
+      if (feed_at[p][n - 1] == f && tap_x(p, n) >= x && epoch_symbol_of(p, f, tap_x(p, n))) return n;
+    return -1;
   endfunction
 
   task automatic final_checks();
@@ -1672,72 +1842,142 @@ module tb_egress;
     end
 
 
-    // Epochs. A port that stays on one feed gives one event of each kind
-    // per advance of that feed, also across falls, rises and jumps; a
-    // static port gives it in the pin slot of the first epoch symbol at or
-    // after the advance that it reads. Port 13 gives none at its change of
-    // feed: it meets feed 0's advances before it and feed 1's after it.
+    // Epochs on static ports: the event in the pin slot of the first epoch
+    // symbol at or after each advance, unless the next take of the kind
+    // reached the port before it (then none)
+    for (int p = 0; p < PORTS; p++) begin
+      if (!is_static[p]) continue;
+      for (int k = 0; k < 2; k++)
+        foreach (take_at[k][i]) begin
+          int f = static_feed[p], x = advance_at[f][k][i], pin;
+          while (!epoch_symbol_of(p, f, x)) x++;
+          pin = x + K + SPAN - static_comp[p];
+          if (pin >= SLOTS) continue;
+          check("EPOCH_EVENTS", event_at(p, k, pin) == (pin <= window_end(k, i)),
+                $sformatf("port %0d: event %b of kind %0d in pin slot %0d for the advance at %0d, target seen until %0d",
+                          p, event_at(p, k, pin), k, pin, advance_at[f][k][i], window_end(k, i)));
+        end
+    end
+
+    // No event before the first take, and at most one per take on every
+    // port, across falls, jumps and changes of feed. A port without
+    // TAP_INJECT that stays on one feed gives it where its tap, at its
+    // reported c, first reads an epoch symbol at or after the advance,
+    // unless the next take reaches it first.
     for (int p = 0; p < PORTS; p++) begin
       bit one_feed = 1;
       int f = setting_at[p][0].feed;
       for (int w = 0; w < SLOTS; w++) one_feed &= setting_at[p][w].feed == f;
-      if (!one_feed) continue;
       for (int k = 0; k < 2; k++) begin
-        int count = 0;
-        for (int w = 0; w < SLOTS; w++) count += k == 0 ? snapshot_at[p][w] : commit_at[p][w];
-        check("EPOCH_ONCE", count == advance_at[f][k].size(),
-              $sformatf("port %0d: %0d events of kind %0d, feed %0d advanced %0d times", p, count, k, f,
-                        advance_at[f][k].size()));
-        if (!is_static[p]) continue;
-        foreach (advance_at[f][k][i]) begin
-          int x = advance_at[f][k][i], pin;
-          while (history_mask[p].exists(x) && history_feed[p][x] == f
-                 && decode_outcome(history_mask[p][x]) == 2) x++;
-          pin = x + K + SPAN - static_comp[p];
-          check("EPOCH_EVENTS", (k == 0 ? snapshot_at[p][pin - 1] : commit_at[p][pin - 1]) == 1,
-                $sformatf("port %0d: no event of kind %0d in pin slot %0d for the advance at %0d", p, k, pin,
-                          advance_at[f][k][i]));
+        check("EPOCH_ONCE", events_in(p, k, 1, window_start(k, 0) - 1) == 0,
+              $sformatf("port %0d: event of kind %0d before the first take", p, k));
+        foreach (take_at[k][i]) begin
+          int count = events_in(p, k, window_start(k, i), window_end(k, i)), pin;
+          if (!one_feed || tap_arm_slot[p].size() != 0) begin
+            check("EPOCH_ONCE", count <= 1, $sformatf("port %0d: %0d events of kind %0d for the take in slot %0d", p,
+                                                      count, k, take_at[k][i]));
+            continue;
+          end
+          pin = first_read(p, f, advance_at[f][k][i], window_start(k, i), window_end(k, i));
+          check("EPOCH_ONCE", count == int'(pin > 0) && (pin < 0 || event_at(p, k, pin)),
+                $sformatf("port %0d: %0d events of kind %0d for the take in slot %0d, tap reads its advance at pin %0d",
+                          p, count, k, take_at[k][i], pin));
         end
       end
     end
-    // Ports 13 and 23 change feed once, each at one c before and one after.
-    // At the first epoch symbol on the new feed, an epoch one or two ahead
-    // of the port's own gives one or two events, in its pin slot and the
-    // next, and an older one is kept, so that the new feed's next advance,
-    // which brings it level, gives none.
+
+    // Port 12 reads the snapshot advance before its fall and again after
+    // it, with one event
     begin
-      int movers [2] = '{FEED_PORT, GAPRULE_PORT};
-      int steps_seen [4] = '{0, 0, 0, 0};
-      foreach (movers[i]) begin
-        int p = movers[i], change_pin = -1, old_c, new_c, old_x, first_x;
-        for (int w = 0; w < SLOTS && change_pin < 0; w++) if (feed_at[p][w]) change_pin = w + 1;
-        old_c   = setting_at[p][0].comp;
-        new_c   = setting_at[p][change_pin - LAG].comp;
-        old_x   = change_pin - 1 - K - SPAN + old_c;
-        first_x = change_pin - K - SPAN + new_c;
-        while (stream_at[1][first_x].en && !stream_at[1][first_x].sof) first_x++;
-        for (int k = 0; k < 2; k++) begin
-          int count = 0, old_count, new_count = 0, step, expected, pin;
-          bit [1:0] own;
-          for (int w = 0; w < SLOTS; w++) count += k == 0 ? snapshot_at[p][w] : commit_at[p][w];
-          old_count = advances_by(0, k, old_x);
-          own       = 2'(old_count);
-          step      = int'(2'(advances_by(1, k, first_x)) - own) & 3;
-          foreach (advance_at[1][k][j]) new_count += advance_at[1][k][j] > first_x;
-          expected = old_count + (step == 1 || step == 2 ? step : 0) + new_count - (step == 3 && new_count > 0 ? 1 : 0);
-          steps_seen[step]++;
-          check("EPOCH_FEED", change_pin > 0 && count == expected,
-                $sformatf("port %0d: %0d events of kind %0d, %0d expected (step %0d), feed change in pin slot %0d",
-                          p, count, k, expected, step, change_pin));
-          pin = first_x + K + SPAN - new_c;
-          for (int j = 0; j < step && step < 3; j++)
-            check("EPOCH_FEED", (k == 0 ? snapshot_at[p][pin - 1 + j] : commit_at[p][pin - 1 + j]) == 1,
-                  $sformatf("port %0d: no event of kind %0d in pin slot %0d after the change of feed", p, k, pin + j));
+      int i = request_of(0, reread_take), reads = 0;
+      for (int n = window_start(0, i); n <= window_end(0, i) && n <= SLOTS; n++)
+        reads += int'(feed_at[LOWER_PORT][n - 1] == 0 && tap_x(LOWER_PORT, n) == reread_x);
+      check("EPOCH_ONCE", reads >= 2 && events_in(LOWER_PORT, 0, window_start(0, i), window_end(0, i)) == 1,
+            $sformatf("port %0d reads the advance at %0d %0d times, %0d events", LOWER_PORT, reread_x, reads,
+                      events_in(LOWER_PORT, 0, window_start(0, i), window_end(0, i))));
+    end
+
+    // Changes of feed. Ports 13, 21 and 22 meet a request on feed 0 and give
+    // no event when their tap on feed 1 reads its advance there. Port 13
+    // leaves feed 0 before its tap reaches a commit's advance and gives the
+    // event at its first epoch symbol on feed 1 that carries it.
+    begin
+      int ports [4] = '{FEED_PORT, SETTLE_FIRST, SETTLE_FIRST + 1, FEED_PORT};
+      int kinds [4] = '{0, 1, 1, 1};
+      int takes [4] = '{met_take, frame_x[gap20_id] - 1 - EPOCH_LEAD, frame_x[gap20_id] - 1 - EPOCH_LEAD, unmet_take};
+      foreach (ports[j]) begin
+        int p = ports[j], k = kinds[j], i = request_of(k, takes[j]), from, to, change = -1, old_pin, new_pin;
+        string name = j < 3 ? "EPOCH_MET" : "EPOCH_UNMET";
+        from = window_start(k, i);
+        to   = window_end(k, i);
+        for (int n = from + 1; n <= to && n <= SLOTS && change < 0; n++)
+          if (feed_at[p][n - 1] != feed_at[p][n - 2]) change = n;
+        if (change < 0) begin
+          check(name, 0, $sformatf("port %0d does not change feed while the take in slot %0d is its target", p,
+                                   takes[j]));
+          continue;
         end
+        old_pin = first_read(p, feed_at[p][change - 2], advance_at[feed_at[p][change - 2]][k][i], from, change - 1);
+        new_pin = first_read(p, feed_at[p][change - 1], advance_at[feed_at[p][change - 1]][k][i], change, to);
+        check(name, (j < 3) == (old_pin > 0) && new_pin > 0,
+              $sformatf("port %0d, kind %0d: change of feed at pin %0d, advance read at %0d before and %0d after", p,
+                        k, change, old_pin, new_pin));
+        if (new_pin > 0)
+          check(name, events_in(p, k, from, to) == 1 && event_at(p, k, j < 3 ? old_pin : new_pin)
+                      && event_at(p, k, new_pin) == (j == 3),
+                $sformatf("port %0d, kind %0d: %0d events, at pin %0d %b, at pin %0d %b", p, k,
+                          events_in(p, k, from, to), old_pin, event_at(p, k, old_pin), new_pin,
+                          event_at(p, k, new_pin)));
       end
-      check("EPOCH_FEED", steps_seen[1] > 0 && steps_seen[2] > 0 && steps_seen[3] > 0,
-            $sformatf("epochs one ahead, two ahead and one behind at a change of feed: %0d, %0d, %0d", steps_seen[1], steps_seen[2],
-                      steps_seen[3]));
+    end
+
+    // Port 14 moves to feed 1 and back inside frames while three commits
+    // are taken. The first epoch symbol it reads after that is three
+    // commit advances past the last one it read before, and gives the
+    // third commit's event. The fourth commit's event comes where its tap
+    // reads that advance.
+    begin
+      int p = LINK_PORT, third = request_of(1, twice_take[2]), last_x, after_pin, fourth_pin, ahead;
+      bit landed = 1;
+      foreach (twice_change[j]) begin
+        int n = twice_change[j];
+        stream_sym_t s = sym_of(j == 0, tap_x(p, n));
+        landed &= feed_at[p][n - 1] == (j == 0) && feed_at[p][n - 2] == (j != 0) && s.en && !s.sof;
+      end
+      last_x = tap_x(p, twice_change[0] - 1);
+      while (last_x > 0 && !epoch_symbol_of(p, 0, last_x)) last_x--;
+      after_pin = first_read(p, 0, 0, twice_change[1], SLOTS);
+      ahead = after_pin > 0 ? advances_by(0, 1, tap_x(p, after_pin)) - advances_by(0, 1, last_x) : -1;
+      check("EPOCH_TWICE", landed && ahead == 3 && first_read(p, 1, 0, twice_change[0], twice_change[1] - 1) < 0
+                           && after_pin >= window_start(1, third) && after_pin <= window_end(1, third),
+            $sformatf("port %0d: loads at pins %0d and %0d inside frames %b, first epoch symbol after them at pin %0d, %0d commits ahead",
+                      p, twice_change[0], twice_change[1], landed, after_pin, ahead));
+      check("EPOCH_TWICE", events_in(p, 1, twice_change[0], after_pin - 1) == 0 && event_at(p, 1, after_pin),
+            $sformatf("port %0d: %0d commit events between its moves, event %b at pin %0d", p,
+                      events_in(p, 1, twice_change[0], after_pin - 1), event_at(p, 1, after_pin), after_pin));
+      fourth_pin = first_read(p, 0, advance_at[0][1][third + 1], window_start(1, third + 1), window_end(1, third + 1));
+      check("EPOCH_TWICE", fourth_pin > 0 && event_at(p, 1, fourth_pin)
+                           && events_in(p, 1, window_start(1, third + 1), window_end(1, third + 1)) == 1,
+            $sformatf("port %0d: tap reads the fourth commit's advance at pin %0d, event %b", p, fourth_pin,
+                      fourth_pin > 0 && event_at(p, 1, fourth_pin)));
+    end
+
+    // The fourth commit is taken so that port 1 (c = 1) reads the third
+    // one's advance in the last pin slot compared with the old target and
+    // ports 0 and 24 (c = 0) in the first compared with the new one
+    begin
+      int third = request_of(1, twice_take[2]), ports [3] = '{1, 0, 24};
+      foreach (ports[j]) begin
+        int p = ports[j], pin = advance_at[0][1][third] + K + SPAN - static_comp[p];
+        bit early = static_comp[p] == 1;
+        check("EPOCH_HOLD", is_static[p] && static_feed[p] == 0 && pin == window_end(1, third) + int'(!early),
+              $sformatf("port %0d reads the advance at pin %0d, the target changes after %0d", p, pin,
+                        window_end(1, third)));
+        check("EPOCH_HOLD", event_at(p, 1, pin) == early
+                            && events_in(p, 1, window_start(1, third), window_end(1, third)) == int'(early),
+              $sformatf("port %0d: event %b at pin %0d, %0d for the third commit", p, event_at(p, 1, pin), pin,
+                        events_in(p, 1, window_start(1, third), window_end(1, third))));
+      end
     end
 
     // Link down and disable mid-frame: frame completes, silence, resume
@@ -1780,6 +2020,8 @@ module tb_egress;
     fault_noresume = $test$plusargs("fault_noresume");
     fault_no_tag   = $test$plusargs("fault_no_tag");
     fault_no_epochs = $test$plusargs("fault_no_epochs");
+    if (TARGET_LAG != EVENT_HOLD) $fatal(1, "the target reaches the ports %0d slots after a take, EVENT_HOLD is %0d",
+                                         TARGET_LAG, EVENT_HOLD);
     churn_min  = 300;
     churn_span = 2200;
     if ($test$plusargs("stress")) begin
@@ -1800,19 +2042,22 @@ module tb_egress;
     for (int p = 0; p < PORTS; p++) if (capturing[p]) close_capture(p);
     final_checks();
     foreach (seen[name]) $display("cover %-28s %8d", name, seen[name]);
-    for (int f = 0; f < 2; f++)
-      for (int k = 0; k < 2; k++) $display("advances of feed %0d kind %0d: %p", f, k, advance_at[f][k]);
+    for (int k = 0; k < 2; k++) begin
+      $display("takes of kind %0d: %p", k, take_at[k]);
+      for (int f = 0; f < 2; f++) $display("advances of feed %0d kind %0d: %p", f, k, advance_at[f][k]);
+    end
 
     begin
       automatic int failed = 0;
-      automatic string names [42] = '{"FANOUT", "REF", "OCTET", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
+      automatic string names [45] = '{"FANOUT", "REF", "OCTET", "BYTES", "GAP", "GAP_PASS", "LAUNCH", "SPREAD", "COMPLETE",
                             "R3_ONCE", "R3_LAUNCH", "R3_PENDING", "R2_LOAD", "R2_LAUNCH", "SETTLE_JUMP",
                             "LOWER_ONCE", "CLOSED_ONCE", "OPEN_LOWER", "FC_COMPLETE", "FC_PASSED",
                             "FC_FEED", "STOP_COMPLETE", "STOP_SILENT", "STOP_RESUME",
                             "INJECT_DONE", "HIST_SINGLE", "HIST_DOUBLE", "HIST_NONE", "FCS_BAD",
                             "AUDIT_QUIET", "AUDIT_FIRES", "OFFSET_RETURN", "EXACT_WINDOW", "EXACT_AGED",
                             "FIFTH_SLOT", "REOPEN", "R3_LOOK_BACK", "HIST_HOLD", "BUSY",
-                            "EPOCH_EVENTS", "EPOCH_ONCE", "EPOCH_FEED"};
+                            "EPOCH_EVENTS", "EPOCH_ONCE", "EPOCH_HOLD", "EPOCH_MET", "EPOCH_UNMET",
+                            "EPOCH_TWICE"};
       foreach (names[i]) begin
         automatic int runs = checks.exists(names[i]) ? checks[names[i]] : 0;
         automatic int bad  = errors.exists(names[i]) ? errors[names[i]] : 0;

@@ -21,15 +21,18 @@ module tb_egress_x;
   logic [31:0]             tx_en, st_sending, st_pending, st_feed, ev_sent, ev_passed;
   logic [31:0][7:0]        tx_data, st_comp;
   logic [31:0]             ev_launch_error, ev_history_fixed, ev_history_fatal, ev_snapshot, ev_commit;
+  logic [3:0]              epoch_target;
+  logic [31:0][3:0]        port_target;
 
-  stream_fanout u_fanout (.clk(clk), .rst(rst), .stream(stream), .port_stream(port_stream), .port_rst());
+  stream_fanout u_fanout (.clk(clk), .rst(rst), .stream(stream), .epoch_target(epoch_target),
+                          .port_stream(port_stream), .port_target(port_target), .port_rst());
 
   for (genvar p = 0; p < 32; p++) begin : g_port
     egress_port u_port (
       .clk(clk), .rst(rst), .feed_stream(port_stream[p]),
       .history_inject_arm(1'b0), .history_inject_feed(1'b0), .history_inject_index(11'd0),
       .history_inject_bit_a(5'd0), .history_inject_bit_b(5'd0), .history_inject_bit_b_en(1'b0),
-      .history_inject_done(), .tap_inject_arm(1'b0), .tap_inject_done(),
+      .history_inject_done(), .tap_inject_arm(1'b0), .tap_inject_done(), .epoch_target(port_target[p]),
       .ev_launch_error(ev_launch_error[p]), .ev_history_fixed(ev_history_fixed[p]),
       .ev_history_fatal(ev_history_fatal[p]), .ev_snapshot(ev_snapshot[p]), .ev_commit(ev_commit[p]),
       .enable(enable[p]), .feed(feed[p]), .comp(comp[p]), .link_up(link_up[p]),
@@ -39,7 +42,8 @@ module tb_egress_x;
   end
 
   // 64-byte frames at line rate on feed 0, sparse 100-byte frames on feed 1,
-  // with both epochs one more every 1,000 slots in the idle and sof symbols
+  // with both epochs one more every 1,000 slots in the idle and sof symbols.
+  // The targets count takes EPOCH_LEAD slots before each step.
   function automatic stream_sym_t symbol(input int feed_index, input int slot);
     int period, position;
     stream_sym_t s;
@@ -62,6 +66,7 @@ module tb_egress_x;
     slot   <= slot + 1;
     rst    <= slot + 1 < 0;
     stream <= {symbol(1, slot + 1), symbol(0, slot + 1)};
+    epoch_target <= {2{2'((slot + EPOCH_LEAD) / 1000)}};
     for (int p = 0; p < 32; p++) begin
       enable[p]  <= 1'b1;
       link_up[p] <= (slot + 1) % 700 < 650;
@@ -88,6 +93,7 @@ module tb_egress_x;
     link_up = '0;
     comp    = '0;
     stream  = '0;
+    epoch_target = '0;
     while (slot < CYCLES) begin
       @(negedge clk);
       if (slot >= 0) sent += $countones(ev_sent);

@@ -3,9 +3,10 @@
 ## 1 Design Under Test
 
 The testbench drives stream_fanout and all 32 egress_port instances from two
-generated playout streams and compares every port, every slot, with a
-reference model written from the port rules. The model steps pin slots, not
-pipeline stages, so it checks the latency arithmetic as well as the rules.
+generated playout streams and the target epochs, and compares every port,
+every slot, with a reference model written from the port rules. The model
+steps pin slots, not pipeline stages, so it checks the latency arithmetic
+as well as the rules.
 As in the core, every port leaves reset through the fan-out tree, three
 slots after the slot counter starts, and slots below are slot counter
 values.
@@ -14,11 +15,20 @@ The streams are those of the playout: preamble symbols 1 and 2 carry the
 release slot R = x + 14 + 255 of a frame whose first symbol is emitted in
 slot x (R[7:0], then R[9:8]), every idle symbol and sof carries the feed's
 snapshot epoch in data bits 1:0 and its commit epoch in bits 3:2, and every
-frame ends with a valid FCS. Each feed advances both epochs several times
-at chosen idle slots, the snapshot epoch of feed 0 seven times, so that it
-wraps. The
-testbench raises the HISTORY_INJECT and TAP_INJECT arms of chosen ports and
-drops each one after the port's done pulse, as the register file does.
+frame ends with a valid FCS. The testbench also raises the HISTORY_INJECT
+and TAP_INJECT arms of chosen ports and drops each one after the port's
+done pulse, as the register file does.
+
+SNAPSHOT and COMMIT requests are taken as in the register file. From the
+slot after each take, the fan-out input carries the number of requests
+taken of each kind, modulo 4, as the target epochs (commit in bits 3:2,
+snapshot in 1:0). A take in slot S advances both feeds at their first idle
+symbol at or after S + 2, so the streams and the target agree as in the
+core. Takes are at least 290 slots apart, as host writes are, and a take
+waits for both advances of the one before of its kind. The run has 12
+snapshots and 13 commits, so both epochs wrap. Eleven are placed for the
+epoch scenarios of section 5 and the rest are spread out. Some advance a
+feed at once and some at the end of a frame, long frames included.
 
 ## 2 Running
 
@@ -45,11 +55,16 @@ The unit sets the following constants of the package.
 | PORT_LATENCY | 11 | port input to pins at c = 255, ODDRX1F slot included |
 | PIPE_K | 14 | playout slot x leaves the pins in slot x + 14 + 255 - c |
 | CONFIG_SEEN_LAG | 9 | a setting, link_up or TAP_INJECT arm present at the port input in slot w governs pin slots from w + 9 on |
+| EPOCH_LEAD | 2 | a take in slot S advances a feed at its first idle symbol at or after S + 2 |
+| EVENT_HOLD | 5 | a take in slot S reaches the ports' compare in slot S + 5, which decides pin slot S + 7 |
 
 The testbench derives every slot of the rules from these constants, and
 names the few numbers of the rules below that do not follow from them (the
 four settle slots, the look-back of seven slots, the offset removal lag of
-six slots and the done lead of five slots).
+six slots, the done lead of five slots, the rule stage two slots before
+the pin slot and the host write spacing of 290 slots). It counts the
+target's stages itself (the register file's register, the three fan-out
+stages and the port's register) and stops if EVENT_HOLD differs.
 
 ## 4 Port Rules as Modelled
 
@@ -107,10 +122,13 @@ The model evaluates pin slot n of each port in this order.
    are not uncorrectable, is a launch error unless their data hold
    (n + c) mod 1024.
 10. From pin slot 272, an idle or sof entry that is not uncorrectable is an
-    epoch symbol. Each of its two epochs that is one more, modulo 4, than
-    the port's own is taken with an event. The first epoch symbol after a
-    feed change also takes an epoch two more than the port's own, with two
-    events, in its pin slot and the next. Every other value is ignored.
+    epoch symbol. Pin slot n compares with the target of the takes in
+    slots up to n - 7. After each change of that target, the first epoch
+    symbol whose epoch equals the target, modulo 4, gives the event of its
+    kind, and from reset to the first change there is none. Pin slots
+    S + 2 to S + 6 of a take in slot S still compare with the old target,
+    so an event there is a real pulse of the port that the register file
+    ignores, and the model gives it too.
 11. STATE during slot s and the ev_sent, ev_passed, ev_history_fixed,
     ev_history_fatal, ev_snapshot and ev_commit pulses describe pin slot
     s + 1, beside tx_en and tx_data. ev_launch_error follows the frame's
@@ -125,6 +143,10 @@ this symbol's en, counted up to the first that differs. Frames of at least
 72 symbols and gaps of at least 12 leave one change of en in any four
 symbols, so the run gives all three look-ahead bits. The model takes them
 from the stream, so it also checks the port's coding of the run.
+
+The model stops the run if the number of advances up to a tap symbol lies
+outside the target less two to the target, because the takes would then
+break the range that makes the compare modulo 4 exact.
 
 The port's tap stage works on pin slot p in slot p - 7 and decides there
 whether a load is applied. Its register busy_after tells whether pin slot
@@ -142,7 +164,7 @@ Table 1 lists the checks. Each was seen failing on a planted fault
 
 | Check | What it compares |
 |---|---|
-| FANOUT | every port input equals the playout stream three slots late |
+| FANOUT | every port input equals the playout stream and the target three slots late |
 | REF | tx_en, tx_data, STATE and events of all ports against the model, every slot |
 | BYTES | every launched frame that the model does not expect corrupted equals its generated frame byte for byte |
 | GAP | at least 12 idle slots before every launched frame |
@@ -171,9 +193,12 @@ Table 1 lists the checks. Each was seen failing on a planted fault
 | R3_LOOK_BACK | port 13 raised by 20 twice, the episode beginning seven and eight slots after the sof of a long enough gap reached the port: the first jumps onto that sof, the second waits for the next long gap, pending until the jump, and every frame around them is sent once |
 | HIST_HOLD | port 13 lowered by one four slots after an uncorrectable idle entry: the load is taken two slots later |
 | BUSY | busy_after against the model's output of the pin slot it predicts (section 4) |
-| EPOCH_EVENTS | every static port gives each advance's event in the pin slot of the first epoch symbol at or after the advance, also where port 4's entry of the advance is uncorrectable |
-| EPOCH_ONCE | every port that stays on one feed gives exactly one event per advance of its feed, across falls that reread an advance (port 12), jumps over one (port 10) and the 2-bit wrap |
-| EPOCH_FEED | ports 13 and 23 move to feed 1, whose first epoch symbol is one snapshot and two commit advances ahead of port 13's own and one snapshot advance behind port 23's: one and two events in that symbol's pin slot and the next, none when feed 1 reaches port 23's own, feed 0's advances before the move and feed 1's after it |
+| EPOCH_EVENTS | every static port gives each take's event in the pin slot of the first epoch symbol at or after its advance, also where port 4's entry of the advance is uncorrectable, and none there if the next take of the kind reached the port first |
+| EPOCH_ONCE | no event before the first take, at most one per take on every port across falls, jumps and changes of feed, and on a port without TAP_INJECT that stays on one feed, the event where its tap (at its reported c) first reads an epoch symbol at or after the advance, unless the next take reaches it first; port 12 reads a snapshot advance before its fall by 100 and again after it, with one event |
+| EPOCH_HOLD | a commit taken 262 slots after the previous one's advance on feed 0: port 1 (c = 1) reads that advance in pin slot S + 6 and gives the event on the old target, ports 0 and 24 (c = 0) read it in S + 7 and give none for it |
+| EPOCH_MET | port 13 meets a snapshot on feed 0 before its move to feed 1, and ports 21 and 22 meet the commit of the 20-slot gap at their jump before theirs: one event, none where the tap on feed 1 reads that request's advance |
+| EPOCH_UNMET | port 13 leaves feed 0 before its tap reaches a commit's advance: one event, at its first epoch symbol on feed 1 that carries the commit's epoch |
+| EPOCH_TWICE | port 14, link down, moves to feed 1 and back with each load landing inside a frame while three commits are taken, so that the first epoch symbol it reads on feed 0 is three commit advances past the last one before (an epoch kept per port would take it for one behind): no commit event in between, the third commit's event at that symbol and the fourth's where its tap reads that commit's advance |
 | X_OUTPUT | Icarus: no unknown port output from the first slot after reset |
 
 ## 6 Planted Faults
@@ -224,14 +249,18 @@ faults rather than RTL edits.
 | hold_short | a load ignores an uncorrectable entry five slots back |
 | busy_from_sending | busy_after takes the output of p-7 for that of p-6 |
 | busy_ahead_ignored | busy_after ignores the look-ahead bit of p-2, as if en stayed set |
+| epoch_uncorrectable | uncorrectable entries count as epoch symbols |
+| epoch_met_kept | the snapshot met flag is never cleared by a change of the target |
+| epoch_while_met | a commit event is given while the target is met |
+| epoch_commit_target | the commit epoch is compared with the snapshot target |
+| epoch_commit_low_bits | the commit epoch is read from data bits 1:0 |
+| epoch_met_kind | the commit met flag is cleared by a change of the snapshot target instead of the commit target |
+| epoch_target_straight | the compares take the target from the port input, one slot before its register |
+| epoch_reset_unmet | the snapshot met flag is clear after reset, so the first epoch symbol gives an event |
+| epoch_change_meets | a change of feed sets the commit met flag |
+| fanout_target_short | the target skips the region stage of the fan-out tree |
+| audit_tag_early | the audit reads the tag from the sof and preamble symbol 1 |
 | tb_couple | port 24 link also follows port 14 link |
 | tb_noresume | links and enables never come back |
-| epoch_any_value | any snapshot epoch other than the port's is taken with an event |
-| epoch_resync_ignored | the first epoch symbol after a feed change is not taken when two ahead |
-| epoch_resync_older | the first epoch symbol after a feed change is taken when behind |
-| epoch_second_lost | no second commit event after an epoch two ahead |
-| epoch_uncorrectable | uncorrectable entries count as epoch symbols |
-| epoch_commit_bits | the commit epoch is read from data bits 1:0 |
-| audit_tag_early | the audit reads the tag from the sof and preamble symbol 1 |
 | tb_no_tag | the streams carry no release slot |
 | tb_no_epochs | the streams carry no epochs |
