@@ -38,7 +38,7 @@ The unit run takes about 80 seconds, most of it the Verilator build.
 tests/unit/egress/run.sh                 # Verilator run, then the Icarus four-state run
 tests/unit/egress/run.sh +seed=7         # other traffic and random changes
 tests/unit/egress/run.sh +stress         # a random change every 2 to 152 slots
-tests/unit/egress/mutants.sh [fault ...] # planted faults, about 20 minutes for all at JOBS=4
+tests/unit/egress/mutants.sh [fault ...] # planted faults, about 28 minutes for all at JOBS=4
 tests/unit/egress/synth.sh [8|7]         # out-of-context synthesis and timing
 ```
 
@@ -264,3 +264,23 @@ faults rather than RTL edits.
 | tb_noresume | links and enables never come back |
 | tb_no_tag | the streams carry no release slot |
 | tb_no_epochs | the streams carry no epochs |
+
+## 7 Results
+
+Table 3 gives the runs of commit a77fb0c (Verilator 5.046, Icarus for
+X_OUTPUT). In each run all 45 checks of the Verilator testbench ran with
+no error, and tb_egress_x passed with 255 frames started.
+
+| Run | Checks run | Evaluations | Errors | Epoch events | Events on the old target |
+|---|---|---|---|---|---|
+| run.sh | 45 of 45 | 8,718,943 | 0 | 778 | 1 |
+| run.sh +seed=7 | 45 of 45 | 8,710,360 | 0 | 778 | 2 |
+| run.sh +stress | 45 of 45 | 8,719,653 | 0 | 778 | 1 |
+
+The epoch checks made the same number of evaluations in all three runs:
+EPOCH_EVENTS 350, EPOCH_ONCE 865, EPOCH_HOLD 6, EPOCH_MET 6, EPOCH_UNMET 2
+and EPOCH_TWICE 3. FANOUT made 3,840,000 and REF 1,280,000.
+
+mutants.sh with JOBS=4 caught all 56 faults of Table 2, each by every check
+that its row names, and saw every check of Table 1 fail at least once. It
+took 27 min 40 s.
