@@ -583,7 +583,7 @@ module register_file #(
 
   logic             request_space;
   logic [1:0]       request_offset;
-  logic [1:0]       kind_target, kind_write;
+  logic [1:0]       kind_target, kind_write, kind_request;
   logic [1:0]       busy, refused, ready, take, refuse;
   logic [1:0][1:0]  flipped;
   logic [1:0][31:0] done, members, port_event, meets;
@@ -603,6 +603,7 @@ module register_file #(
     kind_target    <= {request_space && request_offset == REG_COMMIT[1:0],
                        request_space && request_offset == REG_SNAPSHOT[1:0]};
     kind_write     <= {2{reg_wr}} & kind_target;
+    kind_request   <= {2{reg_wr && reg_wdata[0]}} & kind_target;
   end
 
   // Members: every port in a snapshot, the ports staged at the take in a
@@ -664,8 +665,8 @@ module register_file #(
     assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};
 
     assign feed_flip   = k == 0 ? snapshot_flip : commit_flip;
-    assign take[k]     = kind_write[k] & wdata_q[0] & (!busy[k] | ready[k]);
-    assign refuse[k]   = kind_write[k] & wdata_q[0] & busy[k] & !ready[k];
+    assign take[k]     = kind_request[k] & (!busy[k] | ready[k]);
+    assign refuse[k]   = kind_request[k] & busy[k] & !ready[k];
     assign gathered[k] = &flipped[k] & &done_group[k];
 
     always_ff @(posedge clk)
@@ -966,6 +967,20 @@ module register_file #(
       sweep_low_next[k] = sweep[2:0] == 3'(k) && !host_counter;
   end
 
+  // Each group of eight pending counts has a copy of stage 1's low index
+  // bits, kept apart from the index itself, so that no select fans out
+  // across the die
+  logic [GROUPS-1:0][2:0] group_select;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    index <= {index[6:1], index_0};
+
+  (* keep *)
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++)
+      group_select[g] <= index_0[2:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep       <= '0;
@@ -982,7 +997,6 @@ module register_file #(
       valid <= {valid[7:1], 1'b1};
     end
 
-    index <= {index[6:1], index_0};
     host  <= {host[7:1], host_counter};
     zero  <= {zero[3:1], zero_0};
 
@@ -1061,7 +1075,7 @@ module register_file #(
   // across the die at speed grade 7
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++)
-      snap_group[g] <= pending[{5'(g), index[1][2:0]}];
+      snap_group[g] <= pending[{5'(g), group_select[g]}];
     for (int q = 0; q < 4; q++)
       snap_quarter[q] <= snap_group[{2'(q), index[2][5:3]}];
     snap_4 <= snap_quarter[index[3][7:6]];

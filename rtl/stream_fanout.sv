@@ -42,9 +42,9 @@ module stream_fanout (
   // --------------------------------------------------------------------------
   // Register stages
   // --------------------------------------------------------------------------
-  // The copies carry identical values. The epoch targets take the same tree. keep on each process marks its flip
-  // flops, which stops opt_merge from folding them into one register with a
-  // die-wide fanout (keep on the variables alone does not).
+  // The copies, epoch targets included, carry identical values. keep on each
+  // process stops opt_merge from folding a stage's flip-flops into one
+  // register with a die-wide fanout (keep on the variables alone does not).
   // The power-on reset takes the same tree, so that no synchronous reset net
   // spans the die in one hop. Each stage is set at once by rst and released
   // by the clock, so every port enters reset with rst and leaves it
