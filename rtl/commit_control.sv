@@ -13,6 +13,8 @@ module commit_control (
   input  logic [7:0]       write_comp,
   input  logic             write_early,
   input  logic [7:0]       write_comp_early,
+  input  logic [31:0]      config_target,
+  input  logic [31:0]      stage_target,
   input  logic             take,
   input  logic [31:0]      done,
   input  logic [31:0]      ev_commit,
@@ -111,20 +113,25 @@ module commit_control (
     // Between a take and a member's event only host writes change CONFIG or
     // STAGE, so the flops register the compare of the values that this
     // slot's host write leaves, and they equal the compare of CONFIG and
-    // STAGE in every slot of an event. The write data comes from a copy of
-    // its own, loaded with each host write, so that it equals wdata_q in
-    // the slot of the write. The load enable keeps synthesis from taking a
-    // copy for wdata_q itself, which would start every port's CONFIG write
-    // at one port's copy.
+    // STAGE in every slot of an event. The write data and the two write
+    // enables come from copies of their own beside the port, registered
+    // from the same inputs as wdata_q, config_write and stage_write. The
+    // data copy loads only with a host write, which keeps synthesis from
+    // taking it for wdata_q itself, so that no port's CONFIG write starts
+    // at another port's copy.
     logic [7:0] write_copy, stage_comp_next, port_comp_next, difference_next;
+    logic       config_copy, stage_copy;
 
     (* keep *)
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       if (write_early)
         write_copy <= write_comp_early;
+      config_copy <= write_early && config_target[p];
+      stage_copy  <= write_early && stage_target[p];
+    end
 
-    assign stage_comp_next = stage_write[p]  ? write_copy : stage_comp[p];
-    assign port_comp_next  = config_write[p] ? write_copy : port_comp[p];
+    assign stage_comp_next = stage_copy  ? write_copy : stage_comp[p];
+    assign port_comp_next  = config_copy ? write_copy : port_comp[p];
     assign difference_next = port_comp_next - stage_comp_next;
 
     always_ff @(posedge clk) begin

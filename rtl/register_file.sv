@@ -618,6 +618,8 @@ module register_file #(
     .write_comp       (wdata_q[15:8]),
     .write_early      (reg_wr),
     .write_comp_early (reg_wdata[15:8]),
+    .config_target    (config_target),
+    .stage_target     (stage_target),
     .take             (take[1]),
     .done             (done[1]),
     .ev_commit        (meets[1]),
