@@ -755,13 +755,22 @@ module register_file #(
   assign group_latch[2:1] = feed_armed & snapshot_flip;
 
   for (genvar p = 0; p < 32; p++) begin : g_port_latch
-    logic armed, armed_next, feed_seen;
+    logic armed, armed_gate, armed_next, feed_seen;
 
     assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));
 
+    // The gate takes a copy of armed, so that the flop can sit beside the
+    // counts that the gate latches while armed stays with its event logic.
+    // Both are kept, or synthesis would fold them into one.
+    (* keep *)
     always_ff @(posedge clk)
       if (rst) armed <= 1'b0;
       else     armed <= armed_next;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst) armed_gate <= 1'b0;
+      else     armed_gate <= armed_next;
 
     // No reset term, which would let synthesis merge the copy into
     // feed_last. The ports are held in reset at least as long, with st_feed
@@ -770,7 +779,7 @@ module register_file #(
     always_ff @(posedge clk)
       feed_seen <= st_feed[p];
 
-    assign group_latch[3 + p] = armed & (ev_snapshot[p] | (st_feed[p] ^ feed_seen));
+    assign group_latch[3 + p] = armed_gate & (ev_snapshot[p] | (st_feed[p] ^ feed_seen));
   end
 
   // ==========================================================================
