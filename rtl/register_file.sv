@@ -670,7 +670,18 @@ module register_file #(
         holding[k] <= {holding[k][EVENT_HOLD-2:0], take[k]};
       end
 
-    assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};
+    // Each port's gate reads a copy of the hold's end of its own, so that no
+    // select fans out from the middle of the die to the ports' events
+    for (genvar p = 0; p < 32; p++) begin : g_counting
+      logic counting;
+
+      (* keep *)
+      always_ff @(posedge clk)
+        if (rst) counting <= 1'b1;
+        else     counting <= !take[k] && holding[k][EVENT_HOLD-2:0] == '0;
+
+      assign meets[k][p] = port_event[k][p] & ~feed_change[p] & counting;
+    end
 
     assign feed_flip   = k == 0 ? snapshot_flip : commit_flip;
     assign take[k]     = kind_request[k] & (!busy[k] | ready[k]);
@@ -755,22 +766,21 @@ module register_file #(
   assign group_latch[2:1] = feed_armed & snapshot_flip;
 
   for (genvar p = 0; p < 32; p++) begin : g_port_latch
-    logic armed, armed_gate, armed_next, feed_seen;
+    logic armed, armed_gate, feed_seen;
 
-    assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));
-
-    // The gate takes a copy of armed, so that the flop can sit beside the
-    // counts that the gate latches while armed stays with its event logic.
-    // Both are kept, or synthesis would fold them into one.
+    // The gate takes a copy of armed with a next-value LUT of its own, so
+    // that the copy can sit beside the counts that the gate latches while
+    // armed stays with its event logic. Both are kept, or synthesis would
+    // fold them into one.
     (* keep *)
     always_ff @(posedge clk)
       if (rst) armed <= 1'b0;
-      else     armed <= armed_next;
+      else     armed <= take[0] | (armed & ~(meets[0][p] | feed_change[p]));
 
     (* keep *)
     always_ff @(posedge clk)
       if (rst) armed_gate <= 1'b0;
-      else     armed_gate <= armed_next;
+      else     armed_gate <= take[0] | (armed_gate & ~(meets[0][p] | feed_change[p]));
 
     // No reset term, which would let synthesis merge the copy into
     // feed_last. The ports are held in reset at least as long, with st_feed
