@@ -116,9 +116,10 @@ module commit_control (
     // STAGE in every slot of an event. The write data and the two write
     // enables come from copies of their own beside the port, registered
     // from the same inputs as wdata_q, config_write and stage_write. The
-    // data copy loads only with a host write, which keeps synthesis from
-    // taking it for wdata_q itself, so that no port's CONFIG write starts
-    // at another port's copy.
+    // data copy loads only with a host write and the enables clear in
+    // reset, so that synthesis can neither take a copy for the register
+    // file's own register nor share its input LUT, and no port's CONFIG
+    // write starts beside another port.
     logic [7:0] write_copy, stage_comp_next, port_comp_next, difference_next;
     logic       config_copy, stage_copy;
 
@@ -126,8 +127,8 @@ module commit_control (
     always_ff @(posedge clk) begin
       if (write_early)
         write_copy <= write_comp_early;
-      config_copy <= write_early && config_target[p];
-      stage_copy  <= write_early && stage_target[p];
+      config_copy <= write_early && config_target[p] && !rst;
+      stage_copy  <= write_early && stage_target[p] && !rst;
     end
 
     assign stage_comp_next = stage_copy  ? write_copy : stage_comp[p];

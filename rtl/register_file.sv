@@ -359,15 +359,9 @@ module register_file #(
     cmd_write     <= {2{reg_wr}} & cmd_target;
     hold_write    <= {2{reg_wr}} & hold_target;
     max_clear     <= {2{reg_wr}} & max_target;
+    config_write  <= {32{reg_wr}} & config_target;
     force_write   <= {32{reg_wr}} & force_target;
-  end
-
-  // The commit keeps copies of these two beside each port, so they are kept
-  // here too, or synthesis would take the copies for them
-  (* keep *)
-  always_ff @(posedge clk) begin
-    config_write <= {32{reg_wr}} & config_target;
-    stage_write  <= {32{reg_wr}} & stage_target;
+    stage_write   <= {32{reg_wr}} & stage_target;
   end
 
   always_ff @(posedge clk) begin
