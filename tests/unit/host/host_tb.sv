@@ -33,6 +33,7 @@ module host_tb;
   int    errors = 0;
   int    check_count [string];
   int    error_count [string];
+  int    reached [string];
 
   function automatic void check(input string group, input bit ok, input string what);
     if (!check_count.exists(group)) begin
@@ -112,6 +113,7 @@ module host_tb;
   logic [31:0]      history_arm, history_feed, history_bit_b_en, tap_arm;
   logic [31:0][10:0] history_index;
   logic [31:0][4:0] history_bit_a, history_bit_b;
+  logic [3:0]       epoch_target;
 
   // ==========================================================================
   // Events
@@ -315,7 +317,7 @@ module host_tb;
     .st_sending, .st_pending, .st_feed, .st_comp,
     .ev_sent, .ev_octet, .ev_passed, .ev_launch_error, .ev_history_fixed, .ev_history_fatal,
     .ev_snapshot('0), .ev_commit(ev_commit_tb), .snapshot_flip('0), .commit_flip(commit_flip_tb),
-    .snapshot_request(), .commit_request(),
+    .snapshot_request(), .commit_request(), .epoch_target,
     .history_inject_arm(history_arm), .history_inject_feed(history_feed),
     .history_inject_index(history_index), .history_inject_bit_a(history_bit_a),
     .history_inject_bit_b(history_bit_b), .history_inject_bit_b_en(history_bit_b_en),
@@ -334,6 +336,7 @@ module host_tb;
   logic [31:0] direct_wdata = '0;
   logic [31:0] direct_event = '0;
   logic [1:0]  direct_flip  = '0;
+  logic [3:0]  direct_target;
 
   /* verilator lint_off PINCONNECTEMPTY */
   register_file direct (
@@ -358,7 +361,7 @@ module host_tb;
     .st_sending, .st_pending, .st_feed, .st_comp,
     .ev_sent, .ev_octet, .ev_passed, .ev_launch_error, .ev_history_fixed, .ev_history_fatal,
     .ev_snapshot(direct_event), .ev_commit('0), .snapshot_flip(direct_flip), .commit_flip('0),
-    .snapshot_request(), .commit_request(),
+    .snapshot_request(), .commit_request(), .epoch_target(direct_target),
     .history_inject_arm(), .history_inject_feed(), .history_inject_index(),
     .history_inject_bit_a(), .history_inject_bit_b(), .history_inject_bit_b_en(),
     .history_inject_done(32'd0), .tap_inject_arm(), .tap_inject_done(32'd0),
@@ -405,7 +408,11 @@ module host_tb;
   logic [31:0]      wrote_config, wrote_stage;
   bit               wrote_take;
   logic [31:0]      commit_feed_last;
-  logic [1:0]       sh_unmet [32];
+  logic [1:0]       sh_target [2];
+  int               sh_held;
+  bit               sh_refused [2];
+  bit               sh_snapshot_busy;
+  longint           sh_take_cycle;
   logic [63:0]      count_main [COUNTS];
   logic [63:0]      count_direct [COUNTS];
   logic [63:0]      sum_ref [2];
@@ -447,7 +454,11 @@ module host_tb;
     sh_members      = '0;
     sh_done         = '0;
     sh_apply        = '0;
-    sh_unmet        = '{default: '0};
+    sh_target       = '{default: '0};
+    sh_held         = 0;
+    sh_refused      = '{default: 1'b0};
+    sh_snapshot_busy = 1'b0;
+    sh_take_cycle   = -100;
     sh_waiting      = '0;
     sh_sent         = '{default: '0};
     sh_take_q       = 1'b0;
@@ -521,7 +532,8 @@ module host_tb;
         8'h0D:   return {6'd0, sh_ingress};
         8'h0E:   return {17'd0, sh_desc};
         8'h0F:   return {26'd0, sh_tap};
-        8'h12:   return {31'd0, sh_busy};
+        8'h10:   return {30'd0, sh_refused[0], sh_snapshot_busy};
+        8'h12:   return {30'd0, sh_refused[1], sh_busy};
         default: return '0;
       endcase
     if (a[15:8] == 8'h01 && a[7:6] == 2'b00) begin
@@ -836,22 +848,26 @@ module host_tb;
     sh_sent[1] = sh_sent[0];
     sh_sent[0] = st_sending;
 
-    // Events of this cycle. An event meets the commit only when its port
-    // has exactly one commit taken and not yet met, and not in the slot of
-    // a change of feed.
-    for (int p = 0; p < 32; p++) begin
-      meets[p]    = ev_commit_tb[p] && sh_unmet[p] == 2'd1 && st_feed[p] == commit_feed_last[p];
-      sh_unmet[p] = sh_unmet[p] + 2'(wrote_take) - 2'(ev_commit_tb[p]);
-    end
+    // Events of this cycle. An event meets the commit in progress unless it
+    // arrives in the EVENT_HOLD slots after a take, while the ports may
+    // still compare with the old target, or in the slot of a change of feed.
+    meets      = ev_commit_tb & ~(st_feed ^ commit_feed_last) & {32{sh_held == 0}};
     next_apply = meets & sh_members & ~sh_done;
     if (wrote_take) begin
-      sh_members = before_staged;
-      sh_done    = '0;
-      sh_flipped = '0;
+      sh_members    = before_staged;
+      sh_done       = '0;
+      sh_flipped    = '0;
+      sh_held       = fault == "event_hold" ? EVENT_HOLD - 1 : EVENT_HOLD;
+      sh_take_cycle = cycle;
     end else begin
       sh_done    = sh_done | meets | (st_feed ^ commit_feed_last);
       sh_flipped = sh_flipped | commit_flip_tb;
+      if (sh_held > 0)
+        sh_held--;
     end
+    for (int p = 0; p < 32; p++)
+      if (ev_commit_tb[p] && cycle - sh_take_cycle <= longint'(EVENT_HOLD + 1))
+        reached[$sformatf("commit event %0d slots after its take", cycle - sh_take_cycle)]++;
     commit_feed_last = st_feed;
     sh_apply  = next_apply;
     sh_take_q = wrote_take;
@@ -871,10 +887,29 @@ module host_tb;
       sh_busy = 1'b1;
   endfunction
 
+  // SNAPSHOT and COMMIT writes. No snapshot of this register file
+  // completes, as it sees no flips.
+  function automatic void request_write(input int k, input logic [31:0] d);
+    bit busy;
+    busy = k == 0 ? sh_snapshot_busy : sh_busy;
+    if (d[0] && !busy) begin
+      if (k == 1 && sh_target[k] == 2'd3)
+        reached["commit target wrapped"]++;
+      sh_target[k] = sh_target[k] + 2'd1;
+      if (k == 0)
+        sh_snapshot_busy = 1'b1;
+      else
+        wrote_take = 1'b1;
+    end else if (d[0] && fault == "epoch_target") begin
+      sh_target[k] = sh_target[k] + 2'd1;
+    end
+    sh_refused[k] = (d[0] && busy) || (sh_refused[k] && !d[1]);
+  endfunction
+
   function automatic void apply_write(input logic [15:0] a, input logic [31:0] d);
     int p;
-    if (a == 16'h0012 && d[0] && !sh_busy)
-      wrote_take = 1'b1;
+    if (a == 16'h0010 || a == 16'h0012)
+      request_write(int'(a[1]), d);
     if (a[15:8] == 8'h03 && !a[7] && a[1:0] == 2'd0) begin
       p = int'(a[6:2]);
       sh_staged[p]       = 1'b1;
@@ -916,7 +951,6 @@ module host_tb;
   endfunction
 
   // Paths that the tests must reach
-  int           reached [string];
   logic [255:0] pending_full = '0;
 
   always @(posedge clk) begin
@@ -941,6 +975,29 @@ module host_tb;
       if (store_width(i) > 0 && direct.pending[i] >= 11'(1 << (store_width(i) - 1)))
         pending_full[i] = 1'b1;
   end
+
+  // Target epochs of the direct register file. Every SNAPSHOT write of the
+  // snapshot test is taken, as its SNAPSHOT reads show.
+  longint     direct_takes [$];
+  longint     direct_take_cycle = -100;
+  logic [1:0] direct_target_ref = '0;
+
+  always @(posedge clk)
+    if (rst_direct) begin
+      direct_target_ref = '0;
+      direct_takes.delete();
+    end else begin
+      if (direct_takes.size() > 0 && direct_takes[0] == cycle) begin
+        void'(direct_takes.pop_front());
+        if (direct_target_ref == 2'd3)
+          reached["snapshot target wrapped"]++;
+        direct_target_ref = direct_target_ref + 2'd1;
+        direct_take_cycle = cycle;
+      end
+      for (int p = 0; p < 32; p++)
+        if (direct_event[p] && cycle - direct_take_cycle <= longint'(EVENT_HOLD + 1))
+          reached[$sformatf("snapshot event %0d slots after its take", cycle - direct_take_cycle)]++;
+    end
 
   // Outputs against the model, every cycle
   bit     outputs_on = 1'b0;
@@ -1001,7 +1058,12 @@ module host_tb;
                         dut.cmd_reg[b] == sh_mdio_cmd[b][20:16] &&
                         dut.cmd_wdata[b] == sh_mdio_cmd[b][15:0],
               "MDIO command outputs");
+      check("epoch", epoch_target == {sh_target[1], sh_target[0]},
+            $sformatf("epoch_target %h, expected %h", epoch_target, {sh_target[1], sh_target[0]}));
     end
+    if (!rst_direct)
+      check("epoch", direct_target == {2'b00, direct_target_ref},
+            $sformatf("direct epoch_target %h, expected %h", direct_target, direct_target_ref));
     if (rst)
       check("por", phy_rst_n == '0, "PHY reset lines asserted in power-on reset");
   end
@@ -1444,6 +1506,7 @@ module host_tb;
       "ecc":     inject_done[n]  = level;
       "commit":  ev_commit_tb[n]   = level;
       "flip":    commit_flip_tb[n] = level;
+      "feed":    st_feed[n]        = level;
       default:   tap_done[n]     = level;
     endcase
   endtask
@@ -1610,6 +1673,122 @@ module host_tb;
     check("commit", got == config_word(1, 0, 9), "restaged port 4 not committed by the next commit");
     spi_read(16'h0310, got, "commit");
     spi_read(16'h0012, got, "commit");
+  endtask
+
+  task automatic wait_slot(input longint target);
+    while (longint'(slot) < target)
+      @(negedge clk);
+    check("hold", longint'(slot) == target, $sformatf("slot %0d passed before the test reached it", target));
+  endtask
+
+  // Event hold after a COMMIT take. Ports 16 to 21 give an event in the
+  // take slot and in each slot of the hold, which meets nothing, and their
+  // own event later. Port 22 gives its event in the first slot after the
+  // hold, port 23 in the slot of a change of feed, and port 24 changes feed
+  // inside the hold and gives its event after it. Port 25 leaves every other
+  // commit by a change of feed without an event, and its event in the next
+  // commit meets that one. Port 26 is not staged. A COMMIT written while the
+  // second one is in progress is refused and leaves the target as it was.
+  // In the fourth the feeds flip early, and the commit must wait for the
+  // events after the hold.
+  task automatic test_event_hold();
+    logic [31:0] got;
+    longint      take;
+    bit          leaves;
+    int          own;
+    $display("%0t test: event hold after a COMMIT take", $time);
+    levels_on = 1'b0;
+    events_on = 1'b0;
+
+    // Commit left in progress by the commit test
+    if (sh_busy) begin
+      @(negedge clk) ev_commit_tb = '1;
+      @(negedge clk) ev_commit_tb = '0;
+      pulse("flip", 0);
+      pulse("flip", 1);
+      wait_cycles(8);
+    end
+    spi_read(16'h0012, got, "hold");
+    check("hold", got == 32'h0, "COMMIT still in progress before the hold test");
+
+    @(negedge clk);
+    for (int p = 16; p < 27; p++) begin
+      st_feed[p] = 1'b0;
+      st_comp[p] = 8'(p);
+    end
+    for (int p = 16; p < 27; p++)
+      spi_write(16'h0200 + 16'(8*p), config_word(1, 0, p));
+
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 16; p < 26; p++)
+        spi_write(16'h0300 + 16'(4*p), config_word(1, 0, p + 1 + round));
+
+      // Events and changes of feed, in slots counted from the take
+      own = round == 3 ? 600 : 20;
+      for (int d = 0; d <= EVENT_HOLD; d++) begin
+        pulse_at_commit(16'h0012, d, "commit", 16 + d);
+        pulse_at_commit(16'h0012, own + 4 * d, "commit", 16 + d);
+      end
+      pulse_at_commit(16'h0012, EVENT_HOLD + 1, "commit", 22);
+      pulse_at_commit(16'h0012, 8, "commit", 23);
+      pulse_at_commit(16'h0012, 8, "feed", 23);
+      pulse_at_commit(16'h0012, 2, "feed", 24);
+      pulse_at_commit(16'h0012, 12, "commit", 24);
+      leaves = round % 2 == 0;
+      if (leaves)
+        pulse_at_commit(16'h0012, 10, "feed", 25);
+      else
+        pulse_at_commit(16'h0012, EVENT_HOLD + 2, "commit", 25);
+      pulse_at_commit(16'h0012, 3, "commit", 26);
+      pulse_at_commit(16'h0012, EVENT_HOLD + 1, "commit", 26);
+      spi_write(16'h0012, 32'h1);
+      take = last_write_slot + LAG - 1;
+
+      // Events of the take slot and the hold have met nothing
+      wait_slot(take + 15);
+      check("hold", port_enable[22] && port_comp[22] == 8'(23 + round),
+            $sformatf("round %0d: event in the first slot after the hold not applied", round));
+      for (int d = 0; d <= EVENT_HOLD; d++)
+        check("hold", port_comp[16 + d] == 8'(16 + d),
+              $sformatf("round %0d: event %0d slots after the take applied", round, d));
+
+      if (round == 3) begin
+        pulse("flip", 0);
+        pulse("flip", 1);
+        spi_read(16'h0012, got, "hold");
+        check("hold", got == 32'h1, "COMMIT complete before the events after the hold");
+      end
+      if (round == 1) begin
+        spi_write(16'h0012, 32'h1);
+        spi_read(16'h0012, got, "hold");
+        check("hold", got == 32'h3, $sformatf("COMMIT %h after a refused write", got));
+        spi_write(16'h0012, 32'h2);
+        spi_read(16'h0012, got, "hold");
+        check("hold", got == 32'h1, $sformatf("COMMIT %h after the refused bit was cleared", got));
+      end
+
+      while (longint'(slot) < take + own + 40)
+        @(negedge clk);
+      if (round != 3) begin
+        pulse("flip", 0);
+        pulse("flip", 1);
+      end
+      wait_cycles(8);
+      spi_read(16'h0012, got, "hold");
+      check("hold", got == 32'h0, $sformatf("round %0d: COMMIT still in progress", round));
+
+      // Outcome
+      for (int p = 16; p < 27; p++) begin
+        bit applied;
+        applied = p < 23 || (p == 25 && !leaves);
+        spi_read(16'h0200 + 16'(8*p), got, "hold");
+        check("hold", got == config_word(1, 0, applied ? p + 1 + round : p),
+              $sformatf("round %0d: port %0d CONFIG %h", round, p, got));
+        spi_read(16'h0300 + 16'(4*p), got, "hold");
+        check("hold", got[31] == (p < 26 && !applied),
+              $sformatf("round %0d: port %0d STAGE %h", round, p, got));
+      end
+    end
   endtask
 
   // Every new counter takes a single event exactly once
@@ -2376,6 +2555,8 @@ module host_tb;
     direct_wr    = 1'b1;
     direct_wdata = data;
     taken        = cycle + 1;
+    if (addr == 16'h0010 && data[0] && !(fault == "snapshot_target" && complete_cycle == taken + 1))
+      direct_takes.push_back(taken);
     after_edge();
     direct_wr = 1'b0;
   endtask
@@ -2435,9 +2616,13 @@ module host_tb;
   // the completion, variant 1 a word in the completion slot, and variant 2
   // takes the next SNAPSHOT write in the completion slot.
   //
-  // A port that changed feed meets the advance on its new feed later. Here
-  // that event comes in the next round, from its take cycle on and before
-  // the port's own event, and must meet nothing.
+  // A port that changed feed can meet the advance on its new feed after
+  // the next take, while it still compares with the old target. That event
+  // comes in the take cycle or in one of the EVENT_HOLD cycles after it,
+  // and must meet nothing. A round started by its own write covers each of
+  // those cycles, and one port's own event comes in the first cycle after
+  // the hold, where it meets the snapshot. SNAPSHOT_SLOT reads S, the
+  // cycle after the take.
   int snapshots_done = 0;
   bit owed [32];
 
@@ -2448,9 +2633,13 @@ module host_tb;
     bit     by_feed [32];
     longint base, gathered, complete, next_take;
     logic [15:0] word;
+    longint effect;
+    int     pinned;
+    int     offset;
 
     if (!written)
       direct_write(16'h0010, 32'd1, take);
+    effect         = longint'(slot) + take + 1 - cycle;
     latch_cycle[0] = take + 3;
     base     = take + 6 + $urandom_range(20);
     gathered = 0;
@@ -2459,15 +2648,21 @@ module host_tb;
       latch_cycle[1 + f] = flip[f];
       gathered           = flip[f] + 1 > gathered ? flip[f] + 1 : gathered;
     end
+    pinned = (7 * snapshots_done + 3) % 32;
     for (int p = 0; p < 32; p++) begin
-      event_at[p]        = base + $urandom_range(14);
-      by_feed[p]         = $urandom_range(7) == 0;
+      event_at[p] = base + $urandom_range(14);
+      by_feed[p]  = (p + snapshots_done) % 5 == 0 || $urandom_range(15) == 0;
+      if (p == pinned && !written) begin
+        event_at[p] = take + EVENT_HOLD + 1;
+        by_feed[p]  = 1'b0;
+      end
       latch_cycle[3 + p] = event_at[p];
       gathered           = event_at[p] + 2 > gathered ? event_at[p] + 2 : gathered;
     end
 
     for (int p = 0; p < 32; p++) begin
-      late_at[p] = owed[p] ? (take + p % 5 > cycle ? take + p % 5 : cycle + 1) : -1;
+      offset     = (p + snapshots_done) % (EVENT_HOLD + 1);
+      late_at[p] = owed[p] && take + offset >= cycle ? take + offset : -1;
       check("snapshot", late_at[p] < event_at[p], $sformatf("port %0d late event in %0d, own in %0d", p,
                                                             late_at[p], event_at[p]));
       owed[p] = by_feed[p];
@@ -2497,6 +2692,8 @@ module host_tb;
       wait_cycles(20 + $urandom_range(30));
       direct_read(ev_addr[$urandom_range(EVENTS - 1)]);
     end
+    wait_cycles(12);
+    window_read(16'h0011, 1'b1, 32'(SLOT_BITS'(effect)));
     complete       = predict_complete(gathered);
     complete_cycle = complete;
 
@@ -2649,10 +2846,11 @@ module host_tb;
     wait_cycles(20);
     spi_read(16'h0009 + 16'(2*b), data, "mdio_command");
     check("mdio_command", data[31], "busy not set by MDIO_CMD");
+    // Done is set one slot after busy clears, so a read can fall between them
     for (int i = 0; i < 200; i++) begin
       wait_cycles(500);
       spi_read(16'h0009 + 16'(2*b), data, "mdio_command");
-      if (!data[31]) break;
+      if (!data[31] && data[16]) break;
     end
     check("mdio_command", !data[31], "MDIO command never finished");
   endtask
@@ -2726,6 +2924,7 @@ module host_tb;
     test_host_reset();
     test_arming();
     test_commit();
+    test_event_hold();
     test_counters();
     test_direct();
     test_single();
@@ -2756,6 +2955,12 @@ module host_tb;
     check("cover", reached["latch in its word's visit"] > 0, "no latch met its word's visit");
     check("cover", reached["done pulse in a write's commit cycle"] > 0,
           "no done pulse met a write");
+    for (int d = 0; d <= EVENT_HOLD + 1; d++)
+      check("cover", reached[$sformatf("commit event %0d slots after its take", d)] > 0 &&
+                     reached[$sformatf("snapshot event %0d slots after its take", d)] > 0,
+            $sformatf("no event %0d slots after a take", d));
+    check("cover", reached["commit target wrapped"] > 0 && reached["snapshot target wrapped"] > 0,
+          "an epoch target never passed from 3 to 0");
     check("cover", reached["arming: write taken"] > 0 && reached["arming: write ignored"] > 0 &&
                    reached["arming: read taken"] > 0 && reached["arming: read ignored"] > 0,
           "CS_N never met both sides of the arming edge");

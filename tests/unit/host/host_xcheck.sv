@@ -31,6 +31,7 @@ module host_xcheck;
   logic [31:0]      history_arm, history_feed, history_bit_b_en, tap_arm;
   logic [31:0][10:0] history_index;
   logic [31:0][4:0] history_bit_a, history_bit_b;
+  logic [3:0]       epoch_target;
 
   // Inputs idle, MDIO pulled up, no host activity
   host_unit dut (
@@ -57,7 +58,7 @@ module host_xcheck;
     .ev_sent('0), .ev_octet('0), .ev_passed('0),
     .ev_launch_error('0), .ev_history_fixed('0), .ev_history_fatal('0),
     .ev_snapshot('0), .ev_commit('0), .snapshot_flip('0), .commit_flip('0),
-    .snapshot_request(), .commit_request(),
+    .snapshot_request(), .commit_request(), .epoch_target,
     .history_inject_arm(history_arm), .history_inject_feed(history_feed),
     .history_inject_index(history_index), .history_inject_bit_a(history_bit_a),
     .history_inject_bit_b(history_bit_b), .history_inject_bit_b_en(history_bit_b_en),
@@ -67,6 +68,9 @@ module host_xcheck;
   );
 
   // Every control output after reset
+  // epoch_target is tested apart, because Icarus 13 reports the whole
+  // concatenation unknown when it is added there, although every bit is 0
+  // or 1.
   always @(negedge clk)
     if (!rst && ($isunknown({spi_miso, spi_miso_oe, hold, inject_arm, inject_word, inject_bit_a,
                              inject_bit_b, inject_bit_b_en, port_enable, port_feed, port_comp,
@@ -75,7 +79,8 @@ module host_xcheck;
                              ingress_bit_b_en, desc_arm, desc_bit_a, desc_bit_b, desc_bit_b_en,
                              history_arm, history_feed, history_index, history_bit_a,
                              history_bit_b, history_bit_b_en, tap_arm,
-                             dut.reg_wr, dut.reg_rd, dut.cmd_busy, dut.cmd_done}))) begin
+                             dut.reg_wr, dut.reg_rd, dut.cmd_busy, dut.cmd_done}) ||
+                 $isunknown(epoch_target))) begin
       unknown++;
       if (unknown <= 5)
         $display("%0t unknown control output", $time);

@@ -6,7 +6,8 @@
 # tests/unit/host/run.sh            build and run, prints PASS host_tb and
 #                                   PASS host_xcheck
 # tests/unit/host/run.sh faults     every bad input must make the run fail
-# tests/unit/host/run.sh mutants    every planted design fault must fail
+# tests/unit/host/run.sh mutants    every planted design fault must fail,
+#                                   JOBS of them at once (default 1)
 # tests/unit/host/run.sh tb         the two-state testbench alone
 
 set -eu
@@ -48,7 +49,7 @@ grep -q "^PASS host_xcheck" "$out/xcheck.log"
 if [ "$mode" = faults ]; then
   status=0
   for fault in rw counter latch carry clamp arm arm_write arm_read arm_cover reset_early reset_edge mdio_link mdio_read mdio_write single burst \
-               snapshot_latch snapshot_bank snapshot_high; do
+               snapshot_latch snapshot_bank snapshot_high event_hold epoch_target snapshot_target; do
     "$out/obj/host_tb" +fault=$fault > "$out/fault_$fault.log"
     if grep -q "^PASS host_tb" "$out/fault_$fault.log"; then
       echo "bad input $fault: not detected"
@@ -67,31 +68,42 @@ if [ "$mode" = faults ]; then
   exit $status
 fi
 
-# Planted design faults, each in a copy of the sources
-if [ "$mode" = mutants ]; then
-  status=0
-  while IFS='%' read -r name file before after; do
-    dir=$out/mutant_$name
-    rm -rf "$dir"
-    mkdir -p "$dir/rtl"
-    cp "$root/rtl/spi_slave.sv" "$root/rtl/register_file.sv" "$root/rtl/commit_control.sv" \
-       "$root/rtl/mdio_master.sv" "$dir/rtl/"
-    python3 -c 'import sys
+# Planted design faults, each in a copy of the sources, JOBS at a time
+mutant() {
+  dir=$out/mutant_$1
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$root/rtl/spi_slave.sv" "$root/rtl/register_file.sv" "$root/rtl/commit_control.sv" \
+     "$root/rtl/mdio_master.sv" "$dir/rtl/"
+  if ! python3 -c 'import sys
 path, before, after = sys.argv[1:]
 text = open(path).read()
 assert text.count(before) == 1, "mutation site not found"
-open(path, "w").write(text.replace(before, after))' "$dir/rtl/$file" "$before" "$after"
-    if ! build "$dir/rtl" "$dir/obj"; then
-      echo "mutant $name: does not build"
-      status=1
-      continue
-    fi
+open(path, "w").write(text.replace(before, after))' "$dir/rtl/$2" "$3" "$4" 2> /dev/null; then
+    echo "mutant $1: site not found"
+  elif ! build "$dir/rtl" "$dir/obj"; then
+    echo "mutant $1: does not build"
+  else
     "$dir/obj/host_tb" > "$dir/run.log" || true
     if grep -q "^PASS host_tb" "$dir/run.log"; then
-      echo "mutant $name: not detected"
-      status=1
+      echo "mutant $1: not detected"
     else
-      echo "mutant $name: $(grep -m1 ERROR "$dir/run.log")"
+      echo "mutant $1: caught, $(grep -m1 ERROR "$dir/run.log")"
+    fi
+  fi
+}
+
+if [ "$mode" = mutants ]; then
+  jobs=${JOBS:-1}
+  names=""
+  running=0
+  while IFS='%' read -r name file before after; do
+    names="$names $name"
+    mutant "$name" "$file" "$before" "$after" > "$out/mutant_$name.result" &
+    running=$((running + 1))
+    if [ "$running" -ge "$jobs" ]; then
+      wait
+      running=0
     fi
   done <<'EOF'
 lag%spi_slave.sv%write_wait == WRITE_WAIT_BITS'(WRITE_DATA_WAIT);%write_wait == WRITE_WAIT_BITS'(WRITE_DATA_WAIT + 1);
@@ -130,10 +142,10 @@ ingress_hold%register_file.sv%ingress_write <= reg_wr && ingress_target || ingre
 clear_zero%register_file.sv%assign launch_clear = status_write && wdata_q[3];%assign launch_clear = status_write;
 clear_wins%register_file.sv%<= (launch_seen[g] && !launch_clear) || |ev_launch_error[4*g +: 4];%<= !launch_clear && (launch_seen[g] || |ev_launch_error[4*g +: 4]);
 launch_group%register_file.sv%|ev_launch_error[4*g +: 4];%|ev_launch_error[4*g +: 3];
-collide%register_file.sv%if (rst || (group_latch[GROUP] && visit))%if (rst)
+collide%register_file.sv%held <= count & {WIDTH{!visit}};%held <= count;
 bank_select%register_file.sv%assign write_select = !read_bank[0];%assign write_select = read_bank[0];
 round%register_file.sv%ready[k] <= !take[k] & gathered[k] & round == 9'd260;%ready[k] <= !take[k] & gathered[k] & round == 9'd259;
-ingress_latch%register_file.sv%assign group_latch[0]    = take_delay[2];%assign group_latch[0]    = take_delay[1];
+ingress_latch%register_file.sv%assign group_latch[0]   = take_delay[2];%assign group_latch[0]   = take_delay[1];
 split_clear%register_file.sv%split <= group_latch[GROUP] || (split && !visit);%split <= group_latch[GROUP] || split;
 window_high%register_file.sv%snap_latch_b <= (snap_store_a || snap_sum_a) && !snap_high_a;%snap_latch_b <= snap_store_a || snap_sum_a;
 commit_wins%register_file.sv%        if (commit_write[p]) begin%        if (commit_write[p] && !config_write[p]) begin
@@ -145,9 +157,20 @@ take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q && 
 remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
 quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
-meets_counted%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & ~feed_change;
-change_wins%register_file.sv%assign meets[k] = port_event[k] & expected[k] & ~feed_change;%assign meets[k] = port_event[k] & expected[k];
 latch_kept%register_file.sv%assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));%assign armed_next = take[0] | (armed & ~(ev_snapshot[p] | feed_change[p]));
+hold_ignored%register_file.sv%assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};%assign meets[k] = port_event[k] & ~feed_change;
+hold_short%register_file.sv%holding[k] <= {holding[k][EVENT_HOLD-2:0], take[k]};%holding[k] <= {holding[k][EVENT_HOLD-3:0], take[k]};
+hold_first%register_file.sv%{32{holding[k] == '0}}%{32{holding[k][EVENT_HOLD-1:1] == '0}}
+change_dropped%register_file.sv%assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};%assign meets[k] = port_event[k] & {32{holding[k] == '0}};
+target_ready%register_file.sv%target[k]  <= target[k] + 2'(take[k]);%target[k]  <= target[k] + 2'(take[k] & !ready[k]);
+target_shared%register_file.sv%target[k]  <= target[k] + 2'(take[k]);%target[k]  <= target[k] + 2'(|take);
+target_swap%register_file.sv%assign epoch_target = {target[1], target[0]};%assign epoch_target = {target[0], target[1]};
 EOF
+  wait
+  status=0
+  for name in $names; do
+    cat "$out/mutant_$name.result"
+    grep -q ": caught" "$out/mutant_$name.result" || status=1
+  done
   exit $status
 fi
