@@ -1232,8 +1232,8 @@ of the last request.
 The target passes a register in the register file, ``FANOUT_STAGES``
 stages of the tree and a register in the port, so the ports compare with it
 from ``EVENT_HOLD`` (5) slots after the take. For a request that takes
-effect in slot S, the register file ignores the events of pin slots S + 2 to
-S + ``EVENT_HOLD`` + 1, which may still have been compared with the old
+effect in slot S, the register file ignores the events of pin slots S + 1 to
+S + ``EVENT_HOLD``, which may still have been compared with the old
 target. No port can read the advance that early, since a playout advances
 at S + ``EPOCH_LEAD`` at the soonest and a tap is at least K slots behind
 its playout, so the earliest event that meets the request is that of pin
@@ -1260,8 +1260,8 @@ meets the request, and the port's done slot is the pin slot of that event.
 A port that changes feed while its flag is clear has its done slot at that
 change, in the pin slot in which STATE first shows the new feed, because
 further changes could keep its tap inside frames so that it reads no epoch
-symbol. A change counts from pin slot S + 2, as the take clears the flags in
-the slot in which the register file sees pin slot S + 1. An event in the pin
+symbol. A change counts from pin slot S + 1, as the take clears the flags in
+the cycle in which the register file sees pin slot S. An event in the pin
 slot of a change meets nothing, so a committing port leaves the commit. A
 change of feed therefore never leaves a snapshot or a commit waiting, and
 no event of a port meets a request whose advance it has not read.

@@ -697,12 +697,12 @@ void Engine::resolve_request(const RequestWrite& write) {
 // A snapshot waits for both flips and every port's done slot, a commit for
 // both flips and the done slots of its committing ports. Returns true for
 // a port's first event or change of feed.
-// The take clears the done flags in the slot in which the register file
-// sees pin slot S + 1, so a change of feed counts from pin slot S + 2.
+// The take clears the done flags in the cycle in which the register file
+// sees pin slot S, so a change of feed counts from pin slot S + 1.
 bool Engine::request_done(int kind, int port, int64_t n) {
   if (requests[kind].empty()) return false;
   Request& request = requests[kind].back();
-  if (n < request.take + 2 || request.done[port] != FOREVER) return false;
+  if (n < request.take + 1 || request.done[port] != FOREVER) return false;
   request.done[port] = n;
   if (kind == SNAPSHOT) latch_port(port_list[port]);
   request_flip(kind, -1, NEVER);

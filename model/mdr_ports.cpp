@@ -335,7 +335,7 @@ void Engine::take_epochs(Port& port, int64_t n, int64_t x) {
 // No port can read an advance in the slots in which the register file
 // ignores its events
 void Engine::epoch_event(Port& port, int kind, int64_t n) {
-  if (n < requests[kind].back().take + p::EVENT_HOLD + 2) throw ModelError("port event inside the event hold");
+  if (n <= requests[kind].back().take + p::EVENT_HOLD) throw ModelError("port event inside the event hold");
   if (request_done(kind, port.index, n) && kind == COMMIT) commit_apply(port, n);
 }
 

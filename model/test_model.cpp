@@ -2691,16 +2691,16 @@ void case_port_epochs_met_before_move() {
                "STATE 5");
 }
 
-// A change of feed in pin slot S + 1 of a snapshot taken in S is not the
-// port's done, and one in S + 2 is. Feed 0 sends one 1,522-byte frame G,
-// feed 1 one 1,522-byte frame E that starts 700 slots later. Ports 9 and 10
-// are open on feed 0 at c = 100 and 99 and send G, its last byte leaving
-// port 9 in S - 1 and port 10 in S. Each is moved to feed 1 while it sends
-// G, so the load waits for pin slot e + 2 after the last byte e: S + 1 for
-// port 9 and S + 2 for port 10. Both new taps land inside E and count it as
-// PASSED. Port 10's change is its done, so its counters are latched in
-// S + 1 without that PASSED. Port 9's done is its event at E's end, the
-// last of all, which latches its PASSED and sets the completion.
+// A change of feed in pin slot S of a snapshot taken in S is not the port's
+// done, and one in S + 1 is. Feed 0 sends one 1,522-byte frame G, feed 1 one
+// 1,522-byte frame E that starts 700 slots later. Ports 9 and 10 are open on
+// feed 0 at c = 100 and 99 and send G, its last byte leaving port 9 in
+// S - 2 and port 10 in S - 1. Each is moved to feed 1 while it sends G, so
+// the load waits for pin slot e + 2 after the last byte e: S for port 9 and
+// S + 1 for port 10. Both new taps land inside E and count it as PASSED.
+// Port 10's change is its done, so its counters are latched without that
+// PASSED. Port 9's done is its event at E's end, the last of all, which
+// latches its PASSED and sets the completion.
 void case_port_feed_change_take() {
   Harness harness(24, per_slot_engine);
   Line zero(0, PHASE, TX_PERIOD), one(1, PHASE, TX_PERIOD);
@@ -2714,12 +2714,12 @@ void case_port_feed_change_take() {
   harness.enable_port(20, early, 0, comp);
   harness.enable_port(22, late, 0, late_comp);
 
-  const int64_t snap = met_at(g.end() - 1, comp) + 1;
+  const int64_t snap = met_at(g.end() - 1, comp) + 2;
   const int64_t flip0 = first_idle(snap + LEAD, {g}), flip1 = first_idle(snap + LEAD, {e});
-  const int64_t done_early = met_at(flip1, comp), done_late = snap + 2;
+  const int64_t done_early = met_at(flip1, comp), done_late = snap + 1;
   const int64_t complete = std::max({flip0, flip1, done_early, done_late, met_at(flip0, 0)}) + SNAP_LAG;
   check(met_at(g.x, comp - 1) < snap - 900 + p::CONFIG_SEEN_LAG && flip0 == snap + LEAD && flip1 == e.end() &&
-            snap + 1 - met_at(0, comp) > e.x,
+            snap - met_at(0, comp) > e.x,
         "both moves are seen while G is sent, and land inside E");
   check_equal(complete, done_early + SNAP_LAG, "port 9 sets the completion");
 
@@ -2729,8 +2729,8 @@ void case_port_feed_change_take() {
 
   std::map<int64_t, uint32_t> snapshot, state_early, state_late;
   probe_register(harness, snapshot, p::REG_SNAPSHOT, {snap - 1, snap, complete - 1, complete});
-  probe_register(harness, state_early, port_reg(early, p::PORT_STATE), {snap, snap + 1});
-  probe_register(harness, state_late, port_reg(late, p::PORT_STATE), {snap, snap + 1, snap + 2});
+  probe_register(harness, state_early, port_reg(early, p::PORT_STATE), {snap - 1, snap});
+  probe_register(harness, state_late, port_reg(late, p::PORT_STATE), {snap - 1, snap, snap + 1});
   auto octets = [](int port) {
     return static_cast<uint16_t>(p::OCTETS_BASE + p::OCTETS_STRIDE * port + p::PORT_OCTETS_SENT);
   };
@@ -2746,11 +2746,11 @@ void case_port_feed_change_take() {
 
   check_values(snapshot, {{snap - 1, 0}, {snap, 1}, {complete - 1, 1}, {complete, 4}}, "SNAPSHOT");
   check_values(state_early,
-               {{snap, state_value(true, false, false, 0, comp)}, {snap + 1, state_value(true, false, false, 1, comp)}},
+               {{snap - 1, state_value(true, false, false, 0, comp)}, {snap, state_value(true, false, false, 1, comp)}},
                "STATE 9");
-  check_values(state_late, {{snap, state_value(true, true, false, 0, comp - 1)},
-                            {snap + 1, state_value(true, false, false, 0, comp - 1)},
-                            {snap + 2, state_value(true, false, false, 1, comp - 1)}},
+  check_values(state_late, {{snap - 1, state_value(true, true, false, 0, comp - 1)},
+                            {snap, state_value(true, false, false, 0, comp - 1)},
+                            {snap + 1, state_value(true, false, false, 1, comp - 1)}},
                "STATE 10");
   for (int port : {early, late}) {
     const std::string name = " of port " + std::to_string(port);

@@ -545,9 +545,11 @@ module register_file #(
   end
 
   // Port link: force down, force up, or the polled PHY state
+  logic [31:0] polled_link;
+
   for (genvar p = 0; p < 32; p++) begin : g_link
-    assign port_link_up[p] = link_force[p] == 2'd2 ||
-                             (link_force[p] != 2'd1 && mdio_link[p / 16][p % 16]);
+    assign polled_link[p]  = mdio_link[p / 16][p % 16];
+    assign port_link_up[p] = link_force[p] == 2'd2 || (link_force[p] != 2'd1 && polled_link[p]);
   end
 
   // ==========================================================================
@@ -1289,7 +1291,7 @@ module register_file #(
     for (int p = 0; p < 32; p++)
       port_fields[p] = {staged[p], stage_comp[p], stage_feed[p], stage_enable[p],
                         link_force[p], comp_q[p], feed_q[p], pending_q[p], sending_q[p],
-                        mdio_link[p / 16][p % 16], port_comp[p], port_feed[p], port_enable[p]};
+                        polled_link[p], port_comp[p], port_feed[p], port_enable[p]};
 
   // Port field tree
   // The fields are narrowed by registered 4:1, 4:1 and 2:1 stages. Each

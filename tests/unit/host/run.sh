@@ -109,8 +109,8 @@ if [ "$mode" = mutants ]; then
 lag%spi_slave.sv%write_wait == WRITE_WAIT_BITS'(WRITE_DATA_WAIT);%write_wait == WRITE_WAIT_BITS'(WRITE_DATA_WAIT + 1);
 arm%spi_slave.sv%if (release_sync[RELEASE_STAGES-1] && select_sync[SYNC_STAGES-1])%if (release_sync[RELEASE_STAGES-1])
 window%spi_slave.sv%write_clean <= write_clean && reset_sync[SYNC_STAGES-1];%write_clean <= write_clean;
-forward%register_file.sv%else if (forward[3]) low_base = low[7];%else if (1'b0) low_base = low[7];
-forward_4%register_file.sv%else if (forward[4]) low_base = low[8];%else if (1'b0) low_base = low[8];
+forward%register_file.sv%forward_next[3] ? low[6] :%1'b0            ? low[6] :
+forward_4%register_file.sv%forward_next[4] ? low[7] :%1'b0            ? low[7] :
 forward_high%register_file.sv%else if (forward_high[2]) host_high_base <= high[7];%else if (1'b0) host_high_base <= high[7];
 high_carry%register_file.sv%high      <= {high[8:6], high_hold + 32'(carry[5])};%high      <= {high[8:6], high_hold};
 host_carry%register_file.sv%host_high  <= host_high_base + 32'(host_carry);%host_high  <= host_high_base;
@@ -157,11 +157,11 @@ take_cancel%commit_control.sv%assign cancel     = config_write[p] || (take_q && 
 remap_hold%commit_control.sv%hold <= 4'(REMAP_HOLD);%hold <= 4'(REMAP_HOLD - 1);
 quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
-latch_kept%register_file.sv%assign armed_next = take[0] | (armed & ~(meets[0][p] | feed_change[p]));%assign armed_next = take[0] | (armed & ~(ev_snapshot[p] | feed_change[p]));
-hold_ignored%register_file.sv%assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};%assign meets[k] = port_event[k] & ~feed_change;
+latch_kept%register_file.sv%armed_gate <= take[0] | (armed_gate & ~(meets[0][p] | feed_change[p]));%armed_gate <= take[0] | (armed_gate & ~(ev_snapshot[p] | feed_change[p]));
+hold_ignored%register_file.sv%assign meets[k][p] = port_event[k][p] & ~feed_change[p] & counting;%assign meets[k][p] = port_event[k][p] & ~feed_change[p];
 hold_short%register_file.sv%holding[k] <= {holding[k][EVENT_HOLD-2:0], take[k]};%holding[k] <= {holding[k][EVENT_HOLD-3:0], take[k]};
-hold_first%register_file.sv%{32{holding[k] == '0}}%{32{holding[k][EVENT_HOLD-1:1] == '0}}
-change_dropped%register_file.sv%assign meets[k] = port_event[k] & ~feed_change & {32{holding[k] == '0}};%assign meets[k] = port_event[k] & {32{holding[k] == '0}};
+hold_first%register_file.sv%counting <= !take[k] && holding[k][EVENT_HOLD-2:0] == '0;%counting <= holding[k][EVENT_HOLD-2:0] == '0;
+change_dropped%register_file.sv%assign meets[k][p] = port_event[k][p] & ~feed_change[p] & counting;%assign meets[k][p] = port_event[k][p] & counting;
 target_ready%register_file.sv%target[k]  <= target[k] + 2'(take[k]);%target[k]  <= target[k] + 2'(take[k] & !ready[k]);
 target_shared%register_file.sv%target[k]  <= target[k] + 2'(take[k]);%target[k]  <= target[k] + 2'(|take);
 target_swap%register_file.sv%assign epoch_target = {target[1], target[0]};%assign epoch_target = {target[0], target[1]};
