@@ -250,8 +250,11 @@ corrected for every finding before any RTL was written. Scenarios run on the
 RTL later showed cases that the fixes of R30, R31 and R33 left open.
 Sections 14.2, 14.4 and 14.5 of the specification were completed for them,
 which also changed R29's rule at a change of feed, and the reference model
-was made to follow the held load of section 13.5. The Fix column gives what
-the documents now say. The stream epochs, the port epoch events, the
+was made to follow the held load of section 13.5. A port that changed feed
+twice with its tap inside frames while three requests advanced still saw
+the new epoch as one behind and left the next request waiting for ever, so
+the ports now compare their taps with the count of requests taken (R29 and
+R30). The Fix column gives what the documents now say. The stream epochs, the port epoch events, the
 requests, the counter latch, the two snapshot banks, STAGE and the committed
 change are built, and their coverage goes beyond the table where noted.
 
@@ -260,26 +263,27 @@ The second case of R29 cannot be reached at the top level, so
 advance starts before S + 2, and the tap of a port at c = 0 reads its sof by
 pin slot S + 270, while the write that lowers c takes effect at least 290
 slots after the SNAPSHOT write. In the egress unit test, EPOCH_ONCE (port 12
-re-reading an advance after a fall) is run against the planted fault
-epoch_any_value. The model self-test case ``port-epochs-fall`` re-reads no
-older snapshot advance, because a snapshot completes at least 263 slots after
-both flips, so two snapshot advances of one feed lie farther apart than the
-256 slots that a fall can re-read (specification, section 14.4).
+re-reading an advance after a fall, and at most one event per request on
+every port) is run against the planted faults epoch_met_kept and
+epoch_while_met. In the model self-test case ``port-epochs-fall`` a port
+falls after two snapshots, and the third completes only at its own event.
 
-For R30, EPOCH_FEED of the egress unit test moves ports 13 and 23 to a feed
-whose first epoch symbol is one and two advances ahead of the port's own and
-one behind, and the planted faults epoch_resync_ignored, epoch_resync_older
-and epoch_second_lost break that rule. The model self-test cases
-``port-epochs-remap``, ``port-epochs-move-first``, ``port-epochs-two-ahead``
-and ``port-commit-lagging`` run the same rule with the count of unmet
-requests, the last of them with a late event from a port that was not
-committing. In the host unit test every snapshot round delivers a late event
-from each port that changed feed in the round before, port 13 changes feed
-in the slot of its commit event, and the planted faults meets_counted and
-change_wins break the count. Two cases fall outside the rule of section 14.2
-and are not tested: a commit epoch two behind after a load that waited for
-the end of the port's frame, and a second change of feed before the port
-reads an epoch symbol after the first. R34 is also covered by the case
+For R30, the egress unit test drives the target epochs through the fan-out
+tree. EPOCH_MET moves ports that have met a request's advance to the other
+feed, which then gives no event, EPOCH_UNMET moves one that has not, which
+gives the event at its first epoch symbol on the new feed, EPOCH_TWICE moves
+a port twice into frames while three commits are taken, and EPOCH_HOLD
+places events in the last slot of the hold and the first after it. The
+planted faults epoch_met_kept, epoch_while_met, epoch_change_meets,
+epoch_target_straight and fanout_target_short break these rules. The model
+self-test cases ``port-epochs-remap``, ``port-epochs-move-first``,
+``port-epochs-two-ahead``, ``port-epochs-wrap-feeds``,
+``port-epochs-wrap-snapshot``, ``port-epochs-met-before-move``,
+``port-feed-change-take`` and ``port-commit-lagging`` run the rule at the
+register level, the last of them with a late event from a port that was not
+committing. HOST_PARAGRAPH The scenarios ``commit_epoch_wrap`` and
+``snapshot_epoch_wrap`` run the double change of feed at the top level.
+R34 is also covered by the case
 ``port-epochs-refused`` and the ``epochs`` scenario, and R39 by the
 ``epochs`` scenario, whose launches are audited with non-zero epochs in
 every sof, and the scheduler and egress unit tests. R38's constants
@@ -363,10 +367,11 @@ snapshot complete by 2,101 slots after its request against the bound of
 3,612. R37's ``inject_history`` deltas are not written.
 
 No fault was shown at +100 ppm lateness, with a feed idle for 100 ms or in a
-receive clock loss. The 2-bit epochs suffice once R29 is fixed. A second
-advance of one kind needs the first to complete and host writes are at least
-290 slots apart, so any 256 slots of stream hold at most two advances of one
-kind and a fall re-reads no value that is one above the port's own. The
+receive clock loss. The 2-bit epochs suffice because each port compares
+them with the count of requests taken. A second advance of one kind needs
+the first to complete and host writes are at least 290 slots apart, so the
+epoch at a tap lies between that count less two and the count (section
+14.2). The
 proposal gives no resource figures, so the limit of a tenth per unit was not
 checked.
 
@@ -375,17 +380,17 @@ checked.
    ==== ======== ============================================ ============================================ ==========================================
    #    Severity Failing case                                 Fix                                          Coverage
    ==== ======== ============================================ ============================================ ==========================================
-   R29  serious  A fall takes an older epoch back. Feed 0 at  A port takes an epoch symbol's value only    ``snapshot_fall`` scenario (the first
-                 line rate with 64-byte frames advances at    when it is one more than its own, with an    case, each port's deltas checked against
-                 stream slot x, the last idle symbol of a     event, or two more at its first epoch symbol its feed's), ``epochs`` (port 12 lowered
-                 gap. Port p at c = 100 gives its event at    after a change of feed, with two events      by 200 after an advance has passed its
-                 pin slot x + 169, sends the next frame, and  (R30). Any other value is ignored, so        tap), the egress unit test (EPOCH_ONCE)
-                 a write of c = 0 loads at x + 243. The tap   re-read stream gives no event. Section 14.4
-                 re-reads from x − 26 and takes e − 1 from    adds the exception that a port re-reading
-                 the idle symbols before x, because any value its closed stretch after a fall sends that
-                 other than one more is taken, so p gives a   stretch's frames released before the advance
-                 second event at x + 269, after a frame       after its event, and its next interval shows
-                 released after F(0). Section 14.2 says a     them.
+   R29  serious  A fall takes an older epoch back. Feed 0 at  A port gives an event at the first epoch     ``snapshot_fall`` scenario (the first
+                 line rate with 64-byte frames advances at    symbol whose epoch equals its target, the    case, each port's deltas checked against
+                 stream slot x, the last idle symbol of a     count of requests taken modulo 4, and at     its feed's), ``epochs`` (port 12 lowered
+                 gap. Port p at c = 100 gives its event at    most one per request, so re-read stream      by 200 after an advance has passed its
+                 pin slot x + 169, sends the next frame, and  gives no event. Section 14.4 adds the        tap), the egress unit test (EPOCH_ONCE)
+                 a write of c = 0 loads at x + 243. The tap   exception that a port re-reading its closed
+                 re-reads from x − 26 and takes e − 1 from    stretch after a fall sends that stretch's
+                 the idle symbols before x, because any value frames released before the advance after its
+                 other than one more is taken, so p gives a   event, and its next interval shows them.
+                 second event at x + 269, after a frame
+                 released after F(0). Section 14.2 says a
                  re-read gives none. A port at c = 200 whose
                  link is down at its event, lowered to c = 0
                  and reopened before its tap reaches the sof
@@ -394,24 +399,24 @@ checked.
                  so a frame released before x leaves after
                  the event and its next interval shows one
                  frame more, not fewer.
-   R30  serious  A change of feed skips or repeats an event.  A port keeps its epochs across a change of   ``snapshot_remap``,
-                 Feed 1 is idle and flips at                  feed and reads the new feed by the same      ``snapshot_feed_change``,
-                 F(1) = S + EPOCH_LEAD, while feed 0 has just rule, except that its first epoch symbol     ``commit_feed_change`` and
-                 started a 1,522-byte frame and flips at      there may be two more than its own, which    ``snapshot_committed_remap`` scenarios (a
-                 F(1) + 1,529. Port p at c = 255 is disabled  gives two events, in that pin slot and the   port moved to the other feed before or
-                 on feed 0, and a CONFIG write moving it to   next. One less is ignored. The register file during a request, its new tap inside a
-                 feed 1 takes effect at F(1) + 300. Rule 3a   keeps a done flag per port for the request   1,522-byte frame in the last three),
-                 loads it at once, the tap enters feed 1      in progress and counts, per port and kind,   completion checked against the bound, and
-                 after F(1) and takes the new epoch without   the requests taken that the port has not     ``epochs`` and ``commit_basic`` against
-                 an event, and p never reads F(0). The        met, modulo 4. An event meets the request    the model
-                 snapshot never completes and every later     only when it takes that count from 1 to 0. A
-                 SNAPSHOT write is refused until a power-on   port that changes feed while its flag is
-                 reset. A committing port remapped by a       clear has its event at the change, and an
-                 direct write hangs the commit the same way,  event in that pin slot meets nothing, so a
-                 against Table 9 of the interface. A port     committing port leaves the commit with its
-                 moved from the feed that has flipped to the  value still staged (sections 14.2 and 14.5).
-                 one that has not, as by a commit during a
-                 snapshot, gives a second event.
+   R30  serious  A change of feed skips or repeats an event.  The register file sends its count of         ``snapshot_remap``,
+                 Feed 1 is idle and flips at F(1) = S +       requests taken, modulo 4, to every port as   ``snapshot_feed_change``,
+                 EPOCH_LEAD, while feed 0 has just started a  its target, and a port reads either feed by  ``commit_feed_change`` and
+                 1,522-byte frame and flips at F(1) + 1,529.  the same rule. The epoch at a tap lies       ``snapshot_committed_remap`` scenarios (a
+                 Port p at c = 255 is disabled on feed 0, and between the target less two and the target,  port moved to the other feed before or
+                 a CONFIG write moving it to feed 1 takes     so the compare is exact after any change of  during a request, its new tap inside a
+                 effect at F(1) + 300. Rule 3a loads it at    feed. The register file keeps a done flag    1,522-byte frame in the last three),
+                 once, the tap enters feed 1 after F(1) and   per port for the request in progress. A port ``commit_epoch_wrap`` and
+                 takes the new epoch without an event, and p  that changes feed while its flag is clear    ``snapshot_epoch_wrap`` (a closed port
+                 never reads F(0). The snapshot never         has its done slot at the change, and an      moved twice into frames of the other feed
+                 completes and every later SNAPSHOT write is  event in that pin slot meets nothing, so a   while three requests advance), completion
+                 refused until a power-on reset. A committing committing port leaves the commit with its   checked against the bound, and ``epochs``
+                 port remapped by a direct write hangs the    value still staged (sections 14.2 and 14.5). and ``commit_basic`` against the model
+                 commit the same way, against Table 9 of the
+                 interface. A port moved from the feed that
+                 has flipped to the one that has not, as by a
+                 commit during a snapshot, gives a second
+                 event.
    R31  serious  Ports enabled or remapped by one commit with A committed remap, or an enable with a fall  ``commit_enable`` scenario (ports at c =
                  a change of c start different frames. Ports  of D, is written its new feed and c with     0, 255 and 128 enabled at c = 0, 0 and
                  A at c = 0 and B at c = 255 are disabled on  enable clear, which rule 3a loads once the   200, remaps with a fall of 200, at their

@@ -260,20 +260,31 @@ committed remaps (`commit_fall_peer`, `commit_enable`), an injection written
 again just after its take (`inject_rearm`) and a running receive clock with
 cycle-to-cycle jitter (`rx_jitter`). The model now holds a load after an
 uncorrectable history entry (specification, section 13.5), and no scenario
-is a listed miss. The table gives the figures of the merged design.
+is a listed miss.
+
+A fifth fault left a request waiting for ever: a closed port that changed
+feed twice with its tap inside frames of the other feed missed three
+advances and took the new epoch for one behind (`commit_epoch_wrap`,
+`snapshot_epoch_wrap`, both failing at `17fd2d4`). Each port now compares
+its tap with the count of requests taken, modulo 4, which the register file
+sends through the fan-out tree, and gives one event per request
+(specification, section 14.2). The register file's commit decisions start
+from compare flops, its counter store chooses the forward of the older
+entries a stage ahead, and the egress port registers both load sums of the
+tap offset (run 19). The table gives the figures of the merged design.
 
 | Target | Figure | Run |
 |---|---|---|
 | nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
 | Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
-| Short scenarios against the model | 53 of 53 pass, no listed miss | `a4126b7` |
+| Short scenarios against the model | 55 of 55 pass, no listed miss; `commit_epoch_wrap` and `snapshot_epoch_wrap` fail at `17fd2d4` | `c9aeaa4` |
 | Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `34fe454` |
 | Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `34fe454` |
-| Model self-test | 42,829 checks, 56 of 56 broken inputs detected | `34fe454` |
+| Model self-test | 60 cases, 42,977 checks, 60 of 60 broken inputs detected | `c9aeaa4` |
 | Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests | `b9a6c3e` |
-| Register file out of context, goal 166.6 MHz | grade 7 160.80 MHz, not met, on the commit's fall count | RTL of `0eafc27`, seed 1 |
-| Egress port out of context, goal 166.6 MHz | grade 7 167.22 MHz, met; 608 LUT4 | RTL of `0eafc27`, seed 1 |
-| Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 13,265; feed scheduler 1,467 to 1,528; egress port 671 to 632; buffer writer 588 to 563; ingress port 911; flat netlist 38,118 | `1442ec0` synthesis |
+| Register file out of context, goal 166.6 MHz | met: grade 7 186.74, 180.47, 176.58 and 178.89 MHz (seeds 1 to 4), grade 8 205.09 MHz (seed 1); 157.13 MHz at grade 7 seed 1 before (`1442ec0`) | `c9aeaa4`, run 19 |
+| Egress port out of context, goal 166.6 MHz | met: grade 7 178.28, 179.31, 174.52 and 175.04 MHz (seeds 1 to 4), grade 8 191.79 MHz (seed 1); 651 LUT4 | port of `ffe0643`, run 19 |
+| Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 13,908; feed scheduler 1,467 to 1,546; egress port 671 to 679; buffer writer 588 to 563; ingress port 911; flat netlist 39,922 | `c9aeaa4` synthesis |
 
 ## 5 Release 1.1
 
@@ -460,32 +471,28 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     compared with nothing.
 13. Planted-fault rows 8 and 10 change no behaviour (an out-of-range select
     and a widened cast that truncation removes) and are caught only by lint.
-14. The host interface is 13,366 LUT4 (register file 13,265, SPI slave 101)
-    in the unit report at `1442ec0` (11,369 at `4a7322e`), against the
-    requirements' 1,500. Out of context at grade 7 seed 1 the register file
-    of `0eafc27`, with the mends of section 4, reaches 160.80 MHz against
-    the goal of 166.6 MHz, on the commit's fall count (eight levels), and
-    that of `1442ec0` 157.13 MHz, from STAGE's compensation through the fall
-    compare into the CONFIG enable (run 18). Registering the fall and the
-    difference from the next values of CONFIG and STAGE gave 138.70 MHz,
-    because the write data then reached every port's subtraction in one
-    cycle (run 18, not kept). The
-    host interface with the SPI slave was not timed again. The
-    live counter words and the snapshot banks sit in four block RAMs, but
-    the pending counts (1,430 flip-flops), their frozen copies (1,430
-    flip-flops and 228 split flags), the forwarding of the store's read
-    pipeline, the register map and the commit's per-port staged values,
-    fall counts and CONFIG multiplexer (about 3,000 LUT4) stay in logic.
-    Out of context at `4a7322e` the register file alone reaches 165.81 MHz
-    at grade 7 and 179.69 MHz at grade 8 on seed 1, so it misses the goal
-    of 166.6 MHz at grade 7 (`make ooc UNIT=register_file`); its slowest
-    path runs from the feed-change flags through a snapshot latch into the
-    reset of the frozen counts. With the SPI slave (`tests/unit/host/ooc.sh`)
-    the host interface reaches 138.87 MHz at grade 7 seed 1 against 167 MHz,
-    on the same latch's fan-out from the feed flags across the die. Before
-    the 64-bit counters it reached 166.20 MHz, and with each part alone
-    154.92 MHz (`2c67d5e`), 151.24 MHz with the snapshot banks (`ca9dcef`)
-    and 166.17 MHz with the commit (`94fd029`).
+14. The host interface is 14,009 LUT4 (register file 13,908, SPI slave 101)
+    in the unit report at `c9aeaa4` (11,369 at `4a7322e`), against the
+    requirements' 1,500. The live counter words and the snapshot banks sit
+    in four block RAMs, but the pending counts (1,430 flip-flops), their
+    frozen copies (1,430 flip-flops and 228 split flags), the forwarding of
+    the store's read pipeline, the register map and the commit's per-port
+    staged values, compare flops and CONFIG multiplexer (about 3,000 LUT4
+    at `1442ec0`) stay in logic. Out of context the register file reaches
+    186.74 MHz at grade 7 seed 1 (176.58 to 186.74 over four seeds) and
+    205.09 MHz at grade 8 at `c9aeaa4`, above the goal of 166.6 MHz (run
+    19). Before, it reached 165.81 MHz at `4a7322e`, 160.80 MHz at
+    `0eafc27` on the commit's fall count and 157.13 MHz at `1442ec0`, from
+    STAGE's compensation through the fall compare into the CONFIG enable.
+    The commit's decisions now start from compare flops, the counter store
+    chooses its forward from the older entries a stage ahead, and the
+    pending-count tree, the take and the snapshot latch gates take copies
+    of their selects and flops. Intermediate netlists of run 19 reached
+    150.22 to 184.33 MHz at grade 7 seed 1, so the figure still moves by
+    several MHz with the placement of a changed netlist. With the SPI slave
+    (`tests/unit/host/ooc.sh`) the host interface reached 138.87 MHz at
+    grade 7 seed 1 against 167 MHz at `4a7322e`, on the snapshot latch's
+    fan-out from the feed flags across the die, and it was not timed again.
 15. The oscillator reaches the PLL through fabric routing (bank 4 has no
     clock-capable pin). Its jitter budget (interface document, section 5)
     rests on assumed oscillator, supply-noise and PLL figures and gives
@@ -493,33 +500,26 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     against 0.8 ns at grade 7 (run 07). The board must keep the oscillator
     below 0.36 ns peak to peak and the supply noise within 5 %. None of this
     is measured.
-16. The egress port met the out-of-context goal of a third above 125 MHz
-    at grade 7 on seeds 1 to 3 (170.01, 168.24 and 166.89 MHz) and missed it
-    on seed 4 (163.77 MHz), at `7aa8d77` (run 10); grade 8 reached 190.91 to
-    194.40 MHz. With the stream epochs (section 4) it meets the goal on all
-    four seeds, at 167.50, 170.36, 166.92 and 171.56 MHz, and reaches
-    199.36 MHz at grade 8 on seed 1, with 587 LUT4 and 433 FF (`f5c37d8`).
-    With the octet event of the 64-bit counters as well (`8a5fd32`, run 12)
-    it reaches 169.06, 168.35, 168.27 and 161.97 MHz, so seed 4 misses
-    again, with 596 LUT4 and 434 FF. The epoch and octet logic is registered
-    in the rule stage, outside the tap and retap loop, so the seed figures
-    move by placement. Three restructurings in run 08, a fourth in run 09 and the
-    raw stage of run 10 took seed 1 from 132.77 to 170.01 MHz. The raw stage
-    puts a register stage between the history RAM and the check stage and
-    carries the en bits of three symbols ahead in each entry, which moved
-    PORT_LATENCY to 11, CONFIG_SEEN_LAG to 9 and the settle rule to four
-    slots. With the mends of release 1.2 (`0eafc27`) it reaches 167.22
-    MHz at grade 7 seed 1 with 608 LUT4. The port is 592 LUT4 out of context (579 before the grade 7 work
-    at `23bb2ad`) and 618 to 635 in the full netlist (651 to 656). Two path
-    classes of 5.9 to 6.1 ns remain: the load sum behind the compare of c
-    with the active value, which sets the tap offset's carry, and the check
-    stage's uncorrectable flag through busy_after. A version with both load
-    sums ready before the offset met the goal on three seeds but came to 731
-    LUT4 in the full netlist, beyond the tenth that a unit may grow to close
-    grade 7, and again 729 to 740 LUT4 at `8a5fd32` (run 12). busy_after takes the read stage's suppression one slot early
-    from muted_after, which is exact unless the tap retapped in the slot
-    before; this rests on the comparison with the model in the unit
-    testbench and the short scenarios, not on a proof.
+16. The egress port meets the out-of-context goal of a third above 125 MHz
+    at grade 7 on all four seeds (178.28, 179.31, 174.52 and 175.04 MHz)
+    and reaches 191.79 MHz at grade 8 on seed 1, with 651 LUT4 out of
+    context and 679 in the unit report of `make synth` (`ffe0643` and
+    `7772e18`, the same port; run 19). Both load sums of the tap offset are
+    registered there and the offset selects in the tap stage. Before, the
+    epoch targets had moved its placement and seed 1 fell to 158.88 MHz at
+    `3cdbd61` on the stretch bounds' distance compare, from 167.22 MHz with
+    608 LUT4 at `0eafc27`. Seed 4 missed the goal at `7aa8d77` (163.77 MHz,
+    run 10) and at `8a5fd32` (161.97 MHz, run 12). Three restructurings in
+    run 08, a fourth in run 09 and the raw stage of run 10 took seed 1 from
+    132.77 to 170.01 MHz. The raw stage puts a register stage between the
+    history RAM and the check stage and carries the en bits of three symbols
+    ahead in each entry, which moved PORT_LATENCY to 11, CONFIG_SEEN_LAG to 9
+    and the settle rule to four slots. The check stage's uncorrectable flag
+    through busy_after remains a path class of about 6 ns. busy_after takes
+    the read stage's suppression one slot early from muted_after, which is
+    exact unless the tap retapped in the slot before; this rests on the
+    comparison with the model in the unit testbench and the short
+    scenarios, not on a proof.
 17. An uncorrectable history entry in the first slot after a load, or in a
     port's first rule slot, is taken as idle: a frame that starts there is lost
     on that port and counted only in HISTORY_UNCORRECTABLE. Two uncorrectable
@@ -575,7 +575,7 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     129.62 and 134.77 MHz on seeds 2 and 3 and was not kept.
 23. Release 1.2 is built, with the limits of known issue 25. The stream
     epochs, the port epoch events, SNAPSHOT, SNAPSHOT_SLOT and COMMIT with
-    their refusal, the count of requests each port has not met, the completion, STAGE and the committed
+    their refusal, the target epochs, the completion, STAGE and the committed
     change (specification, sections 14.1, 14.2, 14.4 and 14.5), the 64-bit
     counters, the three octet counters, COUNTER_HIGH, the live counter store
     in block RAM, the counter latch and the two snapshot banks (sections
@@ -583,16 +583,9 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     after the last flip or committing port's event, one more than the bound
     first allowed, and a snapshot waits a round of the counter store's sweep
     more, 263 slots after its last flip or done slot when no live counter is
-    read meanwhile, so the completion bound is 3,612 slots. Two cases of a
-    change of feed fall outside the epoch rule (specification, section
-    14.2): a commit epoch two behind after a load that waited for the port's
-    frame to end is taken as two ahead, so that a later event of the port
-    can meet the next commit early, and a second change before the port
-    reads an epoch symbol after the first can leave it three behind, so that
-    its requests wait for its next change. Both follow from the slot
-    arithmetic of that section and are not tested. The register file grows
-    from 6,042 to 13,265 LUT4 and from 5,302 to 9,717 FF in the unit report
-    of `make synth` (`2c67d5e` and `1442ec0`): the frozen counts and split
+    read meanwhile, so the completion bound is 3,612 slots. The register
+    file grows from 6,042 to 13,908 LUT4 and from 5,302 to 10,269 FF in the
+    unit report of `make synth` (`2c67d5e` and `c9aeaa4`): the frozen counts and split
     flags of the snapshot add 1,658 flip-flops, and the commit's per-port
     staged values, fall counts and CONFIG multiplexer about 3,000 LUT4. No
     attempt has been made to share them.
@@ -615,6 +608,10 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     (specification, section 14.5). A direct write that disables a port in
     the 9 slots before its commit event, after which the port starts a
     frame, is handled alike by the RTL and the model but is not exercised.
+    The model-free commit checks take a COMMIT written within 3,612 slots
+    of the last one they took as refused, so commits taken closer together,
+    as in `commit_epoch_wrap`, are compared with the model but not judged
+    at the pins by `commit_check`.
 26. The static placer's strict legalisation can stall for good. With the
     region constraints of `flow/regions.py` it places slices and chains
     before single cells and never rips up a clustered cell, and a cell that

@@ -66,8 +66,8 @@ The interface specification leaves the rules below to the implementation. The mo
 | Uncorrectable entry | Rebuilt from the entry of slot n − 1, which gives en and sof exactly. In the slot of a load (the offset set included) it is taken as idle. In the slot of a jump (the offset removal included) it is the sof the jump lands on. No load, the offset set included, is taken in pin slot n + 4 or n + 5 after an uncorrectable read in n, whether the port is open or not, and a held load waits for the first later slot that allows one. A port whose frame bytes include an uncorrectable entry sends the raw byte there and flips its last byte once, by 0x07 when the last byte's own entry is uncorrectable and by 0x01 otherwise. |
 | Launch audit | A frame started in pin slot n at active c counts LAUNCH_ERRORS in slot n + 2 when (n + c) mod 1024 differs from (x + 255 + PIPE_K) mod 1024, x being its sof's stream slot, unless the entry of stream slot x + 1 or x + 2, which hold the tag, is uncorrectable. |
 | Stream epochs | A SNAPSHOT or COMMIT write with bit 0 set, committing in slot S, is taken when no request of its kind is in progress in S (one that completes in S is not), and is otherwise refused. A taken request advances each feed at its first idle stream slot at or after S + EPOCH_LEAD, the flip slot F(f). Every idle symbol and sof carries the number of advances of each kind at or before its slot, modulo 4. |
-| Port epochs | From pin slot 272, a tap symbol that is idle or a sof and not uncorrectable is an epoch symbol. After each take of a kind, a port gives an event of that kind in the pin slot of the first epoch symbol whose epoch equals the number of requests of that kind taken, which is its target. It gives at most one event per request, so a port that read an advance on one feed gives none when it reads the same advance on the other. The model throws `ModelError` when an epoch symbol carries an epoch outside the target less two to the target, or when an event falls before pin slot S + EVENT_HOLD + 2. |
-| Completion | A port's done slot for the latest request of a kind, taken in S, is the pin slot of its event for that request or of a change of its active feed at S + 2 or later, whichever is first. An event in the pin slot of the change meets nothing. A commit reads complete from max(F(0), F(1), every committing port's done slot) + COMPLETE_LAG. A snapshot's gathered slot is G = max(F(0), F(1), every port's done slot) + 1, and it reads complete from W + 7, W being the slot of the 256th slot from G on that is not a sweep stall. The slot r − 1 of every read of a live store counter (any counter but the lateness sum) is a stall. SNAPSHOT bits 3:2 count completed snapshots. The refused bit is set in the slot of a refusal and cleared by a write with bit 1 set, which a refusal in the same slot overrides. |
+| Port epochs | From pin slot 272, a tap symbol that is idle or a sof and not uncorrectable is an epoch symbol. After each take of a kind, a port gives an event of that kind in the pin slot of the first epoch symbol whose epoch equals the number of requests of that kind taken, which is its target. It gives at most one event per request, so a port that read an advance on one feed gives none when it reads the same advance on the other. The model throws `ModelError` when an epoch symbol carries an epoch outside the target less two to the target, or when an event falls before pin slot S + EVENT_HOLD + 1. |
+| Completion | A port's done slot for the latest request of a kind, taken in S, is the pin slot of its event for that request or of a change of its active feed at S + 1 or later, whichever is first. An event in the pin slot of the change meets nothing. A commit reads complete from max(F(0), F(1), every committing port's done slot) + COMPLETE_LAG. A snapshot's gathered slot is G = max(F(0), F(1), every port's done slot) + 1, and it reads complete from W + 7, W being the slot of the 256th slot from G on that is not a sweep stall. The slot r − 1 of every read of a live store counter (any counter but the lateness sum) is a stall. SNAPSHOT bits 3:2 count completed snapshots. The refused bit is set in the slot of a refusal and cleared by a write with bit 1 set, which a refusal in the same slot overrides. |
 | Snapshot latch | The ingress and writer counters of both feeds are taken as of slot S, the release counters of feed f, the lateness sum and LATENESS_MAX as of F(f) − 1, and the counters of a port as of its done slot less one. |
 | Snapshot window | 0x1000 + A reads the low word and 0x2000 + A the high word of the snapshot of counter A in the last snapshot complete in the read slot, and 0 before the first. 0x1000 + A of LATENESS_MAX reads its snapshot and 0x2000 + A reads 0. Every other address of the window reads 0. A read of 0x1000 + A of a counter, the lateness sum included, sets COUNTER_HIGH to the snapshot's high word. |
 | Commit take | A COMMIT taken in S commits the ports whose STAGE bit 31 is set in S − 1. CONFIG of each holds, from S + 1, its enable and the active feed and c of pin slot S + 1, seen by its rules from S + 1 + CONFIG_SEEN_LAG. |
@@ -122,7 +122,7 @@ The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +
 
 Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit rules, so the load and not the model sets these times. With three other jobs it took 19.2 s at `f5c37d8`, 19.6 s at `820ee12`, before the stream epochs, and 19.0 s at `db795b9`, before the upset, audit and window rules. The bench takes no snapshot, so it times the epoch search of the port engine only where no advance exists.
 
-The ten `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed already carries the next snapshot's epoch, so that its one event there meets the next snapshot. A snapshot's advances of one feed are more than 256 slots apart since it waits for the sweep, so no fall can reread an older one. In `port-epochs-wrap-feeds` a closed port moves to feed 1 and back, each time into a frame and before it reads the advance of its old feed, while three commits with nothing staged advance both feeds. The first epoch symbol that it then reads carries the third advance, one behind the fourth COMMIT, for which it is staged, so it gives its event at the fourth advance, applies its value there and completes the commit. `port-epochs-wrap-snapshot` makes the same moves under four snapshots while the other ports sit at c = 255, so the moving port sets every completion slot: two by its changes of feed and two by its events. In `port-epochs-met-before-move` a port meets a commit on feed 0 and then moves into a frame of feed 1 before that feed's advance. Its read of that advance falls while the next COMMIT is in progress and gives no event, so the value staged for the next commit is applied once, at its event for the next advance. `port-feed-change-take` moves two open ports to feed 1 by loads held behind a frame, into pin slots S + 1 and S + 2 of a snapshot taken in S. The first change is not the port's done, so its counters latch at its event with the frame that it passed on the new feed, and the second is, so they latch in S + 1 without it. The model of `17fd2d4`, which compared each port's own epochs, never completes the fourth COMMIT or the third snapshot of the two wrap cases, and it counts the change in S + 1. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. On `3cdbd61` with these cases, `model-test` passes 60 cases with 42,977 checks, and `model-test-breaks` detects all 60 broken inputs.
+The ten `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed already carries the next snapshot's epoch, so that its one event there meets the next snapshot. In `port-epochs-wrap-feeds` a closed port moves to feed 1 and back, each time into a frame and before it reads the advance of its old feed, while three commits with nothing staged advance both feeds. The first epoch symbol that it then reads carries the third advance, one behind the fourth COMMIT, for which it is staged, so it gives its event at the fourth advance, applies its value there and completes the commit. `port-epochs-wrap-snapshot` makes the same moves under four snapshots while the other ports sit at c = 255, so the moving port sets every completion slot: two by its changes of feed and two by its events. In `port-epochs-met-before-move` a port meets a commit on feed 0 and then moves into a frame of feed 1 before that feed's advance. Its read of that advance falls while the next COMMIT is in progress and gives no event, so the value staged for the next commit is applied once, at its event for the next advance. `port-feed-change-take` moves two open ports to feed 1 by loads held behind a frame, into pin slots S and S + 1 of a snapshot taken in S. The first change is not the port's done, so its counters latch at its event with the frame that it passed on the new feed, and the second is, so they latch without it. The model of `17fd2d4`, which compared each port's own epochs, never completes the fourth COMMIT or the third snapshot of the two wrap cases. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At the commit that carries this text, `model-test` passes 60 cases with 42,977 checks, and `model-test-breaks` detects all 60 broken inputs.
 
 The case `read-stops` reads the writer's and the calendar's counters every 41 slots under line-rate traffic while the harness stops the run at every rx edge, and compares each read with the register in its sample slot, so a read's value does not depend on where `run_until` stops.
 
