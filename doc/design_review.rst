@@ -281,7 +281,13 @@ self-test cases ``port-epochs-remap``, ``port-epochs-move-first``,
 ``port-epochs-wrap-snapshot``, ``port-epochs-met-before-move``,
 ``port-feed-change-take`` and ``port-commit-lagging`` run the rule at the
 register level, the last of them with a late event from a port that was not
-committing. HOST_PARAGRAPH The scenarios ``commit_epoch_wrap`` and
+committing. The host unit test compares the target epochs with a count of
+the takes in every cycle, places commit events in the take's slot, in each
+slot of the hold and in the first after it, in the slot of a change of feed
+and after a change alone in the commit before, and delivers the late
+snapshot events of ports that changed feed in every slot of the hold. The
+planted faults hold_ignored, hold_short, hold_first, change_dropped,
+target_ready, target_shared and target_swap break these rules. The scenarios ``commit_epoch_wrap`` and
 ``snapshot_epoch_wrap`` run the double change of feed at the top level.
 R34 is also covered by the case
 ``port-epochs-refused`` and the ``epochs`` scenario, and R39 by the

@@ -24,7 +24,7 @@ all_checks="FANOUT REF BYTES GAP GAP_PASS LAUNCH SPREAD COMPLETE R3_ONCE R3_LAUN
 # A name starting with tb_ keeps the RTL and passes the plusarg in place of
 # the file.
 faults=(
-"tap_offset|egress_port.sv|assign load_addr = load_sum[ADDR_BITS+1:1];|assign load_addr = load_sum[ADDR_BITS+1:1] - 1'b1;|REF LAUNCH SPREAD R3_LAUNCH R2_LAUNCH"
+"tap_offset|egress_port.sv|assign load_addr = load_offset ? load_older : load_plain;|assign load_addr = (load_offset ? load_older : load_plain) - 1'b1;|REF LAUNCH SPREAD R3_LAUNCH R2_LAUNCH"
 "data_bit|egress_port.sv|tx_data          <= sending_next ? wire_data : 8'd0;|tx_data          <= sending_next ? wire_data ^ 8'h10 : 8'd0;|REF BYTES"
 "raise_at_once|egress_port.sv|(feed_differs \| difference[8] \| (higher & closed))|(feed_differs \| difference[8] \| higher)|REF R3_ONCE R3_PENDING"
 "no_suppression|egress_port.sv|assign muted_read  = !read_fresh & (before_start \| (from_stop & before_frontier));|assign muted_read  = 1'b0;|REF LOWER_ONCE CLOSED_ONCE"

@@ -278,10 +278,11 @@ tap offset (run 19). The table gives the figures of the merged design.
 | nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
 | Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
 | Short scenarios against the model | 55 of 55 pass, no listed miss; `commit_epoch_wrap` and `snapshot_epoch_wrap` fail at `17fd2d4` | `c9aeaa4` |
-| Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `34fe454` |
-| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `34fe454` |
+| Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `aa2d539`, run 19 (all eight also at `ffe0643`); not run at `929902e` |
+| Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `aa2d539`, run 19 |
 | Model self-test | 60 cases, 42,977 checks, 60 of 60 broken inputs detected | `c9aeaa4` |
-| Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests | `b9a6c3e` |
+| Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests (`b9a6c3e`); rows 20 to 22 (event gate, target output, hold check) caught by the egress and host unit tests and lint | `929902e`, run 19 |
+| Unit tests of the epoch targets | egress: 45 checks pass, 56 of 56 planted faults caught (`a77fb0c`), passing at `929902e`; host: passes, 22 of 22 bad inputs and HOST_FAULTS planted faults caught | `929902e`, run 19 |
 | Register file out of context, goal 166.6 MHz | met: grade 7 186.74, 180.47, 176.58 and 178.89 MHz (seeds 1 to 4), grade 8 205.09 MHz (seed 1); 157.13 MHz at grade 7 seed 1 before (`1442ec0`) | `c9aeaa4`, run 19 |
 | Egress port out of context, goal 166.6 MHz | met: grade 7 178.28, 179.31, 174.52 and 175.04 MHz (seeds 1 to 4), grade 8 191.79 MHz (seed 1); 651 LUT4 | port of `ffe0643`, run 19 |
 | Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 13,908; feed scheduler 1,467 to 1,546; egress port 671 to 679; buffer writer 588 to 563; ingress port 911; flat netlist 39,922 | `c9aeaa4` synthesis |
@@ -553,26 +554,23 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     first run in a clean build synthesizes the whole design for the
     floorplan. Every out-of-context run stops and fails after 600 s.
 22. At grade 7, the aim of 5 % above 125 MHz (131.25 MHz) on every seed,
-    for the margin that later logic will take back, is not met. With
-    release 1.2 and its mends at `1442ec0` (run 16) seeds 1 to 4 reach
-    128.06, 130.31, 128.57 and 126.69 MHz. The slowest paths are the
-    commit's per-port take copy into the port's CONFIG enable (7.81 and
-    7.89 ns, 6.3 ns of it routing) and the egress load sum. The take copy
-    of port 6 shares a slice with the take's LUT, which feeds it through
-    the slice's DI input, so the regions leave it in the middle of the
-    die. Registering the take with each port's staged bit from a LUT of its
-    own (run 18) raised grade 7 seed 1 to 132.70 MHz, but grade 8 seed 1
-    (122.12 MHz) and grade 7 seed 4 (119.40 MHz) then failed 125 MHz on the
-    port read tree's first-stage LUTs, which no region holds, so it was not
-    kept. At
-    `9edc25a` (run 12) seeds 1 to 4 reach 126.18, 127.86, 136.07 and
-    135.21 MHz. The egress load sum (known issue 16) is the slowest path on
-    seeds 1, 3 and 4, and the buffer writer's decision chain of feed 0 on
-    seed 2. Before each writer hold moved into its writer's rectangle, the
-    same netlist missed 125 MHz on seeds 1 and 4 (117.23 and 123.98 MHz at
-    `8a5fd32`). At `c17454e` (run 10) the worst seed reached 130.72 MHz, and
-    moving both writer rectangles four rows nearer the ingress FIFOs gave
-    129.62 and 134.77 MHz on seeds 2 and 3 and was not kept.
+    for the margin that later logic will take back, is not met. At
+    `929902e` (run 19) seeds 1 to 4 reach 134.81, 131.96, 129.68 and
+    131.16 MHz, so seeds 3 and 4 miss it, and at grade 8 seed 4 misses
+    125 MHz (122.56 MHz; seeds 1 to 3 reach 130.06, 145.75 and 141.60 MHz).
+    The slowest paths of those seeds, and of grade 7 seeds 2 and 3 at
+    `561ce8a`, run from the commit's per-port take copy through the port's
+    CONFIG enable or feed into the delayed-enable logic. At `1442ec0` (run
+    16) grade 7 seeds 1 to 4 reached 128.06, 130.31, 128.57 and 126.69 MHz
+    on the same class and the egress load sum. Registering the take with
+    each port's staged bit from a LUT of its own (run 18) raised grade 7
+    seed 1 to 132.70 MHz, but grade 8 seed 1 (122.12 MHz) and grade 7 seed
+    4 (119.40 MHz) then failed 125 MHz on the port read tree's first-stage
+    LUTs, which no region holds, so it was not kept. The read tree's link
+    bit no longer shares a LUT with the port's link input since `fa2cc1d`.
+    At `9edc25a` (run 12) grade 7 seeds 1 to 4 reached 126.18, 127.86,
+    136.07 and 135.21 MHz, and at `c17454e` (run 10) the worst seed 130.72
+    MHz.
 23. Release 1.2 is built, with the limits of known issue 25. The stream
     epochs, the port epoch events, SNAPSHOT, SNAPSHOT_SLOT and COMMIT with
     their refusal, the target epochs, the completion, STAGE and the committed

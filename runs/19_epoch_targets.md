@@ -132,6 +132,32 @@ FAIL: a cell lies 22 tiles outside its region, limit 10
 At `561ce8a` the copies clear in reset, so they share no LUT with the
 strobes, which are registered as at `fa2cc1d`.
 
+## Simulation
+
+At `929902e` the 55 short scenarios pass, `commit_epoch_wrap` and
+`snapshot_epoch_wrap` among them, with the compare-flop check active. The
+egress unit test passes its 45 checks (56 planted faults caught at
+`a77fb0c`), and the host unit test passes with all 22 bad inputs and
+HOST_FAULTS planted faults caught. The model self-test passes 60 cases with
+42,977 checks and detects all 60 broken inputs. CI planted-fault rows 20 to
+22 (the port's snapshot event gate, the target epochs' output and the
+hold's generate check) are caught by the egress unit test, the host unit
+test and lint.
+
+The eight full-length scenarios pass at `aa2d539`, in 77 min with eight at
+once: `full_min_frames` and `full_min_frames_one_feed` with 33,554,432
+launches each and zero spread, `full_snapshots` with 171 snapshots, 10,876
+delta checks and 8,388,608 launches, `snapshot_bound` with every snapshot
+complete by 2,101 slots against the bound of 3,612, and `full_idle_gap`,
+`full_mixed`, `full_overflow` and `full_reads` (2,701,394 checks). They ran
+at `ffe0643` too, all eight passing.
+
 ## Not run
 
-RESULTS_PENDING
+The full-length scenarios were not run at `929902e`. Its RTL differs from
+`aa2d539` only in the reset term of the write-enable copies, the strobes'
+keep attribute and the polled-link vector, and its model only in a change
+of feed in pin slot S + 1 of a take, which now counts as the port's done as
+it does in the RTL; the short scenarios pass on it. Seeds 2 to 4 have no pin, crossing or bitstream run. The host
+interface with the SPI slave (`tests/unit/host/ooc.sh`) was not timed, and
+neither were the units other than the register file and the egress port.
