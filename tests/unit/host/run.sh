@@ -159,7 +159,7 @@ quiet%commit_control.sv%hold <= 4'(QUIET_SLOTS);%hold <= 4'(QUIET_SLOTS - 1);
 early%commit_control.sv%early_q <= early;%early_q <= 1'b0;
 latch_kept%register_file.sv%armed_gate <= take[0] | (armed_gate & ~(meets[0][p] | feed_change[p]));%armed_gate <= take[0] | (armed_gate & ~(ev_snapshot[p] | feed_change[p]));
 hold_ignored%register_file.sv%assign meets[k][p] = port_event[k][p] & ~feed_change[p] & counting;%assign meets[k][p] = port_event[k][p] & ~feed_change[p];
-hold_short%register_file.sv%holding[k] <= {holding[k][EVENT_HOLD-2:0], take[k]};%holding[k] <= {holding[k][EVENT_HOLD-3:0], take[k]};
+hold_short%register_file.sv%holding[k][EVENT_HOLD-2:0] == '0;%holding[k][EVENT_HOLD-3:0] == '0;
 hold_first%register_file.sv%counting <= !take[k] && holding[k][EVENT_HOLD-2:0] == '0;%counting <= holding[k][EVENT_HOLD-2:0] == '0;
 change_dropped%register_file.sv%assign meets[k][p] = port_event[k][p] & ~feed_change[p] & counting;%assign meets[k][p] = port_event[k][p] & counting;
 target_ready%register_file.sv%target[k]  <= target[k] + 2'(take[k]);%target[k]  <= target[k] + 2'(take[k] & !ready[k]);

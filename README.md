@@ -275,15 +275,15 @@ tap offset (run 19). The table gives the figures of the merged design.
 
 | Target | Figure | Run |
 |---|---|---|
-| nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 146.43, 155.91, 151.52 and 152.86 MHz; grade 7: 128.06, 130.31, 128.57 and 126.69 MHz; every clock met, 0 hold violations on all eight runs | `1442ec0`, run 16 |
-| Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8, receive setup 0.089 ns at grade 7); every crossing within its bound, the new activity crossing 0.94/1.06 ns; both bitstreams pack | `1442ec0`, run 16 |
+| nextpnr meets every clock and hold on the committed seed and at least one other, all four reported | grade 8: tx_clk 130.06, 145.75 and 141.60 MHz on seeds 1 to 3, seed 4 122.56 MHz, missed (known issue 22); grade 7: 134.81, 131.96, 129.68 and 131.16 MHz; every other clock met, 0 hold violations and every constrained cell within 4 tiles of its rectangle on the seven runs that met | `929902e`, run 19 |
+| Each external interface has a timing budget; every clock crossing bounded; bitstream packs | pin timing met at both grades on seed 1 (TXC 0.366/0.126 ns at grade 8 and 0.393/0.153 ns at grade 7); every crossing within its bound, the activity crossing 0.97/1.09 ns; both bitstreams pack | `929902e`, run 19 |
 | Short scenarios against the model | 55 of 55 pass, no listed miss; `commit_epoch_wrap` and `snapshot_epoch_wrap` fail at `17fd2d4` | `c9aeaa4` |
 | Full-length runs | `full_min_frames` and `full_min_frames_one_feed` (33,554,432 launches each, zero spread), `full_idle_gap`, `full_mixed` and `full_overflow` pass; `full_reads` passes 2,701,394 checks, every read equal to the model in its read slot (run 17) | `aa2d539`, run 19 (all eight also at `ffe0643`); not run at `929902e` |
 | Full-length snapshot run at minimum frames, all 32 ports | `full_snapshots`: 2^18 frames per feed, 171 snapshots, 10,876 pairwise delta checks, 8,388,608 launches, zero spread; `snapshot_bound`: every snapshot complete by 2,101 slots after its request against the bound of 3,612 | `aa2d539`, run 19 |
 | Model self-test | 60 cases, 42,977 checks, 60 of 60 broken inputs detected | `c9aeaa4` |
 | Planted faults in the new logic | rows 17 to 19 (lateness flag, commit epoch, snapshot bank write) caught by their unit tests (`b9a6c3e`); rows 20 to 22 (event gate, target output, hold check) caught by the egress and host unit tests and lint | `929902e`, run 19 |
-| Unit tests of the epoch targets | egress: 45 checks pass, 56 of 56 planted faults caught (`a77fb0c`), passing at `929902e`; host: passes, 22 of 22 bad inputs and HOST_FAULTS planted faults caught | `929902e`, run 19 |
-| Register file out of context, goal 166.6 MHz | met: grade 7 186.74, 180.47, 176.58 and 178.89 MHz (seeds 1 to 4), grade 8 205.09 MHz (seed 1); 157.13 MHz at grade 7 seed 1 before (`1442ec0`) | `c9aeaa4`, run 19 |
+| Unit tests of the epoch targets | egress: 45 checks pass, 56 of 56 planted faults caught (`a77fb0c`), passing at `929902e`; host: passes at `929902e` with 58 of its 59 planted faults caught there; `hold_short` no longer changed behaviour, since the hold's top bit is not read after `aa2d539`, and was moved to the hold's compare without a new run; 22 of 22 bad inputs detected on the RTL of `3cdbd61` | `929902e`, run 19 |
+| Register file out of context, goal 166.6 MHz | met: grade 7 170.33 and 178.99 MHz (seeds 1 and 2), grade 8 207.90 MHz (seed 1) at `929902e`; seeds 1 to 4 at grade 7 186.74, 180.47, 176.58 and 178.89 MHz at `c9aeaa4`; 157.13 MHz at grade 7 seed 1 before (`1442ec0`) | `929902e`, run 19 |
 | Egress port out of context, goal 166.6 MHz | met: grade 7 178.28, 179.31, 174.52 and 175.04 MHz (seeds 1 to 4), grade 8 191.79 MHz (seed 1); 651 LUT4 | port of `ffe0643`, run 19 |
 | Growth against release 1.1 (`8afbaa4`), unit report LUT4 | register file 5,821 to 13,908; feed scheduler 1,467 to 1,546; egress port 671 to 679; buffer writer 588 to 563; ingress port 911; flat netlist 39,922 | `c9aeaa4` synthesis |
 
@@ -480,9 +480,9 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     the store's read pipeline, the register map and the commit's per-port
     staged values, compare flops and CONFIG multiplexer (about 3,000 LUT4
     at `1442ec0`) stay in logic. Out of context the register file reaches
-    186.74 MHz at grade 7 seed 1 (176.58 to 186.74 over four seeds) and
-    205.09 MHz at grade 8 at `c9aeaa4`, above the goal of 166.6 MHz (run
-    19). Before, it reached 165.81 MHz at `4a7322e`, 160.80 MHz at
+    170.33 MHz at grade 7 seed 1 (178.99 on seed 2) and 207.90 MHz at grade
+    8 at `929902e`, above the goal of 166.6 MHz, and 176.58 to 186.74 MHz
+    over four seeds at grade 7 at `c9aeaa4` (run 19). Before, it reached 165.81 MHz at `4a7322e`, 160.80 MHz at
     `0eafc27` on the commit's fall count and 157.13 MHz at `1442ec0`, from
     STAGE's compensation through the fall compare into the CONFIG enable.
     The commit's decisions now start from compare flops, the counter store
@@ -558,9 +558,10 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     `929902e` (run 19) seeds 1 to 4 reach 134.81, 131.96, 129.68 and
     131.16 MHz, so seeds 3 and 4 miss it, and at grade 8 seed 4 misses
     125 MHz (122.56 MHz; seeds 1 to 3 reach 130.06, 145.75 and 141.60 MHz).
-    The slowest paths of those seeds, and of grade 7 seeds 2 and 3 at
-    `561ce8a`, run from the commit's per-port take copy through the port's
-    CONFIG enable or feed into the delayed-enable logic. At `1442ec0` (run
+    Grade 8 seed 4, and grade 7 seeds 2 and 3 at `561ce8a`, are limited by
+    the commit's per-port take copy through the port's CONFIG enable or feed
+    into the delayed-enable logic, grade 7 seed 3 at `929902e` by feed 0's
+    writer hold and seed 4 by a CONFIG strobe into port 30's enable. At `1442ec0` (run
     16) grade 7 seeds 1 to 4 reached 128.06, 130.31, 128.57 and 126.69 MHz
     on the same class and the egress load sum. Registering the take with
     each port's staged bit from a LUT of its own (run 18) raised grade 7
@@ -630,3 +631,7 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     Verilator build). The instrumented `overflow` scenario took 98 s at `a9e2b42` and
     174 s at `e21897d` against its wall-clock limit of 300 s, which counts
     wall time, so heavy outside load can still make the coverage run fail.
+    It did at `c8d7efc`: run beside the host unit test's planted faults,
+    its bad inputs and four out-of-context runs, the clean clone took
+    20 min 51 s, 17 stages passed, and the instrumented `overflow` reached
+    its limit at 14.3 ms of simulated time, so the coverage stage failed.

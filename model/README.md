@@ -122,7 +122,7 @@ The full-length run sends 2^20 minimum frames per feed at line rate, feed 0 at +
 
 Under the same load the bench took 29.9 s at commit `2c67d5e`, before the commit rules, so the load and not the model sets these times. With three other jobs it took 19.2 s at `f5c37d8`, 19.6 s at `820ee12`, before the stream epochs, and 19.0 s at `db795b9`, before the upset, audit and window rules. The bench takes no snapshot, so it times the epoch search of the port engine only where no advance exists.
 
-The ten `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed already carries the next snapshot's epoch, so that its one event there meets the next snapshot. In `port-epochs-wrap-feeds` a closed port moves to feed 1 and back, each time into a frame and before it reads the advance of its old feed, while three commits with nothing staged advance both feeds. The first epoch symbol that it then reads carries the third advance, one behind the fourth COMMIT, for which it is staged, so it gives its event at the fourth advance, applies its value there and completes the commit. `port-epochs-wrap-snapshot` makes the same moves under four snapshots while the other ports sit at c = 255, so the moving port sets every completion slot: two by its changes of feed and two by its events. In `port-epochs-met-before-move` a port meets a commit on feed 0 and then moves into a frame of feed 1 before that feed's advance. Its read of that advance falls while the next COMMIT is in progress and gives no event, so the value staged for the next commit is applied once, at its event for the next advance. `port-feed-change-take` moves two open ports to feed 1 by loads held behind a frame, into pin slots S and S + 1 of a snapshot taken in S. The first change is not the port's done, so its counters latch at its event with the frame that it passed on the new feed, and the second is, so they latch without it. The model of `17fd2d4`, which compared each port's own epochs, never completes the fourth COMMIT or the third snapshot of the two wrap cases. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At the commit that carries this text, `model-test` passes 60 cases with 42,977 checks, and `model-test-breaks` detects all 60 broken inputs.
+The ten `port-epochs-*` cases compute their slots from the rules of section 3 by hand: two feeds flipping apart, a fall after two snapshots that rereads only stream after the second advance, a change of feed between the two flips, refused, cleared and completion-slot writes, six snapshots through the 2-bit wrap, a SNAPSHOT and a COMMIT taken after a port moved into a 1,522-byte frame of the other feed, which both meet at the idle symbol after it, and a port moved during one snapshot whose first epoch symbol on the new feed already carries the next snapshot's epoch, so that its one event there meets the next snapshot. In `port-epochs-wrap-feeds` a closed port moves to feed 1 and back, each time into a frame and before it reads the advance of its old feed, while three commits with nothing staged advance both feeds. The first epoch symbol that it then reads carries the third advance, one behind the fourth COMMIT, for which it is staged, so it gives its event at the fourth advance, applies its value there and completes the commit. `port-epochs-wrap-snapshot` makes the same moves under four snapshots while the other ports sit at c = 255, so the moving port sets every completion slot: two by its changes of feed and two by its events. In `port-epochs-met-before-move` a port meets a commit on feed 0 and then moves into a frame of feed 1 before that feed's advance. Its read of that advance falls while the next COMMIT is in progress and gives no event, so the value staged for the next commit is applied once, at its event for the next advance. `port-feed-change-take` moves two open ports to feed 1 by loads held behind a frame, into pin slots S and S + 1 of a snapshot taken in S. The first change is not the port's done, so its counters latch at its event with the frame that it passed on the new feed, and the second is, so they latch without it. The model of `17fd2d4`, which compared each port's own epochs, never completes the fourth COMMIT or the third snapshot of the two wrap cases. The case `snapshot-words` checks every group's latch slot against the live values there, with high words preset past 2^32, the completion with one sweep stall, and the snapshot window's reads and COUNTER_HIGH. At `929902e`, `model-test` passes 60 cases with 42,977 checks, and `model-test-breaks` detects all 60 broken inputs.
 
 The case `read-stops` reads the writer's and the calendar's counters every 41 slots under line-rate traffic while the harness stops the run at every rx edge, and compares each read with the register in its sample slot, so a read's value does not depend on where `run_until` stops.
 

@@ -52,9 +52,11 @@ Table 1 gives `make ooc UNIT=register_file SPEED=7 SEED=1` for each step.
 | `c9aeaa4`, a copy of the arming flop for the gate | 186.74 | |
 | `aa2d539`, a hold flop per port | 176.58 | |
 | `561ce8a`, write-enable copies cleared in reset | 173.25 | |
+| `929902e`, polled-link vector | 170.33 | |
 
 At `c9aeaa4` seeds 2 to 4 reach 180.47, 176.58 and 178.89 MHz at grade 7,
-and seed 1 205.09 MHz at grade 8; at `aa2d539` seed 2 reaches 181.00 MHz. Between a take and a member's event only
+and seed 1 205.09 MHz at grade 8; at `aa2d539` seed 2 reaches 181.00 MHz,
+and at `929902e` seed 2 178.99 MHz and grade 8 seed 1 207.90 MHz. Between a take and a member's event only
 host writes change CONFIG and STAGE, so each port registers the fall and
 the difference from the values that the slot's host write leaves. A
 simulation check in `commit_control` stops the run if the flops differ from
@@ -87,7 +89,8 @@ Table 3 gives tx_clk in MHz for each sweep (seeds 1 to 4).
 | `fa2cc1d` | 141.54, 141.68, 145.86, 141.88 | 129.92, 123.47, 130.55, 127.42 | config_write in the middle of the die → port 12's compare |
 | `c9aeaa4` | 145.14, 138.54, 129.08, stopped | 120.03, 129.53, 116.20, 116.74 | the hold's compare in the middle of the die → a port's event gate → the shared arming LUT |
 | `aa2d539` | 155.69, stall, stall, 151.24 | 133.64, 127.02, 130.77, stall | every clock met, but 9 to 15 config_write strobes 15 to 22 tiles outside their rectangle |
-| FINAL_ROW |
+| `561ce8a` | 146.71, 135.61, 138.52, 144.68 | 131.70, 121.07, 121.80, 125.77 | take copy → port feed or enable → delayed enable |
+| `929902e` | 130.06, 145.75, 141.60, 122.56 | 134.81, 131.96, 129.68, 131.16 | the same class on grade 8 seed 4 |
 
 At `ffe0643` the 32 write-data copies, loaded every cycle from reg_wdata,
 equalled wdata_q, and synthesis kept one copy, in port 19's rectangle, as
@@ -129,16 +132,45 @@ write_strobes   96   14   22  u_core.u_registers.config_write_TRELLIS_FF_Q_10 at
 FAIL: a cell lies 22 tiles outside its region, limit 10
 ```
 
-At `561ce8a` the copies clear in reset, so they share no LUT with the
-strobes, which are registered as at `fa2cc1d`.
+At `561ce8a` the copies clear in reset and the strobes are registered as
+at `fa2cc1d`. Every region check then passed. `929902e` changes only the
+form of the polled-link vector, which Icarus could not elaborate, but
+synthesis maps the whole design afresh, so it was placed and routed again.
+Seven of its eight runs meet every clock with no hold violation and every
+constrained cell within 4 tiles of its rectangle. Grade 8 seed 4 misses on
+the commit's take copy into the port's enable. At grade 7 seed 3 is
+limited by feed 0's writer hold and seed 4 by a CONFIG strobe into port
+30's enable:
+
+```
+g8 s4 8.16 ns members [109, 61] -> take_q LUT [110, 74] -> gen_port[30] enable [109, 90] -> [109, 61] -> due [99, 76]
+```
+
+## Sign-off of seed 1
+
+At `929902e` seed 1, `make pin-timing`, `make crossings` and `make bit` pass
+at both grades. The TXC margins are 0.366/0.126 ns (setup/hold) at grade 8
+and 0.393/0.153 ns at grade 7, and the activity crossing is 0.97 and 1.09
+ns against its bound of 8 ns.
+
+```
+Pin timing met
+rx_clk[f] activity                 Gray count                   4     1.09     8.00     6.91  u_core.gen_feed[1].u_ingress.activity_sync.meta_TRELLIS_FF_Q.M
+Crossings met
+```
+
+The placement picture is `runs/placement.png` (grade 8, seed 1, `929902e`).
 
 ## Simulation
 
 At `929902e` the 55 short scenarios pass, `commit_epoch_wrap` and
 `snapshot_epoch_wrap` among them, with the compare-flop check active. The
 egress unit test passes its 45 checks (56 planted faults caught at
-`a77fb0c`), and the host unit test passes with all 22 bad inputs and
-HOST_FAULTS planted faults caught. The model self-test passes 60 cases with
+`a77fb0c`), and the host unit test passes and catches 58 of its 59 planted
+faults. The 59th, `hold_short`, shortened the hold register, whose top bit
+no register reads since `aa2d539`, so it changed nothing; it now shortens
+the hold's compare and was not run again. The 22 bad inputs of the host
+test were detected on the RTL of `3cdbd61` and not run at `929902e`. The model self-test passes 60 cases with
 42,977 checks and detects all 60 broken inputs. CI planted-fault rows 20 to
 22 (the port's snapshot event gate, the target epochs' output and the
 hold's generate check) are caught by the egress unit test, the host unit
