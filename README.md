@@ -635,3 +635,5 @@ regions that took the slowest grade 7 seed from 125.27 to 134.19 MHz.
     its bad inputs and four out-of-context runs, the clean clone took
     20 min 51 s, 17 stages passed, and the instrumented `overflow` reached
     its limit at 14.3 ms of simulated time, so the coverage stage failed.
+    Alone, a clean clone of `483178e` passed all 18 stages in 11 min 11 s
+    (55 short scenarios, 98.06 % line coverage).
